@@ -1,0 +1,164 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed before design work by working concrete cases through
+it. Rows 1 to 13 are the findings of that review. Rows 14 to 19 were found
+afterwards by reading the plan. Every row changed the specification as
+given, and names the testbench run (``+test=NAME``), model or check that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Each launched fragment holds its pixel until its release and at most
+       two releases enter per cycle, so at four per cycle the tables fill
+       in 2,000 to 3,000 cycles and the rate falls to two.
+     - high
+     - No fix, the bound is structural. The specification states it and a
+       1,024-cycle window after a 64-cycle warm-up, with a fixed 32-cycle
+       release round trip.
+     - ``+test=workload``
+   * - 2
+     - With retries ahead of new lookups, one queued lookup is retried
+       every cycle and blocks its bank. A same-pixel lookup admitted while
+       an earlier one is bound for the queue overtakes it.
+     - high
+     - Fixed. An entry is retried only after a release clears a way in
+       its set. New lookups matching a queued or queue-bound key, or to a
+       set with queued entries, join the queue.
+     - pipeline model, ``+test=overlap``, ``+test=full_tables``
+   * - 3
+     - A lookup that hits with an empty free list stalls the pipeline, the
+       release that would free an entry cannot enter, and the bank
+       deadlocks.
+     - high
+     - Fixed. A lookup enters T0 only with a reserved held entry, so a full
+       buffer holds lookups back while releases enter.
+     - pipeline model (deadlock), ``+test=full_tables``,
+       ``+test=launch_stall``
+   * - 4
+     - A one-deep set bypass lets two lookups of a pixel both miss when a
+       T2 write and a T0 read meet on one edge. A pop during an append
+       reads the old link and loses the appended fragment.
+     - high
+     - Fixed. Two-deep set bypass and a link-table bypass from T2.
+     - pipeline model, ``+test=overlap`` (spacings 1 to 4)
+   * - 5
+     - The first hash put an aligned 32 x 32 patch on 128 (bank, set)
+       pairs, eight pixels per four-way set.
+     - medium
+     - Fixed. The low five bits of x and y map one to one onto the index,
+       so the patch fills each pair once.
+     - reference model hash test, ``+test=workload``
+   * - 6
+     - In the scan modes the control registers, on the divided AXI clock,
+       get no clock or half of ``scan_clk0``.
+     - high
+     - Fixed. A mux after the divider gives ``scan_clk0`` in the scan
+       modes, and the divider and control registers are on group 0 chains.
+     - ``+test=shift``, timing in both scan modes
+   * - 7
+     - ``scan_en`` fixed by case analysis in every mode leaves the
+       shift-to-capture change untimed, and a late change reaches groups 2
+       and 3 before their last shift edge.
+     - medium
+     - Fixed. ``scan_en`` is timed in shift against ``scan_clk3`` and
+       changes only while all scan clocks are low.
+     - ``+test=shift``, shift-mode timing
+   * - 8
+     - The AXI divider is unknown without reset, circular if reset by the
+       AXI reset, and with both resets released together the control
+       logic never sees a reset edge.
+     - medium
+     - Fixed. The core reset clears the divider and freezes the control
+       logic. The AXI reset lasts 4 AXI edges with the core running and
+       ends at least 4 AXI edges after the core reset.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``,
+       four-state reset simulation
+   * - 9
+     - Unpadded taps leave intake and launch registers 200 to 250 ps apart,
+       over the 100 ps skew, and hold into western partitions fails at FF.
+     - high
+     - Fixed. Every tap, top registers included, is padded to the east
+       cap corners, about 500 ps at SS.
+     - flat skew and insertion script at SS and FF, flat hold timing
+   * - 10
+     - At about 2.6 W/mm2 and 70.7 um between a rail's bumps, narrow M8
+       and M9 straps drop about 4%, over the 2.4% at workload power.
+     - high
+     - Fixed. Split 2.0% top and 0.4% partition, M8 and M9 straps over
+       about half of each layer, first grid checked before placement.
+     - IR check in both workloads at both levels, grid run record
+   * - 11
+     - A merge width of 3 or 2 gives a warp every 10.7 or 16 cycles and
+       cannot carry four fragments per cycle.
+     - high
+     - Fixed. The width is at least 4 (see row 19).
+     - ``+test=workload``
+   * - 12
+     - About 860 long signals cross the spine's busiest cut, and 30 um
+       give about 750 usable tracks.
+     - medium
+     - Fixed. The spine is planned at about 40 um and set at global route.
+     - top global-route overflow and congestion, run record
+   * - 13
+     - The kit's SRAM models OR new data into old, so a busy bit never
+       clears in netlist simulation, and the two-port model has
+       single-port pins.
+     - medium
+     - Fixed. Each wrapper's macro has its own behavioural model with the
+       LEF's pins.
+     - every testbench run on RTL and netlist, sign-off macro check
+   * - 14
+     - Two queued entries of one set retried together let a later fragment
+       of pixel P take a freed way while the earlier one of P is still in
+       flight, so it launches first.
+     - high
+     - Fixed. Only the oldest queued entry of a set is retried, and the
+       next entry of the set enters T0 only after that retry succeeds at
+       T2.
+     - ``+test=overlap``, ``+test=full_tables``, pipeline model
+   * - 15
+     - An AXI reset alone would reset the hash seed while pixels are busy,
+       and their later fragments would go to another bank.
+     - high
+     - Fixed. The seed is a core register that ``s_axi_aresetn`` never
+       touches.
+     - ``+test=reset_axi``, ``+test=seed``
+   * - 16
+     - Scan capture with a tester clock per group holds only if the four
+       tester channels match within 8 ps.
+     - medium
+     - Fixed. In capture every group mux takes ``scan_clk0``.
+     - ``+test=shift``, capture-mode timing
+   * - 17
+     - The seed write guard looks at idle banks only and misses fragments
+       still travelling from the intake to the banks.
+     - high
+     - Fixed. Quiescence covers intake, crossbar, router, banks, gather
+       and repacker for 16 consecutive cycles.
+     - ``+test=seed``
+   * - 18
+     - A release from before a core reset can free a pixel that is busy
+       again with a new fragment.
+     - high
+     - Fixed by an interface rule. The system discards releases from
+       before a core reset, and the testbench's shader model keeps the
+       rule and asserts it.
+     - ``+test=reset_core``
+   * - 19
+     - A merge width of 5 or 6 cannot meet interval x width <= 32, because
+       intake carries at most 4 per cycle and the interval stays at 8
+       cycles or more.
+     - high
+     - Fixed. ``MERGE_WIDTH`` is 4 and the cell estimate is corrected
+       instead.
+     - ``+test=workload``

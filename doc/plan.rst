@@ -1,0 +1,733 @@
+=========================
+Goby-OLU specification
+=========================
+
+The design
+==========
+
+Goby-OLU keeps fragments of the same pixel in raster order and packs the
+fragments that are free to run into 32-lane warps. A GPU carries six of
+them, one behind each raster engine. A pixel is busy from the launch of one
+of its fragments until the shader arrays send that fragment's release. A
+later fragment of a busy pixel waits on a per-pixel chain and is woken by
+the release of the fragment ahead of it, so the fragments of one pixel run
+one at a time and in arrival order. Fragments of different pixels are free
+to run in any order.
+
+The unit takes four 64-bit fragments per cycle from the rasterizer and two
+40-bit releases per cycle from the shader arrays, and launches one warp of
+up to 32 fragments at a time. It runs at 900 MHz in ASAP7, with an
+AXI4-Lite control port at 450 MHz. The ports and registers are specified in
+the interface specification. This document covers the architecture, the
+physical plan and the verification plan.
+
+We harden two levels. The names below are used by the sign-off limits and
+stay as written.
+
+============  =============  ==========================  =======================
+level         module         instances                   cell estimate
+============  =============  ==========================  =======================
+top           ``goby_olu``   1                           16,000 of its own
+partition     ``olu_bank``   8 (``u_bank0`` to           24,000 each
+                             ``u_bank7``)
+============  =============  ==========================  =======================
+
+The block holds about 208,000 cells and 24 SRAMs (three per bank). Both
+figures are estimates until the first synthesis.
+
+Data flow
+=========
+
+Data moves from west to east along a spine that runs between two rows of
+four banks.
+
+#. Fragments enter at the west end. The intake checks each lane, hashes
+   the pixel address to a bank and a set, and hands the lanes to the
+   crossbar.
+#. The crossbar carries the 256 lane bits east along the spine, with a
+   register stage at each bank column, and each bank picks one lane per
+   cycle by round robin.
+#. A bank looks the pixel up in its tag array. A fragment whose pixel is
+   free launches at once on the bank's wake port. A fragment whose pixel is
+   busy is stored in the held buffer at the tail of the pixel's chain.
+#. Releases enter over the north edge at the spine centre. The router
+   hashes them and sends each to its bank. A release frees the pixel, or
+   hands it to the next fragment on its chain, which then leaves on the
+   wake port.
+#. The gather collects wake outputs from the eight banks, and the
+   repacker in the east cap merges up to ``MERGE_WIDTH`` of them per cycle
+   into a 32-lane warp, which leaves on the launch port at the east edge.
+
+Formats and the hash
+====================
+
+=============  =====  =====================================================
+item           bits   layout (MSB first)
+=============  =====  =====================================================
+pixel key      24     ``{y[11:0], x[11:0]}``
+fragment       64     ``{payload[39:0], key[23:0]}``
+release        40     ``{source[15:0], key[23:0]}``
+tag            14     ``t[13:0] = {y[11:5], x[11:5]}``
+index          10     see below, bank ``index[2:0]``, set ``index[9:3]``
+way entry      32     ``{tag[13:0], busy, chained, head[7:0], tail[7:0]}``
+=============  =====  =====================================================
+
+The payload is opaque to the unit. The release source names the shader
+array, warp slot and lane, and is used only for error capture.
+
+The index is::
+
+  index[9:0] = {y[4:1], x[4:2], y[0], x[1], x[0]}
+             ^ t[9:0] ^ {6'b0, t[13:10]} ^ seed[9:0]
+
+The low five bits of x and y map one to one onto the index, so an aligned
+32 x 32 patch fills every (bank, set) pair exactly once, and a misaligned
+patch puts at most four of its pixels in one set. The high bits are folded
+in as the tag, so the key can be rebuilt from tag, index and seed. The seed
+is the ``SEED`` register.
+
+Fragment lane i carries only pixels whose quad position ``{y[0], x[0]}``
+equals i. Bank bits 0 and 2 then differ across the four pixels of a quad,
+so a quad never collides on a bank. A pixel always arrives on the same
+lane, which means order only has to be kept within a lane. A fragment on
+the wrong lane is counted and captured as an error, and is then processed
+normally on the lane it came in on.
+
+A tag macro row of 64 bits holds two ways. Way 2m sits in bits [31:0] and
+way 2m+1 in bits [63:32] of macro m. ``chained`` is 1 when the chain is not
+empty, and ``head`` and ``tail`` are held-buffer entry numbers.
+
+Top units
+=========
+
+====================  ====================  =================================================
+unit                  place                 function
+====================  ====================  =================================================
+``olu_clock_reset``   west strip            clock entry, four group clock muxes, AXI clock
+                                            divider and its scan mux, reset pipeline
+``olu_intake``        west end of spine     four lane skid buffers, lane check, hash, bank
+                                            decode, lookup credit counters
+``olu_xbar``          along the spine       per bank, round-robin pick among the lanes that
+                                            target it, register stage at each column
+``olu_router``        spine centre          two releases per cycle, hash, one release per
+                                            bank per cycle
+``olu_gather``        along the spine       4-entry queue per bank, picks up to
+                                            ``MERGE_WIDTH`` per cycle, round robin over banks
+``olu_repacker``      east cap              ``MERGE_WIDTH`` lanes per cycle into a 32-lane
+                                            assembly buffer, launch register, flush timer
+``olu_csr``           south side of spine   AXI4-Lite slave, control, seed, status, error
+                                            capture, counters
+====================  ====================  =================================================
+
+The intake keeps a credit counter per bank (4 after reset), and the
+crossbar sends a lookup to a bank only with a credit. A bank returns a
+credit each time a slot of its 4-entry lookup input queue frees. The
+gather gives each bank 4 wake credits in the same way. The router needs no
+credits because a bank always accepts a release. In the throughput window
+each bank gets a lookup every second cycle, so with four credits the loop
+from sending a lookup to counting its returned credit must be at most 8
+cycles, and likewise for wake credits.
+
+When both releases of one cycle map to the same bank, port 0's release
+goes first and port 1's waits one cycle in the router. A waiting release
+goes ahead of the next cycle's releases to its bank, so no release waits
+more than one cycle.
+
+The hash seed may only change while the unit is quiescent. A write at any
+other time answers SLVERR and changes nothing, because a new seed would
+send a busy pixel's later fragments to another bank and set. Quiescent
+means ``INTAKE_EN`` is 0, and the intake, crossbar, router, every bank,
+the gather and the repacker have been empty for at least 16 consecutive
+core cycles. A bank counts as empty only with no busy pixel, so every
+launched fragment must have been released. A fragment crossing into a
+bank can be invisible to every emptiness flag for a few cycles, while it
+sits in the partition port registers and before the registered
+``stat_idle`` falls. The 16 cycles cover that gap with a wide margin.
+
+Partition units
+===============
+
+Bank operations
+---------------
+
+A bank takes one operation per cycle into its tag pipeline. The order of
+priority is:
+
+#. a release (always accepted, it has no flow control),
+#. the retry queue's candidate,
+#. a new lookup from the input queue.
+
+================================  =========================================================
+operation and state                outcome
+================================  =========================================================
+lookup, pixel not present          takes a free way (busy 1, chain empty), the fragment
+(miss)                             goes straight to the wake port; with no wake credit it
+                                   is written to the held buffer and put on the ready list
+lookup, pixel busy (hit)           fragment written to the held buffer at the chain tail
+lookup, no hit, four busy ways     fragment goes to the retry queue
+release, pixel busy, chain empty   way freed (busy 0)
+release, pixel busy, chain         chain head moves to the ready list, the pixel stays
+not empty                          busy and is now owned by that fragment
+release, pixel not busy            dropped, counted and captured as an error
+================================  =========================================================
+
+A way whose busy bit is 0 is free, whatever its tag. A miss takes the
+lowest-numbered free way.
+
+Tag pipeline
+------------
+
+The tag array is two ``olu_tag_ram`` instances, each a wrapper of
+``fakeregfile_128x64`` with two ways per row.
+
+- T0 presents the set to the read ports of both tag macros.
+- T1 holds the read data, the four way compares and the hit select in one
+  cycle. This is the tightest path in the bank.
+- T2 writes the updated set through the write ports.
+
+A read on the edge that writes the same row returns the old row. The set
+bypass is therefore two deep. T1 takes the set from T2's update when T2
+holds the same set, and otherwise from the update written at the last edge
+when that was the same set, and otherwise from the macro. Without the
+second level, a miss in T2 and a lookup of the same pixel reading on the
+same edge would both take a way.
+
+Chains and the link bypass
+--------------------------
+
+The held buffer (``olu_held_ram``, a wrapper of ``fakeram_256x64``, single
+port) stores whole fragments. The next pointers of the chains live in a
+256 x 8 link table in flops, because the RAM has no write mask. A free list
+hands out held entries.
+
+A pop of the entry that T2 is appending after must see the new link, so
+the link table has a bypass from T2. Without it, a release in T1 of a pixel
+whose one-entry chain is being appended in T2 would read the old link, and
+the appended fragment would never be woken.
+
+Admission and held-buffer reservation
+-------------------------------------
+
+A lookup enters T0 only with a held-buffer entry reserved for it, and an
+unused reservation returns to the free list at T2. A full held buffer
+therefore holds lookups back in the input queue, and through the credits
+in the crossbar, while releases keep entering the bank and freeing
+entries. A lookup never stalls the pipeline waiting for an entry, which
+would block the releases that free entries.
+
+Ready list and wake port
+------------------------
+
+The ready list holds fragments in the held buffer that are free to launch
+and wait for the wake port. It reuses the link table and leaves in the
+order the fragments joined. A release that wakes a fragment only moves the
+chain head to the ready list (a link-table operation), so a release never
+waits for the wake port. The ready list head is read from the held buffer
+through its single port, and writes (appends) take the port first.
+
+A bank sends on the wake port only with a wake credit. Order on the wake
+port across pixels is free. Within one pixel it is arrival order on its
+lane.
+
+Retry queue
+-----------
+
+The retry queue holds 8 fragments that could not enter their set. An
+entry keeps its place until its retry succeeds.
+
+- A lookup whose set has four busy ways and no hit goes to the queue.
+- Only the oldest queued entry of a set may be retried. An entry that has
+  failed is retried only after a release has cleared a busy way in its set
+  since it last failed. An entry that joined without being tried may be
+  retried as soon as it is the oldest of its set.
+- The next entry of that set may enter T0 only after that retry has
+  succeeded, that is, after it has left the queue at T2.
+- Among the sets with a retry candidate the oldest candidate goes first.
+  With no candidate the cycle goes to a new lookup.
+- A new lookup joins the queue behind the others when its key matches a
+  queued entry or a queue-bound lookup in T0 to T2, or when its set has
+  queued entries.
+- When the queue is full, new lookups wait in the input queue and the
+  bank's credits stop.
+
+The first two rules keep a queued fragment from overtaking an earlier one
+of the same pixel. If two entries of one set could be retried together, a
+later entry of pixel P could take a freed way while the earlier entry of P
+was still in flight, and launch first. The key match keeps a new fragment
+from overtaking a queued one. The set rule stops new lookups from taking
+every freed way and starving the queue.
+
+Errors
+------
+
+A release for a pixel that is not busy is dropped. The bank pulses
+``stat_drop`` with the release, and the top counts it and captures its key
+and source. A fragment on the wrong lane is counted and captured by the
+intake. Capture holds the first error until software clears it.
+
+SRAM models
+-----------
+
+The kit's simulation models of both SRAMs OR new data into old, and the
+two-port model has single-port pins. Each wrapper's macro therefore has
+its own behavioural model with exactly the LEF's pins, and the testbench
+runs on RTL and netlists with these models.
+
+Throughput
+==========
+
+Releases bound the long-run rate
+--------------------------------
+
+Every launched fragment is released exactly once, and at most two releases
+enter per cycle. The long-run rate of ordered fragments is therefore two
+per cycle, a warp every 16 cycles. Four fragments per cycle, and a warp
+every 32 / ``MERGE_WIDTH`` = 8 cycles, are sustained only while the tables
+have room for the growing number of busy pixels.
+
+Sustained window
+----------------
+
+During the window, four fragments enter per cycle and at most two
+releases leave. Busy ways plus held fragments grow by at most 4 per cycle
+before releases return and by 2 per cycle after.
+
+================================  ======================================
+item                              figure
+================================  ======================================
+busy ways, whole unit             8 x 128 x 4 = 4,096
+held entries, whole unit          8 x 256 = 2,048
+warm-up                           64 cycles, growth at most 4 x 64 = 256
+window                            1,024 cycles, growth at most 2 x 1,024
+held entries, if all growth held  2,048 / 2 = 1,024 cycles
+busy ways at the end              at most 256 + 2,048 = 2,304 (56%)
+================================  ======================================
+
+The held buffer is the smaller table. Even if every net fragment were
+held, it would last 1,024 cycles at two per cycle, so we state a window of
+1,024 cycles after a 64-cycle warm-up from an empty table. The ways have
+more room. With the window's workload (below) the busy pixels at the end
+span at most about 2.3 aligned 32 x 32 tiles, so no set holds more than 3
+busy pixels and no lookup goes to a retry queue.
+
+A fragment that waits for its pixel can launch only after a release. Take
+a fraction h of the intake that finds its pixel busy. Held fragments then
+arrive at 4h per cycle, while releases leave in launch order at two per
+cycle and only a fraction h of them has a fragment waiting, so wakes run
+at 2h per cycle. Launches fall to 4 (1 - h/2) per cycle. The window's
+workload therefore keeps every pixel free when its fragment arrives, and
+same-pixel overlap is run after the window in the same run.
+
+Workload of the window
+----------------------
+
+- The rasterizer model sends whole quads, four fragments per cycle, with
+  ``frag_valid`` high on every lane in every cycle.
+- Quads walk aligned 32 x 32 tiles in raster order, and the tiles follow
+  each other in raster order across the screen, so the four lanes of a
+  cycle target four different banks and no pixel repeats in the window.
+- The shader model takes every warp at once (``launch_ready`` high) and
+  presents the release of each launched fragment 32 cycles after its
+  launch handshake, in launch order, two per cycle on the two ports. A
+  release that cannot be presented yet waits in the model's queue.
+- The warm-up starts at the first fragment handshake. The window is the
+  next 1,024 cycles.
+
+The run prints ``FIGURE intake_per_cycle`` (fragment handshakes in the
+window divided by 1,024), ``FIGURE warp_interval_cycles`` (1,024 divided
+by the warps launched in the window) and ``FIGURE merge_width``. The goals
+are at least 4.0 fragments per cycle and an interval times width of at
+most 32.
+
+After the window the same run sends overdraw, in which every pixel of a
+tile is hit again while busy, with same-pixel fragments from one to four
+cycles apart. It checks order and launches like the window does. This part
+gives the functional peak activity for power. Its rates are printed as
+information, not as goals.
+
+Merge width
+-----------
+
+``MERGE_WIDTH`` is fixed at 4. The warp interval is 32 / ``MERGE_WIDTH``
+cycles and the goal is interval times width at most 32. A width below 4
+cannot carry four fragments per cycle to the launch port. A width of 5 or
+6 merges more lanes per cycle than the intake supplies, since the intake
+carries at most 4 per cycle. The measured interval then stays at 8 cycles
+or more, and 8 x 5 = 40 and 8 x 6 = 48 miss the goal. The width is
+therefore not used to reach the size estimate. If the first synthesis
+lands far from 208,000 cells, the estimate is corrected, and the design is
+neither padded nor cut.
+
+Release latency
+===============
+
+From the release handshake (cycle 0) to the woken lane written into the
+assembly buffer takes at most 10 cycles without contention, including two
+macro reads. The case is a release whose pixel has one held fragment on
+its chain, with an empty ready list and wake credit available.
+
+=====  ========================================================
+cycle  stage
+=====  ========================================================
+1      release port register at the north channel mouth
+2      hash and bank select
+3      spine register at the bank's column
+4      bank input register and arbiter
+5      tag read (first macro read)
+6      compare, hit select, chain pop
+7      held buffer read (second macro read)
+8      wake register at the partition edge
+9      gather register at the east cap
+10     lane written into the assembly buffer
+=====  ========================================================
+
+At the ports the launch register adds one cycle, so with ``FLUSH_EN`` = 1
+and ``FLUSH_TIMEOUT`` = 0 a lone woken lane is seen on ``launch_valid`` 11
+cycles after the release handshake. The latency run prints
+``FIGURE release_latency_cycles`` as that count minus one. A release that
+loses a bank conflict in the router adds one cycle.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is designed once, with every pin on its north edge. The
+south row places it as drawn (R0) and the north row mirrored (MX), so
+every pin edge faces the spine. Pin order along the edge is the same in
+both rows.
+
+===============================  ==========================================
+item                             figure
+===============================  ==========================================
+cells                            24,000 x about 0.18 um2 = 4,320 um2
+tag macros                       2 x 8.36 x 33.60 um = 562 um2
+held macro                       16.72 x 42.00 um = 702 um2
+cells and macros                 about 5,580 um2
+core at 53% utilization          about 10,540 um2
+aspect 1.5 to 1                  about 84 x 126 um, set to 85 x 125 um
+===============================  ==========================================
+
+The average cell area of 0.18 um2 is our estimate for a flop-heavy mix of
+7.5-track cells, and the size is set again after the first synthesis. The
+long side runs across the spine, so the 85 um pin edge faces it. The bank
+has about 270 signal pins, which fit easily on 85 um of M4 and M6.
+
+The three macros sit against the core edge nearest the spine with halos,
+their pin edges facing the pipeline logic. Macro orientations use
+mirroring only, never rotation, so they stay legal in the MX copies. We
+keep the two tag macros alike with the two-coloring method of
+*Efficient Solution of Systems of Orientation Constraints* (section 3,
+the coloring algorithm), with a same-orientation constraint between the
+tag macros and the partition's fixed R0 or MX.
+
+Top
+---
+
+==============  ========================  ===========================================
+item            size                      reason
+==============  ========================  ===========================================
+channel         10 um                     between neighbouring partitions, the
+                                          requirements' maximum
+spine           about 40 um tall          horizontal tracks for about 860 long signals
+east cap        about 25 um wide,         repacker, launch register and the 2,080
+                full height               launch pins
+west strip      about 10 um wide,         clock entry, clock muxes, reset pipeline
+                full height
+die width       about 405 um              10 + 4 x 85 + 3 x 10 + 25
+die height      about 290 um              2 x 125 + 40
+==============  ========================  ===========================================
+
+The spine is sized by its busiest cut. About 860 long signals cross it
+(crossbar, wake buses, releases, control and scan). Its horizontal layers
+are M4 at 48 nm pitch and M6 at 64 nm pitch, so 40 um give 833 + 625 =
+1,458 tracks. After straps, clock trunks and pin access about 69% are
+usable, about 1,000 tracks, which leaves 14% margin. At 30 um the same
+count gives about 750 usable tracks, too few. The height is set at global
+route, and merging wake lanes per column is the other lever.
+
+The east edge carries 2,082 launch pins over 290 um, about 7 pins per um,
+against about 36 horizontal tracks per um on M4 and M6. Scan ports and
+AXI pins sit over the channels, so their wires reach the spine without
+crossing a partition. Partitions route on M1 to M6 and the top on M1 to
+M7. The top may route on M7 over the partitions. M8 and M9 carry power.
+
+Clocking
+========
+
+Modes
+-----
+
+=============  =================================================  ======================
+mode           clocks (SDC names)                                 case analysis
+=============  =================================================  ======================
+``func``       ``clk`` 1.111 ns, ``axi_clk`` and ``axi_clk_out``  ``scan_mode`` 0,
+               2.222 ns generated from ``clk``                    ``scan_en`` 0
+``shift``      ``scan_clk0`` to ``scan_clk3``, 10 ns, rising at   ``scan_mode`` 1,
+               0, 1.25, 2.5 and 3.75 ns                           ``scan_en`` timed
+``capture``    ``scan_clk0`` to ``scan_clk3``, 10 ns, only        ``scan_mode`` 1,
+               ``scan_clk0`` reaches flops                        ``scan_en`` 0
+=============  =================================================  ======================
+
+Scan clocks have a 50% duty cycle. Setup uncertainty is 3% of each period
+and hold uncertainty 8 ps. Derates are 5% on cells and nets, and 10% on
+the SRAMs, which have typical views only.
+
+Group muxes
+-----------
+
+Stagger group k holds column k, that is ``u_bank{2k}`` in the south row
+and ``u_bank{2k+1}`` in the north row. Group 0 also holds the top's own
+logic. Each group has its own clock mux (``olu_clock_mux``) at the
+southwest corner::
+
+  group_clk[k] = scan_mode ? (scan_en ? scan_clk_k : scan_clk0) : clk
+
+In ``func`` every group tree carries ``clk``. In shift each group takes
+its own staggered tester clock, 1.25 ns apart, which cuts the tester's
+peak supply current.
+
+In capture (``scan_en`` low) every group takes ``scan_clk0``. With a
+tester clock per group, every functional path between groups (the spine
+registers into the banks and the wake outputs back) would be captured on a
+different tester channel, and capture would hold only if the four
+channels matched within the 8 ps hold uncertainty. One clock removes that
+dependence.
+
+``scan_en`` timing
+------------------
+
+``scan_en`` changes only while all four scan clocks are low, after group
+3's falling edge at 8.75 ns and before group 0's next rising edge at
+10 ns. Every group then sees the change at the same shift cycle, and the
+group muxes switch between two low clocks without a glitch. The shift
+constraints time ``scan_en`` against ``scan_clk3``, and it has 1.0 ns from
+9.0 ns to reach every mux select, clock-gate test pin and scan flop. The
+clock gates (``olu_clock_gate``) take ``scan_en`` on their SE pins.
+
+AXI clock
+---------
+
+The AXI clock is a divide-by-two flop on ``group_clk[0]`` (``clk`` in
+``func``), cleared by the core reset. A fifth mux after it gives the
+control logic ``scan_clk0`` in both scan modes::
+
+  axi_clk = scan_mode ? scan_clk0 : divided
+
+``axi_clk_out`` is ``axi_clk`` through a clock buffer to the port, and the
+AXI master runs on it. The control port's 1,100 ps budget refers to the
+clock at that pin. The divider flop and the control registers sit on
+group 0 chains, so they shift and capture on ``scan_clk0`` with the rest
+of group 0.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner. From the four group muxes a
+designed trunk runs up the west strip to the spine and east along it on M6
+and M7, with double-width rules and buffers placed by script. Group 0 taps
+feed the top's registers along the spine and in the cap, and each column
+feeds its two partition clock pins.
+
+The farthest sinks are the east cap's corners, about 145 um up the strip,
+395 um along the spine and 145 um along the cap, 685 um of clock path in
+all. Every tap, the top's registers included, is padded to that delay,
+about 500 ps at SS at roughly 50 ps per 100 um of repeated trunk plus the
+muxes and leaf buffers. Without padding the intake and launch registers
+would differ by 200 ps or more, and hold into the western partitions would
+fail. Insertion delay must stay under 595 ps and core skew under 100 ps,
+and skew within each shift group under 100 ps.
+
+Power
+=====
+
+Bumps sit on a 50 um array over the whole block, VDD and VSS alternating in
+a checkerboard, so a rail's nearest bumps are 70.7 um apart and no point
+is more than 50 um from a bump of each rail. Each bump lands on the M9
+straps under a 16 um pad.
+
+- The top has an M8 and M9 mesh, with vias through M7 to the partitions'
+  M6 supply pins and to the top's own M5 and M6 grid.
+- The partition grid is M1 and M2 rails, M5 and M6 straps, and M5 straps
+  across the SRAMs' M4 supply pins. Its supply pins are on M6.
+
+The IR limit is 3% per rail at 1.25 times each workload's power, which is
+3% / 1.25 = 2.4% at the workload's own power. Because the drops of the
+two levels add, the limit is split between them.
+
+=========  ======  ===========  =====================================
+level      share   at 0.63 V    path
+=========  ======  ===========  =====================================
+top        2.0%    12.6 mV      bump, M9 and M8 mesh, vias to M6 pins
+partition  0.4%    2.5 mV       M6 pin, M5 and M6 straps, cell rails
+total      2.4%    15.1 mV
+=========  ======  ===========  =====================================
+
+The top takes most of it because its current travels up to 50 um
+laterally from a bump, while a partition's current travels a few
+micrometres from a top-level via to a cell rail. With narrow M8 and M9
+straps the top alone would drop about 4% over a partition, at about
+2.6 W/mm2 there. The drop scales with the inverse of the fraction of each
+layer that the straps cover, so the M8 and M9 straps cover about half of
+each layer, with via arrays at every crossing down to M6. The first grid is
+checked against the budget before placement work goes on.
+
+==============================  ===========================================
+item                            assumption
+==============================  ===========================================
+SRAM power                      3 mW per macro accessed each cycle, 0.2 mW
+                                idle
+functional peak workload        full intake, heavy same-pixel overlap,
+                                every macro accessed each cycle
+shift workload                  all chains toggling, staggered, SRAMs idle
+partition power                 25 to 30 mW (estimate)
+block power                     about 250 mW (estimate)
+==============================  ===========================================
+
+Scan
+====
+
+The design is full scan with clock gating. Chains stay inside one stagger
+group. Bank chains stay inside their partition and top chains inside the
+top, so no chain crosses groups and no lockup latch is planned. If scan
+insertion must cross groups, the crossing gets a lockup latch.
+
+- Each chain holds at most 250 flops.
+- Chain lengths are balanced within 10% over the whole block.
+- The plan is 16 chains per bank and 32 for the top, 160 in all
+  (``SCAN_CHAINS``). These counts follow from the first scan-inserted flop
+  count and are changed in the package if needed.
+- Group 0 therefore has 64 chains (32 top, 16 each for ``u_bank0`` and
+  ``u_bank1``), and groups 1 to 3 have 32 each.
+- ``scan_in[16 b + c]`` and ``scan_out[16 b + c]`` serve chain c of
+  ``u_bank{b}``, and ``scan_in[128 + c]`` and ``scan_out[128 + c]`` chain c
+  of the top.
+
+Every crossing between stagger groups, in chains and at partition ports,
+is a hold path at FF and is closed in ``shift`` mode.
+
+Resets
+======
+
+Both resets are synchronous and active low. ``rst_n`` goes through three
+registers in group 0's clock at the southwest corner and a fourth stage at
+each destination (the bank's own input register, and a matching register
+for the top's logic), so every part of the unit leaves reset in the same
+cycle.
+
+===================  ========================  ================================================
+reset                minimum length            what sets it
+===================  ========================  ================================================
+``rst_n``            160 ``clk`` cycles        each bank clears 128 tag rows, one per cycle,
+                                               plus 4 pipeline stages, with margin
+``s_axi_aresetn``    4 rising edges of         the AXI slave's handshake registers
+                     ``axi_clk_out``
+both                 ``rst_n`` 160 cycles,     ``s_axi_aresetn`` needs running AXI edges,
+                     ``s_axi_aresetn`` held    which start only after the core reset
+                     4 AXI edges after it
+===================  ========================  ================================================
+
+While ``rst_n`` is low each bank walks its tag sets and writes zeros, with
+a counter modulo 128, so 128 consecutive reset cycles clear every row from
+any start state. The held buffer is not cleared, because the free list and
+link table in flops decide which entries are valid.
+
+Core reset alone
+  clears every core register: intake, crossbar, router, banks, gather,
+  repacker, counters, the seed (to 0) and the error capture. Every
+  fragment, release and partial warp inside the unit is discarded. The
+  divider is cleared, so ``axi_clk`` and ``axi_clk_out`` stop. The AXI-side
+  registers (``CTRL``, ``FLUSH_TIMEOUT``) and the AXI slave are frozen, not
+  reset, and a transfer in flight completes after the clock returns.
+  ``frag_ready``, ``rel_ready`` and ``launch_valid`` are 0 during the reset.
+
+AXI reset alone
+  resets the AXI slave, ``CTRL`` and ``FLUSH_TIMEOUT``. It never changes
+  the seed, the counters or the error capture, which are core registers,
+  so pixels that are busy keep their bank and set. ``INTAKE_EN`` goes to
+  0, so intake stops, while fragments already inside drain and releases
+  are still taken. A transfer in flight is abandoned. The AXI ready and
+  valid outputs are 0 during the reset.
+
+Both together
+  give a core reset followed by an AXI reset. ``s_axi_aresetn`` is
+  released at least 4 AXI edges after ``rst_n``, so the slave sees its
+  reset on running edges.
+
+The system must finish or kill every launched warp and discard its pending
+releases before ``rst_n`` is released. A release of a fragment launched
+before a core reset could otherwise free a pixel that is busy again with a
+new fragment. The testbench's shader model keeps this rule and asserts it.
+
+Verification
+============
+
+Reference model and testbench
+-----------------------------
+
+A Python reference model gives the launched fragments, order rules and
+counters for any input trace. The self-checking top-level testbench is
+written from the interface specification and checks the unit against the
+model and the interface rules. Test inputs that the project writes are
+kept in ``tests/cases/``.
+
+===================  =========================================================
+run                  what it does
+===================  =========================================================
+``workload``         the throughput window and overdraw described above,
+                     prints the three figures, gives activity for power
+``latency``          lone releases on an idle unit, ``FLUSH_TIMEOUT`` 0,
+                     prints ``FIGURE release_latency_cycles``
+``overlap``          same-pixel lookups and releases at every spacing from
+                     one to four cycles, and two lanes on one bank
+``full_tables``      fills one set past four ways, one bank's held buffer
+                     and one retry queue, with same-pixel fragments queued
+``launch_stall``     ``launch_ready`` low for long stretches, ready lists
+                     and held buffers fill, intake backs up
+``flush``            partial warps with ``FLUSH_EN`` 0 and 1 and several
+                     timeouts
+``errors``           wrong lanes and releases of pixels that are not busy,
+                     capture and W1C clear, unmapped addresses
+``seed``             seed writes while busy, while fragments are travelling
+                     and when quiescent, then traffic with the new seed
+``reset_core``       ``rst_n`` alone at minimum length, in mid-traffic,
+                     from a random state, with an access in the first cycle
+                     after it
+``reset_axi``        ``s_axi_aresetn`` alone at minimum length in
+                     mid-traffic and in each cycle of a transfer
+``reset_both``       both resets together, and ``rst_n`` in each cycle of
+                     a core-to-AXI transfer
+``shift``            scan shift and capture on the netlist through every
+                     chain, with the stated ``scan_en`` timing
+===================  =========================================================
+
+Model checking
+--------------
+
+The ordering rules are model-checked in Murphi before the bank RTL is
+written, at the smallest size at which requests collide.
+
+- A message model covers fragments, launches and releases of a few pixels,
+  including a core reset. A message that a state does not expect is an
+  error. It checks that a pixel has at most one launched, unreleased
+  fragment, that fragments of a pixel launch in arrival order, and that
+  the system cannot deadlock.
+- A pipeline model covers one bank cycle by cycle with T0 to T2, the set
+  and link bypasses, the reservation, the ready list and the retry queue
+  rules, with the tables cut to the fewest sets, ways and entries at which
+  lookups and releases collide. It checks the same properties and that no
+  held entry is lost or used twice.
+
+Each model states the sizes it uses and what it leaves out. Each
+counterexample found becomes a testbench case. ``make model`` runs them
+outside CI.
+
+Own scripts
+-----------
+
+Our own scripts cover what the sign-off command does not measure: the
+scan shift simulation through every chain on the final netlist, a
+four-state simulation in which no control output is unknown after reset,
+flat timing across the hierarchy, core skew and insertion delay, stagger
+edge spacing, Vt mix, utilization and chain balance.
