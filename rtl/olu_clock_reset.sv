@@ -1,0 +1,90 @@
+// Clock entry, stagger-group clock muxes, AXI clock divider and reset pipeline.
+module olu_clock_reset
+  import olu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [NUM_COLUMNS-1:0] scan_clk,
+  input  logic                   scan_mode,
+  input  logic                   scan_en,
+  output logic [NUM_COLUMNS-1:0] group_clk,
+  output logic                   axi_clk,
+  output logic                   axi_clk_out,
+  output logic [NUM_COLUMNS-1:0] column_rst_n,
+  output logic                   core_rst_n
+);
+
+  // GROUP CLOCKS
+  // In capture every group takes scan_clk0; in shift each group takes its own
+  // staggered clock.
+  olu_clock_mux u_group0_mode_mux (
+    .clk0    (clk),
+    .clk1    (scan_clk[0]),
+    .select  (scan_mode),
+    .clk_out (group_clk[0])
+  );
+
+  for (genvar k = 1; k < NUM_COLUMNS; k++) begin : g_group
+    logic scan_group_clk;
+
+    olu_clock_mux u_shift_mux (
+      .clk0    (scan_clk[0]),
+      .clk1    (scan_clk[k]),
+      .select  (scan_en),
+      .clk_out (scan_group_clk)
+    );
+
+    olu_clock_mux u_mode_mux (
+      .clk0    (clk),
+      .clk1    (scan_group_clk),
+      .select  (scan_mode),
+      .clk_out (group_clk[k])
+    );
+  end
+
+  // RESET PIPELINE
+  // Three stages on group 0, then one register per column and one for the top,
+  // so every part leaves reset on the same edge.
+  logic [2:0] reset_stage;
+
+  always_ff @(posedge group_clk[0]) begin
+    reset_stage <= {reset_stage[1:0], rst_n};
+    core_rst_n  <= reset_stage[2];
+  end
+
+  for (genvar k = 0; k < NUM_COLUMNS; k++) begin : g_column_reset
+    logic column_reset_q;
+
+    always_ff @(posedge group_clk[k]) begin
+      column_reset_q <= reset_stage[2];
+    end
+
+    assign column_rst_n[k] = column_reset_q;
+  end
+
+  // AXI CLOCK
+  // The divider stops while the core is in reset, which freezes the control
+  // logic and its master instead of resetting them.
+  logic axi_divide;
+
+  always_ff @(posedge group_clk[0]) begin
+    if (!core_rst_n) begin
+      axi_divide <= 1'b0;
+    end else begin
+      axi_divide <= !axi_divide;
+    end
+  end
+
+  olu_clock_mux u_axi_mux (
+    .clk0    (axi_divide),
+    .clk1    (scan_clk[0]),
+    .select  (scan_mode),
+    .clk_out (axi_clk)
+  );
+
+  olu_clock_buffer u_axi_out_buffer (
+    .clk_in  (axi_clk),
+    .clk_out (axi_clk_out)
+  );
+
+endmodule
