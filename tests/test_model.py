@@ -1,0 +1,174 @@
+import collections
+import os
+import random
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import gen_cases  # noqa: E402
+import olu_ref  # noqa: E402
+
+SEEDS = (0x000, 0x001, 0x155, 0x2AA, 0x3FF, 0x0C7)
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def patch_pairs(x0, y0, seed):
+    pairs = collections.Counter()
+    for y in range(y0, y0 + 32):
+        for x in range(x0, x0 + 32):
+            bank, set_index, _ = olu_ref.pixel_hash(olu_ref.make_key(x, y), seed)
+            pairs[(bank, set_index)] += 1
+    return pairs
+
+
+# HASH OVER SCREEN PATCHES
+@pytest.mark.parametrize("seed", SEEDS)
+@pytest.mark.parametrize("origin", [(0, 0), (32, 0), (1024, 2016), (4064, 4064)])
+def test_aligned_patch_fills_every_pair_once(seed, origin):
+    pairs = patch_pairs(origin[0], origin[1], seed)
+    assert len(pairs) == olu_ref.NUM_BANKS * olu_ref.SETS
+    assert set(pairs.values()) == {1}
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+@pytest.mark.parametrize("origin", [(1, 0), (0, 1), (17, 9), (31, 31), (2000, 3001)])
+def test_misaligned_patch_puts_at_most_four_in_a_set(seed, origin):
+    pairs = patch_pairs(origin[0], origin[1], seed)
+    assert sum(pairs.values()) == 1024
+    assert max(pairs.values()) <= olu_ref.WAYS
+
+
+def test_key_rebuilds_from_tag_index_and_seed():
+    rng = random.Random(7)
+    for _ in range(20000):
+        key = rng.randrange(1 << olu_ref.KEY_W)
+        seed = rng.randrange(1 << olu_ref.INDEX_W)
+        index = olu_ref.pixel_index(key, seed)
+        assert olu_ref.key_from(olu_ref.pixel_tag(key), index, seed) == key
+
+
+def test_quad_never_shares_a_bank():
+    rng = random.Random(11)
+    for _ in range(5000):
+        x = rng.randrange(2048) * 2
+        y = rng.randrange(2048) * 2
+        seed = rng.randrange(1 << olu_ref.INDEX_W)
+        keys = [olu_ref.make_key(x + (lane & 1), y + (lane >> 1)) for lane in range(4)]
+        assert [olu_ref.pixel_lane(key) for key in keys] == [0, 1, 2, 3]
+        banks = [olu_ref.pixel_hash(key, seed)[0] for key in keys]
+        assert len({((bank >> 2) & 1, bank & 1) for bank in banks}) == 4
+
+
+def test_hash_vectors_match_model():
+    with open(os.path.join(CASES, "hash_vectors.hex")) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == gen_cases.HEADER
+    vectors = lines[1:]
+    assert len(vectors) == 256
+    for line in vectors:
+        assert len(line) == 15
+        value = int(line, 16)
+        assert value >> 58 == 0
+        seed = value >> 48
+        key = (value >> 24) & olu_ref.KEY_MASK
+        bank = (value >> 21) & 0x7
+        set_index = (value >> 14) & 0x7F
+        tag = value & 0x3FFF
+        assert olu_ref.pixel_hash(key, seed) == (bank, set_index, tag)
+        assert olu_ref.key_from(tag, (set_index << 3) | bank, seed) == key
+
+
+# ORDER AND EXACTLY ONCE
+def overlap_run(seed, round_trip, tables=True):
+    rng = random.Random(seed)
+    trace = olu_ref.overlap_trace(rng, cycles=600, pixel_count=24, fill=0.9, span=16)
+    result = olu_ref.run(trace, seed=seed, round_trip=round_trip, tables=tables)
+    return trace, result
+
+
+@pytest.mark.parametrize("seed,round_trip", [(0, 1), (0x155, 16), (0x3FF, 64), (0x0C7, 200)])
+def test_per_pixel_launch_order(seed, round_trip):
+    trace, result = overlap_run(seed, round_trip)
+    assert result.chained > len(trace) // 2
+    arrival = collections.defaultdict(list)
+    for _, lane, fragment in trace:
+        arrival[(olu_ref.fragment_key(fragment), lane)].append(olu_ref.fragment_payload(fragment))
+    launched = collections.defaultdict(list)
+    for launch in result.launches:
+        launched[(olu_ref.fragment_key(launch.fragment), launch.intake_lane)].append(
+            olu_ref.fragment_payload(launch.fragment))
+    assert launched == arrival
+    assert olu_ref.check_launches(trace, result.launches) == []
+
+
+@pytest.mark.parametrize("seed", [0, 0x2AA])
+def test_every_fragment_launched_exactly_once(seed):
+    trace, result = overlap_run(seed, round_trip=32)
+    launched = collections.Counter(launch.fragment for launch in result.launches)
+    assert launched == collections.Counter(fragment for _, _, fragment in trace)
+    assert sum(len(lanes) for _, lanes in result.warps) == len(trace)
+    assert all(1 <= len(lanes) <= olu_ref.WARP_LANES for _, lanes in result.warps)
+    assert result.dropped == 0
+
+
+def test_one_busy_fragment_per_pixel():
+    trace, result = overlap_run(5, round_trip=48)
+    busy_until = {}
+    for launch in result.launches:
+        key = olu_ref.fragment_key(launch.fragment)
+        assert busy_until.get(key, -1) <= launch.cycle
+        busy_until[key] = launch.cycle + 48
+
+
+def test_check_finds_swapped_and_lost_fragments():
+    trace, result = overlap_run(3, round_trip=8)
+    launches = list(result.launches)
+    by_pixel = collections.defaultdict(list)
+    for position, launch in enumerate(launches):
+        by_pixel[olu_ref.fragment_key(launch.fragment)].append(position)
+    first, second = next(positions for positions in by_pixel.values() if len(positions) > 1)[:2]
+    swapped = list(launches)
+    swapped[first], swapped[second] = swapped[second], swapped[first]
+    assert olu_ref.check_launches(trace, swapped)
+    assert olu_ref.check_launches(trace, launches[:-1])
+    assert olu_ref.check_launches(trace, launches + launches[:1])
+
+
+def test_overlap_cases_match_model():
+    trace = olu_ref.read_trace(os.path.join(CASES, "overlap_trace.hex"))
+    assert trace == gen_cases.overlap_trace()
+    with open(os.path.join(CASES, "overlap_expected.hex")) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == gen_cases.HEADER
+    assert lines[1:] == gen_cases.expected_lines(trace)
+    assert len(lines) - 1 == len(trace)
+    result = olu_ref.run(trace)
+    assert olu_ref.check_launches(trace, result.launches) == []
+
+
+# THROUGHPUT
+def test_full_rate_from_empty_tables():
+    bound = olu_ref.throughput_bound()
+    assert bound["cycles_full_rate"] == 1024
+    result = olu_ref.run(olu_ref.stream_trace(2 * bound["cycles_full_rate"]), round_trip=64)
+    rate, interval = olu_ref.measure(result, bound["cycles_full_rate"])
+    assert rate == pytest.approx(4.0, abs=0.01)
+    assert interval <= bound["warp_interval_full_rate"] + 0.1
+
+
+def test_release_rate_bounds_sustained_intake():
+    result = olu_ref.run(olu_ref.stream_trace(6144), round_trip=64)
+    late = sum(1 for cycle in result.intake_cycles if 4096 <= cycle < 6144)
+    assert late / 2048 <= olu_ref.NUM_RELEASE + 0.05
+
+
+def test_trace_file_round_trip():
+    trace = [(3, 1, olu_ref.make_fragment(0x000001, 0xABCDE)), (65535, 3, (1 << 64) - 1)]
+    lines = [olu_ref.trace_line(*item) for item in trace]
+    assert all(len(line) == 21 for line in lines)
+    assert olu_ref.parse_trace(["// comment"] + lines) == trace
+    with pytest.raises(ValueError):
+        olu_ref.parse_trace(["0" * 20])
