@@ -1,0 +1,53 @@
+include = "signoff/olu_bank.limits.toml"
+design = "designs/olu_bank.json"
+
+[files]
+synth = "build/olu_bank/synth/olu_bank.v"
+def = "build/olu_bank/final/olu_bank.def"
+gds = "build/olu_bank/final/olu_bank.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/olu_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/olu_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/olu_bank/capture.sdc"]
+
+# PORT BUDGETS
+# Every partition port is registered on both sides, and the top takes 65% of the period.
+[[timing.port]]
+name = ["rst_n", "lookup_*", "release_*", "wake_*", "stat_*"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2222]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+# The kit's models of both SRAMs OR new data into old and the two-port one has single-port pins.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
