@@ -20,6 +20,43 @@ sdc = ["constraints/goby_olu/shift.sdc"]
 name = "capture"
 sdc = ["constraints/goby_olu/capture.sdc"]
 
+# PORT BUDGETS BEYOND THE LOCKED ONES
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# In func and capture the scan ports keep the shift budget's share of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2222]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# The tester drives and strobes the functional ports 2 ns from scan_clk0 in the scan modes.
+[[timing.port]]
+name = ["frag_*", "rel_*", "launch_*", "s_axi_*", "axi_clk_out"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# scan_en settles 250 ps after the fall of scan_clk3.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk", "scan_clk*", "scan_mode", "scan_en", "axi_clk_out"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # MACROS
 # The kit's models of both SRAMs OR new data into old and the two-port one has single-port pins.
 [[macro]]

@@ -35,6 +35,19 @@ output_ns = [0.0, 0.2222]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The partition's scan_en settles 245 ps before the next group 0 edge in shift.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 9.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # MACROS
 # The kit's models of both SRAMs OR new data into old and the two-port one has single-port pins.
 [[macro]]

@@ -1,0 +1,47 @@
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# FRAGMENT PORTS
+set fragment_inputs [get_ports -filter "direction == input" frag_*]
+set fragment_outputs [get_ports -filter "direction == output" frag_*]
+set_input_delay {*}$core_clock -max 500 $fragment_inputs
+set_input_delay {*}$core_clock -min 0 $fragment_inputs
+set_output_delay {*}$core_clock -max 500 $fragment_outputs
+set_output_delay {*}$core_clock -min 0 $fragment_outputs
+
+# RELEASE PORTS
+set release_inputs [get_ports -filter "direction == input" rel_*]
+set release_outputs [get_ports -filter "direction == output" rel_*]
+set_input_delay {*}$core_clock -max 610 $release_inputs
+set_input_delay {*}$core_clock -min 0 $release_inputs
+set_output_delay {*}$core_clock -max 610 $release_outputs
+set_output_delay {*}$core_clock -min 0 $release_outputs
+
+# LAUNCH PORTS
+set launch_inputs [get_ports -filter "direction == input" launch_*]
+set launch_outputs [get_ports -filter "direction == output" launch_*]
+set_input_delay {*}$core_clock -max 445 $launch_inputs
+set_input_delay {*}$core_clock -min 0 $launch_inputs
+set_output_delay {*}$core_clock -max 445 $launch_outputs
+set_output_delay {*}$core_clock -min 0 $launch_outputs
+
+# RESET
+# The reset has no budget of its own. Half the period keeps it timed into the pipeline at the clock entry.
+set_input_delay {*}$core_clock -max 555 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+
+# AXI PORTS
+# The AXI master runs on axi_clk_out, so these budgets count from that clock at the pin.
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay -clock axi_clk_out -max 1100 $axi_inputs
+set_input_delay -clock axi_clk_out -min 0 $axi_inputs
+set_output_delay -clock axi_clk_out -max 1100 $axi_outputs
+set_output_delay -clock axi_clk_out -min 0 $axi_outputs
+
+# SCAN PORTS
+# The tester's 2 ns in shift is a fifth of the scan period, and the same share keeps them timed in functional mode.
+set_input_delay {*}$core_clock -max 222.2 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 222.2 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

@@ -1,0 +1,2 @@
+source constraints/olu_bank/view.sdc
+source constraints/common/drivers.sdc

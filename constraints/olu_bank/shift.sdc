@@ -1,0 +1,10 @@
+source constraints/olu_bank/scan_clock.sdc
+source constraints/common/drivers.sdc
+source constraints/olu_bank/boundary.sdc
+
+# SCAN ENABLE
+# scan_en settles at the top's pin 250 ps after the fall of scan_clk3 (8750 ps) and must reach the registers
+# before the next edge of group 0 (10000 ps). Of the 700 ps left after uncertainty, 65% is the top's.
+set bank_clock [at_mean_arrival clk]
+set_input_delay {*}$bank_clock -max 9455 [get_ports scan_en]
+set_input_delay {*}$bank_clock -min 0 [get_ports scan_en]
