@@ -24,19 +24,19 @@ PINS 8 ;
       + PORT
         + LAYER M6 ( -19980 -144 ) ( 19980 144 )
         + FIXED ( 21060 30000 ) N ;
-    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + FIXED ( 4044 62390 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + FIXED ( 8076 62390 ) N ;
+        + FIXED ( 4044 62390 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + FIXED ( 12108 62390 ) N ;
+        + FIXED ( 8076 62390 ) N ;
     - lookup_valid + NET lookup_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -250 ) ( 12 250 )
+        + FIXED ( 12108 62390 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
         + FIXED ( 16140 62390 ) N ;
