@@ -3,6 +3,7 @@
   "files": [
     "rtl/olu_pkg.sv",
     "rtl/olu_clock_gate.sv",
+    "rtl/olu_gated_register.sv",
     "rtl/olu_tag_ram.sv",
     "rtl/olu_held_ram.sv",
     "rtl/olu_bank_input.sv",

@@ -1,6 +1,7 @@
 BANK_DIR     := $(BUILD)/olu_bank
 BANK_RESULTS := $(BANK_DIR)/orfs/results/asap7/olu_bank/base
 BANK_LIB_DIR := $(BANK_DIR)/lib
+BANK_FINAL_DIR := $(BANK_DIR)/final
 BANK_THREADS := 8
 BANK_SDC     ?= constraints/olu_bank/flow.sdc
 BANK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -52,6 +53,10 @@ BANK_FLOORPLAN_INPUTS = $(BANK_DIR)/synth/olu_bank.v $(BANK_SDC_FILES) flow/olu_
   flow/olu_bank/scan_swap.tcl flow/olu_bank/abstract.tcl
 BANK_PLACE_INPUTS = $(BANK_DIR)/floorplan.sha flow/olu_bank/scan_stitch.tcl flow/olu_bank/scan_enable_tree.tcl
 BANK_REPORT_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/report_place.tcl
+BANK_CTS_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/pre_cts.tcl flow/olu_bank/post_cts.tcl flow/olu_bank/report_stage.tcl
+BANK_GRT_INPUTS = $(BANK_DIR)/cts.sha
+BANK_ROUTE_INPUTS = $(BANK_DIR)/grt.sha
+BANK_FINAL_INPUTS = $(BANK_DIR)/route.sha
 
 $(BANK_DIR)/synth.sha: bank-stamp-force | $(BANK_LIBS)
 	$(call bank-stamp,$(BANK_SYNTH_INPUTS),$(BANK_DONT_USE))
@@ -65,6 +70,18 @@ $(BANK_DIR)/place.sha: bank-stamp-force $(BANK_RESULTS)/2_floorplan.odb
 $(BANK_DIR)/report.sha: bank-stamp-force $(BANK_RESULTS)/3_place.odb
 	$(call bank-stamp,$(BANK_REPORT_INPUTS),)
 
+$(BANK_DIR)/cts.sha: bank-stamp-force $(BANK_RESULTS)/3_place.odb
+	$(call bank-stamp,$(BANK_CTS_INPUTS),)
+
+$(BANK_DIR)/grt.sha: bank-stamp-force $(BANK_RESULTS)/4_cts.odb
+	$(call bank-stamp,$(BANK_GRT_INPUTS),)
+
+$(BANK_DIR)/route.sha: bank-stamp-force $(BANK_RESULTS)/5_1_grt.odb
+	$(call bank-stamp,$(BANK_ROUTE_INPUTS),)
+
+$(BANK_DIR)/final.sha: bank-stamp-force $(BANK_RESULTS)/5_route.odb
+	$(call bank-stamp,$(BANK_FINAL_INPUTS),)
+
 # STAGES
 $(BANK_RESULTS)/1_synth.odb: $(BANK_DIR)/synth.sha
 	$(bank-synth-recipe)
@@ -75,14 +92,30 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_DIR)/floorplan.sha
 $(BANK_RESULTS)/3_place.odb: $(BANK_DIR)/place.sha
 	$(bank-place-recipe)
 
+$(BANK_RESULTS)/4_cts.odb: $(BANK_DIR)/cts.sha
+	$(bank-cts-recipe)
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_DIR)/grt.sha
+	$(bank-grt-recipe)
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_DIR)/route.sha
+	$(bank-route-recipe)
+
+$(BANK_FINAL_DIR)/olu_bank.def: $(BANK_DIR)/final.sha
+	$(bank-final-recipe)
+
 # The placed DEF, for signoff --early and the checks, and the slow-corner report.
 $(BANK_DIR)/olu_bank_placed.def: $(BANK_DIR)/report.sha
 	$(bank-report-recipe)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-grt bank-route bank-final
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-place: $(BANK_RESULTS)/3_place.odb $(BANK_DIR)/olu_bank_placed.def
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+bank-final: $(BANK_FINAL_DIR)/olu_bank.def
 
 # CHECKS AFTER PLACEMENT
 bank-check: bank-place

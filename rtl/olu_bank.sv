@@ -1,4 +1,4 @@
-// Pending-table bank: orders the fragments of the pixels that hash to it.
+// Pending-table bank that orders the fragments of the pixels hashed to it.
 module olu_bank
   import olu_pkg::*;
 (
@@ -227,7 +227,6 @@ module olu_bank
   olu_bank_stat u_stat (
     .clk            (clk),
     .rst_n          (rst_n),
-    .lookup_start   (head_take),
     .t2_append      (t2_append),
     .t2_take        (t2_take),
     .t2_free        (t2_free),
@@ -242,12 +241,15 @@ module olu_bank
     .read_pending   (read_pending),
     .wake_valid     (wake_valid),
     .stat_idle      (stat_idle),
-    .stat_lookup    (stat_lookup),
     .stat_chain     (stat_chain),
     .stat_retry     (stat_retry),
     .stat_drop      (stat_drop),
     .stat_drop_data (stat_drop_data)
   );
+
+  // A queue slot frees exactly when its lookup enters T0 for the first
+  // time, so the credit register also drives the lookup pulse.
+  assign stat_lookup = lookup_credit;
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;

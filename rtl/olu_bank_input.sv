@@ -35,13 +35,12 @@ module olu_bank_input
   logic [DEPTH-1:0]        slot_valid;
   logic [PTR_W-1:0]        write_ptr;
   logic [PTR_W-1:0]        read_ptr;
-  logic [DEPTH-1:0]        slot_clk;
   logic [FRAG_W-1:0]       slot_data [DEPTH];
   logic [SET_W-1:0]        slot_set [DEPTH];
 
   // LOOKUP QUEUE
-  // The slots are the port registers: the top sends only with a credit, so
-  // the slot at the write pointer is always free.
+  // The slots serve as the port registers. The top sends only with a
+  // credit, so the slot at the write pointer is always free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid    <= '0;
@@ -67,23 +66,15 @@ module olu_bank_input
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    olu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (lookup_valid && write_ptr == PTR_W'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk[i])
+    olu_gated_register #(
+      .WIDTH (FRAG_W + SET_W)
+    ) u_slot (
+      .clk      (clk),
+      .load     (lookup_valid && write_ptr == PTR_W'(i)),
+      .scan_en  (scan_en),
+      .data_in  ({lookup_set, lookup_data}),
+      .data_out ({slot_set[i], slot_data[i]})
     );
-
-    logic [FRAG_W-1:0] data_q;
-    logic [SET_W-1:0]  set_q;
-
-    always_ff @(posedge slot_clk[i]) begin
-      data_q <= lookup_data;
-      set_q  <= lookup_set;
-    end
-
-    assign slot_data[i] = data_q;
-    assign slot_set[i]  = set_q;
   end
 
   assign head_valid = slot_valid[read_ptr];

@@ -6,7 +6,6 @@ module olu_bank_stat
   input  logic               rst_n,
 
   // EVENTS
-  input  logic               lookup_start,
   input  logic               t2_append,
   input  logic               t2_take,
   input  logic               t2_free,
@@ -25,7 +24,6 @@ module olu_bank_stat
 
   // PARTITION PORTS
   output logic               stat_idle,
-  output logic               stat_lookup,
   output logic               stat_chain,
   output logic               stat_retry,
   output logic               stat_drop,
@@ -61,7 +59,6 @@ module olu_bank_stat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_idle      <= 1'b0;
-      stat_lookup    <= 1'b0;
       stat_chain     <= 1'b0;
       stat_retry     <= 1'b0;
       stat_drop      <= 1'b0;
@@ -69,7 +66,6 @@ module olu_bank_stat
     end else begin
       stat_idle   <= busy_count == '0 && held_count == '0 && input_empty && !pipe_busy && queue_empty
                      && !read_pending && !wake_valid;
-      stat_lookup <= lookup_start;
       stat_chain  <= t2_append;
       stat_retry  <= t2_queue_new;
       stat_drop   <= t2_drop;

@@ -36,7 +36,6 @@ module olu_chain
   localparam int GROUP_W = HELD_DEPTH / GROUPS;
 
   logic [HELD_W-1:0]       link [HELD_DEPTH];
-  logic [HELD_DEPTH-1:0]   link_clk;
   logic [HELD_DEPTH-1:0]   free;
   logic [HELD_W-1:0]       ready_tail;
 
@@ -59,20 +58,15 @@ module olu_chain
   assign link_data  = chain_append ? chain_entry : ready_entry;
 
   for (genvar r = 0; r < HELD_DEPTH; r++) begin : g_link
-    olu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (link_write && link_row == HELD_W'(r)),
-      .scan_en   (scan_en),
-      .gated_clk (link_clk[r])
+    olu_gated_register #(
+      .WIDTH (HELD_W)
+    ) u_link (
+      .clk      (clk),
+      .load     (link_write && link_row == HELD_W'(r)),
+      .scan_en  (scan_en),
+      .data_in  (link_data),
+      .data_out (link[r])
     );
-
-    logic [HELD_W-1:0] link_q;
-
-    always_ff @(posedge link_clk[r]) begin
-      link_q <= link_data;
-    end
-
-    assign link[r] = link_q;
   end
 
   assign pop_next   = link[pop_head];

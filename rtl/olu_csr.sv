@@ -30,7 +30,8 @@ module olu_csr
   output logic [SEED_W-1:0]                     seed,
   output logic                                  intake_enable,
   output logic                                  flush_enable,
-  output logic [15:0]                           flush_timeout,
+  output logic                                  flush_timeout_zero,
+  output logic [15:0]                           flush_timeout_less_one,
 
   // EVENTS
   input  logic [NUM_LANES-1:0]                  fragment_event,
@@ -111,6 +112,7 @@ module olu_csr
 
   // Core side
   logic                      axi_running;
+  logic [15:0]               flush_timeout;
   logic                      seed_seen;
   logic                      clear_seen;
   logic                      error_clear_seen;
@@ -135,11 +137,7 @@ module olu_csr
   logic [SRC_W-1:0]          error_source;
   logic [KEY_W-1:0]          error_key;
 
-  //==========================================================================
-  // AXI CLOCK DOMAIN
-  //==========================================================================
-
-  // HANDSHAKES
+  // AXI CLOCK DOMAIN: HANDSHAKES
   // One write and one read at a time. A complete write is performed before a
   // read that is waiting with it, so the read returns the new value.
   assign s_axi_awready = axi_live && !write_address_full;
@@ -304,22 +302,24 @@ module olu_csr
     end
   end
 
-  //==========================================================================
-  // CORE CLOCK DOMAIN
-  //==========================================================================
-
-  // CONFIGURATION COPIES
+  // CORE CLOCK DOMAIN: CONFIGURATION COPIES
   // AXI-side registers are taken from the second cycle after a core reset
   // on, after the AXI clock has had an edge; until then they may still hold
-  // values from before an AXI reset.
+  // values from before an AXI reset. The crossing is a plain copy. The flush
+  // timer wants the limit less one and a zero flag, formed a cycle later
+  // here, away from the east cap.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_running   <= 1'b0;
-      intake_enable <= 1'b0;
-      flush_enable  <= 1'b0;
-      flush_timeout <= FLUSH_TIMEOUT_RESET;
+      axi_running            <= 1'b0;
+      intake_enable          <= 1'b0;
+      flush_enable           <= 1'b0;
+      flush_timeout          <= FLUSH_TIMEOUT_RESET;
+      flush_timeout_zero     <= 1'b0;
+      flush_timeout_less_one <= FLUSH_TIMEOUT_RESET - 1'b1;
     end else begin
-      axi_running <= 1'b1;
+      axi_running            <= 1'b1;
+      flush_timeout_zero     <= flush_timeout == '0;
+      flush_timeout_less_one <= flush_timeout - 1'b1;
       if (axi_running) begin
         intake_enable <= ctrl_intake_enable;
         flush_enable  <= ctrl_flush_enable;
@@ -381,8 +381,9 @@ module olu_csr
 
   // COUNTERS
   // Increments are registered first so that each 32-bit add has the cycle.
+  // A clear drops the staged events along with the counts.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || counter_clear) begin
       increment <= '0;
     end else begin
       increment                  <= '0;
@@ -409,17 +410,18 @@ module olu_csr
 
   // FIRST ERROR
   // A wrong lane wins over a drop reported in the same cycle, and the
-  // lowest lane over the others.
+  // lowest lane over the others. A clear re-arms capture in the same cycle,
+  // and the fields keep their values until the next capture.
   always_ff @(posedge clk) begin
-    if (!rst_n || error_clear) begin
+    if (!rst_n) begin
       error_flag   <= 1'b0;
       error_kind   <= '0;
       error_where  <= '0;
       error_source <= '0;
       error_key    <= '0;
-    end else if (!error_flag) begin
+    end else if (!error_flag || error_clear) begin
+      error_flag <= |lane_error_event || drop_found;
       if (|lane_error_event) begin
-        error_flag   <= 1'b1;
         error_kind   <= ERROR_WRONG_LANE;
         error_source <= '0;
         for (int i = NUM_LANES - 1; i >= 0; i--) begin
@@ -429,7 +431,6 @@ module olu_csr
           end
         end
       end else if (drop_found) begin
-        error_flag   <= 1'b1;
         error_kind   <= ERROR_DROPPED;
         error_where  <= 2'(drop_found_port);
         error_source <= drop_found_release[REL_W-1:KEY_W];

@@ -28,8 +28,12 @@ module olu_gather
 
   logic [NUM_BANKS-1:0]                  head_valid;
   logic [NUM_BANKS-1:0][FRAG_W-1:0]      head_data;
+  logic [NUM_BANKS-1:0]                  head_valid_next;
   logic [NUM_BANKS-1:0]                  picked;
   logic [NUM_BANKS-1:0][RANK_W-1:0]      rank;
+  logic [NUM_BANKS-1:0][RANK_W-1:0]      rank_next;
+  logic [BANK_W:0]                       queued;
+  logic [BANK_W:0]                       queued_next;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0]   ahead;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0]   ahead_next;
   logic [NUM_BANKS-1:0]                  last_pick;
@@ -37,20 +41,43 @@ module olu_gather
 
   // MERGE PICK
   // ahead[b] marks the banks that come before bank b in round-robin order,
-  // so the rank of a bank is one masked count and no rotation is needed.
-  // The first lane_limit banks with a queued wake are taken.
+  // and rank[b] counts the queued wakes among them (up to MERGE_WIDTH). Both
+  // the ranks and the number of queued wakes are registered from the next
+  // state, so the pick starts from flops. The first lane_limit banks with a
+  // queued wake are taken.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_rank
-    always_comb begin
-      rank[b] = '0;
-      for (int c = 0; c < NUM_BANKS; c++) begin
-        if (head_valid[c] && ahead[b][c] && rank[b] != RANK_W'(MERGE_WIDTH)) begin
-          rank[b] = rank[b] + 1'b1;
-        end
-      end
-    end
-
     assign picked[b]    = head_valid[b] && rank[b] < RANK_W'(lane_limit);
     assign last_pick[b] = picked[b] && rank[b] == RANK_W'(merge_count - 1'b1);
+  end
+
+  function automatic logic [RANK_W-1:0] count_ahead(input logic [NUM_BANKS-1:0] valid,
+                                                    input logic [NUM_BANKS-1:0] earlier);
+    logic [RANK_W-1:0] total;
+    total = '0;
+    for (int c = 0; c < NUM_BANKS; c++) begin
+      if (valid[c] && earlier[c] && total != RANK_W'(MERGE_WIDTH)) begin
+        total = total + 1'b1;
+      end
+    end
+    return total;
+  endfunction
+
+  always_comb begin
+    queued_next = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rank_next[b] = count_ahead(head_valid_next, ahead_next[b]);
+      queued_next  = queued_next + (BANK_W + 1)'(head_valid_next[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank   <= '0;
+      queued <= '0;
+    end else begin
+      rank   <= rank_next;
+      queued <= queued_next;
+    end
   end
 
   // Merge lane m carries rank m - lane_rotate, which is where the repacker
@@ -89,20 +116,12 @@ module olu_gather
       end
       ahead_next = ahead_next | ({(NUM_BANKS * NUM_BANKS){last_pick[last]}} & order_after);
     end
-    if (!(|picked)) begin
+    if (merge_count == '0) begin
       ahead_next = ahead;
     end
   end
 
-  // The count is taken from the queue heads alone, ahead of the pick
-  always_comb begin
-    logic [BANK_W:0] queued;
-    queued = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      queued = queued + (BANK_W + 1)'(head_valid[b]);
-    end
-    merge_count = (queued < (BANK_W + 1)'(lane_limit)) ? 3'(queued) : lane_limit;
-  end
+  assign merge_count = (queued < (BANK_W + 1)'(lane_limit)) ? 3'(queued) : lane_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,12 +182,13 @@ module olu_gather
         wake_credit[b] <= 1'b0;
       end else begin
         count          <= count - COUNT_W'(picked[b]) + COUNT_W'(wake_valid[b]);
-        head_valid[b]  <= wake_valid[b] || count > COUNT_W'(1) || (count == COUNT_W'(1) && !picked[b]);
+        head_valid[b]  <= head_valid_next[b];
         wake_credit[b] <= picked[b];
       end
     end
 
-    assign head_data[b] = entry[0];
+    assign head_valid_next[b] = wake_valid[b] || count > COUNT_W'(1) || (count == COUNT_W'(1) && !picked[b]);
+    assign head_data[b]       = entry[0];
     assign bank_busy[b] = head_valid[b] || wake_credit[b];
 
     // CHECKS
@@ -180,5 +200,20 @@ module olu_gather
   end
 
   assign empty = !(|bank_busy);
+
+  // CHECKS
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        rank_registered: assert (rank[b] == count_ahead(head_valid, ahead[b]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      queued_registered: assert (32'(queued) == $countones(head_valid));
+    end
+  end
 
 endmodule

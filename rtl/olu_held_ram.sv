@@ -1,4 +1,4 @@
-// Held-fragment buffer: one 256 x 64 single-port SRAM macro.
+// Held-fragment buffer in one single-port SRAM macro.
 module olu_held_ram (
   input  logic        clk,
   input  logic        enable,

@@ -31,30 +31,31 @@ module olu_intake
   logic [NUM_LANES-1:0] lane_busy;
 
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane
-    logic              ready_q;
-    logic              main_valid;
-    logic              skid_valid;
-    logic [FRAG_W-1:0] main_data;
-    logic [FRAG_W-1:0] skid_data;
-    logic [FRAG_W-1:0] port_data;
-    logic              accept;
-    logic              pop;
-    logic              main_from_skid;
-    logic              main_load;
-    logic              skid_load;
-    logic              main_valid_next;
-    logic              skid_valid_next;
-    logic              main_clk;
-    logic              skid_clk;
+    logic                 ready_q;
+    logic                 main_valid;
+    logic                 skid_valid;
+    logic [FRAG_W-1:0]    main_data;
+    logic [FRAG_W-1:0]    skid_data;
+    logic [FRAG_W-1:0]    port_data;
+    logic                 accept;
+    logic                 pop;
+    logic                 main_from_skid;
+    logic                 main_load;
+    logic                 skid_load;
+    logic                 main_valid_next;
+    logic                 skid_valid_next;
+    logic                 main_clk;
+    logic                 skid_clk;
 
-    logic              hash_valid;
-    logic              hash_new;
-    logic              hash_lane_error;
-    logic [FRAG_W-1:0] hash_fragment;
+    logic                 accept_event;
+    logic                 lane_error;
+    logic                 in_skid;
+    logic                 hash_valid;
+    logic [FRAG_W-1:0]    hash_fragment;
     logic [NUM_BANKS-1:0] hash_bank;
-    logic [SET_W-1:0]  hash_set;
-    logic [INDEX_W-1:0] index;
-    logic              hash_clk;
+    logic [SET_W-1:0]     hash_set;
+    logic [INDEX_W-1:0]   index;
+    logic                 hash_clk;
 
     assign port_data = frag_data[i*FRAG_W +: FRAG_W];
 
@@ -82,6 +83,23 @@ module olu_intake
 
     always_ff @(posedge clk) begin
       ready_q <= port_rst_n && rst_n && intake_enable && !skid_valid_next;
+    end
+
+    // HANDSHAKE EVENTS
+    // Lane i carries pixels with {y[0], x[0]} == i; a stray one is counted
+    // and still processed. Its key is read from whichever entry took it.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        accept_event <= 1'b0;
+        lane_error   <= 1'b0;
+      end else begin
+        accept_event <= accept;
+        lane_error   <= accept && {port_data[12], port_data[0]} != LANE_W'(i);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      in_skid <= skid_load;
     end
 
     olu_clock_gate u_main_gate (
@@ -114,10 +132,8 @@ module olu_intake
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hash_valid <= 1'b0;
-        hash_new   <= 1'b0;
       end else begin
         hash_valid <= pop || (hash_valid && !lane_taken[i]);
-        hash_new   <= pop;
       end
     end
 
@@ -128,13 +144,10 @@ module olu_intake
       .gated_clk (hash_clk)
     );
 
-    // Lane i carries pixels with {y[0], x[0]} == i; a stray one is flagged and
-    // still processed.
     always_ff @(posedge hash_clk) begin
-      hash_fragment   <= main_data;
-      hash_bank       <= NUM_BANKS'(1) << index[BANK_W-1:0];
-      hash_set        <= index[INDEX_W-1:BANK_W];
-      hash_lane_error <= {main_data[12], main_data[0]} != LANE_W'(i);
+      hash_fragment <= main_data;
+      hash_bank     <= NUM_BANKS'(1) << index[BANK_W-1:0];
+      hash_set      <= index[INDEX_W-1:BANK_W];
     end
 
     assign frag_ready[i]       = ready_q;
@@ -142,9 +155,9 @@ module olu_intake
     assign lane_fragment[i]    = hash_fragment;
     assign lane_bank[i]        = hash_bank;
     assign lane_set[i]         = hash_set;
-    assign fragment_event[i]   = hash_new;
-    assign lane_error_event[i] = hash_new && hash_lane_error;
-    assign lane_key[i]         = hash_fragment[KEY_W-1:0];
+    assign fragment_event[i]   = accept_event;
+    assign lane_error_event[i] = lane_error;
+    assign lane_key[i]         = in_skid ? skid_data[KEY_W-1:0] : main_data[KEY_W-1:0];
     assign lane_busy[i]        = main_valid || hash_valid;
   end
 

@@ -7,7 +7,8 @@ module olu_repacker
   input  logic                                  port_rst_n,      // rst_n as it arrives at the port
   input  logic                                  scan_en,
   input  logic                                  flush_enable,
-  input  logic [15:0]                           flush_timeout,
+  input  logic                                  flush_timeout_zero,
+  input  logic [15:0]                           flush_timeout_less_one,
 
   // FROM THE GATHER
   input  logic [MERGE_WIDTH-1:0]                merge_valid,
@@ -37,6 +38,8 @@ module olu_repacker
   logic                                 warp_full;
   logic                                 flush_due;
   logic                                 transfer;
+  logic                                 move_wanted;
+  logic                                 move_certain;
   logic [WARP_LANES-1:0][FRAG_W-1:0]    assembly;
   logic [WARP_LANES-1:0]                assembly_clk;
   logic                                 launch_clk;
@@ -45,20 +48,27 @@ module olu_repacker
   logic [15:0]                          idle_step;
   logic                                 timeout_reached;
   logic                                 timeout_zero;
+  logic                                 flush_on;
   logic [15:0]                          timeout_less_one;
 
   // TRANSFER
-  // A warp moves to the launch register only while that register is empty,
-  // so the decision and the write base depend on registers alone and
-  // launch_ready reaches only the valid flag.
-  assign warp_full = fill == WARP_COUNT_W'(WARP_LANES);
-  assign flush_due = flush_enable && fill != '0 && timeout_reached;
-  assign transfer  = !launch_valid && (warp_full || flush_due);
-  assign base      = transfer ? '0 : fill[POS_W-1:0];
+  // A warp moves when the launch register is empty or hands over its warp
+  // on this edge. Only the move depends on launch_ready. The write base and
+  // the lane limit assume no move while the register is full, and no lanes
+  // are taken in a cycle whose move is still open, so launch_ready never
+  // reaches the gather.
+  assign warp_full     = fill == WARP_COUNT_W'(WARP_LANES);
+  assign flush_due     = flush_on && fill != '0 && timeout_reached;
+  assign move_wanted   = warp_full || flush_due;
+  assign move_certain  = move_wanted && !launch_valid;
+  assign transfer      = move_wanted && (!launch_valid || launch_ready);
+  assign base          = move_certain ? '0 : fill[POS_W-1:0];
 
   always_comb begin
-    if (transfer) begin
+    if (move_certain) begin
       lane_limit = 3'(MERGE_WIDTH);
+    end else if (move_wanted) begin
+      lane_limit = '0;
     end else if (fill > WARP_COUNT_W'(WARP_LANES - MERGE_WIDTH)) begin
       lane_limit = 3'(WARP_LANES - fill);
     end else begin
@@ -70,7 +80,10 @@ module olu_repacker
 
   // ASSEMBLY BUFFER
   // The gather rotates its picks so that assembly lane j always takes merge
-  // lane j mod MERGE_WIDTH.
+  // lane j mod MERGE_WIDTH. The picks fill merge lanes from the rotation
+  // upward, so the count alone tells which lanes are written. In reset every
+  // lane and the launch register load the merge lanes, which are 0 without
+  // a pick, so the launch port holds no unknown value after reset.
   assign lane_rotate = base[SEL_W-1:0];
 
   for (genvar j = 0; j < WARP_LANES; j++) begin : g_lane
@@ -79,11 +92,11 @@ module olu_repacker
     logic [FRAG_W-1:0] lane_q;
 
     assign offset = POS_W'(j) - base;
-    assign write  = offset < POS_W'(MERGE_WIDTH) && merge_valid[j % MERGE_WIDTH];
+    assign write  = offset < POS_W'(merge_count);
 
     olu_clock_gate u_lane_gate (
       .clk       (clk),
-      .enable    (write),
+      .enable    (write || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (assembly_clk[j])
     );
@@ -102,13 +115,17 @@ module olu_repacker
   // idle stops counting once the limit is reached.
   assign idle_step = timeout_reached ? idle : idle + 1'b1;
 
+  // Local copies of the settings, so the long wires from the control
+  // registers end in flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      timeout_zero      <= 1'b0;
-      timeout_less_one  <= '0;
+      flush_on         <= 1'b0;
+      timeout_zero     <= 1'b0;
+      timeout_less_one <= '0;
     end else begin
-      timeout_zero      <= flush_timeout == '0;
-      timeout_less_one  <= flush_timeout - 1'b1;
+      flush_on         <= flush_enable;
+      timeout_zero     <= flush_timeout_zero;
+      timeout_less_one <= flush_timeout_less_one;
     end
   end
 
@@ -132,7 +149,7 @@ module olu_repacker
   // LAUNCH REGISTER
   olu_clock_gate u_launch_gate (
     .clk       (clk),
-    .enable    (transfer),
+    .enable    (transfer || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (launch_clk)
   );
@@ -169,6 +186,14 @@ module olu_repacker
       merge_in_limit: assert (merge_count <= lane_limit);
       merge_counted:  assert (32'(merge_count) == $countones(merge_valid));
       fill_in_range:  assert (fill <= WARP_COUNT_W'(WARP_LANES));
+    end
+  end
+
+  for (genvar m = 0; m < MERGE_WIDTH; m++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        merge_filled: assert (merge_valid[m] == (3'(SEL_W'(m - lane_rotate)) < merge_count));
+      end
     end
   end
 

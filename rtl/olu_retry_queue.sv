@@ -46,9 +46,8 @@ module olu_retry_queue
   logic [PAIRS-1:0]      same;                  // slots a and b hold one set
   logic [SET_W-1:0]      slot_set [SLOTS];
   logic [FRAG_W-1:0]     slot_data [SLOTS];
-  logic [SLOTS-1:0]      slot_clk;
 
-  logic [SLOTS-1:0]      older [SLOTS];         // older[a][b]: a joined before b
+  logic [SLOTS-1:0]      older [SLOTS];         // slot a joined before slot b
   logic [SLOTS-1:0]      same_set [SLOTS];
   logic [SLOTS-1:0]      blocked;
   logic [SLOTS-1:0]      eligible;
@@ -190,23 +189,15 @@ module olu_retry_queue
 
   // SLOT STORAGE
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    olu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (insert && free_pick[i]),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk[i])
+    olu_gated_register #(
+      .WIDTH (FRAG_W + SET_W)
+    ) u_slot (
+      .clk      (clk),
+      .load     (insert && free_pick[i]),
+      .scan_en  (scan_en),
+      .data_in  ({insert_set, insert_data}),
+      .data_out ({slot_set[i], slot_data[i]})
     );
-
-    logic [FRAG_W-1:0] data_q;
-    logic [SET_W-1:0]  set_q;
-
-    always_ff @(posedge slot_clk[i]) begin
-      data_q <= insert_data;
-      set_q  <= insert_set;
-    end
-
-    assign slot_data[i] = data_q;
-    assign slot_set[i]  = set_q;
   end
 
   // CHECKS

@@ -46,8 +46,8 @@ module olu_router
   // rel_ready drops only for a port whose register will hold a release that
   // cannot move on, because its hash stage lost the bank to the other port.
   for (genvar j = 0; j < NUM_RELEASE; j++) begin : g_port
-    logic port_clk;
-    logic hash_clk;
+    logic               port_clk;
+    logic               hash_clk;
     logic [REL_W-1:0]   port_release_q;
     logic [REL_W-1:0]   hash_release_q;
     logic [BANK_W-1:0]  hash_bank_q;

@@ -1,4 +1,4 @@
-// Bank pipeline: arbitration (T0), tag read and compare (T1), tag write (T2).
+// Tag pipeline of a bank, from arbitration to the tag write.
 module olu_tag_pipe
   import olu_pkg::*;
 (
@@ -74,7 +74,7 @@ module olu_tag_pipe
   logic [FRAG_W-1:0]   t1_data;
   logic [HELD_W-1:0]   t1_entry;
   logic [2:0]          t1_slot;
-  logic                near_t2;          // same set as the op in T2
+  logic                near_t2;          // same set as the operation in T2
   logic                near_last;        // same set as the row written at the last edge
   logic                t1_queued_set;    // the queue held this set at T0
   logic [63:0]         tag_rdata [2];
@@ -291,8 +291,8 @@ module olu_tag_pipe
   end
 
   // T2 CHAIN POP
-  // The pixel keeps its way and passes to the woken fragment; the next
-  // link becomes the chain head.
+  // The pixel keeps its way and now belongs to the woken fragment. The
+  // next link becomes the chain head.
   assign pop_head    = t2_head;
   assign pop_chained = t2_head != t2_tail;
 

@@ -1,4 +1,4 @@
-// Tag array of two ways: one 128 x 64 two-port register file macro.
+// Two ways of the tag array in one two-port register file macro.
 module olu_tag_ram (
   input  logic        clk,
 

@@ -23,9 +23,13 @@ module olu_xbar
 
   localparam int CREDIT_W = $clog2(LOOKUP_CREDITS + 1);
 
-  // Spine registers at columns 0 to NUM_COLUMNS-2 feed the lookup registers of
-  // the next column; column 0 loads its lookup registers from the pick.
-  localparam int SPINE_STAGES = NUM_COLUMNS - 1;
+  // Columns 0 and 1 load their lookup registers straight from the pick at
+  // the west end. Spine registers at columns 1 to NUM_COLUMNS-2 feed the
+  // lookup registers of the next column, so column k sees a lookup
+  // max(k, 1) cycles after the pick and the credit loop of column 3 is 6
+  // cycles. With 4 credits that leaves one spare at a lookup every second
+  // cycle, for a burst or a cycle lost to a release in the bank.
+  localparam int SPINE_STAGES = NUM_COLUMNS - 2;
 
   logic [NUM_BANKS-1:0][NUM_LANES-1:0] grant;
   logic [NUM_BANKS-1:0]                bank_pick;
@@ -37,9 +41,9 @@ module olu_xbar
 
   // PER-BANK PICK
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pick
-    logic [NUM_LANES-1:0] request;
-    logic [LANE_W-1:0]    last_lane;
-    logic [CREDIT_W-1:0]  credits;
+    logic [NUM_LANES-1:0]   request;
+    logic [LANE_W-1:0]      last_lane;
+    logic [CREDIT_W-1:0]    credits;
     logic [2*NUM_LANES-1:0] request_twice;
     logic [2*NUM_LANES-1:0] rotated;
 
@@ -107,38 +111,40 @@ module olu_xbar
   end
 
   // COLUMN LOOKUP REGISTERS
-  // The pick of a bank in column k travels k spine stages beside the lanes.
+  // The pick of a bank in column k > 0 travels k - 1 spine stages beside the
+  // lanes.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     localparam int COLUMN = b / 2;
+    localparam int STAGES = (COLUMN > 0) ? COLUMN - 1 : 0;
     logic               stage_valid;
     logic [FRAG_W-1:0]  stage_fragment;
     logic [SET_W-1:0]   stage_set;
 
-    if (COLUMN == 0) begin : g_direct
+    if (STAGES == 0) begin : g_direct
       assign stage_valid    = bank_pick[b];
       assign stage_fragment = lane_fragment[pick_lane[b]];
       assign stage_set      = lane_set[pick_lane[b]];
     end else begin : g_delayed
-      logic [COLUMN-1:0]             valid_line;
-      logic [COLUMN-1:0][LANE_W-1:0] lane_line;
+      logic [STAGES-1:0]             valid_line;
+      logic [STAGES-1:0][LANE_W-1:0] lane_line;
       logic [LANE_W-1:0]             stage_lane;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           valid_line <= '0;
         end else begin
-          valid_line <= COLUMN'({valid_line, bank_pick[b]});
+          valid_line <= STAGES'({valid_line, bank_pick[b]});
         end
       end
 
       always_ff @(posedge clk) begin
-        lane_line <= (COLUMN * LANE_W)'({lane_line, pick_lane[b]});
+        lane_line <= (STAGES * LANE_W)'({lane_line, pick_lane[b]});
       end
 
-      assign stage_valid    = valid_line[COLUMN-1];
-      assign stage_lane     = lane_line[COLUMN-1];
-      assign stage_fragment = spine_fragment[COLUMN-1][stage_lane];
-      assign stage_set      = spine_set[COLUMN-1][stage_lane];
+      assign stage_valid    = valid_line[STAGES-1];
+      assign stage_lane     = lane_line[STAGES-1];
+      assign stage_fragment = spine_fragment[STAGES-1][stage_lane];
+      assign stage_set      = spine_set[STAGES-1][stage_lane];
     end
 
     always_ff @(posedge clk) begin
