@@ -43,7 +43,7 @@ Resets
 Scan
 ====
 
-The block has 160 scan chains (``scan_in[159:0]``, ``scan_out[159:0]``),
+The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``),
 16 per partition and 32 for the top, none longer than 250 flops and
 balanced within 10%. These counts are planned and are confirmed at the
 first scan insertion. Shift uses four stagger groups with rising edges at
@@ -52,7 +52,7 @@ first scan insertion. Shift uses four stagger groups with rising edges at
 =====  ===============================  ===================================
 group  logic                            chains
 =====  ===============================  ===================================
-0      top, ``u_bank0``, ``u_bank1``    128 to 159, 0 to 31
+0      top, ``u_bank0``, ``u_bank1``    128 to 168, 0 to 31
 1      ``u_bank2``, ``u_bank3``         32 to 63
 2      ``u_bank4``, ``u_bank5``         64 to 95
 3      ``u_bank6``, ``u_bank7``         96 to 127

@@ -173,13 +173,13 @@ the port's clock, in and out alike.
      - 1 while shifting, southwest corner
    * - ``scan_in``
      - in
-     - 160
+     - 169
      - group clock
      - 2 ns
      - chain inputs, over the channels
    * - ``scan_out``
      - out
-     - 160
+     - 169
      - group clock
      - 2 ns
      - chain outputs, over the channels

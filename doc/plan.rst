@@ -595,9 +595,10 @@ insertion must cross groups, the crossing gets a lockup latch.
 
 - Each chain holds at most 250 flops.
 - Chain lengths are balanced within 10% over the whole block.
-- The plan is 16 chains per bank and 32 for the top, 160 in all
-  (``SCAN_CHAINS``). These counts follow from the first scan-inserted flop
-  count and are changed in the package if needed.
+- There are 16 chains per bank and 41 for the top, 169 in all
+  (``SCAN_CHAINS``). The counts follow from the first scan-inserted flop
+  counts (3,734 flops per bank and about 9,570 in the top), which put every
+  chain at 233 or 234 flops.
 - Group 0 therefore has 64 chains (32 top, 16 each for ``u_bank0`` and
   ``u_bank1``), and groups 1 to 3 have 32 each.
 - ``scan_in[16 b + c]`` and ``scan_out[16 b + c]`` serve chain c of

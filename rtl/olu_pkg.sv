@@ -32,7 +32,7 @@ package olu_pkg;
 
   // SCAN
   localparam int BANK_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS  = 32;
+  localparam int TOP_SCAN_CHAINS  = 41;
   localparam int SCAN_CHAINS      = NUM_BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // HASH

@@ -23,8 +23,8 @@ set_input_delay {*}$last_group -clock_fall -min 0 [get_ports scan_en]
 
 # SCAN PORTS
 # Each chain is timed against the scan clock of its own group. Bank b holds chains 16b to 16b+15 and sits in
-# group b/2, and the top's own chains 128 to 159 are in group 0.
-set group_chains {0 {0 31 128 159} 1 {32 63} 2 {64 95} 3 {96 127}}
+# group b/2, and the top's own chains 128 to 168 are in group 0.
+set group_chains {0 {0 31 128 168} 1 {32 63} 2 {64 95} 3 {96 127}}
 dict for {group ranges} $group_chains {
   set chain_clock [at_mean_arrival scan_clk$group]
   foreach {first last} $ranges {
