@@ -1,4 +1,4 @@
-include = "signoff/goby_olu.limits.toml"
+include = ["signoff/goby_olu.limits.toml", "signoff/goby_olu.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -80,3 +80,10 @@ name = "olu_bank"
 lef = "build/olu_bank/views/olu_bank.lef"
 gds = "build/olu_bank/final/olu_bank.gds"
 lib = { slow = "build/olu_bank/views/olu_bank_slow.lib", fast = "build/olu_bank/views/olu_bank_fast.lib", typical = "build/olu_bank/views/olu_bank_typical.lib" }
+
+# POWER
+# The functional peak workload accesses every SRAM each cycle (3 mW each). The bump feed points are in the
+# generated include.
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram_256x64 = 3.0

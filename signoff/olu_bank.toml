@@ -64,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# POWER
+# The functional peak workload accesses every SRAM each cycle (3 mW each).
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram_256x64 = 3.0
