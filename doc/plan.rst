@@ -247,8 +247,22 @@ entry keeps its place until its retry succeeds.
 - A new lookup joins the queue behind the others when its key matches a
   queued entry or a queue-bound lookup in T0 to T2, or when its set has
   queued entries.
-- When the queue is full, new lookups wait in the input queue and the
-  bank's credits stop.
+- A new lookup enters T0 only while the queued entries and the lookups in
+  T0 to T2 together stay within the queue's 8 entries, because each of
+  them may still go to the queue. When the queue is full, new lookups wait
+  in the input queue and the bank's credits stop.
+- The queue-join check is made in T1, against the queue and the lookup in
+  T2.
+- Each set has a retry-allowed flag. A release that clears a busy way in
+  the set sets it at T2. A failed retry clears it, and so does a lookup
+  that finds the set full and becomes the head of an empty queue.
+- A miss at T2 takes the wake register ahead of the ready list.
+
+The ordering models settled the admission count: counting only the queued
+entries lets two lookups of a released set be admitted while the queue
+holds one entry, and both can then be queue-bound, so the queue
+overflows. The models also showed the two-deep set bypass and the link
+bypass to be needed, each by a counterexample when removed.
 
 The first two rules keep a queued fragment from overtaking an earlier one
 of the same pixel. If two entries of one set could be retried together, a
