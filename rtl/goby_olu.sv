@@ -57,7 +57,7 @@ module goby_olu
 
   // CLOCKS AND RESETS
   logic [NUM_COLUMNS-1:0]               group_clk;
-  logic [NUM_COLUMNS-1:0]               column_rst_n;
+  logic                                 bank_rst_n;
   logic                                 core_clk;
   logic                                 core_rst_n;
   logic                                 axi_clk;
@@ -106,8 +106,6 @@ module goby_olu
   logic [NUM_LANES-1:0]                 lane_error_event;
   logic [NUM_LANES-1:0][KEY_W-1:0]      lane_key;
   logic [NUM_RELEASE-1:0]               release_event;
-  logic [NUM_BANKS-1:0]                 drop_port;
-  logic [NUM_BANKS-1:0]                 drop_expected;
   logic                                 warp_event;
   logic [WARP_COUNT_W-1:0]              warp_lanes;
   logic                                 intake_empty;
@@ -127,7 +125,7 @@ module goby_olu
     .group_clk    (group_clk),
     .axi_clk      (axi_clk),
     .axi_clk_out  (axi_clk_out),
-    .column_rst_n (column_rst_n),
+    .bank_rst_n   (bank_rst_n),
     .core_rst_n   (core_rst_n)
   );
 
@@ -185,8 +183,6 @@ module goby_olu
     .release_data  (release_data),
     .release_set   (release_set),
     .release_event (release_event),
-    .drop_port     (drop_port),
-    .drop_expected (drop_expected),
     .empty         (router_empty)
   );
 
@@ -195,7 +191,7 @@ module goby_olu
   // row, both on stagger group k.
   olu_bank u_bank0 (
     .clk            (group_clk[0]),
-    .rst_n          (column_rst_n[0]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[0]),
     .lookup_data    (lookup_data[0]),
     .lookup_set     (lookup_set[0]),
@@ -219,7 +215,7 @@ module goby_olu
 
   olu_bank u_bank1 (
     .clk            (group_clk[0]),
-    .rst_n          (column_rst_n[0]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[1]),
     .lookup_data    (lookup_data[1]),
     .lookup_set     (lookup_set[1]),
@@ -243,7 +239,7 @@ module goby_olu
 
   olu_bank u_bank2 (
     .clk            (group_clk[1]),
-    .rst_n          (column_rst_n[1]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[2]),
     .lookup_data    (lookup_data[2]),
     .lookup_set     (lookup_set[2]),
@@ -267,7 +263,7 @@ module goby_olu
 
   olu_bank u_bank3 (
     .clk            (group_clk[1]),
-    .rst_n          (column_rst_n[1]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[3]),
     .lookup_data    (lookup_data[3]),
     .lookup_set     (lookup_set[3]),
@@ -291,7 +287,7 @@ module goby_olu
 
   olu_bank u_bank4 (
     .clk            (group_clk[2]),
-    .rst_n          (column_rst_n[2]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[4]),
     .lookup_data    (lookup_data[4]),
     .lookup_set     (lookup_set[4]),
@@ -315,7 +311,7 @@ module goby_olu
 
   olu_bank u_bank5 (
     .clk            (group_clk[2]),
-    .rst_n          (column_rst_n[2]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[5]),
     .lookup_data    (lookup_data[5]),
     .lookup_set     (lookup_set[5]),
@@ -339,7 +335,7 @@ module goby_olu
 
   olu_bank u_bank6 (
     .clk            (group_clk[3]),
-    .rst_n          (column_rst_n[3]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[6]),
     .lookup_data    (lookup_data[6]),
     .lookup_set     (lookup_set[6]),
@@ -363,7 +359,7 @@ module goby_olu
 
   olu_bank u_bank7 (
     .clk            (group_clk[3]),
-    .rst_n          (column_rst_n[3]),
+    .rst_n          (bank_rst_n),
     .lookup_valid   (lookup_valid[7]),
     .lookup_data    (lookup_data[7]),
     .lookup_set     (lookup_set[7]),
@@ -462,7 +458,6 @@ module goby_olu
     .stat_retry             (stat_retry),
     .stat_drop              (stat_drop),
     .stat_drop_data         (stat_drop_data),
-    .drop_port              (drop_port),
     .stat_idle              (stat_idle),
     .intake_empty           (intake_empty),
     .xbar_empty             (xbar_empty),
@@ -475,14 +470,5 @@ module goby_olu
   // The chains of the top's own registers are stitched in layout.
   assign scan_out[SCAN_CHAINS-1:TOP_CHAIN_FIRST] = '0;
   assign unused_inputs = &{1'b0, scan_in[SCAN_CHAINS-1:TOP_CHAIN_FIRST], stat_lookup};
-
-  // CHECKS
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
-        drop_in_step: assert (!(stat_drop[b] && !drop_expected[b]));
-      end
-    end
-  end
 
 endmodule

@@ -35,6 +35,8 @@ module olu_bank
   output logic [BANK_SCAN_CHAINS-1:0]  scan_out
 );
 
+  logic                local_rst_n;
+
   // Input queue and release register
   logic                head_valid;
   logic [FRAG_W-1:0]   head_data;
@@ -88,10 +90,17 @@ module olu_bank
   logic [HELD_W-1:0]   read_entry;
   logic                read_pending;
 
+  // RESET REGISTER
+  // The pin is the third stage of the reset pipeline. This register is the
+  // fourth, and only its output is used inside the bank.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // INPUT
   olu_bank_input u_input (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .scan_en       (scan_en),
     .lookup_valid  (lookup_valid),
     .lookup_data   (lookup_data),
@@ -113,7 +122,7 @@ module olu_bank
   // TAG PIPELINE
   olu_tag_pipe u_pipe (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .rel_valid      (rel_valid),
     .rel_data       (rel_data),
     .rel_set        (rel_set),
@@ -153,7 +162,7 @@ module olu_bank
   // RETRY QUEUE
   olu_retry_queue u_retry (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .cand_valid   (cand_valid),
     .cand_slot    (cand_slot),
@@ -177,7 +186,7 @@ module olu_bank
   // CHAINS AND FREE LIST
   olu_chain u_chain (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .spare_valid  (spare_valid),
     .spare_entry  (spare_entry),
@@ -201,7 +210,7 @@ module olu_bank
   // WAKE PORT
   olu_wake u_wake (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .wake_valid   (wake_valid),
     .wake_data    (wake_data),
     .wake_credit  (wake_credit),
@@ -226,7 +235,7 @@ module olu_bank
   // STATUS
   olu_bank_stat u_stat (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .t2_append      (t2_append),
     .t2_take        (t2_take),
     .t2_free        (t2_free),

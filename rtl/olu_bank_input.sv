@@ -97,9 +97,20 @@ module olu_bank_input
 
   assign input_empty = ~|slot_valid && !rel_valid;
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && lookup_valid) begin
+    if (rst_n && reset_run > SETS && lookup_valid) begin
       credit_held: assert (!slot_valid[write_ptr]);
     end
   end

@@ -75,9 +75,20 @@ module olu_bank_stat
     end
   end
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_run > SETS) begin
       busy_bound: assert (!(t2_take && busy_count == BUSY_W'(SETS * WAYS)));
       busy_floor: assert (!(t2_free && busy_count == '0));
       held_bound: assert (!(held_write && held_count == HELD_COUNT_W'(HELD_DEPTH)));

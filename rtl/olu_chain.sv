@@ -42,7 +42,8 @@ module olu_chain
   logic                    link_write;
   logic [HELD_W-1:0]       link_row;
   logic [HELD_W-1:0]       link_data;
-  logic [HELD_W-1:0]       ready_next;
+  logic [HELD_W-1:0]       ready_next;       // link of ready_head, kept one step ahead
+  logic [HELD_W-1:0]       ready_after;
 
   logic [GROUPS-1:0]       group_any;
   logic [3:0]              group_first [GROUPS];
@@ -69,8 +70,7 @@ module olu_chain
     );
   end
 
-  assign pop_next   = link[pop_head];
-  assign ready_next = link[ready_head];
+  assign pop_next = link[pop_head];
 
   // READY LIST
   // A pop of the only entry while T2 appends after it takes the appended
@@ -95,6 +95,22 @@ module olu_chain
         ready_valid <= 1'b1;
         ready_head  <= ready_entry;
       end
+    end
+  end
+
+  // NEXT READY ENTRY
+  // The link of the head is read a cycle ahead, from the entry that becomes
+  // the head, so a pop does not chase a pointer through the table. A link
+  // written on the same edge is taken from the write port instead. A new
+  // head from ready_entry is the tail, and its link is written with the
+  // next append, so its stale link is never used.
+  assign ready_after = (link_write && link_row == ready_next) ? link_data : link[ready_next];
+
+  always_ff @(posedge clk) begin
+    if (ready_pop && ready_head != ready_tail) begin
+      ready_next <= ready_after;
+    end else if (link_write && link_row == ready_head) begin
+      ready_next <= link_data;
     end
   end
 
@@ -145,14 +161,26 @@ module olu_chain
     end
   end
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_run > SETS) begin
       one_link_write: assert (!(chain_append && ready_append));
       pop_when_ready: assert (!ready_pop || ready_valid);
       take_when_spare: assert (!spare_take || spare_valid);
       return_held: assert (!return_valid || !free[return_entry]);
       read_held: assert (!read_free || !free[read_entry]);
+      next_prefetched: assert (!ready_valid || ready_head == ready_tail || ready_next == link[ready_head]);
     end
   end
 

@@ -10,7 +10,7 @@ module olu_clock_reset
   output logic [NUM_COLUMNS-1:0] group_clk,
   output logic                   axi_clk,
   output logic                   axi_clk_out,
-  output logic [NUM_COLUMNS-1:0] column_rst_n,
+  output logic                   bank_rst_n,
   output logic                   core_rst_n
 );
 
@@ -43,8 +43,9 @@ module olu_clock_reset
   end
 
   // RESET PIPELINE
-  // Three stages on group 0, then one register per column and one for the top,
-  // so every part leaves reset on the same edge.
+  // Three stages at the corner. The fourth is each bank's own input
+  // register, and core_rst_n is the matching stage for the top's logic, so
+  // every part leaves reset on the same edge.
   logic [2:0] reset_stage;
 
   always_ff @(posedge group_clk[0]) begin
@@ -52,15 +53,7 @@ module olu_clock_reset
     core_rst_n  <= reset_stage[2];
   end
 
-  for (genvar k = 0; k < NUM_COLUMNS; k++) begin : g_column_reset
-    logic column_reset_q;
-
-    always_ff @(posedge group_clk[k]) begin
-      column_reset_q <= reset_stage[2];
-    end
-
-    assign column_rst_n[k] = column_reset_q;
-  end
+  assign bank_rst_n = reset_stage[2];
 
   // AXI CLOCK
   // The divider stops while the core is in reset, which freezes the control

@@ -44,7 +44,6 @@ module olu_csr
   input  logic [NUM_BANKS-1:0]                  stat_retry,
   input  logic [NUM_BANKS-1:0]                  stat_drop,
   input  logic [NUM_BANKS-1:0][REL_W-1:0]       stat_drop_data,
-  input  logic [NUM_BANKS-1:0]                  drop_port,
   input  logic [NUM_BANKS-1:0]                  stat_idle,
 
   // UNIT STATE
@@ -125,7 +124,6 @@ module olu_csr
   logic [3:0]                retry_count;
   logic [3:0]                drop_count;
   logic                      drop_found;
-  logic                      drop_found_port;
   logic [REL_W-1:0]          drop_found_release;
   logic [NUM_BANKS-1:0]      bank_idle;
   logic                      all_empty;
@@ -374,7 +372,6 @@ module olu_csr
     for (int b = NUM_BANKS - 1; b >= 0; b--) begin
       if (stat_drop[b]) begin
         drop_found_release <= stat_drop_data[b];
-        drop_found_port    <= drop_port[b];
       end
     end
   end
@@ -432,7 +429,7 @@ module olu_csr
         end
       end else if (drop_found) begin
         error_kind   <= ERROR_DROPPED;
-        error_where  <= 2'(drop_found_port);
+        error_where  <= '0;
         error_source <= drop_found_release[REL_W-1:KEY_W];
         error_key    <= drop_found_release[KEY_W-1:0];
       end

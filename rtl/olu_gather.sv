@@ -39,6 +39,17 @@ module olu_gather
   logic [NUM_BANKS-1:0]                  last_pick;
   logic [NUM_BANKS-1:0]                  bank_busy;
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // MERGE PICK
   // ahead[b] marks the banks that come before bank b in round-robin order,
   // and rank[b] counts the queued wakes among them (up to MERGE_WIDTH). Both
@@ -193,7 +204,7 @@ module olu_gather
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_run > SETS) begin
         queue_room: assert (!(wake_valid[b] && !picked[b] && count == COUNT_W'(DEPTH)));
       end
     end
@@ -204,14 +215,14 @@ module olu_gather
   // CHECKS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_run > SETS) begin
         rank_registered: assert (rank[b] == count_ahead(head_valid, ahead[b]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_run > SETS) begin
       queued_registered: assert (32'(queued) == $countones(head_valid));
     end
   end

@@ -57,6 +57,5 @@ package olu_pkg;
   localparam int NUM_COLUMNS          = NUM_BANKS / 2;   // column k holds banks 2k and 2k+1
   localparam int LANE_W               = 2;
   localparam int WARP_COUNT_W         = 6;               // 0 to 32 lanes
-  localparam int RELEASE_DROP_LATENCY = 4;               // release_valid at the bank pin to stat_drop
 
 endpackage

@@ -180,9 +180,20 @@ module olu_repacker
 
   assign empty = fill == '0 && !launch_valid;
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_run > SETS) begin
       merge_in_limit: assert (merge_count <= lane_limit);
       merge_counted:  assert (32'(merge_count) == $countones(merge_valid));
       fill_in_range:  assert (fill <= WARP_COUNT_W'(WARP_LANES));
@@ -191,7 +202,7 @@ module olu_repacker
 
   for (genvar m = 0; m < MERGE_WIDTH; m++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_run > SETS) begin
         merge_filled: assert (merge_valid[m] == (3'(SEL_W'(m - lane_rotate)) < merge_count));
       end
     end

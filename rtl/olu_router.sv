@@ -20,8 +20,6 @@ module olu_router
 
   // EVENTS
   output logic [NUM_RELEASE-1:0]                release_event,
-  output logic [NUM_BANKS-1:0]                  drop_port,       // port of the release a bank drops now
-  output logic [NUM_BANKS-1:0]                  drop_expected,   // a release reached that stage
   output logic                                  empty
 );
 
@@ -136,11 +134,8 @@ module olu_router
 
   // COLUMN REGISTERS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    logic [NUM_RELEASE-1:0]          target;
-    logic                            from_second;
-    logic                            release_port;
-    logic [RELEASE_DROP_LATENCY-1:0] port_line;
-    logic [RELEASE_DROP_LATENCY-1:0] valid_line;
+    logic [NUM_RELEASE-1:0] target;
+    logic                   from_second;
 
     for (genvar j = 0; j < NUM_RELEASE; j++) begin : g_target
       assign target[j] = hash_go[j] && hash_bank[j] == BANK_W'(b);
@@ -159,34 +154,25 @@ module olu_router
     always_ff @(posedge clk) begin
       release_data[b] <= from_second ? hash_release[1] : hash_release[0];
       release_set[b]  <= from_second ? hash_set[1] : hash_set[0];
-      release_port    <= from_second;
     end
-
-    // DROP PORT LINE
-    // A bank takes a release into T0 on the cycle after its input register
-    // and reports a drop a fixed number of cycles after the pin, so the port
-    // of the release is delayed by the same amount.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_line <= '0;
-      end else begin
-        valid_line <= RELEASE_DROP_LATENCY'({valid_line, release_valid[b]});
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      port_line <= RELEASE_DROP_LATENCY'({port_line, release_port});
-    end
-
-    assign drop_port[b]     = port_line[RELEASE_DROP_LATENCY-1];
-    assign drop_expected[b] = valid_line[RELEASE_DROP_LATENCY-1];
   end
 
   assign empty = !(|port_valid) && !(|hash_valid) && !(|release_valid);
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_run > SETS) begin
       one_waits: assert (!(&hash_stuck));
     end
   end

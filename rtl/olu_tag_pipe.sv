@@ -355,9 +355,20 @@ module olu_tag_pipe
 
   assign pipe_busy = t1_valid || t2_valid;
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && t1_valid) begin
+    if (rst_n && reset_run > SETS && t1_valid) begin
       one_way_per_pixel: assert ((match & (match - 1'b1)) == '0);
     end
   end

@@ -96,9 +96,20 @@ module olu_wake
     end
   end
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_run > SETS) begin
       credit_bound: assert (credits <= 3'(WAKE_CREDITS));
       one_wake_source: assert (!(read_pending && miss_direct));
     end

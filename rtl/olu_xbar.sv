@@ -39,6 +39,17 @@ module olu_xbar
   logic [SPINE_STAGES-1:0][NUM_LANES-1:0][FRAG_W-1:0] spine_fragment;
   logic [SPINE_STAGES-1:0][NUM_LANES-1:0][SET_W-1:0]  spine_set;
 
+  // CHECK ENABLE
+  // The checks wait for a reset as long as the banks' tag sweep, because the
+  // reset stages power up in an unknown state. Only the checks read reset_run.
+  int reset_run;
+
+  initial reset_run = 0;
+
+  always @(posedge clk) begin
+    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+  end
+
   // PER-BANK PICK
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pick
     logic [NUM_LANES-1:0]   request;
@@ -85,7 +96,7 @@ module olu_xbar
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_run > SETS) begin
         credit_bound: assert (!(lookup_credit[b] && credits == CREDIT_W'(LOOKUP_CREDITS)));
       end
     end
