@@ -1,0 +1,2061 @@
+module goby_olu_tb;
+  import olu_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SCAN_WIDTH = olu_pkg::SCAN_CHAINS;
+  localparam int WARMUP_CYCLES = 64;
+  localparam int WINDOW_CYCLES = 1024;
+  localparam int TILE_QUADS = 256;
+
+  // CLOCKS
+  real period_ns = 1.111;
+  int high_ps = 556;
+  int low_ps = 555;
+  logic clk = 1'b0;
+  logic scan_clk0 = 1'b0;
+  logic scan_clk1 = 1'b0;
+  logic scan_clk2 = 1'b0;
+  logic scan_clk3 = 1'b0;
+
+  initial begin
+    int total_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    total_ps = int'(period_ns * 1000.0);
+    high_ps = (total_ps + 1) / 2;
+    low_ps = total_ps - high_ps;
+    forever begin
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+      #(low_ps / 1000.0);
+    end
+  end
+
+  // DUT PORTS
+  logic rst_n = 1'b0;
+  logic [3:0] frag_valid = '0;
+  logic [3:0] frag_ready;
+  logic [255:0] frag_data = '0;
+  logic [1:0] rel_valid = '0;
+  logic [1:0] rel_ready;
+  logic [79:0] rel_data = '0;
+  logic launch_valid;
+  logic launch_ready = 1'b1;
+  logic [31:0] launch_mask;
+  logic [2047:0] launch_data;
+  logic s_axi_aresetn = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [7:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [7:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic axi_clk_out;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_WIDTH-1:0] scan_in = '0;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  goby_olu dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .frag_valid    (frag_valid),
+    .frag_ready    (frag_ready),
+    .frag_data     (frag_data),
+    .rel_valid     (rel_valid),
+    .rel_ready     (rel_ready),
+    .rel_data      (rel_data),
+    .launch_valid  (launch_valid),
+    .launch_ready  (launch_ready),
+    .launch_mask   (launch_mask),
+    .launch_data   (launch_data),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .axi_clk_out   (axi_clk_out),
+    .scan_clk0     (scan_clk0),
+    .scan_clk1     (scan_clk1),
+    .scan_clk2     (scan_clk2),
+    .scan_clk3     (scan_clk3),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "";
+  longint cycle = 0;
+  longint watchdog_limit = 200000;
+  int errors = 0;
+  bit monitors_on = 1'b0;
+  bit verbose = 1'b0;
+  int reset_low_edges = 0;
+  int release_edges = 0;
+  bit reset_seen = 1'b0;
+  longint axi_edges_at_stop = 0;
+  longint last_release_edge [PORTS] = '{0, 0};
+  logic [1:0] ctrl_shadow = '0;
+  logic [9:0] seed = '0;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+    errors++;
+    $error("%s", message);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input longint target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog expired after %0d cycles", watchdog_limit));
+      $finish;
+    end
+  end
+
+  // SCOREBOARD
+  typedef struct {
+    logic [63:0] data;
+    int seq;
+    int lane;
+    longint accepted;
+  } sent_t;
+
+  sent_t sent [int];
+  int accept_seq [logic [25:0]];   // by lane and pixel, since order across lanes is free
+  int launch_seq [logic [25:0]];
+  int owner [logic [23:0]];
+  longint launch_cycle [int];
+  longint accept_cycle [int];
+  longint release_cycle [int];
+  int next_id = 32'h1000;
+
+  bit log_launches = 1'b0;
+  logic [63:0] launch_log [$];
+  int count_accepted = 0;
+  int count_launched = 0;
+  int count_warps = 0;
+  int count_releases = 0;
+  int count_dropped = 0;
+  int count_lane_errors = 0;
+
+  function automatic longint sent_accept_cycle(input int id);
+    if (!accept_cycle.exists(id)) begin
+      fail($sformatf("fragment %0d was never accepted", id));
+      return 0;
+    end
+    return accept_cycle[id];
+  endfunction
+
+  function automatic logic [63:0] make_fragment(input logic [23:0] key, output int id);
+    id = next_id;
+    next_id++;
+    return {8'(id * 151 + 7), 32'(id), key};
+  endfunction
+
+  function automatic void scoreboard_accept(input logic [63:0] data, input int lane);
+    int id;
+    logic [23:0] key;
+    logic [25:0] lane_key;
+    id = int'(data[55:24]);
+    key = data[23:0];
+    lane_key = {2'(lane), key};
+    if (sent.exists(id)) fail($sformatf("fragment %0d accepted twice", id));
+    if (!accept_seq.exists(lane_key)) accept_seq[lane_key] = 0;
+    sent[id] = '{data: data, seq: accept_seq[lane_key], lane: lane, accepted: cycle};
+    accept_cycle[id] = cycle;
+    accept_seq[lane_key]++;
+    count_accepted++;
+    if (lane != key_lane(key)) count_lane_errors++;
+  endfunction
+
+  function automatic void scoreboard_launch(input logic [63:0] data);
+    int id;
+    logic [23:0] key;
+    logic [25:0] lane_key;
+    id = int'(data[55:24]);
+    key = data[23:0];
+    if (!sent.exists(id)) begin
+      fail($sformatf("launched fragment %016h was never accepted or was already launched", data));
+      return;
+    end
+    if (sent[id].data != data)
+      fail($sformatf("fragment %0d changed: sent %016h, launched %016h", id, sent[id].data, data));
+    lane_key = {2'(sent[id].lane), key};
+    if (!launch_seq.exists(lane_key)) launch_seq[lane_key] = 0;
+    if (sent[id].seq != launch_seq[lane_key])
+      fail($sformatf("pixel %06h out of order: fragment %0d is number %0d, expected number %0d",
+                     key, id, sent[id].seq, launch_seq[lane_key]));
+    if (owner.exists(key))
+      fail($sformatf("pixel %06h: fragment %0d launched before fragment %0d was released",
+                     key, id, owner[key]));
+    owner[key] = id;
+    launch_seq[lane_key]++;
+    if (log_launches) launch_log.push_back(data);
+    sent.delete(id);
+    launch_cycle[id] = cycle;
+    count_launched++;
+    shader_launch(id, key);
+  endfunction
+
+  // FRAGMENT DRIVERS
+  typedef struct {
+    logic [63:0] data;
+    longint at;
+  } frag_item_t;
+
+  frag_item_t lane_queue [LANES][$];
+
+  function automatic int send_fragment(input logic [23:0] key, input int lane = -1,
+                                       input longint at = 0);
+    int id;
+    logic [63:0] data;
+    data = make_fragment(key, id);
+    if (lane < 0) lane = key_lane(key);
+    lane_queue[lane].push_back('{data: data, at: at});
+    return id;
+  endfunction
+
+  function automatic void send_raw(input logic [63:0] data, input int lane, input longint at);
+    lane_queue[lane].push_back('{data: data, at: at});
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int i = 0; i < LANES; i++)
+      if (lane_queue[i].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // SHADER MODEL
+  typedef struct {
+    int id;
+    logic [23:0] key;
+    logic [15:0] source;
+    longint at;
+    int epoch;
+  } release_t;
+
+  release_t release_queue [$];
+  release_t held_release [int];
+  release_t port_item [PORTS];
+  bit [PORTS-1:0] port_busy = '0;
+  bit auto_release = 1'b1;
+  int round_trip = 32;
+  int epoch = 0;
+
+  function automatic void insert_release(input release_t item);
+    int position;
+    position = release_queue.size();
+    while (position > 0 && release_queue[position-1].at > item.at) position--;
+    release_queue.insert(position, item);
+  endfunction
+
+  function automatic void shader_launch(input int id, input logic [23:0] key);
+    release_t item;
+    item = '{id: id, key: key, source: 16'(id), at: cycle + round_trip, epoch: epoch};
+    if (auto_release) release_queue.push_back(item);
+    else held_release[id] = item;
+  endfunction
+
+  function automatic void release_at(input int id, input longint at);
+    release_t item;
+    if (!held_release.exists(id)) begin
+      fail($sformatf("no held release for fragment %0d", id));
+      return;
+    end
+    item = held_release[id];
+    held_release.delete(id);
+    item.at = at;
+    insert_release(item);
+  endfunction
+
+  function automatic void release_all_held();
+    int ids [$];
+    foreach (held_release[id]) ids.push_back(id);
+    foreach (ids[i]) release_at(ids[i], cycle + 1 + i / 2);
+  endfunction
+
+  // A release of a pixel that is not busy carries id -1.
+  function automatic void stray_release(input logic [23:0] key, input logic [15:0] source,
+                                        input longint at);
+    insert_release('{id: -1, key: key, source: source, at: at, epoch: epoch});
+  endfunction
+
+  function automatic void shader_release_done(input release_t item);
+    count_releases++;
+    release_cycle[item.id] = cycle;
+    if (item.id < 0) begin
+      count_dropped++;
+      return;
+    end
+    if (!owner.exists(item.key) || owner[item.key] != item.id)
+      fail($sformatf("release of fragment %0d does not match pixel %06h", item.id, item.key));
+    owner.delete(item.key);
+  endfunction
+
+  // LAUNCH STALLS
+  bit stall_enable = 1'b0;
+  bit force_launch_ready_low = 1'b0;
+  int stall_left = 0;
+  int open_left = 0;
+
+  function automatic bit next_launch_ready();
+    if (force_launch_ready_low) return 1'b0;
+    if (!stall_enable) return 1'b1;
+    if (stall_left > 0) begin
+      stall_left--;
+      if (stall_left == 0) open_left = $urandom_range(40, 4);
+      return 1'b0;
+    end
+    if (open_left > 0) begin
+      open_left--;
+      return 1'b1;
+    end
+    stall_left = $urandom_range(300, 60);
+    return 1'b0;
+  endfunction
+
+  // CORE-SIDE DRIVE
+  // Inputs change just after the falling edge, so the clock-gate latches
+  // and every derived clock see them settled before the next rising edge.
+  // The picosecond of delay lets test threads that woke on the same edge
+  // queue their items first.
+  always @(negedge clk) begin
+    logic [5:0] ready_before;
+    ready_before = {frag_ready, rel_ready};
+    #0.001;
+    workload_refill();
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_queue[i].size() != 0 && lane_queue[i][0].at <= cycle + 1) begin
+        frag_valid[i] = 1'b1;
+        frag_data[64*i +: 64] = lane_queue[i][0].data;
+      end else begin
+        frag_valid[i] = 1'b0;
+      end
+    end
+
+    if (!rst_n) begin
+      port_busy = '0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (rst_n && !port_busy[p] && release_queue.size() != 0 && release_queue[0].at <= cycle + 1) begin
+        port_item[p] = release_queue.pop_front();
+        port_busy[p] = 1'b1;
+        if (port_item[p].epoch != epoch)
+          fail($sformatf("shader model sent a release of fragment %0d from before the core reset",
+                         port_item[p].id));
+      end
+      rel_valid[p] = port_busy[p];
+      rel_data[40*p +: 40] = {port_item[p].source, port_item[p].key};
+    end
+
+    launch_ready = next_launch_ready();
+
+    // ready outputs come from registers, so new inputs must not move them
+    #0.001;
+    if (monitors_on && !scan_mode && {frag_ready, rel_ready} != ready_before)
+      fail("frag_ready or rel_ready followed an input within the cycle");
+  end
+
+  // CORE-SIDE MONITOR
+  bit launch_pending = 1'b0;
+  logic [31:0] pending_mask = '0;
+  logic [2047:0] pending_data = '0;
+  longint window_start = -1;
+  longint window_end = -1;
+  int window_accepts = 0;
+  int window_warps = 0;
+  int window_stalls = 0;
+  longint window_first_stall = -1;
+  bit workload_armed = 1'b0;
+  bit workload_on = 1'b0;
+  int quad_plan [$];
+  int overdraw_first_quad = -1;
+  longint overdraw_start = -1;
+  longint overdraw_end = -1;
+  int overdraw_accepts = 0;
+  int overdraw_launches = 0;
+  int overdraw_repeats = 0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      reset_low_edges++;
+      release_edges = 0;
+    end else begin
+      if (reset_low_edges != 0) reset_seen = reset_low_edges >= RESET_CYCLES;
+      reset_low_edges = 0;
+      if (release_edges < 1000) release_edges++;
+    end
+
+    if (!scan_mode) begin
+      // ports closed from the edge after rst_n is first sampled low until
+      // four edges after it is first sampled high
+      if (reset_low_edges >= 2 || (reset_seen && release_edges >= 1 && release_edges <= 5)) begin
+        if (frag_ready != 0) fail("frag_ready is high during reset");
+        if (rel_ready != 0) fail("rel_ready is high during reset");
+        if (launch_valid) fail("launch_valid is high during reset");
+      end
+      if (reset_seen && release_edges == 10) begin
+        if (rel_ready != 2'b11) fail("rel_ready is not high by the eighth edge after reset");
+        if (ctrl_shadow[0] && frag_ready != 4'hF)
+          fail("frag_ready is not high by the eighth edge after reset");
+      end
+
+      // axi_clk_out stops within 5 core cycles of reset and restarts within 6
+      if (reset_low_edges == 6) axi_edges_at_stop = axi_edges;
+      if (reset_low_edges > 6 && axi_edges != axi_edges_at_stop)
+        fail("axi_clk_out runs during core reset");
+      if (release_edges == 1) axi_edges_at_stop = axi_edges;
+      if (reset_seen && release_edges == 8 && axi_edges == axi_edges_at_stop)
+        fail("axi_clk_out did not restart within 6 cycles of the core reset");
+    end
+
+    if (monitors_on && !scan_mode) begin
+      // outside reset, rel_ready falls only just after a handshake on its port
+      if (rst_n && release_edges > 10)
+        for (int p = 0; p < PORTS; p++)
+          if (!rel_ready[p] && cycle - last_release_edge[p] > 4)
+            fail($sformatf("rel_ready[%0d] low with no recent release on the port", p));
+
+      for (int i = 0; i < LANES; i++) begin
+        if (frag_valid[i] && frag_ready[i]) begin
+          if (lane_queue[i].size() == 0) begin
+            fail($sformatf("lane %0d handshake without a fragment", i));
+          end else begin
+            frag_item_t item;
+            item = lane_queue[i].pop_front();
+            scoreboard_accept(item.data, i);
+            if (workload_armed && window_start < 0) begin
+              window_start = cycle + WARMUP_CYCLES;
+              window_end = window_start + WINDOW_CYCLES;
+            end
+            if (window_start >= 0 && cycle >= window_start && cycle < window_end) window_accepts++;
+            if (overdraw_start >= 0 && cycle >= overdraw_start) overdraw_accepts++;
+          end
+        end
+      end
+
+      if (window_start >= 0 && cycle >= window_start && cycle < window_end
+          && (frag_valid & ~frag_ready) != 0) begin
+        if (window_stalls == 0) window_first_stall = cycle;
+        window_stalls++;
+        if (verbose)
+          for (int i = 0; i < LANES; i++)
+            if (frag_valid[i] && !frag_ready[i])
+              $display("workload: edge %0d lane %0d held back, pixel %06h bank %0d", cycle, i,
+                       frag_data[64*i +: 24], key_bank(frag_data[64*i +: 24], seed));
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (rel_valid[p] && rel_ready[p]) begin
+          last_release_edge[p] = cycle;
+          port_busy[p] = 1'b0;
+          shader_release_done(port_item[p]);
+        end
+      end
+
+      if (launch_pending && rst_n && reset_low_edges == 0) begin
+        if (!launch_valid) fail("launch_valid fell before launch_ready");
+        else if (launch_mask != pending_mask || launch_data != pending_data)
+          fail("launch_mask or launch_data changed while waiting for launch_ready");
+      end
+      launch_pending = 1'b0;
+      if (launch_valid) begin
+        if (launch_mask == 0 || (launch_mask & (launch_mask + 32'd1)) != 0)
+          fail($sformatf("launch_mask %08h does not fill from lane 0 upward", launch_mask));
+        if (launch_ready) begin
+          count_warps++;
+          for (int i = 0; i < WARP_LANES; i++)
+            if (launch_mask[i]) scoreboard_launch(launch_data[64*i +: 64]);
+          if (window_start >= 0 && cycle >= window_start && cycle < window_end) window_warps++;
+          if (overdraw_start >= 0 && cycle >= overdraw_start && overdraw_end < 0)
+            overdraw_launches += $countones(launch_mask);
+        end else begin
+          launch_pending = 1'b1;
+          pending_mask = launch_mask;
+          pending_data = launch_data;
+        end
+      end
+    end
+  end
+
+  // AXI MASTER
+  // The master runs on axi_clk_out, so a core reset freezes it with the
+  // control logic. Inputs change a fifth of a core period after the falling
+  // AXI edge, which is itself a core rising edge.
+  bit aw_done = 1'b0;
+  bit w_done = 1'b0;
+  bit b_done = 1'b0;
+  bit ar_done = 1'b0;
+  bit r_done = 1'b0;
+  logic [1:0] b_resp = '0;
+  logic [1:0] r_resp = '0;
+  logic [31:0] r_value = '0;
+  int axi_reset_edges = 0;
+  longint axi_edges = 0;
+  longint aw_edge = 0;
+  longint w_edge = 0;
+  longint b_edge = 0;
+  longint ar_edge = 0;
+  longint r_edge = 0;
+  longint axi_reset_edge = -1;
+  bit axi_write_busy = 1'b0;
+  bit axi_read_busy = 1'b0;
+
+  always @(posedge axi_clk_out) begin
+    axi_edges++;
+    if (!scan_mode) begin
+      if (!s_axi_aresetn) axi_reset_edges++;
+      else axi_reset_edges = 0;
+      if (axi_reset_edges == 1) axi_reset_edge = axi_edges;
+      if (s_axi_awvalid && s_axi_awready && !aw_done) begin
+        aw_done = 1'b1;
+        aw_edge = axi_edges;
+      end
+      if (s_axi_wvalid && s_axi_wready && !w_done) begin
+        w_done = 1'b1;
+        w_edge = axi_edges;
+      end
+      if (s_axi_bvalid && s_axi_bready && !b_done) begin
+        if (!(aw_done && w_done)) fail("write response before address and data");
+        b_done = 1'b1;
+        b_edge = axi_edges;
+        b_resp = s_axi_bresp;
+      end
+      if (s_axi_arvalid && s_axi_arready && !ar_done) begin
+        ar_done = 1'b1;
+        ar_edge = axi_edges;
+      end
+      if (s_axi_rvalid && s_axi_rready && !r_done) begin
+        if (!ar_done) fail("read data before read address");
+        r_done = 1'b1;
+        r_edge = axi_edges;
+        r_resp = s_axi_rresp;
+        r_value = s_axi_rdata;
+      end
+      if (monitors_on && axi_reset_edges > 1) begin
+        if (s_axi_awready || s_axi_wready || s_axi_arready)
+          fail("AXI ready is high while s_axi_aresetn is low");
+        if (s_axi_bvalid || s_axi_rvalid)
+          fail("AXI response valid while s_axi_aresetn is low");
+      end
+    end
+  end
+
+  task automatic axi_edge();
+    @(negedge axi_clk_out);
+    #(0.2 * period_ns);
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data,
+                           output logic [1:0] resp, input logic [3:0] strobe = 4'hF);
+    longint start;
+    axi_edge();
+    while (!s_axi_aresetn) axi_edge();
+    axi_write_busy = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = 1'b1;
+    resp = RESP_NONE;
+    start = axi_edges;
+    forever begin
+      axi_edge();
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done) s_axi_wvalid = 1'b0;
+      if (b_done) begin
+        resp = b_resp;
+        if (aw_edge - start > 2 || w_edge - start > 2)
+          fail($sformatf("write to %02h: awready or wready low on an idle slave", address));
+        if (b_edge - (aw_edge > w_edge ? aw_edge : w_edge) > 5)
+          fail($sformatf("write to %02h: bvalid later than 4 AXI cycles", address));
+        break;
+      end
+      if (!s_axi_aresetn) break;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    axi_write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data,
+                          output logic [1:0] resp);
+    longint start;
+    axi_edge();
+    while (!s_axi_aresetn) axi_edge();
+    axi_read_busy = 1'b1;
+    ar_done = 1'b0;
+    r_done = 1'b0;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b1;
+    resp = RESP_NONE;
+    data = '0;
+    start = axi_edges;
+    forever begin
+      axi_edge();
+      if (ar_done) s_axi_arvalid = 1'b0;
+      if (r_done) begin
+        resp = r_resp;
+        data = r_value;
+        if (ar_edge - start > 2) fail($sformatf("read of %02h: arready low on an idle slave", address));
+        if (r_edge - ar_edge > 5) fail($sformatf("read of %02h: rvalid later than 4 AXI cycles", address));
+        break;
+      end
+      if (!s_axi_aresetn) break;
+    end
+    s_axi_arvalid = 1'b0;
+    axi_read_busy = 1'b0;
+  endtask
+
+  task automatic write_reg(input logic [7:0] address, input logic [31:0] data,
+                           input logic [1:0] expect_resp = RESP_OKAY);
+    logic [1:0] resp;
+    axi_write(address, data, resp);
+    if (address == REG_CTRL && resp === RESP_OKAY) ctrl_shadow = data[1:0];
+    if (resp !== expect_resp)
+      fail($sformatf("write of %08h to %02h answered %0d, expected %0d", data, address, resp,
+                     expect_resp));
+  endtask
+
+  task automatic read_reg(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("read of %02h answered %0d", address, resp));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] value,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data,
+                     value, mask));
+  endtask
+
+  task automatic wait_quiescent(input int limit = 4000);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      polls++;
+      if (polls > limit) begin
+        fail("STATUS.QUIESCENT never set");
+        return;
+      end
+    end while (!status[0]);
+  endtask
+
+  // RESETS
+  task automatic forget_core_state();
+    sent.delete();
+    accept_seq.delete();
+    launch_seq.delete();
+    owner.delete();
+    release_queue.delete();
+    held_release.delete();
+    count_accepted = 0;
+    count_launched = 0;
+    count_warps = 0;
+    count_releases = 0;
+    count_dropped = 0;
+    count_lane_errors = 0;
+    launch_pending = 1'b0;
+    epoch++;
+    seed = '0;
+  endtask
+
+  // Core reset at its minimum length. The shader model discards every
+  // release it still owes before rst_n rises.
+  task automatic core_reset(input int length = RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(length - 1);
+    @(negedge clk);
+    forget_core_state();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset(input int length = AXI_RESET_CYCLES);
+    axi_edge();
+    s_axi_aresetn = 1'b0;
+    ctrl_shadow = '0;
+    repeat (length) @(posedge axi_clk_out);
+    axi_edge();
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // Both resets from the start state, s_axi_aresetn released four AXI
+  // cycles after rst_n.
+  task automatic reset_both(input int length = RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    wait_cycles(length - 1);
+    @(negedge clk);
+    forget_core_state();
+    rst_n = 1'b1;
+    monitors_on = 1'b1;
+    ctrl_shadow = '0;
+    repeat (AXI_RESET_CYCLES) @(posedge axi_clk_out);
+    axi_edge();
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  task automatic start_unit(input logic [31:0] ctrl = CTRL_INTAKE | CTRL_FLUSH);
+    reset_both();
+    expect_reg(REG_ID, ID_VALUE);
+    write_reg(REG_CTRL, ctrl);
+  endtask
+
+  // Waits until the number of fragments taken but not launched has not
+  // risen for the given number of cycles.
+  task automatic wait_inside_peak(input int quiet, input int limit, output int most);
+    int still;
+    most = 0;
+    still = 0;
+    for (int t = 0; t < limit && still < quiet; t++) begin
+      @(negedge clk);
+      if (sent.size() > most) begin
+        most = sent.size();
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+  endtask
+
+  // DRAIN AND FINAL CHECKS
+  task automatic drain(input int limit = 20000);
+    longint deadline;
+    deadline = cycle + limit;
+    auto_release = 1'b1;
+    release_all_held();
+    while (!(lanes_empty() && sent.size() == 0 && owner.size() == 0 && release_queue.size() == 0
+             && port_busy == 0)) begin
+      if (cycle > deadline) begin
+        fail($sformatf("drain: %0d fragments never launched, %0d pixels busy, %0d releases queued",
+                       sent.size(), owner.size(), release_queue.size()));
+        foreach (sent[id])
+          $display("  not launched: fragment %0d pixel %06h lane %0d accepted at %0d", id,
+                   sent[id].data[23:0], sent[id].lane, sent[id].accepted);
+        return;
+      end
+      @(negedge clk);
+    end
+    wait_cycles(40);
+    if (launch_valid) fail("a warp launched after every fragment had been launched");
+  endtask
+
+  task automatic check_counters(input bit idle = 1'b1);
+    expect_reg(REG_CNT_FRAGMENTS, count_accepted);
+    expect_reg(REG_CNT_RELEASES, count_releases);
+    expect_reg(REG_CNT_WARPS, count_warps);
+    expect_reg(REG_CNT_LANES, count_launched);
+    expect_reg(REG_CNT_DROPPED, count_dropped);
+    expect_reg(REG_CNT_LANE_ERRORS, count_lane_errors);
+    if (idle) expect_reg(REG_STATUS, 32'h0000_FF00, 32'h0000_FF00);
+  endtask
+
+  // RANDOM TRAFFIC
+  // A pool of pixels spread over lanes and banks; same-pixel overlap comes
+  // from drawing the pool repeatedly.
+  logic [23:0] pool [$];
+  int serial = 1;
+
+  function automatic logic [23:0] new_pixel(input int lane, input int bank, input int set);
+    logic [23:0] key;
+    key = pixel_for(lane, bank, set, serial, seed);
+    serial++;
+    return key;
+  endfunction
+
+  function automatic void make_pool(input int size);
+    pool.delete();
+    for (int n = 0; n < size; n++)
+      pool.push_back(new_pixel(n % LANES, $urandom_range(BANKS - 1), $urandom_range(SETS - 1)));
+  endfunction
+
+  task automatic random_traffic(input int count, input int gap_max);
+    longint at;
+    at = cycle + 1;
+    for (int n = 0; n < count; n++) begin
+      void'(send_fragment(pool[$urandom_range(pool.size() - 1)], -1, at));
+      if ($urandom_range(3) == 0) at += $urandom_range(gap_max);
+    end
+  endtask
+
+  // WORKLOAD
+  // Quads walk aligned 32 x 32 tiles in raster order, one quad a cycle, so
+  // the four lanes of a cycle hit four banks and no pixel repeats. After the
+  // window a fresh tile is overdrawn: each block of one to four quads is
+  // sent twice, so every pixel is hit again while it is busy.
+
+  function automatic void push_quad(input int quad);
+    int tile;
+    int in_tile;
+    logic [11:0] x;
+    logic [11:0] y;
+    tile = quad / TILE_QUADS;
+    in_tile = quad % TILE_QUADS;
+    x = 12'((tile % 128) * 32 + (in_tile % 16) * 2);
+    y = 12'((tile / 128) * 32 + (in_tile / 16) * 2);
+    for (int lane = 0; lane < LANES; lane++)
+      void'(send_fragment({y + 12'(lane >> 1), x + 12'(lane & 1)}, lane, cycle + 1));
+  endfunction
+
+  function automatic void workload_refill();
+    int shortest;
+    if (!workload_on || !rst_n) return;
+    shortest = lane_queue[0].size();
+    for (int i = 1; i < LANES; i++)
+      if (lane_queue[i].size() < shortest) shortest = lane_queue[i].size();
+    while (shortest < 2 && quad_plan.size() != 0) begin
+      int quad;
+      quad = quad_plan.pop_front();
+      if (quad >= overdraw_first_quad && overdraw_start < 0) overdraw_start = cycle + 1;
+      push_quad(quad);
+      shortest++;
+    end
+  endfunction
+
+  task automatic run_workload();
+    real intake;
+    real interval;
+    logic [31:0] chained;
+    logic [31:0] retries;
+    int raster_quads;
+    int overdraw_tile;
+    watchdog_limit = 40000;
+    round_trip = 32;
+    start_unit(CTRL_INTAKE);
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_CLEAR);
+    wait_cycles(20);
+
+    // raster part, a little longer than warm-up and window together
+    raster_quads = WARMUP_CYCLES + WINDOW_CYCLES + 32;
+    for (int quad = 0; quad < raster_quads; quad++) quad_plan.push_back(quad);
+
+    // overdraw of a tile that the raster part never reached
+    overdraw_tile = raster_quads / TILE_QUADS + 2;
+    overdraw_first_quad = overdraw_tile * TILE_QUADS;
+    for (int start = 0, block = 1; start < TILE_QUADS; start += block, block = block % 4 + 1)
+      for (int pass = 0; pass < 2; pass++)
+        for (int quad = start; quad < start + block && quad < TILE_QUADS; quad++) begin
+          quad_plan.push_back(overdraw_first_quad + quad);
+          if (pass == 1) overdraw_repeats += LANES;
+        end
+
+    workload_armed = 1'b1;
+    workload_on = 1'b1;
+    while (window_end < 0 || cycle < window_end) @(negedge clk);
+
+    intake = real'(window_accepts) / real'(WINDOW_CYCLES);
+    interval = window_warps != 0 ? real'(WINDOW_CYCLES) / real'(window_warps) : real'(WINDOW_CYCLES);
+    $display("workload: round trip %0d, warm-up %0d cycles from the first fragment, window edges %0d to %0d",
+             round_trip, WARMUP_CYCLES, window_start, window_end - 1);
+    $display("workload: %0d fragments and %0d warps in the window", window_accepts, window_warps);
+    if (window_stalls != 0)
+      $display("workload: a lane was held back in %0d window cycles, first at edge %0d", window_stalls,
+               window_first_stall);
+    $display("FIGURE intake_per_cycle %0.3f", intake);
+    $display("FIGURE warp_interval_cycles %0.3f", interval);
+    $display("FIGURE merge_width %0d", olu_pkg::MERGE_WIDTH);
+    if (intake < 4.0) fail($sformatf("intake %0.3f fragments per cycle is below 4", intake));
+    if (interval * olu_pkg::MERGE_WIDTH > 32.0)
+      fail($sformatf("warp interval %0.3f times merge width exceeds 32", interval));
+
+    while (quad_plan.size() != 0 || !lanes_empty()) @(negedge clk);
+    overdraw_end = cycle;
+    workload_on = 1'b0;
+    $display("workload: overdraw of tile %0d, edges %0d to %0d, %0d fragments in, %0d lanes out",
+             overdraw_tile, overdraw_start, overdraw_end, overdraw_accepts, overdraw_launches);
+    $display("FIGURE overdraw_start_ns %0.1f", real'(overdraw_start) * period_ns);
+    $display("FIGURE overdraw_end_ns %0.1f", real'(overdraw_end) * period_ns);
+
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    drain();
+    read_reg(REG_CNT_CHAINED, chained);
+    read_reg(REG_CNT_RETRIES, retries);
+    $display("workload: CNT_CHAINED %0d, CNT_RETRIES %0d, %0d overdraw repeats", chained, retries,
+             overdraw_repeats);
+
+    // Each repeat reaches its pixel 1 to 4 cycles after the first fragment,
+    // long before that fragment's release, so it must be chained.
+    if (retries == 0 && chained != overdraw_repeats)
+      fail($sformatf("CNT_CHAINED %0d, expected one per overdraw repeat (%0d)", chained,
+                     overdraw_repeats));
+    if (chained > count_accepted) fail("CNT_CHAINED exceeds the fragments taken");
+    check_counters();
+  endtask
+
+  // RELEASE LATENCY
+  task automatic wait_launch(input int id, input int limit = 2000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!launch_cycle.exists(id)) begin
+      if (cycle > deadline) begin
+        fail($sformatf("fragment %0d never launched", id));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    watchdog_limit = 20000;
+    start_unit();
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+    auto_release = 1'b0;
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [23:0] key;
+      int first;
+      int second;
+      longint released;
+      longint seen;
+      key = new_pixel(trial % LANES, trial, trial * 5);
+      first = send_fragment(key);
+      wait_launch(first);
+      if (launch_cycle[first] - sent_accept_cycle(first) > 33)
+        fail($sformatf("a lone fragment took %0d cycles to the launch port",
+                       launch_cycle[first] - sent_accept_cycle(first)));
+      second = send_fragment(key);
+      wait_cycles(60);
+      if (launch_cycle.exists(second)) fail("second fragment launched while its pixel was busy");
+
+      // odd trials take release port 1, with a stray release to another bank on port 0
+      if (trial % 2 == 1) stray_release(new_pixel(0, (trial + 4) % BANKS, 1), 16'h7000, cycle + 1);
+      release_at(first, cycle + 1);
+      wait_launch(second);
+      released = release_cycle[first];
+      seen = launch_cycle[second];
+      // launch_valid was sampled high at edge seen, so it rose at seen - 1;
+      // one more cycle is the launch register.
+      $display("latency: trial %0d, release at %0d, launch_valid sampled at %0d, %0d cycles to the lane",
+               trial, released, seen, seen - 1 - released - 1);
+      if (seen - 1 - released - 1 > worst) worst = int'(seen - 1 - released - 1);
+      release_at(second, cycle + 1);
+      wait_cycles(40);
+    end
+    $display("FIGURE release_latency_cycles %0d", worst);
+    if (worst > 10) fail($sformatf("release latency %0d exceeds 10 cycles", worst));
+    drain();
+    check_counters();
+  endtask
+
+  // SAME-PIXEL SPACING
+  task automatic run_overlap();
+    watchdog_limit = 60000;
+    run_hash_vectors();
+    start_unit();
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+
+    // back-to-back lookups of one pixel at every spacing
+    auto_release = 1'b1;
+    round_trip = 24;
+    for (int spacing = 1; spacing <= 4; spacing++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [23:0] key;
+        longint at;
+        key = new_pixel(lane, spacing + lane, 3 * spacing + lane);
+        at = cycle + 2;
+        for (int n = 0; n < 3; n++) void'(send_fragment(key, -1, at + n * spacing));
+        wait_cycles(16);
+      end
+    drain();
+
+    // release against a new lookup, and against an append to a one-entry chain
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -8; offset <= 8; offset++) begin
+        logic [23:0] key;
+        int first;
+        int second;
+        auto_release = 1'b0;
+        key = new_pixel((offset + 8) % LANES, (offset + 8) % BANKS, 40 + offset);
+        first = send_fragment(key);
+        wait_launch(first);
+        if (kind == 1) begin
+          second = send_fragment(key);
+          wait_cycles(30);
+        end
+        @(negedge clk);
+        if (offset >= 0) begin
+          void'(send_fragment(key, -1, cycle + 1));
+          release_at(first, cycle + 1 + offset);
+        end else begin
+          release_at(first, cycle + 1);
+          void'(send_fragment(key, -1, cycle + 1 - offset));
+        end
+        wait_cycles(60);
+        drain();
+      end
+
+    // releases of two pixels of one set, on both ports
+    for (int spacing = 0; spacing <= 4; spacing++) begin
+      logic [23:0] key_a;
+      logic [23:0] key_b;
+      int a1;
+      int b1;
+      auto_release = 1'b0;
+      key_a = new_pixel(0, 5, 60 + spacing);
+      key_b = new_pixel(3, 5, 60 + spacing);
+      a1 = send_fragment(key_a);
+      b1 = send_fragment(key_b);
+      wait_launch(a1);
+      wait_launch(b1);
+      void'(send_fragment(key_a));
+      void'(send_fragment(key_b));
+      wait_cycles(30);
+      @(negedge clk);
+      release_at(a1, cycle + 1);
+      release_at(b1, cycle + 1 + spacing);
+      wait_cycles(40);
+      drain();
+    end
+
+    // all four lanes on one bank for a while, pixels repeating
+    begin
+      logic [23:0] pixels [8];
+      auto_release = 1'b1;
+      round_trip = 24;
+      for (int n = 0; n < 8; n++) pixels[n] = new_pixel(n % LANES, 5, 100 + n);
+      @(negedge clk);
+      for (int t = 0; t < 40; t++)
+        for (int lane = 0; lane < LANES; lane++)
+          void'(send_fragment(pixels[lane + 4 * ((t / 3) % 2)], -1, cycle + 1 + t));
+      drain();
+    end
+
+    run_hash_aim();
+    run_trace();
+    check_counters();
+  endtask
+
+  // The bench's own hash against the reference model's vectors.
+  task automatic run_hash_vectors();
+    logic [59:0] vectors [512];
+    int loaded;
+    foreach (vectors[n]) vectors[n] = '1;
+    $readmemh("tests/cases/hash_vectors.hex", vectors);
+    loaded = 0;
+    foreach (vectors[n]) begin
+      logic [9:0] vector_seed;
+      logic [23:0] key;
+      if (vectors[n] == '1) continue;
+      loaded++;
+      vector_seed = vectors[n][57:48];
+      key = vectors[n][47:24];
+      if (key_bank(key, vector_seed) != int'(vectors[n][23:21])
+          || key_set(key, vector_seed) != int'(vectors[n][20:14])
+          || key_tag(key) != vectors[n][13:0])
+        fail($sformatf("hash of key %06h seed %03h differs from vector %015h", key, vector_seed,
+                       vectors[n]));
+      if (key_of(key_tag(key), key_index(key, vector_seed), vector_seed) != key)
+        fail($sformatf("key %06h is not rebuilt from its tag and index", key));
+    end
+    $display("overlap: %0d hash vectors checked", loaded);
+    if (loaded < 256) fail($sformatf("only %0d hash vectors loaded", loaded));
+  endtask
+
+  // The reference model's directed trace: each pixel's fragments must
+  // launch in the order the model gives.
+  task automatic run_trace();
+    logic [83:0] trace [256];
+    logic [63:0] expected [256];
+    int trace_count;
+    int expected_count;
+    int seen [logic [23:0]];
+    longint base;
+    foreach (trace[n]) trace[n] = '1;
+    foreach (expected[n]) expected[n] = '1;
+    $readmemh("tests/cases/overlap_trace.hex", trace);
+    $readmemh("tests/cases/overlap_expected.hex", expected);
+    trace_count = 0;
+    while (trace_count < 256 && trace[trace_count] != '1) trace_count++;
+    expected_count = 0;
+    while (expected_count < 256 && expected[expected_count] != '1) expected_count++;
+    if (trace_count == 0 || expected_count != trace_count)
+      fail($sformatf("trace has %0d fragments and %0d expected launches", trace_count,
+                     expected_count));
+
+    round_trip = 64;
+    auto_release = 1'b1;
+    launch_log.delete();
+    log_launches = 1'b1;
+    @(negedge clk);
+    base = cycle + 2;
+    for (int n = 0; n < trace_count; n++)
+      send_raw(trace[n][63:0], int'(trace[n][67:64]), base + longint'(trace[n][83:68]));
+    drain();
+    log_launches = 1'b0;
+
+    for (int n = 0; n < expected_count; n++) begin
+      logic [23:0] key;
+      int rank;
+      int found;
+      key = expected[n][63:40];
+      if (!seen.exists(key)) seen[key] = 0;
+      rank = seen[key];
+      seen[key]++;
+      found = 0;
+      foreach (launch_log[m]) begin
+        if (launch_log[m][23:0] != key) continue;
+        if (found == rank) begin
+          if (launch_log[m][63:24] != expected[n][39:0])
+            fail($sformatf("trace pixel %06h launch %0d carried %010h, expected %010h", key, rank,
+                           launch_log[m][63:24], expected[n][39:0]));
+          break;
+        end
+        found++;
+      end
+    end
+    if (launch_log.size() != expected_count)
+      fail($sformatf("trace launched %0d fragments, expected %0d", launch_log.size(), expected_count));
+    $display("overlap: trace of %0d fragments matches the reference order", trace_count);
+  endtask
+
+  // Five pixels aimed at one set through the bench's own hash: the fifth
+  // must go to the retry queue, and only its bank may show busy.
+  task automatic run_hash_aim();
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
+    logic [31:0] status;
+    int ids [5];
+    int bank;
+    int set;
+    bank = 6;
+    set = 77;
+    auto_release = 1'b0;
+    read_reg(REG_CNT_RETRIES, retries_before);
+    for (int n = 0; n < 4; n++) begin
+      ids[n] = send_fragment(new_pixel(n, bank, set));
+      wait_launch(ids[n]);
+    end
+    read_reg(REG_STATUS, status);
+    if (status[15:8] != ~(8'h1 << bank))
+      fail($sformatf("STATUS bank idle %02h, expected only bank %0d busy", status[15:8], bank));
+    ids[4] = send_fragment(new_pixel(1, bank, set));
+    wait_cycles(80);
+    if (launch_cycle.exists(ids[4])) fail("a fifth pixel launched while its set had four busy ways");
+    read_reg(REG_CNT_RETRIES, retries_after);
+    if (retries_after != retries_before + 1)
+      fail($sformatf("CNT_RETRIES went from %0d to %0d for one fifth pixel", retries_before, retries_after));
+    release_at(ids[2], cycle + 1);
+    wait_launch(ids[4]);
+    if (launch_cycle[ids[4]] <= release_cycle[ids[2]])
+      fail("retried pixel launched before the release that freed its way");
+    drain();
+  endtask
+
+  // FULL TABLES
+  task automatic fill_set(input int bank, input int set, output int ids [4]);
+    for (int n = 0; n < 4; n++) begin
+      ids[n] = send_fragment(new_pixel(n, bank, set));
+      wait_launch(ids[n]);
+    end
+  endtask
+
+  task automatic run_full_tables();
+    int busy [4];
+    logic [31:0] retries;
+    logic [31:0] retries_before;
+    watchdog_limit = 80000;
+    start_unit();
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+    auto_release = 1'b0;
+
+    // four busy ways and a fifth pixel
+    begin
+      int fifth;
+      fill_set(2, 17, busy);
+      fifth = send_fragment(new_pixel(2, 2, 17));
+      wait_cycles(100);
+      if (launch_cycle.exists(fifth)) fail("fifth pixel launched with four busy ways");
+      expect_reg(REG_CNT_RETRIES, 1);
+      release_at(busy[1], cycle + 1);
+      wait_launch(fifth);
+      if (launch_cycle[fifth] <= release_cycle[busy[1]])
+        fail("fifth pixel launched before a way was freed");
+      drain();
+    end
+
+    // retry order of one pixel behind another queued pixel
+    begin
+      logic [23:0] pixel_e;
+      int f;
+      int e1;
+      int e2;
+      auto_release = 1'b0;
+      fill_set(5, 100, busy);
+      f = send_fragment(new_pixel(1, 5, 100));
+      wait_cycles(6);
+      pixel_e = new_pixel(2, 5, 100);
+      e1 = send_fragment(pixel_e);
+      e2 = send_fragment(pixel_e);
+      wait_cycles(60);
+      release_at(busy[0], cycle + 1);
+      wait_launch(f);
+      wait_cycles(20);
+      if (launch_cycle.exists(e1)) fail("E1 took a way freed for the older queued pixel F");
+      release_at(busy[1], cycle + 1);
+      wait_launch(e1);
+      wait_cycles(60);
+      if (launch_cycle.exists(e2)) fail("E2 launched while E1 was not released");
+      release_at(e1, cycle + 1);
+      wait_launch(e2);
+      drain();
+    end
+
+    // held buffer of one bank filled
+    begin
+      int owners [4];
+      int most;
+      auto_release = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        owners[n] = send_fragment(new_pixel(n, 3, 10 + n));
+        wait_launch(owners[n]);
+      end
+      for (int k = 0; k < 75; k++)
+        for (int n = 0; n < 4; n++)
+          void'(send_fragment(owned_pixel(owners[n]), n, cycle + 1));
+      wait_inside_peak(200, 1500, most);
+      $display("full_tables: %0d fragments waiting in bank 3, %0d still at the lanes", most,
+               lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size());
+      if (most < HELD_DEPTH) fail($sformatf("held buffer never filled: at most %0d waiting", most));
+      if (lanes_empty()) fail("a full held buffer did not hold the lanes back");
+      begin
+        int launched_before;
+        launched_before = count_launched;
+        release_at(owners[0], cycle + 1);
+        wait_cycles(60);
+        if (count_launched == launched_before || owner.size() != 4)
+          fail("a release did not wake a fragment while the held buffer was full");
+      end
+      drain(40000);
+    end
+
+    // retry queue filled
+    begin
+      int queued [12];
+      auto_release = 1'b0;
+      fill_set(7, 33, busy);
+      read_reg(REG_CNT_RETRIES, retries_before);
+      for (int n = 0; n < 12; n++) queued[n] = send_fragment(new_pixel(n % LANES, 7, 33));
+      wait_cycles(150);
+      read_reg(REG_CNT_RETRIES, retries);
+      $display("full_tables: retry queue holds %0d lookups", retries - retries_before);
+      if (retries - retries_before != RETRY_DEPTH)
+        fail($sformatf("retry queue took %0d lookups, expected %0d", retries - retries_before, RETRY_DEPTH));
+      for (int n = 0; n < 12; n++)
+        if (launch_cycle.exists(queued[n])) fail("a queued lookup launched with its set full");
+      release_all_held();
+      auto_release = 1'b1;
+      drain(20000);
+    end
+
+    run_scenarios();
+    check_counters();
+  endtask
+
+  function automatic logic [23:0] owned_pixel(input int id);
+    foreach (owner[key])
+      if (owner[key] == id) return key;
+    fail($sformatf("fragment %0d is not a pixel owner", id));
+    return '0;
+  endfunction
+
+  // Scenarios S1 to S5 of the ordering models, each in a set of its own
+  // that starts with two extra held pixels, so four ways behave like the
+  // models' two. Port offsets are swept because fragments and releases take
+  // different paths to the bank.
+  task automatic hold_pixels(input int bank, input int set, input int count);
+    for (int n = 0; n < count; n++) begin
+      int id;
+      id = send_fragment(new_pixel((n + 2) % LANES, bank, set));
+      wait_launch(id);
+    end
+  endtask
+
+  task automatic run_scenarios();
+    int next_set;
+    next_set = 0;
+
+    // S1: set bypass depth, second lookup of a pixel 1 to 4 cycles behind the first
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      logic [23:0] pixel;
+      auto_release = 1'b0;
+      hold_pixels(1, next_set, 2);
+      pixel = new_pixel(0, 1, next_set);
+      @(negedge clk);
+      void'(send_fragment(pixel, -1, cycle + 1));
+      void'(send_fragment(pixel, -1, cycle + 1 + spacing));
+      wait_cycles(60);
+      drain();
+      next_set++;
+    end
+
+    // S2: link bypass, append to a one-entry chain while its head is popped
+    for (int offset = -4; offset <= 4; offset++) begin
+      logic [23:0] pixel;
+      int head;
+      auto_release = 1'b0;
+      hold_pixels(1, next_set, 2);
+      pixel = new_pixel(1, 1, next_set);
+      head = send_fragment(pixel);
+      void'(send_fragment(pixel));
+      wait_launch(head);
+      wait_cycles(20);
+      @(negedge clk);
+      void'(send_fragment(pixel, -1, cycle + 1 + (offset < 0 ? -offset : 0)));
+      release_at(head, cycle + 1 + (offset > 0 ? offset : 0));
+      wait_cycles(60);
+      drain();
+      next_set++;
+    end
+
+    // S3: retry queue admission with queue-bound lookups in flight
+    for (int offset = 0; offset <= 2; offset++) begin
+      int ways [4];
+      logic [23:0] pixel_a;
+      auto_release = 1'b0;
+      fill_set(4, next_set, ways);
+      pixel_a = owned_pixel(ways[0]);
+      for (int n = 0; n < 6; n++) void'(send_fragment(new_pixel(n % LANES, 4, next_set)));
+      wait_cycles(40);
+      @(negedge clk);
+      release_at(ways[0], cycle + 1);
+      void'(send_fragment(pixel_a, -1, cycle + 1 + offset));
+      release_at(ways[1], cycle + 3 + offset);
+      for (int n = 0; n < 6; n++) void'(send_fragment(pixel_a, -1, cycle + 3 + offset + n));
+      for (int n = 0; n < 4; n++)
+        void'(send_fragment(new_pixel((n + 1) % LANES, 4, next_set), -1, cycle + 4));
+      wait_cycles(200);
+      drain();
+      next_set++;
+    end
+
+    // S4: a lookup arriving after the release that freed a way joins the queue
+    for (int delay = 0; delay <= 6; delay += 2) begin
+      int ways [4];
+      int c0;
+      int c1;
+      logic [23:0] pixel_c;
+      auto_release = 1'b0;
+      fill_set(6, next_set, ways);
+      pixel_c = new_pixel(1, 6, next_set);
+      c0 = send_fragment(pixel_c);
+      wait_cycles(40);
+      @(negedge clk);
+      release_at(ways[2], cycle + 1);
+      c1 = send_fragment(pixel_c, -1, cycle + 1 + delay);
+      wait_launch(c0);
+      wait_cycles(60);
+      if (launch_cycle.exists(c1)) fail("S4: C.1 launched while C.0 was held");
+      drain();
+      next_set++;
+    end
+
+    // S5: only the oldest queued entry of a set is retried
+    begin
+      int ways [4];
+      int c0;
+      int c1;
+      logic [23:0] pixel_c;
+      auto_release = 1'b0;
+      fill_set(2, next_set, ways);
+      pixel_c = new_pixel(3, 2, next_set);
+      c0 = send_fragment(pixel_c);
+      wait_cycles(10);
+      c1 = send_fragment(pixel_c);
+      wait_cycles(40);
+      release_at(ways[0], cycle + 1);
+      wait_launch(c0);
+      wait_cycles(60);
+      if (launch_cycle.exists(c1)) fail("S5: C.1 launched while C.0 was held");
+      drain();
+      next_set++;
+    end
+  endtask
+
+  // LAUNCH STALLS
+  task automatic run_launch_stall();
+    watchdog_limit = 60000;
+    start_unit();
+    round_trip = 20;
+    make_pool(48);
+    stall_enable = 1'b1;
+    for (int burst = 0; burst < 6; burst++) begin
+      random_traffic(400, 6);
+      wait_cycles(300);
+    end
+    wait_cycles(400);
+    stall_enable = 1'b0;
+    drain(40000);
+
+    // one long stall with traffic on two banks: both held buffers fill and
+    // the lanes back up, while releases are still taken
+    begin
+      int most;
+      int released;
+      pool.delete();
+      for (int n = 0; n < 32; n++) pool.push_back(new_pixel(n % LANES, 2 + n % 2, n));
+      round_trip = 120;
+      @(negedge clk);
+      for (int n = 0; n < 64; n++) void'(send_fragment(new_pixel(n % LANES, 4 + n % 4, n), -1, cycle + 1));
+      while (!lanes_empty() || sent.size() != 0) @(negedge clk);
+      force_launch_ready_low = 1'b1;
+      released = count_releases;
+      random_traffic(700, 0);
+      wait_inside_peak(150, 3000, most);
+      $display("launch_stall: %0d fragments inside with launch_ready low, %0d releases taken meanwhile",
+               most, count_releases - released);
+      if (most < 2 * HELD_DEPTH) fail($sformatf("only %0d fragments inside, held buffers not full", most));
+      if (lanes_empty()) fail("intake did not back up while launch_ready was low");
+      if (count_releases - released != 64)
+        fail($sformatf("%0d of 64 releases taken while launch_ready was low", count_releases - released));
+      force_launch_ready_low = 1'b0;
+      drain(40000);
+    end
+    check_counters();
+  endtask
+
+  // PARTIAL WARP FLUSH
+  task automatic flush_measure(input int timeout, output int latency);
+    int id;
+    write_reg(REG_FLUSH_TIMEOUT, timeout);
+    wait_cycles(4);
+    @(negedge clk);
+    id = send_fragment(new_pixel(1, 3, (90 + timeout) % SETS), -1, cycle + 1);
+    wait_launch(id, timeout + 1000);
+    latency = int'(launch_cycle[id] - sent_accept_cycle(id));
+    drain();
+  endtask
+
+  task automatic run_flush();
+    int base;
+    int latency;
+    int ids [32];
+    int timeouts [5] = '{1, 2, 7, 64, 300};
+    watchdog_limit = 40000;
+    start_unit();
+    round_trip = 8;
+    flush_measure(0, base);
+    $display("flush: timeout 0 launches %0d cycles after the fragment", base);
+    foreach (timeouts[k]) begin
+      flush_measure(timeouts[k], latency);
+      $display("flush: timeout %0d launches %0d cycles after the fragment", timeouts[k], latency);
+      if (latency != base + timeouts[k])
+        fail($sformatf("timeout %0d: partial warp launched after %0d cycles, expected %0d",
+                       timeouts[k], latency, base + timeouts[k]));
+    end
+
+    // lanes of several banks form one partial warp; the timer runs from the last
+    write_reg(REG_FLUSH_TIMEOUT, 40);
+    @(negedge clk);
+    for (int n = 0; n < 9; n++)
+      ids[n] = send_fragment(new_pixel(n == 8 ? 1 : n % LANES, n == 8 ? 3 : n % BANKS, 50 + n), -1,
+                             cycle + 1 + 3 * n);
+    wait_launch(ids[8], 600);
+    for (int n = 0; n < 9; n++)
+      if (!launch_cycle.exists(ids[n]) || launch_cycle[ids[n]] != launch_cycle[ids[8]])
+        fail("a partial warp was split while its lanes came less than the timeout apart");
+    if (launch_cycle[ids[8]] != sent_accept_cycle(ids[8]) + base + 40)
+      fail($sformatf("a partial warp launched %0d cycles after its last lane, expected %0d",
+                     launch_cycle[ids[8]] - sent_accept_cycle(ids[8]), base + 40));
+    drain();
+
+    // without FLUSH_EN a partial warp waits for its 32nd lane
+    write_reg(REG_FLUSH_TIMEOUT, 4);
+    write_reg(REG_CTRL, CTRL_INTAKE);
+    @(negedge clk);
+    for (int n = 0; n < 20; n++)
+      ids[n] = send_fragment(new_pixel(n % LANES, n % BANKS, 20 + n / 8), -1, cycle + 1 + n / 4);
+    wait_cycles(600);
+    if (launch_cycle.exists(ids[0])) fail("a partial warp launched with FLUSH_EN clear");
+    @(negedge clk);
+    for (int n = 20; n < 32; n++)
+      ids[n] = send_fragment(new_pixel(n % LANES, n % BANKS, 20 + n / 8), -1,
+                             cycle + 1 + (n - 20) / 4);
+    wait_launch(ids[31]);
+    foreach (ids[n])
+      if (!launch_cycle.exists(ids[n]) || launch_cycle[ids[n]] != launch_cycle[ids[31]])
+        fail("a full warp of 32 lanes was not launched as one");
+    @(negedge clk);
+    for (int n = 0; n < 3; n++) ids[n] = send_fragment(new_pixel(n, 4, 70), -1, cycle + 1);
+    wait_cycles(400);
+    if (launch_cycle.exists(ids[0])) fail("a partial warp launched with FLUSH_EN clear");
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    wait_launch(ids[0], 200);
+    drain();
+    check_counters();
+  endtask
+
+  // ERRORS AND REGISTERS
+  task automatic run_errors();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [23:0] wrong_key;
+    logic [23:0] stray_key;
+    int id;
+    watchdog_limit = 40000;
+    start_unit();
+    round_trip = 16;
+
+    // wrong lane, still processed
+    wrong_key = new_pixel(2, 3, 44);
+    id = send_fragment(wrong_key, 1);
+    wait_launch(id);
+    expect_reg(REG_CNT_LANE_ERRORS, 1);
+    expect_reg(REG_STATUS, 32'h2, 32'h2);
+    expect_reg(REG_ERROR_INFO, 32'h1 | (32'd1 << 2));
+    expect_reg(REG_ERROR_KEY, {8'b0, wrong_key}, 32'h00FF_FFFF);
+    id = send_fragment(new_pixel(0, 4, 45), 3);
+    wait_launch(id);
+    expect_reg(REG_CNT_LANE_ERRORS, 2);
+    expect_reg(REG_ERROR_KEY, {8'b0, wrong_key}, 32'h00FF_FFFF);
+
+    // STATUS.ERROR is cleared by writing one to bit 1 with byte 0 enabled
+    write_reg(REG_STATUS, 32'h0);
+    expect_reg(REG_STATUS, 32'h2, 32'h2);
+    begin
+      logic [1:0] wresp;
+      axi_write(REG_STATUS, 32'h2, wresp, 4'b1110);
+    end
+    expect_reg(REG_STATUS, 32'h2, 32'h2);
+    write_reg(REG_STATUS, 32'h2);
+    expect_reg(REG_STATUS, 32'h0, 32'h2);
+
+    // two wrong lanes in one cycle: the lower lane is captured
+    begin
+      logic [23:0] high_key;
+      logic [23:0] low_key;
+      high_key = new_pixel(0, 2, 46);
+      low_key = new_pixel(2, 5, 47);
+      @(negedge clk);
+      void'(send_fragment(high_key, 3, cycle + 1));
+      void'(send_fragment(low_key, 1, cycle + 1));
+      wait_cycles(60);
+      expect_reg(REG_CNT_LANE_ERRORS, 4);
+      expect_reg(REG_ERROR_INFO, 32'h1 | (32'd1 << 2));
+      expect_reg(REG_ERROR_KEY, {8'b0, low_key});
+      write_reg(REG_STATUS, 32'h2);
+      expect_reg(REG_STATUS, 32'h0, 32'h2);
+    end
+
+    // release of a pixel that is not busy
+    stray_key = new_pixel(1, 6, 12);
+    @(negedge clk);
+    stray_release(stray_key, 16'hBEEF, cycle + 1);
+    wait_cycles(40);
+    expect_reg(REG_CNT_DROPPED, 1);
+    expect_reg(REG_STATUS, 32'h2, 32'h2);
+    read_reg(REG_ERROR_INFO, value);
+    if (value != {16'hBEEF, 16'h0002})
+      fail($sformatf("ERROR_INFO %08h after a dropped release", value));
+    expect_reg(REG_ERROR_KEY, {8'b0, stray_key}, 32'h00FF_FFFF);
+    write_reg(REG_STATUS, 32'h2);
+    expect_reg(REG_STATUS, 32'h0, 32'h2);
+
+    // both release ports, capture on port 1
+    begin
+      int held;
+      auto_release = 1'b0;
+      held = send_fragment(new_pixel(0, 1, 8));
+      wait_launch(held);
+      @(negedge clk);
+      release_at(held, cycle + 1);
+      stray_release(new_pixel(3, 2, 9), 16'h1234, cycle + 1);
+      wait_cycles(40);
+      read_reg(REG_ERROR_INFO, value);
+      if (value != {16'h1234, 16'h0002})
+        fail($sformatf("ERROR_INFO %08h after a dropped release on port 1", value));
+      write_reg(REG_STATUS, 32'h2);
+      auto_release = 1'b1;
+    end
+
+    // register map
+    axi_read(8'h18, value, resp);
+    if (resp != RESP_DECERR || value != 0) fail("read of 0x18 did not answer DECERR with zero");
+    axi_read(8'h44, value, resp);
+    if (resp != RESP_DECERR || value != 0) fail("read of 0x44 did not answer DECERR with zero");
+    axi_read(8'hFC, value, resp);
+    if (resp != RESP_DECERR || value != 0) fail("read of 0xFC did not answer DECERR with zero");
+    write_reg(8'h1C, 32'hFFFF_FFFF, RESP_DECERR);
+    write_reg(8'h44, 32'hFFFF_FFFF, RESP_DECERR);
+    expect_reg(8'h42, ID_VALUE);
+    write_reg(REG_ID, 32'h0, RESP_OKAY);
+    expect_reg(REG_ID, ID_VALUE);
+    write_reg(REG_CNT_FRAGMENTS, 32'h0, RESP_OKAY);
+    write_reg(REG_FLUSH_TIMEOUT, 32'h0000_1234);
+    begin
+      logic [1:0] wresp;
+      axi_write(REG_FLUSH_TIMEOUT, 32'h0000_AB00, wresp, 4'b0010);
+    end
+    expect_reg(REG_FLUSH_TIMEOUT, 32'h0000_AB34, 32'h0000_FFFF);
+    begin
+      logic [1:0] wresp;
+      axi_write(REG_FLUSH_TIMEOUT, 32'h0000_11CD, wresp, 4'b0001);
+    end
+    expect_reg(REG_FLUSH_TIMEOUT, 32'h0000_ABCD, 32'h0000_FFFF);
+
+    // a write and a read in the same cycle: the read sees the write
+    begin
+      logic [1:0] wresp;
+      logic [1:0] rresp;
+      fork
+        axi_write(REG_FLUSH_TIMEOUT, 32'h0000_0055, wresp);
+        axi_read(REG_FLUSH_TIMEOUT, value, rresp);
+      join
+      if (value[15:0] != 16'h0055) fail($sformatf("simultaneous read returned %08h", value));
+    end
+    write_reg(REG_FLUSH_TIMEOUT, 64);
+
+    drain();
+    check_counters();
+
+    // counters clear through byte 1 alone, which leaves the enables
+    begin
+      logic [1:0] wresp;
+      axi_write(REG_CTRL, CTRL_CLEAR, wresp, 4'b0010);
+    end
+    expect_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH, 32'h1FF);
+    expect_reg(REG_CNT_FRAGMENTS, 0);
+    expect_reg(REG_CNT_LANE_ERRORS, 0);
+    expect_reg(REG_CNT_DROPPED, 0);
+    expect_reg(REG_CNT_WARPS, 0);
+  endtask
+
+  // SEED
+  task automatic run_seed();
+    logic [31:0] value;
+    int held;
+    watchdog_limit = 40000;
+    start_unit();
+    round_trip = 16;
+
+    // busy pixel: refused
+    auto_release = 1'b0;
+    held = send_fragment(new_pixel(0, 2, 2));
+    wait_launch(held);
+    write_reg(REG_CTRL, CTRL_FLUSH);
+    wait_cycles(40);
+    expect_reg(REG_STATUS, 32'h0, 32'h1);
+    write_reg(REG_SEED, 32'h155, RESP_SLVERR);
+    expect_reg(REG_SEED, 32'h0, 32'h3FF);
+    release_at(held, cycle + 1);
+    auto_release = 1'b1;
+    drain();
+
+    // intake enabled: refused even when idle
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    wait_cycles(40);
+    write_reg(REG_SEED, 32'h155, RESP_SLVERR);
+
+    // a fragment still travelling two AXI cycles after intake stops
+    begin
+      @(negedge clk);
+      void'(send_fragment(new_pixel(1, 5, 9), -1, cycle + 1));
+      while (!lanes_empty()) @(negedge clk);
+      write_reg(REG_CTRL, CTRL_FLUSH);
+      wait_cycles(3);
+      if (frag_ready != 0) fail("frag_ready still high 4 cycles after INTAKE_EN was cleared");
+      repeat (2) @(posedge axi_clk_out);
+      write_reg(REG_SEED, 32'h155, RESP_SLVERR);
+      expect_reg(REG_SEED, 32'h0, 32'h3FF);
+    end
+    drain();
+
+    // quiescent: accepted and used, byte strobes honoured
+    wait_quiescent();
+    begin
+      logic [1:0] wresp;
+      axi_write(REG_SEED, 32'h0000_01D4, wresp, 4'b0001);
+      if (wresp !== RESP_OKAY) fail("byte write of SEED refused on a quiescent unit");
+    end
+    expect_reg(REG_SEED, 32'h0D4, 32'h3FF);
+    write_reg(REG_SEED, 32'h2C9);
+    expect_reg(REG_SEED, 32'h2C9, 32'h3FF);
+    seed = 10'h2C9;
+    begin
+      int ids [5];
+      logic [23:0] keys [5];
+      logic [31:0] status;
+      // The seed moves every pixel alike, so only its bank bits show at the ports.
+      for (int n = 0; n < 5; n++) keys[n] = new_pixel(n % LANES, 4, 61);
+      if (key_bank(keys[0], 10'h0) == 4) fail("seed check pixels sit in bank 4 under seed zero too");
+      write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+      expect_reg(REG_CNT_RETRIES, 0);
+      auto_release = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        ids[n] = send_fragment(keys[n]);
+        wait_launch(ids[n]);
+      end
+      read_reg(REG_STATUS, status);
+      if (status[15:8] != ~8'h10)
+        fail($sformatf("STATUS bank idle %02h under the new seed, expected only bank 4 busy", status[15:8]));
+      ids[4] = send_fragment(keys[4]);
+      wait_cycles(60);
+      expect_reg(REG_CNT_RETRIES, 1);
+      if (launch_cycle.exists(ids[4])) fail("fifth pixel of a full set launched under the new seed");
+      drain();
+    end
+
+    // the AXI reset leaves the seed
+    axi_reset();
+    expect_reg(REG_SEED, 32'h2C9, 32'h3FF);
+    expect_reg(REG_CTRL, 32'h0, 32'h3);
+    expect_reg(REG_FLUSH_TIMEOUT, 64, 32'hFFFF);
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    make_pool(24);
+    random_traffic(200, 3);
+    drain();
+    check_counters();
+  endtask
+
+  // CORE RESET ALONE
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [1:0] resp;
+    int first;
+    logic [23:0] stray_key;
+    watchdog_limit = 40000;
+    start_unit(32'h0);
+    wait_quiescent();
+    write_reg(REG_SEED, 32'h1A5);
+    seed = 10'h1A5;
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    write_reg(REG_FLUSH_TIMEOUT, 32'h20);
+    round_trip = 24;
+    make_pool(40);
+    random_traffic(600, 2);
+    wait_cycles(120);
+
+    // reset in mid-traffic, with an access on every port in the first cycle after
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES - 1);
+    @(negedge clk);
+    forget_core_state();
+    for (int i = 0; i < LANES; i++) lane_queue[i].delete();
+    first = send_fragment(new_pixel(2, 1, 3), -1, cycle + 1);
+    stray_key = new_pixel(0, 6, 6);
+    stray_release(stray_key, 16'h0A0A, cycle + 1);
+    rst_n = 1'b1;
+    axi_read(REG_ID, value, resp);
+    if (resp != RESP_OKAY || value != ID_VALUE) fail("first AXI read after the core reset failed");
+    wait_launch(first);
+    expect_reg(REG_CNT_DROPPED, 1);
+    expect_reg(REG_ERROR_KEY, {8'b0, stray_key}, 32'h00FF_FFFF);
+    expect_reg(REG_FLUSH_TIMEOUT, 32'h20, 32'hFFFF);
+    expect_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH, 32'h3);
+    expect_reg(REG_SEED, 0, 32'h3FF);
+
+    random_traffic(400, 2);
+    drain();
+    check_counters();
+  endtask
+
+  // AXI RESET ALONE
+  task automatic run_reset_axi();
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint stop_cycle;
+    watchdog_limit = 40000;
+    start_unit(32'h0);
+    wait_quiescent();
+    write_reg(REG_SEED, 32'h0F3);
+    seed = 10'h0F3;
+    write_reg(REG_FLUSH_TIMEOUT, 32'h30);
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    round_trip = 24;
+    make_pool(40);
+    random_traffic(1500, 2);
+    wait_cycles(150);
+
+    // reset in the middle of a polling read
+    fork
+      begin
+        logic [31:0] ignored;
+        logic [1:0] ignored_resp;
+        repeat (3) axi_read(REG_CNT_FRAGMENTS, ignored, ignored_resp);
+      end
+      begin
+        repeat (3) @(posedge axi_clk_out);
+        axi_reset();
+      end
+    join
+    axi_read(REG_CTRL, value, resp);
+    if (resp != RESP_OKAY || value[1:0] != 0) fail("CTRL did not reset with s_axi_aresetn");
+    stop_cycle = cycle;
+    expect_reg(REG_FLUSH_TIMEOUT, 64, 32'hFFFF);
+    expect_reg(REG_SEED, 32'h0F3, 32'h3FF);
+    wait_cycles(30);
+    begin
+      int accepted;
+      accepted = count_accepted;
+      wait_cycles(200);
+      if (count_accepted != accepted) fail("fragments were accepted while INTAKE_EN was clear");
+    end
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    drain();
+    check_counters();
+
+    // A write counts only if bvalid had risen by the edge that first sampled
+    // the reset; the seed survives the AXI reset, so it shows which.
+    write_reg(REG_CTRL, 32'h0);
+    wait_quiescent();
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 8; offset++) begin
+        logic [31:0] seed_before;
+        logic [31:0] seed_after;
+        logic [31:0] wanted;
+        read_reg(REG_SEED, seed_before);
+        wanted = 32'h3A0 ^ 32'(offset * 7 + kind);
+        fork
+          if (kind == 0) axi_write(REG_SEED, wanted, resp);
+          else axi_read(REG_SEED, value, resp);
+          begin
+            wait (axi_write_busy || axi_read_busy);
+            repeat (offset) @(posedge axi_clk_out);
+            axi_reset();
+          end
+        join
+        read_reg(REG_SEED, seed_after);
+        if (kind == 0) begin
+          if (b_done && b_edge <= axi_reset_edge) begin
+            if (resp !== RESP_OKAY || seed_after[9:0] != wanted[9:0])
+              fail($sformatf("SEED write answered %0d at AXI edge %0d, reset at %0d, SEED %03h",
+                             resp, b_edge, axi_reset_edge, seed_after[9:0]));
+          end else if (seed_after[9:0] != seed_before[9:0]) begin
+            fail($sformatf("SEED write abandoned by the AXI reset at offset %0d took effect", offset));
+          end
+        end else if (r_done && r_edge <= axi_reset_edge && value[9:0] != seed_before[9:0]) begin
+          fail($sformatf("read answered before the AXI reset at offset %0d returned %08h", offset, value));
+        end
+        seed = seed_after[9:0];
+      end
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    random_traffic(200, 2);
+    drain();
+    check_counters();
+  endtask
+
+  // BOTH RESETS AND RESETS DURING AXI TRANSFERS
+  task automatic run_reset_both();
+    logic [31:0] value;
+    logic [1:0] resp;
+    watchdog_limit = 60000;
+    start_unit();
+    round_trip = 20;
+    make_pool(32);
+    random_traffic(300, 2);
+    wait_cycles(100);
+    reset_both();
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    expect_reg(REG_FLUSH_TIMEOUT, 64, 32'hFFFF);
+    drain();
+
+    // rst_n falls from four core cycles before to nine after the transfer
+    // starts, so the AXI clock stops in each of its cycles
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -4; offset <= 9; offset++) begin
+        logic [31:0] expected;
+        expected = 32'h100 + 32'(offset + 4) + 32'(kind * 16);
+        if (kind == 1) write_reg(REG_FLUSH_TIMEOUT, expected);
+        fork
+          begin
+            if (offset < 0) begin
+              @(negedge clk);
+              rst_n = 1'b0;
+              wait_cycles(-offset);
+            end else begin
+              wait (axi_write_busy || axi_read_busy);
+              wait_cycles(offset);
+              @(negedge clk);
+              rst_n = 1'b0;
+            end
+            wait_cycles(RESET_CYCLES - 1 + (offset < 0 ? offset : 0));
+            @(negedge clk);
+            forget_core_state();
+            rst_n = 1'b1;
+          end
+          begin
+            if (offset < 0) wait (!rst_n);
+            if (kind == 0) begin
+              axi_write(REG_FLUSH_TIMEOUT, expected, resp);
+              if (resp != RESP_OKAY)
+                fail($sformatf("write across a core reset at offset %0d answered %0d", offset, resp));
+            end else begin
+              axi_read(REG_FLUSH_TIMEOUT, value, resp);
+              if (resp != RESP_OKAY || value[15:0] != expected[15:0])
+                fail($sformatf("read across a core reset at offset %0d returned %08h", offset, value));
+            end
+          end
+        join
+        wait_cycles(8);
+        expect_reg(REG_FLUSH_TIMEOUT, expected, 32'hFFFF);
+        expect_reg(REG_CNT_FRAGMENTS, 0);
+      end
+
+    random_traffic(300, 2);
+    drain();
+    check_counters();
+  endtask
+
+  // SCAN
+  task automatic scan_period(input bit shift);
+    if (shift) begin
+      scan_clk0 = 1'b1;
+      #1.25 scan_clk1 = 1'b1;
+      #1.25 scan_clk2 = 1'b1;
+      #1.25 scan_clk3 = 1'b1;
+      #1.25 scan_clk0 = 1'b0;
+      #1.25 scan_clk1 = 1'b0;
+      #1.25 scan_clk2 = 1'b0;
+      #1.25 scan_clk3 = 1'b0;
+      #1.25;
+    end else begin
+      scan_clk0 = 1'b1;
+      scan_clk1 = 1'b1;
+      scan_clk2 = 1'b1;
+      scan_clk3 = 1'b1;
+      #5.0;
+      scan_clk0 = 1'b0;
+      scan_clk1 = 1'b0;
+      scan_clk2 = 1'b0;
+      scan_clk3 = 1'b0;
+      #5.0;
+    end
+  endtask
+
+  task automatic run_shift();
+    logic held_valid;
+    logic [31:0] held_mask;
+    logic [2047:0] held_data;
+    logic [3:0] held_ready;
+    watchdog_limit = 60000;
+    start_unit();
+    round_trip = 16;
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+
+    // a warp held at the launch port
+    stall_enable = 1'b0;
+    @(negedge clk);
+    force_launch_ready_low = 1'b1;
+    for (int n = 0; n < 3; n++) void'(send_fragment(new_pixel(n, n, 5), -1, cycle + 1));
+    wait_cycles(60);
+    if (!launch_valid) fail("no warp waiting at the launch port before scan");
+
+    // scan mode with idle scan clocks freezes the unit
+    @(negedge clk);
+    monitors_on = 1'b0;
+    held_valid = launch_valid;
+    held_mask = launch_mask;
+    held_data = launch_data;
+    held_ready = frag_ready;
+    scan_mode = 1'b1;
+    wait_cycles(50);
+    if (launch_valid !== held_valid || launch_mask !== held_mask || launch_data !== held_data
+        || frag_ready !== held_ready)
+      fail("the unit changed state on clk in scan mode");
+
+    // shift, capture, shift; scan_en moves only while every scan clock is low
+    #5.0 scan_en = 1'b1;
+    #5.0;
+    for (int n = 0; n < 24; n++) begin
+      scan_in = SCAN_WIDTH'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      scan_period(1'b1);
+    end
+    scan_en = 1'b0;
+    #5.0;
+    scan_period(1'b0);
+    scan_en = 1'b1;
+    #5.0;
+    for (int n = 0; n < 8; n++) scan_period(1'b1);
+    scan_en = 1'b0;
+    #5.0;
+    @(negedge clk);
+    scan_mode = 1'b0;
+
+    // back to functional mode
+    force_launch_ready_low = 1'b0;
+    for (int i = 0; i < LANES; i++) lane_queue[i].delete();
+    reset_both();
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    make_pool(32);
+    random_traffic(400, 2);
+    drain();
+    check_counters();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    $display("bench: test %s, clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "overlap":      run_overlap();
+      "full_tables":  run_full_tables();
+      "launch_stall": run_launch_stall();
+      "flush":        run_flush();
+      "errors":       run_errors();
+      "seed":         run_seed();
+      "reset_core":   run_reset_core();
+      "reset_axi":    run_reset_axi();
+      "reset_both":   run_reset_both();
+      "shift":        run_shift();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
