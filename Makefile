@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/olu_bank.mk
 -include flow/goby_olu.mk
+-include checks/checks.mk
 
 .PHONY: all
 all: bank-place top-place
