@@ -82,8 +82,12 @@ gds = "build/olu_bank/final/olu_bank.gds"
 lib = { slow = "build/olu_bank/views/olu_bank_slow.lib", fast = "build/olu_bank/views/olu_bank_fast.lib", typical = "build/olu_bank/views/olu_bank_typical.lib" }
 
 # POWER
-# The functional peak workload accesses every SRAM each cycle (3 mW each). The bump feed points are in the
+# The functional peak is the workload run's overdraw window: full intake with heavy same-pixel overlap.
+# Every SRAM is taken as accessed each cycle (3 mW each). The bump feed points are in the
 # generated include.
 [power]
+workload = "test=workload"
+from_ns = "overdraw_start_ns"
+to_ns = "overdraw_end_ns"
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram_256x64 = 3.0

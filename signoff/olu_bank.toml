@@ -66,7 +66,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # POWER
-# The functional peak workload accesses every SRAM each cycle (3 mW each).
+# The functional peak is the workload run's overdraw window: full intake with heavy same-pixel overlap.
+# Every SRAM is taken as accessed each cycle (3 mW each).
 [power]
+workload = "test=workload"
+from_ns = "overdraw_start_ns"
+to_ns = "overdraw_end_ns"
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram_256x64 = 3.0

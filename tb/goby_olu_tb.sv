@@ -441,6 +441,8 @@ module goby_olu_tb;
       if (reset_low_edges == 6) axi_edges_at_stop = axi_edges;
       if (reset_low_edges > 6 && axi_edges != axi_edges_at_stop)
         fail("axi_clk_out runs during core reset");
+      if (reset_low_edges > 6 && axi_clk_out)
+        fail("axi_clk_out is not held low by the core reset");
       if (release_edges == 1) axi_edges_at_stop = axi_edges;
       if (reset_seen && release_edges == 8 && axi_edges == axi_edges_at_stop)
         fail("axi_clk_out did not restart within 6 cycles of the core reset");
@@ -1297,6 +1299,29 @@ module goby_olu_tb;
       drain(20000);
     end
 
+    // every bank: two full sets, one queued lookup in each, freed together
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int first [4];
+      int second [4];
+      int queued [2];
+      auto_release = 1'b0;
+      fill_set(bank, 90, first);
+      fill_set(bank, 91, second);
+      read_reg(REG_CNT_RETRIES, retries_before);
+      queued[0] = send_fragment(new_pixel(1, bank, 90));
+      queued[1] = send_fragment(new_pixel(2, bank, 91));
+      wait_cycles(40);
+      expect_reg(REG_CNT_RETRIES, retries_before + 2);
+      if (launch_cycle.exists(queued[0]) || launch_cycle.exists(queued[1]))
+        fail($sformatf("bank %0d: a queued lookup launched with its set full", bank));
+      @(negedge clk);
+      release_at(first[3], cycle + 1);
+      release_at(second[0], cycle + 1);
+      wait_launch(queued[0]);
+      wait_launch(queued[1]);
+      drain();
+    end
+
     run_scenarios();
     check_counters();
   endtask
@@ -1599,6 +1624,28 @@ module goby_olu_tb;
     expect_reg(REG_ERROR_KEY, {8'b0, stray_key}, 32'h00FF_FFFF);
     write_reg(REG_STATUS, 32'h2);
     expect_reg(REG_STATUS, 32'h0, 32'h2);
+
+    // capture from every bank and on every wrong lane
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [23:0] key;
+      key = new_pixel(bank % LANES, bank, 20 + bank);
+      @(negedge clk);
+      stray_release(key, 16'(16'hD000 + bank), cycle + 1);
+      wait_cycles(40);
+      expect_reg(REG_ERROR_INFO, {16'hD000 + 16'(bank), 16'h0002});
+      expect_reg(REG_ERROR_KEY, {8'b0, key});
+      write_reg(REG_STATUS, 32'h2);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [23:0] key;
+      key = new_pixel((lane + 1) % LANES, 7 - lane, 30 + lane);
+      id = send_fragment(key, lane);
+      wait_launch(id);
+      wait_cycles(20);
+      expect_reg(REG_ERROR_INFO, 32'h1 | (32'(lane) << 2));
+      expect_reg(REG_ERROR_KEY, {8'b0, key});
+      write_reg(REG_STATUS, 32'h2);
+    end
 
     // both release ports, capture on port 1
     begin
@@ -1981,6 +2028,37 @@ module goby_olu_tb;
     start_unit();
     round_trip = 16;
     write_reg(REG_FLUSH_TIMEOUT, 0);
+
+    // Scan mode with the scan clocks low stops every group at once, so traffic
+    // frozen mid-flight resumes without loss. The switch is made with clk and
+    // the AXI clock low, to add no clock edge.
+    make_pool(32);
+    random_traffic(600, 1);
+    for (int pause = 0; pause < 3; pause++) begin
+      logic [31:0] frozen_mask;
+      logic [2047:0] frozen_data;
+      logic frozen_valid;
+      logic [5:0] frozen_ready;
+      wait_cycles(60 + 37 * pause);
+      @(negedge clk);
+      while (axi_clk_out) @(negedge clk);
+      monitors_on = 1'b0;
+      scan_mode = 1'b1;
+      #0.1;
+      frozen_valid = launch_valid;
+      frozen_mask = launch_mask;
+      frozen_data = launch_data;
+      frozen_ready = {frag_ready, rel_ready};
+      wait_cycles(40);
+      if (launch_valid !== frozen_valid || launch_mask !== frozen_mask
+          || launch_data !== frozen_data || {frag_ready, rel_ready} !== frozen_ready)
+        fail("the unit moved on clk in scan mode");
+      scan_mode = 1'b0;
+      last_release_edge = '{cycle, cycle};
+      monitors_on = 1'b1;
+    end
+    drain();
+    check_counters(1'b0);
 
     // a warp held at the launch port
     stall_enable = 1'b0;
