@@ -520,6 +520,13 @@ constraints time ``scan_en`` against ``scan_clk3``, and it has 1.0 ns from
 9.0 ns to reach every mux select, clock-gate test pin and scan flop. The
 clock gates (``olu_clock_gate``) take ``scan_en`` on their SE pins.
 
+After the 300 ps of scan-clock uncertainty, 700 ps remain. We split them
+evenly between the top (from the pin to the partition pins) and the
+partition (from its pin to its clock gates and flops), 350 ps each. The
+partition needs the larger share than its 35% of other ports, because its
+268 clock gates are clocked about 100 ps ahead of its registers, whose
+mean arrival the budget counts from.
+
 AXI clock
 ---------
 

@@ -157,6 +157,7 @@ module goby_olu
   olu_xbar u_xbar (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .lane_valid    (lane_valid),
     .lane_fragment (lane_fragment),
     .lane_bank     (lane_bank),

@@ -35,11 +35,11 @@ output_ns = [0.0, 0.2222]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The partition's scan_en settles 245 ps before the next group 0 edge in shift.
+# The partition's scan_en keeps 350 ps before the next group 0 edge in shift.
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 9.455]
+input_ns = [0.0, 9.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -3,7 +3,7 @@ source constraints/olu_bank/boundary.sdc
 
 # SCAN ENABLE
 # scan_en is left free, so that its arcs stay in the timing views and the flow repairs hold on the shift paths.
-# The delay leaves the bank the 245 ps that it has in shift after the scan clock's uncertainty.
+# The delay leaves the bank the 350 ps that it has in shift after the scan clock's uncertainty.
 set bank_clock [at_mean_arrival clk]
-set_input_delay {*}$bank_clock -max 832.7 [get_ports scan_en]
+set_input_delay {*}$bank_clock -max 727.7 [get_ports scan_en]
 set_input_delay {*}$bank_clock -min 0 [get_ports scan_en]
