@@ -2,6 +2,9 @@ BANK_DIR     := $(BUILD)/olu_bank
 BANK_RESULTS := $(BANK_DIR)/orfs/results/asap7/olu_bank/base
 BANK_LIB_DIR := $(BANK_DIR)/lib
 BANK_FINAL_DIR := $(BANK_DIR)/final
+BANK_STAGES_DIR := $(BANK_DIR)/synth/stages
+BANK_VIEW_DIR := $(BANK_DIR)/views
+BANK_VIEW_SDC := constraints/olu_bank/view.sdc
 BANK_THREADS := 8
 BANK_SDC     ?= constraints/olu_bank/flow.sdc
 BANK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -15,7 +18,7 @@ BANK_MACRO_LIBS = $(BANK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(BANK_PLATFO
 
 # CELLS BARRED IN LAYOUT
 # The platform's own list, the flops without a scan twin, and every SLVT
-# storage or clock cell, so that RVT keeps the flops and the clock tree.
+# storage cell, so that the flops and latches stay RVT.
 BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* \
   DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
@@ -51,15 +54,16 @@ BANK_SYNTH_INPUTS = tools/synth.tcl $(BANK_RTL_FILES) $(BANK_SDC_FILES) $(BANK_M
 BANK_FLOORPLAN_INPUTS = $(BANK_DIR)/synth/olu_bank.v $(BANK_SDC_FILES) flow/olu_bank/config.mk \
   flow/olu_bank/outline.tcl flow/olu_bank/pins.tcl flow/olu_bank/macros.tcl flow/olu_bank/tapcell.tcl flow/olu_bank/pdn.tcl \
   flow/olu_bank/scan_swap.tcl flow/olu_bank/abstract.tcl
-BANK_PLACE_INPUTS = $(BANK_DIR)/floorplan.sha flow/olu_bank/scan_stitch.tcl flow/olu_bank/scan_enable_tree.tcl
+BANK_PLACE_INPUTS = $(BANK_DIR)/floorplan.sha flow/olu_bank/scan_stitch.tcl flow/olu_bank/scan_enable_tree.tcl flow/olu_bank/clusters.tcl
 BANK_REPORT_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/report_place.tcl
 BANK_CTS_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/pre_cts.tcl flow/olu_bank/post_cts.tcl flow/olu_bank/report_stage.tcl
 BANK_GRT_INPUTS = $(BANK_DIR)/cts.sha
 BANK_ROUTE_INPUTS = $(BANK_DIR)/grt.sha
 BANK_FINAL_INPUTS = $(BANK_DIR)/route.sha
+BANK_VIEWS_INPUTS = $(BANK_DIR)/final.sha flow/olu_bank/views.tcl $(BANK_SDC_FILES)
 
 $(BANK_DIR)/synth.sha: bank-stamp-force | $(BANK_LIBS)
-	$(call bank-stamp,$(BANK_SYNTH_INPUTS),$(BANK_DONT_USE))
+	$(call bank-stamp,$(BANK_SYNTH_INPUTS),$(BANK_DONT_USE) $(BANK_STAGES_DIR))
 
 $(BANK_DIR)/floorplan.sha: bank-stamp-force $(BANK_RESULTS)/1_synth.odb
 	$(call bank-stamp,$(BANK_FLOORPLAN_INPUTS),$(BANK_DONT_USE))
@@ -81,6 +85,9 @@ $(BANK_DIR)/route.sha: bank-stamp-force $(BANK_RESULTS)/5_1_grt.odb
 
 $(BANK_DIR)/final.sha: bank-stamp-force $(BANK_RESULTS)/5_route.odb
 	$(call bank-stamp,$(BANK_FINAL_INPUTS),)
+
+$(BANK_DIR)/views.sha: bank-stamp-force $(BANK_FINAL_DIR)/olu_bank.def
+	$(call bank-stamp,$(BANK_VIEWS_INPUTS),)
 
 # STAGES
 $(BANK_RESULTS)/1_synth.odb: $(BANK_DIR)/synth.sha
@@ -104,11 +111,15 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_DIR)/route.sha
 $(BANK_FINAL_DIR)/olu_bank.def: $(BANK_DIR)/final.sha
 	$(bank-final-recipe)
 
+# Hand-off views for the top: the abstract and one Liberty view per corner.
+$(BANK_VIEW_DIR)/olu_bank.lef: $(BANK_DIR)/views.sha
+	$(bank-views-recipe)
+
 # The placed DEF, for signoff --early and the checks, and the slow-corner report.
 $(BANK_DIR)/olu_bank_placed.def: $(BANK_DIR)/report.sha
 	$(bank-report-recipe)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-grt bank-route bank-final
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-grt bank-route bank-final bank-views
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-place: $(BANK_RESULTS)/3_place.odb $(BANK_DIR)/olu_bank_placed.def
@@ -116,9 +127,22 @@ bank-cts: $(BANK_RESULTS)/4_cts.odb
 bank-grt: $(BANK_RESULTS)/5_1_grt.odb
 bank-route: $(BANK_RESULTS)/5_route.odb
 bank-final: $(BANK_FINAL_DIR)/olu_bank.def
+bank-views: $(BANK_VIEW_DIR)/olu_bank.lef
 
 # CHECKS AFTER PLACEMENT
 bank-check: bank-place
 	$(bank-check-recipe)
 	python3 scripts/check_floorplan.py --config flow/olu_bank/config.mk \
 	  --floorplan $(BANK_DIR)/olu_bank_floorplan.def --placed $(BANK_DIR)/olu_bank_placed.def
+
+# EQUIVALENCE
+# The placed, scan-stitched netlist against the RTL. Only a proof passes.
+.PHONY: bank-equiv
+bank-equiv: $(BANK_RESULTS)/3_place.odb
+	$(bank-equiv-recipe)
+
+# PICTURE OF THE ROUTED PARTITION
+BANK_PICTURE = runs/olu_bank/routed.png
+.PHONY: bank-picture
+bank-picture: $(BANK_FINAL_DIR)/olu_bank.def
+	$(bank-picture-recipe)

@@ -12,7 +12,8 @@ BANK_SDC ?= $(BANK_ROOT)/constraints/olu_bank/flow.sdc
 export SDC_FILE = $(BANK_SDC)
 
 # LIBRARIES
-# RVT gives the flops and clock cells and SLVT is open to logic. LVT is never loaded.
+# RVT gives the flops and clock gates, and SLVT is open to logic and clock buffers.
+# LVT is never loaded.
 export ASAP7_USE_VT = RVT SLVT
 BANK_MACROS = fakeregfile_128x64 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -23,6 +24,7 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # The long side of the core runs across the spine, so the core is taller than wide.
@@ -58,3 +60,30 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT   = 100
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# SLVT buffers without inverters, so that every leaf keeps the clock's
+# polarity. RVT buffers gave 250 ps of insertion at the slow corner and SLVT
+# 185, of which the clock gates take about 60. The skew bound leaves room for
+# routing inside the top's 100 ps.
+export BANK_CLOCK_LAYER = M5
+export BANK_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export BANK_SRAM_CLOCK_OFFSET = 4
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -no_inverters -max_skew 25 -apply_ndr root_only
+export PRE_CTS_TCL  = $(BANK_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAMs' hold of 50 ps is met by repair. The margin covers the few
+# picoseconds by which hold inside a placed copy reads worse than alone.
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/report_stage.tcl
+
+# FINISH
+# The SRAMs have no layout of their own in the kit.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(BANK_FLOW_DIR)/report_stage.tcl

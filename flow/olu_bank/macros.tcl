@@ -82,15 +82,19 @@ if {$channel < 10} {
 }
 
 # Lower edges stand on the M4 track grid, so that the macros' M4 pins lie on tracks.
+# Left edges stand a whole number of 0.432 um (8 sites, 9 M5 tracks) from the
+# west tag. An east tag off that step met the M5 tracks at another phase, and
+# the router left 418 spacing faults between its pins and its supply bars.
 set track 0.048
 set site 0.054
+set step 0.432
 proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 set places [dict create \
   $tag_west [list $core_left [snap [expr {$core_top - $tag_height}] $track]] \
-  $tag_east [list [snap [expr {$core_left + $tag_width + $channel}] $site] [snap [expr {$core_top - $tag_height}] $track]] \
-  $held     [list [snap [expr {$core_right - $held_width}] $site] [snap [expr {$core_top - $held_height}] $track]]]
+  $tag_east [list [expr {$core_left + [snap [expr {$tag_width + $channel}] $step]}] [snap [expr {$core_top - $tag_height}] $track]] \
+  $held     [list [expr {$core_left + [snap [expr {$core_right - $core_left - $held_width}] $step]}] [snap [expr {$core_top - $held_height}] $track]]]
 
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 foreach name [list $tag_west $tag_east $held] {

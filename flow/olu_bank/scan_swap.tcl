@@ -1,7 +1,9 @@
 # SCAN FLOPS
-# Each DFFHQNxN becomes the SDFHxN of the same Vt. Both have QN only, so the
-# function is kept, and scan data inverts at every stage of a chain. The kit has
-# no scan flop with an asynchronous reset, and the bank has no such flop.
+# Each DFFHQNxN becomes the RVT SDFHxN. Both have QN only, so the function is
+# kept, and scan data inverts at every stage of a chain. The kit has no scan
+# flop with an asynchronous reset, and the bank has no such flop. The repair
+# at the floorplan swaps a few flops to SLVT despite the cell bar, and the RVT
+# twin takes them back.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -15,8 +17,8 @@ set plain_flops {}
 set others {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
-    lappend plain_flops [list $inst SDFHx${drive}_$suffix]
+  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_[A-Z]+$} $master_name -> drive]} {
+    lappend plain_flops [list $inst SDFHx${drive}_ASAP7_75t_R]
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
     lappend others [$inst getName]
   }
