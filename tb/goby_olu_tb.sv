@@ -1072,9 +1072,58 @@ module goby_olu_tb;
       drain();
     end
 
+    run_fairness();
     run_hash_aim();
     run_trace();
     check_counters();
+  endtask
+
+  // LANE FAIRNESS
+  // Other lanes' handshakes while a lane waits with a fragment. Round robin
+  // keeps this near the lane count, and the intake buffers add a few.
+  bit fairness_on = 1'b0;
+  int fairness_wait [LANES];
+  int fairness_worst = 0;
+
+  always @(posedge clk) begin
+    if (fairness_on) begin
+      int served;
+      served = 0;
+      for (int i = 0; i < LANES; i++)
+        if (frag_valid[i] && frag_ready[i]) served++;
+      for (int i = 0; i < LANES; i++) begin
+        if (frag_valid[i] && frag_ready[i]) begin
+          fairness_wait[i] = 0;
+        end else if (frag_valid[i]) begin
+          fairness_wait[i] += served;
+          if (fairness_wait[i] > fairness_worst) fairness_worst = fairness_wait[i];
+        end
+      end
+    end
+  end
+
+  task automatic run_fairness();
+    int worst;
+    auto_release = 1'b1;
+    round_trip = 24;
+    worst = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (fairness_wait[i]) fairness_wait[i] = 0;
+      fairness_worst = 0;
+      @(negedge clk);
+      for (int n = 0; n < 16; n++)
+        for (int lane = 0; lane < LANES; lane++)
+          void'(send_fragment(new_pixel(lane, bank, 4 * n + lane), -1, cycle + 1));
+      fairness_on = 1'b1;
+      while (!lanes_empty()) @(negedge clk);
+      fairness_on = 1'b0;
+      if (fairness_worst > 3 * LANES)
+        fail($sformatf("bank %0d: a lane waited through %0d handshakes of the other lanes", bank,
+                       fairness_worst));
+      if (fairness_worst > worst) worst = fairness_worst;
+    end
+    $display("overlap: four lanes on each bank, a lane waited through at most %0d other handshakes", worst);
+    drain();
   endtask
 
   // The bench's own hash against the reference model's vectors.
@@ -1252,51 +1301,73 @@ module goby_olu_tb;
       drain();
     end
 
-    // held buffer of one bank filled
+    // held buffer of one bank filled from one lane, then its retry queue
+    // from the same lane. The two plateaus differ by the held buffer less
+    // the retry queue, because the lane and the input queue hold the same
+    // number of fragments in both.
     begin
-      int owners [4];
-      int most;
+      int owners [32];
+      int most_held;
+      int most_queued;
+      int ways [4];
       auto_release = 1'b0;
-      for (int n = 0; n < 4; n++) begin
-        owners[n] = send_fragment(new_pixel(n, 3, 10 + n));
-        wait_launch(owners[n]);
-      end
-      for (int k = 0; k < 75; k++)
-        for (int n = 0; n < 4; n++)
-          void'(send_fragment(owned_pixel(owners[n]), n, cycle + 1));
-      wait_inside_peak(200, 1500, most);
-      $display("full_tables: %0d fragments waiting in bank 3, %0d still at the lanes", most,
-               lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size());
-      if (most < HELD_DEPTH) fail($sformatf("held buffer never filled: at most %0d waiting", most));
-      if (lanes_empty()) fail("a full held buffer did not hold the lanes back");
+      for (int n = 0; n < 32; n++) owners[n] = send_fragment(new_pixel(0, 3, 10 + n));
+      for (int n = 0; n < 32; n++) wait_launch(owners[n]);
+      @(negedge clk);
+      for (int k = 0; k < 10; k++)
+        for (int n = 0; n < 32; n++)
+          void'(send_fragment(owned_pixel(owners[n]), 0, cycle + 1));
+      wait_inside_peak(200, 2000, most_held);
+      $display("full_tables: %0d fragments waiting in bank 3, %0d still at lane 0", most_held,
+               lane_queue[0].size());
+      if (most_held < HELD_DEPTH) fail($sformatf("held buffer never filled: at most %0d waiting", most_held));
+      if (lanes_empty()) fail("a full held buffer did not hold the lane back");
       begin
         int launched_before;
         launched_before = count_launched;
         release_at(owners[0], cycle + 1);
         wait_cycles(60);
-        if (count_launched == launched_before || owner.size() != 4)
+        if (count_launched == launched_before || owner.size() != 32)
           fail("a release did not wake a fragment while the held buffer was full");
       end
       drain(40000);
+
+      fill_set(3, 60, ways);
+      @(negedge clk);
+      for (int n = 0; n < 24; n++) void'(send_fragment(new_pixel(0, 3, 60), 0, cycle + 1));
+      wait_inside_peak(150, 1000, most_queued);
+      $display("full_tables: %0d fragments waiting behind a full retry queue in bank 3", most_queued);
+      if (most_held - most_queued != HELD_DEPTH - RETRY_DEPTH)
+        fail($sformatf("bank 3 took %0d fragments with its held buffer full and %0d with its retry queue full, expected %0d apart",
+                       most_held, most_queued, HELD_DEPTH - RETRY_DEPTH));
+      release_all_held();
+      auto_release = 1'b1;
+      drain(20000);
     end
 
-    // retry queue filled
+    // retry queue filled in every bank, two more lookups in each input queue
     begin
-      int queued [12];
+      int owners [4 * BANKS];
+      int queued [10 * BANKS];
       auto_release = 1'b0;
-      fill_set(7, 33, busy);
+      foreach (owners[n]) owners[n] = send_fragment(new_pixel(n % LANES, n / 4, 33));
+      foreach (owners[n]) wait_launch(owners[n]);
       read_reg(REG_CNT_RETRIES, retries_before);
-      for (int n = 0; n < 12; n++) queued[n] = send_fragment(new_pixel(n % LANES, 7, 33));
+      foreach (queued[n]) queued[n] = send_fragment(new_pixel(n % LANES, n % BANKS, 33));
       wait_cycles(150);
       read_reg(REG_CNT_RETRIES, retries);
-      $display("full_tables: retry queue holds %0d lookups", retries - retries_before);
-      if (retries - retries_before != RETRY_DEPTH)
-        fail($sformatf("retry queue took %0d lookups, expected %0d", retries - retries_before, RETRY_DEPTH));
-      for (int n = 0; n < 12; n++)
+      $display("full_tables: retry queues hold %0d lookups", retries - retries_before);
+      if (retries - retries_before != RETRY_DEPTH * BANKS)
+        fail($sformatf("retry queues took %0d lookups, expected %0d", retries - retries_before,
+                       RETRY_DEPTH * BANKS));
+      foreach (queued[n])
         if (launch_cycle.exists(queued[n])) fail("a queued lookup launched with its set full");
       release_all_held();
       auto_release = 1'b1;
       drain(20000);
+      foreach (queued[n])
+        if (!launch_cycle.exists(queued[n])) fail($sformatf("queued lookup %0d of bank %0d was lost",
+                                                            queued[n], n % BANKS));
     end
 
     // every bank: two full sets, one queued lookup in each, freed together
@@ -1322,6 +1393,7 @@ module goby_olu_tb;
       drain();
     end
 
+    run_queue_model(48);
     run_scenarios();
     check_counters();
   endtask
@@ -1332,6 +1404,226 @@ module goby_olu_tb;
     fail($sformatf("fragment %0d is not a pixel owner", id));
     return '0;
   endfunction
+
+  // RETRY QUEUE MODEL
+  // Every bank keeps two sets full and takes random lookups and releases,
+  // one event per bank at a time. Once an event has settled, a model of
+  // the queue rules gives the fragments that must have launched by then.
+  typedef struct {
+    int id;
+    logic [23:0] key;
+  } waiting_t;
+
+  localparam int MODEL_SET = 120;   // the second set is MODEL_SET + 1
+
+  waiting_t model_queue [BANKS][2][$];
+  waiting_t model_chain [$];
+  logic [23:0] model_pixels [BANKS][2][$];
+  int model_busy [BANKS][2];
+  int model_owner [logic [23:0]];
+  bit model_expected [int];
+  int model_retries = 0;
+  int model_chained = 0;
+
+  function automatic void model_launch(input int id, input logic [23:0] key);
+    model_owner[key] = id;
+    model_expected[id] = 1'b1;
+  endfunction
+
+  // Retries of the oldest entry go on while they succeed: a hit joins the
+  // pixel's chain and a miss takes a free way.
+  function automatic void model_retry(input int bank, input int set);
+    while (model_queue[bank][set].size() != 0) begin
+      waiting_t head;
+      head = model_queue[bank][set][0];
+      if (model_owner.exists(head.key)) begin
+        model_chain.push_back(head);
+        model_chained++;
+      end else if (model_busy[bank][set] < 4) begin
+        model_busy[bank][set]++;
+        model_launch(head.id, head.key);
+      end else begin
+        break;
+      end
+      void'(model_queue[bank][set].pop_front());
+    end
+  endfunction
+
+  function automatic void model_lookup(input int bank, input int set, input logic [23:0] key,
+                                       input int id);
+    waiting_t item;
+    item = '{id: id, key: key};
+    model_expected[id] = 1'b0;
+    if (model_queue[bank][set].size() != 0
+        || (!model_owner.exists(key) && model_busy[bank][set] == 4)) begin
+      model_queue[bank][set].push_back(item);
+      model_retries++;
+    end else if (model_owner.exists(key)) begin
+      model_chain.push_back(item);
+      model_chained++;
+    end else begin
+      model_busy[bank][set]++;
+      model_launch(id, key);
+    end
+  endfunction
+
+  function automatic void model_release(input int bank, input int set, input logic [23:0] key);
+    for (int n = 0; n < model_chain.size(); n++)
+      if (model_chain[n].key == key) begin
+        model_launch(model_chain[n].id, key);
+        model_chain.delete(n);
+        return;
+      end
+    model_owner.delete(key);
+    model_busy[bank][set]--;
+    model_retry(bank, set);
+  endfunction
+
+  function automatic logic [23:0] model_busy_pixel(input int bank, input int set);
+    logic [23:0] busy [$];
+    foreach (model_pixels[bank][set][n])
+      if (model_owner.exists(model_pixels[bank][set][n])) busy.push_back(model_pixels[bank][set][n]);
+    if (busy.size() == 0) return '1;
+    return busy[$urandom_range(busy.size() - 1)];
+  endfunction
+
+  // A new pixel, a busy one or a queued one of the set.
+  function automatic logic [23:0] model_choose(input int bank, input int set);
+    logic [23:0] key;
+    int roll;
+    roll = $urandom_range(9);
+    key = '1;
+    if (roll < 4) key = model_busy_pixel(bank, set);
+    else if (roll == 4 && model_queue[bank][set].size() != 0)
+      key = model_queue[bank][set][$urandom_range(model_queue[bank][set].size() - 1)].key;
+    if (key == '1) begin
+      key = new_pixel(bank % LANES, bank, MODEL_SET + set);
+      model_pixels[bank][set].push_back(key);
+    end
+    return key;
+  endfunction
+
+  function automatic void model_send(input int bank, input int set, input logic [23:0] key,
+                                     input longint at);
+    model_lookup(bank, set, key, send_fragment(key, -1, at));
+  endfunction
+
+  task automatic model_settle(output bit matched);
+    longint deadline;
+    int wrong;
+    deadline = cycle + 400;
+    forever begin
+      bit missing;
+      missing = 1'b0;
+      foreach (model_expected[id])
+        if (model_expected[id] && !launch_cycle.exists(id)) missing = 1'b1;
+      if (!missing || cycle > deadline) break;
+      @(negedge clk);
+    end
+    wait_cycles(30);
+    wrong = 0;
+    foreach (model_expected[id])
+      if (model_expected[id] != launch_cycle.exists(id)) begin
+        string outcome;
+        outcome = model_expected[id] ? "did not launch" : "launched out of turn";
+        if (wrong < 4)
+          fail($sformatf("queue model: fragment %0d of bank %0d %s", id,
+                         key_bank(fragment_key(id), seed), outcome));
+        wrong++;
+      end
+    matched = wrong == 0;
+  endtask
+
+  function automatic logic [23:0] fragment_key(input int id);
+    if (sent.exists(id)) return sent[id].data[23:0];
+    foreach (owner[key])
+      if (owner[key] == id) return key;
+    return '0;
+  endfunction
+
+  task automatic run_queue_model(input int steps);
+    logic [31:0] retries_before;
+    logic [31:0] chained_before;
+    logic [31:0] retries_after;
+    logic [31:0] chained_after;
+    bit matched;
+    auto_release = 1'b0;
+    model_expected.delete();
+    model_chain.delete();
+    model_owner.delete();
+    model_retries = 0;
+    model_chained = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int set = 0; set < 2; set++) begin
+        model_queue[bank][set].delete();
+        model_pixels[bank][set].delete();
+        model_busy[bank][set] = 0;
+      end
+    read_reg(REG_CNT_RETRIES, retries_before);
+    read_reg(REG_CNT_CHAINED, chained_before);
+
+    // four owners in both sets of every bank
+    @(negedge clk);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int set = 0; set < 2; set++)
+        for (int n = 0; n < 4; n++) begin
+          logic [23:0] key;
+          key = new_pixel(bank % LANES, bank, MODEL_SET + set);
+          model_pixels[bank][set].push_back(key);
+          model_send(bank, set, key, cycle + 1);
+        end
+    model_settle(matched);
+
+    // Lookups come alone or two on consecutive cycles, never while a
+    // release of the bank is in flight, and never more than the queue holds.
+    for (int step = 0; step < steps && matched; step++) begin
+      int releases;
+      releases = 0;
+      @(negedge clk);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int queued;
+        int set;
+        int roll;
+        longint at;
+        queued = model_queue[bank][0].size() + model_queue[bank][1].size();
+        set = $urandom_range(1);
+        roll = $urandom_range(9);
+        at = cycle + 1 + 3 * (bank / LANES);
+        if (roll < 6 && queued < RETRY_DEPTH) begin
+          model_send(bank, set, model_choose(bank, set), at);
+          if (roll == 0 && queued + 2 <= RETRY_DEPTH) begin
+            set = $urandom_range(1);
+            model_send(bank, set, model_choose(bank, set), at + 1);
+          end
+        end else begin
+          logic [23:0] key;
+          key = model_busy_pixel(bank, set);
+          if (key == '1) begin
+            set = 1 - set;
+            key = model_busy_pixel(bank, set);
+          end
+          if (key != '1) begin
+            release_at(model_owner[key], cycle + 1 + releases / 2);
+            releases++;
+            model_release(bank, set, key);
+          end
+        end
+      end
+      model_settle(matched);
+    end
+
+    read_reg(REG_CNT_RETRIES, retries_after);
+    read_reg(REG_CNT_CHAINED, chained_after);
+    $display("full_tables: queue model, %0d fragments, %0d queued and %0d chained", model_expected.size(),
+             model_retries, model_chained);
+    if (retries_after - retries_before != model_retries)
+      fail($sformatf("queue model: CNT_RETRIES rose by %0d, expected %0d", retries_after - retries_before,
+                     model_retries));
+    if (chained_after - chained_before != model_chained)
+      fail($sformatf("queue model: CNT_CHAINED rose by %0d, expected %0d", chained_after - chained_before,
+                     model_chained));
+    drain();
+  endtask
 
   // Scenarios S1 to S5 of the ordering models, each in a set of its own
   // that starts with two extra held pixels, so four ways behave like the
@@ -1485,7 +1777,61 @@ module goby_olu_tb;
       force_launch_ready_low = 1'b0;
       drain(40000);
     end
+
+    stall_single_wakes();
+    stall_ready_lists();
     check_counters();
+  endtask
+
+  // A full launch register and a full assembly buffer stop the gather.
+  // FLUSH_EN is clear, so both warps of the fill are whole.
+  task automatic stall_fill();
+    force_launch_ready_low = 1'b1;
+    @(negedge clk);
+    for (int n = 0; n < 2 * WARP_LANES; n++)
+      void'(send_fragment(new_pixel(n % LANES, n % BANKS, 64 + n / BANKS), -1, cycle + 1));
+    wait_cycles(80);
+    if (!launch_valid || launch_mask != '1) fail("no full warp offered after the stall fill");
+  endtask
+
+  // One wake per bank waits alone in the gather, then leaves once
+  // launches resume.
+  task automatic stall_single_wakes();
+    int single [BANKS];
+    auto_release = 1'b1;
+    write_reg(REG_CTRL, CTRL_INTAKE);
+    stall_fill();
+    @(negedge clk);
+    for (int bank = 0; bank < BANKS; bank++)
+      single[bank] = send_fragment(new_pixel(bank % LANES, bank, 100), -1, cycle + 1);
+    wait_cycles(60);
+    force_launch_ready_low = 1'b0;
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    foreach (single[bank]) wait_launch(single[bank], 600);
+    drain();
+  endtask
+
+  // Every bank's gather queue fills and four more misses wait on its ready
+  // list. Releases then wake chained fragments while the lists drain.
+  task automatic stall_ready_lists();
+    int owners [2 * BANKS];
+    auto_release = 1'b0;
+    foreach (owners[n]) owners[n] = send_fragment(new_pixel(n % LANES, n % BANKS, 72 + n / BANKS));
+    foreach (owners[n]) wait_launch(owners[n]);
+    foreach (owners[n]) void'(send_fragment(owned_pixel(owners[n])));
+    wait_cycles(60);
+    write_reg(REG_CTRL, CTRL_INTAKE);
+    stall_fill();
+    @(negedge clk);
+    for (int n = 0; n < 8; n++)
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send_fragment(new_pixel(bank % LANES, bank, 80 + n), -1, cycle + 1));
+    wait_cycles(100);
+    force_launch_ready_low = 1'b0;
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    @(negedge clk);
+    foreach (owners[n]) release_at(owners[n], cycle + 1 + n);
+    drain();
   endtask
 
   // PARTIAL WARP FLUSH

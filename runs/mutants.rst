@@ -1,0 +1,136 @@
+=========================
+Mutant survivors, round 2
+=========================
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic at each level, and the testbench must catch 26 and 14 of them. The
+top level passed both bars before this round, but six mutants survived
+there and eight at the partition level. Ten of the fourteen were answered
+with tests added to the existing runs, so the bench still has twelve runs.
+The other four are listed at the end with the reason each one stays. The
+RTL and the draw are unchanged.
+
+Commands::
+
+  signoff run signoff/goby_olu.toml --only mutants -j 4 --out build/tb2/mut_top
+  signoff run signoff/olu_bank.toml --only mutants -j 4 --out build/tb2/mut_bank
+  signoff run signoff/goby_olu.toml --only design,bench -j 4 --out build/tb2/bench
+
+Results
+=======
+
+=========================  ==============  ==============
+draw                       before          after
+=========================  ==============  ==============
+top, all modules           27 of 30        29 of 30
+top, control logic         17 of 20        20 of 20
+partition, all modules     26 of 30        28 of 30
+partition, control logic   16 of 20        19 of 20
+=========================  ==============  ==============
+
+All twelve runs pass with no mutant, and take 15.6 s together
+(``rtl_simulation_s`` of the bench run, 12.9 s before). Partition mutants
+21, 97, 103 and 104 are now reported as hung in ``reset_core`` instead of
+failing in ``latency``, and a hang counts as caught.
+
+What the survivors needed
+=========================
+
+Retry queue
+-----------
+
+Top mutants 2 (a constant in the pick of ``u_bank5``'s retry queue) and 21
+(slot 7 of ``u_bank2``'s queue cleared on every cycle), and partition
+mutants 27 (one age bit), 91 (the T2 set compare in the queue-join check),
+92 (a same-set bit rewritten on every cycle) and 99 (the set probe) all
+live in the queue's slot bookkeeping. The old tests queued at most two
+lookups in most banks and never reached the upper slots, and none checked
+which queued lookup a freed way went to.
+
+``full_tables`` now has two additions:
+
+- Every bank fills one set and queues ten lookups to it at once. Exactly 64
+  lookups (8 per bank) must reach the retry queues and every one of them
+  must launch after the release. This catches mutant 21, which drops the
+  lookup in slot 7.
+- In every bank two sets stay full and take 48 steps of random lookups
+  (new pixels, busy pixels and queued pixels, alone or two on consecutive
+  cycles) and releases. A small model of the queue rules of the
+  specification (section Retry queue) gives the fragments that must have
+  launched after each step has settled, and the step checks exactly those.
+  At the end ``CNT_RETRIES`` and ``CNT_CHAINED`` must match the model's
+  counts. The run reported 303 fragments, 143 queued and 64 chained.
+
+Mutants 2 and 27 let two slots be picked together, and the scoreboard sees
+the merged fragment. Mutant 92 lets a younger entry of a set be retried
+ahead of the older one, which the model sees as a launch out of turn.
+Mutants 91 and 99 send a lookup of another set into the queue, which shows
+in ``CNT_RETRIES``.
+
+Held buffer
+-----------
+
+Partition mutant 13 loses entry 0 of the held buffer the first time its
+reservation is returned, so every bank holds 255 fragments instead of 256.
+``full_tables`` now fills bank 3 from lane 0 alone, once through its held
+buffer (32 busy pixels, 320 fragments) and once through its retry queue.
+The lane and the input queue hold the same fragments in both cases, so the
+two plateaus must differ by 256 - 8 = 248. The run shows::
+
+  full_tables: 263 fragments waiting in bank 3, 57 still at lane 0
+  full_tables: 15 fragments waiting behind a full retry queue in bank 3
+
+Gather and ready lists
+----------------------
+
+Top mutant 91 hides a wake that is alone in its gather queue and not
+picked, and mutant 94 corrupts the prefetched link of ``u_bank0``'s ready
+list while the list does not pop. Neither case arose, because no earlier
+stall filled the launch register and the assembly buffer. ``launch_stall``
+now clears ``FLUSH_EN``, holds ``launch_ready`` low and fills both with two
+whole warps. It then sends one wake per bank, which must launch once
+launches resume. A second pass fills every bank's gather queue and puts
+four more misses on each ready list, and releases wake chained fragments
+of every bank while the lists drain. Run alone, ``launch_stall`` fails on
+both mutants. The sign-off run names ``overlap`` for mutant 94, since the
+new fairness traffic also leaves ``u_bank0`` with a ready list of several
+entries.
+
+Crossbar fairness
+-----------------
+
+Top mutant 96 serves lanes 0 and 2 of bank 6 alternately and starves lanes
+1 and 3. ``overlap`` now sends 16 fragments on each of the four lanes to
+one bank at a time, for every bank, and counts the other lanes'
+handshakes while a lane waits with a fragment. The limit is three times
+the lane count, to allow for the intake buffers. The correct design stays
+at 9, and the mutant reached 38.
+
+What still survives
+===================
+
+The four mutants below still survive. No port-level test can tell them
+apart from the design under the specification's rules, for these reasons.
+
+- Top mutant 14 clocks one row of ``u_bank1``'s link table on the falling
+  edge. The row's load enable and data come from T2 registers, so in a
+  zero-delay simulation the falling edge writes the value that the next
+  rising edge would write, half a cycle early. A reader could notice only
+  by reading that row combinationally on the same rising edge as the write.
+  The chain pop reads the popped head, which is never the ready-list tail
+  being written. The prefetch of the ready list takes a same-edge write
+  from the write port, which gives the same value. The row therefore reads
+  alike at every rising edge, and the mutant needs a timing check (or a
+  gate-level simulation with delays) to be seen.
+- Partition mutant 22 removes the reset of ``t2_append``. The register is
+  loaded from ``t1_valid``, which is reset, so it reads 0 from the second
+  cycle of any reset. It differs only during a reset of one cycle, which
+  is far below the specified 160 cycles.
+- Partition mutant 11 forces bit 0 of the queue-room sum to 1, so a bank
+  with 5 or 6 queued entries admits new lookups a cycle later than it
+  could. Partition mutant 105 stops a held-buffer read from issuing in the
+  same cycle as a miss that goes straight to the wake register. Both only
+  delay fragments. The specification gives no rate for admission with a
+  nearly full queue and no time bound for a ready-list fragment while
+  misses of its bank take the wake register, and order and launches are
+  unchanged. A test would have to take its timing from the RTL itself.
