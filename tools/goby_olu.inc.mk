@@ -9,3 +9,23 @@ define TOP_SYNTH_RECIPE
 	  > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
 	cat $(TOP_BUILD)/synth/goby_olu.cells.rpt
 endef
+
+define TOP_CTS_RECIPE
+	$(TOP_ORFS) do-cts > $(TOP_BUILD)/4_cts.log 2>&1 || { tail -30 $(TOP_BUILD)/4_cts.log; exit 1; }
+	grep -E '^\[INFO FLW-02|^CLOCK|^SLACK' $(TOP_BUILD)/4_cts.log
+endef
+
+define TOP_GRT_RECIPE
+	$(TOP_ORFS) do-5_1_grt > $(TOP_BUILD)/5_1_grt.log 2>&1 || { tail -30 $(TOP_BUILD)/5_1_grt.log; exit 1; }
+	grep -E 'GRT-0096|[Oo]verflow|^CLOCK|^SLACK|hold buffers|RSZ-00(46|32)' $(TOP_BUILD)/5_1_grt.log | tail -24
+endef
+
+define TOP_ROUTE_RECIPE
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/5_route.log 2>&1 || { tail -30 $(TOP_BUILD)/5_route.log; exit 1; }
+	grep -E 'Number of violations|DRT-0199|Total wire length' $(TOP_BUILD)/5_route.log | tail -6
+endef
+
+define TOP_FINAL_RECIPE
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_BUILD)/6_final.log 2>&1 || { tail -30 $(TOP_BUILD)/6_final.log; exit 1; }
+	$(TOP_ORFS) do-gds > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/6_gds.log; exit 1; }
+endef
