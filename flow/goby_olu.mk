@@ -3,12 +3,24 @@ TOP_FLOW    := flow/goby_olu
 TOP_BUILD   := $(BUILD)/goby_olu
 TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/goby_olu/base
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 
 TOP_SDC  ?= constraints/goby_olu/flow.sdc
 TOP_RTL  ?= rtl/olu_pkg.sv $(filter-out rtl/olu_pkg.sv,$(wildcard rtl/*.sv))
-BANK_LEF ?= $(BUILD)/olu_bank/olu_bank_floorplan.lef
-BANK_LIB ?= $(TOP_BUILD)/olu_bank_budget.lib
+# PARTITION VIEWS
+# The partition's hand-off views are used once its flow has written them, and
+# until then its floorplan abstract with a budget view at both corners.
+BANK_VIEWS := $(BUILD)/olu_bank/views
+ifneq ($(wildcard $(BANK_VIEWS)/olu_bank.lef),)
+BANK_LEF      ?= $(BANK_VIEWS)/olu_bank.lef
+BANK_LIB      ?= $(BANK_VIEWS)/olu_bank_slow.lib
+BANK_FAST_LIB ?= $(BANK_VIEWS)/olu_bank_fast.lib
+else
+BANK_LEF      ?= $(BUILD)/olu_bank/olu_bank_floorplan.lef
+BANK_LIB      ?= $(TOP_BUILD)/olu_bank_budget.lib
+BANK_FAST_LIB ?= $(BANK_LIB)
+endif
+BANK_GDS ?= $(wildcard $(BUILD)/olu_bank/final/olu_bank.gds)
 TOP_LIB_DIR := $(TOP_BUILD)/lib
 
 # The partition keeps 35% of the period behind each of its registered ports.
@@ -16,15 +28,24 @@ BANK_SHARE     := 0.35
 TOP_PERIOD_PS  := 1111
 
 TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-  WORK_HOME=$(abspath $(TOP_BUILD)/orfs) NUM_CORES=$(TOP_THREADS) \
-  TOP_SDC=$(abspath $(TOP_SDC)) BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB=$(abspath $(BANK_LIB))
+  WORK_HOME=$(abspath $(TOP_BUILD)/orfs) NUM_CORES=$(TOP_THREADS) TOP_BUILD_DIR=$(abspath $(TOP_BUILD)) \
+  TOP_SDC=$(abspath $(TOP_SDC)) BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB=$(abspath $(BANK_LIB)) \
+  BANK_FAST_LIB=$(abspath $(BANK_FAST_LIB)) BANK_GDS=$(abspath $(BANK_GDS))
 
 # STAGE INPUTS
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(BANK_LIB) tools/synth.tcl tools/goby_olu.inc.mk
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/goby_olu.v $(TOP_SDC) $(BANK_LEF) $(BANK_LIB) \
-  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl die.tcl partitions.tcl pins.tcl pdn.tcl bumps.tcl grid_check.tcl)
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan \
-  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl pins.tcl bumps.tcl grid_check.tcl place_report.tcl)
+  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl die.tcl partitions.tcl pins.tcl pdn.tcl bumps.tcl grid_check.tcl) \
+  flow/olu_bank/scan_swap.tcl
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(BANK_FAST_LIB) \
+  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl pins.tcl bumps.tcl grid_check.tcl place_report.tcl \
+    scan_stitch.tcl place_settings.tcl)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place \
+  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl post_cts.tcl clock_report.tcl)
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(TOP_FLOW)/,config.mk route_report.tcl clock_report.tcl)
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(TOP_FLOW)/config.mk
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route $(BANK_GDS) \
+  $(addprefix $(TOP_FLOW)/,config.mk final_report.tcl clock_report.tcl clock_nets.tcl)
 
 # A stage reruns only when the content of its inputs changes: the stamp holds the
 # hash of the inputs that made the stage's last result.
@@ -39,7 +60,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-spine top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-spine top-image
 top-synth: $(BANK_LIB) $(TOP_LIB_DIR)/.copied
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS))
 
@@ -48,6 +69,18 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call top_stage,place,$(TOP_PLACE_INPUTS))
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_INPUTS))
+
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_GRT_INPUTS))
+
+top-route: top-grt
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS))
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_INPUTS))
 
 # SYNTHESIS
 .PHONY: top-synth-run
@@ -86,15 +119,47 @@ top-place-run:
 	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
 
+# CLOCK TREE
+.PHONY: top-cts-run
+top-cts-run:
+	$(TOP_CTS_RECIPE)
+
+# GLOBAL ROUTE
+.PHONY: top-grt-run
+top-grt-run:
+	$(TOP_GRT_RECIPE)
+
+# DETAILED ROUTE AND FILL
+.PHONY: top-route-run
+top-route-run:
+	$(TOP_ROUTE_RECIPE)
+
+# FINAL DATABASE AND GDS
+# The final DEF and GDS go where the sign-off configuration reads them.
+.PHONY: top-final-run
+top-final-run:
+	$(TOP_FINAL_RECIPE)
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/goby_olu.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/goby_olu.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/goby_olu.v
+
 # SPINE ROUTING
 top-spine: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/spine_route.tcl) RUN_LOG_NAME_STEM=3_spine \
 	  > $(TOP_BUILD)/spine.log 2>&1 || { tail -20 $(TOP_BUILD)/spine.log; exit 1; }
 	grep -E '^spine|GRT-9038|^Total ' $(TOP_BUILD)/spine.log
 
-# PICTURE
+# PICTURES
+.PHONY: top-routed-image
+TOP_IMAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(abspath $(BANK_LEF))
+
 top-image: top-place
 	mkdir -p runs/goby_olu
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(abspath $(BANK_LEF)) \
-	  TOP_DEF=$(abspath $(TOP_BUILD)/placed.def) TOP_IMAGE=$(abspath runs/goby_olu/placed.png) \
-	  $(VIEW_TOOL) -no_init -exit $(TOP_FLOW)/image.tcl
+	$(TOP_IMAGE_ENV) TOP_IMAGE_VIEW=placed TOP_DEF=$(abspath $(TOP_BUILD)/placed.def) \
+	  TOP_IMAGE=$(abspath runs/goby_olu/placed.png) $(VIEW_TOOL) -no_init -exit $(TOP_FLOW)/image.tcl
+
+top-routed-image: top-final
+	mkdir -p runs/goby_olu
+	$(TOP_IMAGE_ENV) TOP_IMAGE_VIEW=routed TOP_DEF=$(abspath $(TOP_BUILD)/final/goby_olu.def) \
+	  TOP_IMAGE=$(abspath runs/goby_olu/routed.png) $(VIEW_TOOL) -no_init -exit $(TOP_FLOW)/image.tcl

@@ -25,7 +25,12 @@ proc span { range } {
   return [format "%.3f-%.3f" [lindex $range 0] [lindex $range 1]]
 }
 
-set channels $::floorplan::channels
+# Pins over a channel keep clear of the partitions' edges, where their wires
+# would break spacing to the partitions' obstructions.
+set pin_clearance 1.0
+set channels [lmap channel $::floorplan::channels {
+  list [expr { [lindex $channel 0] + $pin_clearance }] [expr { [lindex $channel 1] - $pin_clearance }]
+}]
 set per_bank $::floorplan::bank_scan_chains
 
 # CLOCKS AND RESET
