@@ -24,9 +24,16 @@ set_input_delay {*}$last_group -clock_fall -min 0 [get_ports scan_en]
 # SCAN PORTS
 # Each chain is timed against the scan clock of its own group. Bank b holds chains 16b to 16b+15 and sits in
 # group b/2, and the top's own chains 128 to 168 are in group 0.
+# Groups 1 to 3 have no register at this level, so their chain ports count from the clock pin of the column's
+# partitions, where the group's clock enters the registers' own level. Counted from the bare port edge, the
+# tester's hold would be judged against a clock that reaches the chains about 480 ps later.
 set group_chains {0 {0 31 128 168} 1 {32 63} 2 {64 95} 3 {96 127}}
 dict for {group ranges} $group_chains {
-  set chain_clock [at_mean_arrival scan_clk$group]
+  if {$group == 0} {
+    set chain_clock [at_mean_arrival scan_clk0]
+  } else {
+    set chain_clock [list -clock scan_clk$group -reference_pin [get_pins u_bank[expr {2 * $group}]/clk]]
+  }
   foreach {first last} $ranges {
     set_input_delay {*}$chain_clock -max 2000 [get_ports "scan_in\[$last:$first\]"]
     set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$last:$first\]"]
