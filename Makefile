@@ -33,3 +33,31 @@ check-flow: bank-check bank-equiv
 check-early: bank-place top-synth
 	signoff run signoff/olu_bank.toml --early $(BUILD)/olu_bank/olu_bank_placed.def --out $(BUILD)/ci/olu_bank.early
 	signoff run signoff/goby_olu.toml --early $(BUILD)/goby_olu/synth/goby_olu.v --out $(BUILD)/ci/goby_olu.early
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with the chain and stagger-group tables.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: bank-final bank-views top-final checks-chains
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/olu_bank $(HANDOFF)/goby_olu
+	cp $(BUILD)/olu_bank/final/olu_bank.gds $(BUILD)/olu_bank/final/olu_bank.v $(BUILD)/olu_bank/final/olu_bank.spef \
+	  $(BUILD)/olu_bank/final/olu_bank.def $(BUILD)/olu_bank/views/olu_bank.lef $(BUILD)/olu_bank/views/olu_bank_*.lib \
+	  $(BUILD)/olu_bank/chains.tsv $(BUILD)/olu_bank/stagger_groups.tsv $(HANDOFF)/olu_bank/
+	cp $(BUILD)/goby_olu/final/goby_olu.gds $(BUILD)/goby_olu/final/goby_olu.v $(BUILD)/goby_olu/final/goby_olu.spef \
+	  $(BUILD)/goby_olu/final/goby_olu.def $(BUILD)/goby_olu/chains.tsv $(BUILD)/goby_olu/stagger_groups.tsv $(HANDOFF)/goby_olu/
+	for level in olu_bank goby_olu; do \
+	  mkdir -p $(HANDOFF)/$$level/sdc && cp -r constraints/$$level/*.sdc constraints/common $(HANDOFF)/$$level/sdc/; \
+	done
+	@echo "hand-off views in $(HANDOFF)"
+
+# SIGN-OFF OF EVERY LEVEL
+# The partition first, since the top's levels check needs its passing run on the same GDS and RTL. Every
+# step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: bank-final bank-views top-final signoff/goby_olu.power.toml
+	status=0; \
+	signoff run signoff/olu_bank.toml -j 8 --out $(BUILD)/signoff/olu_bank || status=1; \
+	signoff run signoff/goby_olu.toml -j 8 --out $(BUILD)/signoff/goby_olu || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -143,6 +143,7 @@ top-final-run:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/goby_olu.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/goby_olu.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/goby_olu.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/goby_olu.spef
 
 # SPINE ROUTING
 top-spine: top-place
