@@ -57,6 +57,25 @@ name = ["clk", "scan_clk*", "scan_mode", "scan_en", "axi_clk_out"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# STRUCTURE
+# The register map uses no write data above bit 15, so byte lanes 2 and 3 are never written, and registers are
+# word-aligned, so address bits 1 and 0 are ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "unused bits of the AXI4-Lite port: no register field above bit 15, and word-aligned addresses"
+
+# CROSSINGS
+# In shift, scan_en is high at every shift edge, so the group muxes give the partitions of groups 1 to 3 only their
+# own scan clock. The search also follows the muxes' scan_clk0 input, which is selected only in capture, where the
+# chain outputs are not strobed.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_bank*.scan_out"]
+to = ["scan_out"]
+reason = "chain outputs of groups 1 to 3 are clocked by their own scan clock whenever they shift"
+
 # MACROS
 # The kit's models of both SRAMs OR new data into old and the two-port one has single-port pins.
 [[macro]]
@@ -82,12 +101,10 @@ gds = "build/olu_bank/final/olu_bank.gds"
 lib = { slow = "build/olu_bank/views/olu_bank_slow.lib", fast = "build/olu_bank/views/olu_bank_fast.lib", typical = "build/olu_bank/views/olu_bank_typical.lib" }
 
 # POWER
-# The functional peak is the workload run's overdraw window: full intake with heavy same-pixel overlap.
-# Every SRAM is taken as accessed each cycle (3 mW each). The bump feed points are in the
-# generated include.
+# The functional peak is the workload run's overdraw window: full intake with heavy same-pixel overlap. Each
+# partition counts with its own run's power, in which every SRAM is taken as accessed each cycle (3 mW each).
+# The bump feed points are in the generated include.
 [power]
 workload = "test=workload"
 from_ns = "overdraw_start_ns"
 to_ns = "overdraw_end_ns"
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeram_256x64 = 3.0

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS for setup and at the corner named for hold; a blank
+cell is a figure that the run did not measure. Overflow counts global-route edges over their adjusted capacity
+that still had free tracks; the detailed router closed them. DRC is the router's violation count after detailed
+route, and area the standard-cell area. ``runs.csv`` holds the same table.
+
+==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+level       run                                               stage      WNS (ps)          TNS (ps)     hold (ps)        overflow  DRC    area um2
+==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+olu_bank    first synthesis and placement                     place      +4.8              0                                              1,914.6
+olu_bank    first sign-off, rst_n unregistered                sign-off   -15.0                                           0         0
+olu_bank    second sign-off, 65/35 scan_en split              sign-off   -35.6 (shift)     -4,230       +13.0 (FF)       1 edge    0
+olu_bank    third sign-off: SIGNOFF PASS                      sign-off   +49.0             0            +12.9 (FF)       5 edges   0      2,454.8
+goby_olu    first placement                                   place      +25.8             0                                              4,116
+goby_olu    routed, padded clock trunk                        route      +100 (func)       0            -339 (shift)     9 edges   0
+goby_olu    first sign-off                                    sign-off   +100 (func)       0            -47.8 (shift)    9 edges   0
+==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+
+Records
+-------
+
+- Partition: ``olu_bank/synth_first.rst``, ``floorplan_first.rst``, ``place_scan_enable_tree.rst``,
+  ``clock_tree.rst``, ``route.rst``, ``equivalence.rst``, ``signoff_first.rst`` and the report excerpt
+  ``olu_bank/signoff/summary.txt``.
+- Top: ``goby_olu/synth_first.rst``, ``floorplan_die.rst``, ``grid_first.rst``, ``place_first.rst``,
+  ``spine_route.rst``, ``scan_top.rst``, ``clock_trunk.rst``, ``route_final.rst``, ``timing_signoff.rst`` and
+  ``goby_olu/signoff/summary.txt``.
+- Testbench: ``mutants.rst``.
+- ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last passing run of
+  each level.

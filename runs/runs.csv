@@ -1,0 +1,8 @@
+level,run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+olu_bank,first synthesis and placement,olu_bank/synth_first.rst,place,+4.8,0,,,,1914.6
+olu_bank,first sign-off (port rst_n unregistered),olu_bank/signoff_first.rst,signoff,-15.0,,,0,0,
+olu_bank,second sign-off (65/35 scan_en split),olu_bank/signoff_first.rst,signoff,-35.6 (shift),-4230 (shift),+13.0 (FF),1 edge,0,
+olu_bank,third sign-off (SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),5 edges,0,2454.8
+goby_olu,first placement,goby_olu/place_first.rst,place,+25.8,0,,,,4116
+goby_olu,routed with padded trunk,goby_olu/route_final.rst,route,+100 (func),0,-339 (shift),9 edges,0,
+goby_olu,first sign-off,goby_olu/signoff/summary.txt,signoff,+100 (func),0,-47.8 (shift FF),9 edges,see record,
