@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Rows 1 to 13 are the findings of that review. Rows 14 to 19 were found
-afterwards by reading the plan. Every row changed the specification as
+afterwards by reading the plan, and row 20 by the ordering models. Every row changed the specification as
 given, and names the testbench run (``+test=NAME``), model or check that
 covers it.
 
@@ -162,3 +162,12 @@ covers it.
      - Fixed. ``MERGE_WIDTH`` is 4 and the cell estimate is corrected
        instead.
      - ``+test=workload``
+   * - 20
+     - Found by the pipeline model. If admission counts only the queued
+       entries, two lookups of a set that a release has just opened are
+       both admitted while the queue holds one entry, both can turn out
+       queue-bound, and the queue overflows.
+     - high
+     - Fixed. A lookup enters T0 only while the queued entries and the
+       lookups in T0 to T2 together fit in the queue.
+     - pipeline model, ``+test=full_tables``
