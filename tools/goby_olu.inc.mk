@@ -25,7 +25,14 @@ define TOP_ROUTE_RECIPE
 	grep -E 'Number of violations|DRT-0199|Total wire length' $(TOP_BUILD)/5_route.log | tail -6
 endef
 
+define TOP_ECO_RECIPE
+	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_shift_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  TOP_ECO_SOURCE=$(abspath $(TOP_RESULTS)/5_route.odb) TOP_ECO_HOLD_MARGIN_PS=20 \
+	  > $(TOP_BUILD)/5_4_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/5_4_eco.log; exit 1; }
+	grep -E '^eco|DRT-0199|Number of violations|^worst slack' $(TOP_BUILD)/5_4_eco.log | tail -24
+endef
+
 define TOP_FINAL_RECIPE
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_BUILD)/6_final.log 2>&1 || { tail -30 $(TOP_BUILD)/6_final.log; exit 1; }
-	$(TOP_ORFS) do-gds > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/6_gds.log; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_BUILD)/6_final.log 2>&1 || { tail -30 $(TOP_BUILD)/6_final.log; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/6_gds.log; exit 1; }
 endef
