@@ -3,6 +3,7 @@ TOP_FLOW    := flow/goby_olu
 TOP_BUILD   := $(BUILD)/goby_olu
 TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/goby_olu/base
+TOP_ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/goby_olu/eco
 TOP_THREADS ?= 6
 
 TOP_SDC  ?= constraints/goby_olu/flow.sdc
@@ -44,7 +45,10 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place \
   $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl post_cts.tcl clock_report.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(TOP_FLOW)/,config.mk route_report.tcl clock_report.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(TOP_FLOW)/config.mk
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route $(BANK_GDS) \
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route $(BANK_LIB) $(BANK_FAST_LIB) constraints/goby_olu/shift.sdc \
+  constraints/goby_olu/tester.sdc $(wildcard constraints/common/*.sdc) $(TOP_FLOW)/config.mk \
+  $(TOP_FLOW)/eco_shift_hold.tcl
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco $(BANK_GDS) \
   $(addprefix $(TOP_FLOW)/,config.mk final_report.tcl clock_report.tcl clock_nets.tcl)
 
 # A stage reruns only when the content of its inputs changes: the stamp holds the
@@ -60,7 +64,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-spine top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-spine top-image
 top-synth: $(BANK_LIB) $(TOP_LIB_DIR)/.copied
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS))
 
@@ -79,7 +83,10 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS))
 
-top-final: top-route
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_ECO_INPUTS))
+
+top-final: top-eco
 	$(call top_stage,final,$(TOP_FINAL_INPUTS))
 
 # SYNTHESIS
@@ -134,16 +141,27 @@ top-grt-run:
 top-route-run:
 	$(TOP_ROUTE_RECIPE)
 
+# SHIFT HOLD ECO
+# The chain inputs of stagger groups 1 to 3 are timed only by the shift constraints,
+# and those short of the hold margin there get delay cells on the routed top. The
+# result is a flow variant of its own, so that the route stage's database stays as routed.
+.PHONY: top-eco-run
+top-eco-run:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_ECO_RECIPE)
+
 # FINAL DATABASE AND GDS
-# The final DEF and GDS go where the sign-off configuration reads them.
+# The final stage starts from the ECO's database. The final DEF and GDS go where the
+# sign-off configuration reads them.
 .PHONY: top-final-run
 top-final-run:
 	$(TOP_FINAL_RECIPE)
 	mkdir -p $(TOP_BUILD)/final
-	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/goby_olu.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/goby_olu.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/goby_olu.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/goby_olu.spef
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final/goby_olu.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/goby_olu.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final/goby_olu.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_BUILD)/final/goby_olu.spef
 
 # SPINE ROUTING
 top-spine: top-place

@@ -1,6 +1,10 @@
-include = ["signoff/goby_olu.limits.toml", "signoff/goby_olu.power.toml"]
+include = ["signoff/goby_olu.limits.toml", "signoff/goby_olu.power.toml", "signoff/goby_olu.power_$workload.toml"]
 design = "design.json"
 patience = 3
+
+# The power workload: peak (functional) or shift, as -D workload=shift.
+[vars]
+workload = "peak"
 
 [files]
 synth = "build/goby_olu/synth/goby_olu.v"
@@ -99,12 +103,3 @@ name = "olu_bank"
 lef = "build/olu_bank/views/olu_bank.lef"
 gds = "build/olu_bank/final/olu_bank.gds"
 lib = { slow = "build/olu_bank/views/olu_bank_slow.lib", fast = "build/olu_bank/views/olu_bank_fast.lib", typical = "build/olu_bank/views/olu_bank_typical.lib" }
-
-# POWER
-# The functional peak is the workload run's overdraw window: full intake with heavy same-pixel overlap. Each
-# partition counts with its own run's power, in which every SRAM is taken as accessed each cycle (3 mW each).
-# The bump feed points are in the generated include.
-[power]
-workload = "test=workload"
-from_ns = "overdraw_start_ns"
-to_ns = "overdraw_end_ns"

@@ -1,5 +1,9 @@
-include = "signoff/olu_bank.limits.toml"
+include = ["signoff/olu_bank.limits.toml", "signoff/olu_bank.power_$workload.toml"]
 design = "designs/olu_bank.json"
+
+# The power workload: peak (functional) or shift, as -D workload=shift.
+[vars]
+workload = "peak"
 
 [files]
 synth = "build/olu_bank/synth/olu_bank.v"
@@ -64,13 +68,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# POWER
-# The functional peak is the workload run's overdraw window: full intake with heavy same-pixel overlap.
-# Every SRAM is taken as accessed each cycle (3 mW each).
-[power]
-workload = "test=workload"
-from_ns = "overdraw_start_ns"
-to_ns = "overdraw_end_ns"
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeram_256x64 = 3.0

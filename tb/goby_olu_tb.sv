@@ -2430,10 +2430,12 @@ module goby_olu_tb;
     // shift, capture, shift; scan_en moves only while every scan clock is low
     #5.0 scan_en = 1'b1;
     #5.0;
+    $display("FIGURE shift_start_ns %0.1f", $realtime);
     for (int n = 0; n < 24; n++) begin
       scan_in = SCAN_WIDTH'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
       scan_period(1'b1);
     end
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
     scan_en = 1'b0;
     #5.0;
     scan_period(1'b0);

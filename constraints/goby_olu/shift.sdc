@@ -19,24 +19,23 @@ source constraints/goby_olu/tester.sdc
 # scan_clk0 edge 1250 ps later. The tester takes a fifth of that window, as it does of the period at the scan ports.
 # scan_clk3 clocks no register at this level, so where the partitions are blocks scan_en counts from the clock pin
 # of u_bank6, a partition of group 3. Sign-off counts from the mean arrival at the partition's registers, which its
-# own tree puts 112 ps (FF) to 174 ps (SS) after that pin, so maxima carry 200 ps more and input minima 100 ps
-# more, which keeps every delay within its budget at every corner. Read flat, or with ideal clocks, the usual mean
-# arrival serves.
+# own tree puts up to 174 ps after that pin at SS, so maxima carry 200 ps more and every delay stays within its
+# budget at every corner. Read flat, or with ideal clocks, the usual mean arrival serves.
 proc group_reference {group bank} {
   set reference [at_mean_arrival scan_clk$group]
   if {"-reference_pin" in $reference || [llength [get_pins -quiet $bank/clk]] == 0} {
-    return [list $reference 0 0]
+    return [list $reference 0]
   }
   # Ideal clocks, before the tree: the pin and the registers see the same edge.
   if {[catch {mean_clock_arrival scan_clk0} group0_arrival] || $group0_arrival == 0} {
-    return [list $reference 0 0]
+    return [list $reference 0]
   }
-  return [list [list -clock scan_clk$group -reference_pin [get_pins $bank/clk]] 200 100]
+  return [list [list -clock scan_clk$group -reference_pin [get_pins $bank/clk]] 200]
 }
 
-lassign [group_reference 3 u_bank6] last_group partition_tree partition_early
+lassign [group_reference 3 u_bank6] last_group partition_tree
 set_input_delay {*}$last_group -clock_fall -max [expr {250 + $partition_tree}] [get_ports scan_en]
-set_input_delay {*}$last_group -clock_fall -min $partition_early [get_ports scan_en]
+set_input_delay {*}$last_group -clock_fall -min 0 [get_ports scan_en]
 
 # SCAN PORTS
 # Each chain is timed against the scan clock of its own group. Bank b holds chains 16b to 16b+15 and sits in
@@ -48,13 +47,12 @@ dict for {group ranges} $group_chains {
   if {$group == 0} {
     set chain_clock [at_mean_arrival scan_clk0]
     set partition_tree 0
-    set partition_early 0
   } else {
-    lassign [group_reference $group u_bank[expr {2 * $group}]] chain_clock partition_tree partition_early
+    lassign [group_reference $group u_bank[expr {2 * $group}]] chain_clock partition_tree
   }
   foreach {first last} $ranges {
     set_input_delay {*}$chain_clock -max [expr {2000 + $partition_tree}] [get_ports "scan_in\[$last:$first\]"]
-    set_input_delay {*}$chain_clock -min $partition_early [get_ports "scan_in\[$last:$first\]"]
+    set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$last:$first\]"]
     set_output_delay {*}$chain_clock -max [expr {2000 + $partition_tree}] [get_ports "scan_out\[$last:$first\]"]
     set_output_delay {*}$chain_clock -min [expr {-$partition_tree}] [get_ports "scan_out\[$last:$first\]"]
   }
