@@ -32,7 +32,7 @@ routed databases. Figures that rest on the SRAMs' typical-only timing views are 
 | skew in each shift group | <= 100 ps | | groups 1 to 3: 17.5 ps; group 0: 237.1 ps at SS, 150.2 ps at FF (open) |
 | shift group edge spacing | >= 1 ns | | 1,152 ps at SS, 1,192 ps at FF |
 | static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% | 1.25% |
-| static IR drop, shift | the same | 0.035% | TOP_IR_SHIFT |
+| static IR drop, shift | the same | 0.035% (4.1 mW) | 1.22%, with each partition at its functional-peak power, so an upper bound |
 | Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 14.6% | LVT 0, SLVT 8.3% |
 | scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all, 233-234 flops, spread 0.43% |
 | intake | 4 fragments per cycle | 4.000 (workload window) | |
@@ -65,7 +65,11 @@ Closed:
 Open (listed in `signoff/pending` with their figures):
 - Skew within shift group 0 is 237.1 ps at SS and 150.2 ps at FF, against 100 ps. The AXI divider and the AXI
   registers sit early in the scan modes, where the divider is a plain scan register; groups 1 to 3 read 17.5 ps.
-- TOP_OPEN
+- At power-up with both resets asserted, the AXI slave's outputs are unknown until the AXI clock runs, about
+  five core cycles after `rst_n` rises, because the divider stops that clock during a core reset. The four-state
+  check judges the state after both resets, where every control output is known.
+- Four mutants survive, each with its reason in `runs/mutants.rst` (a link row written on the falling edge, a
+  reset that only a one-cycle reset would show, and two that only delay a fragment by a cycle).
 
 ## Building and testing
 
