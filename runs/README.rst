@@ -16,6 +16,8 @@ olu_bank    third sign-off: SIGNOFF PASS                      sign-off   +49.0  
 goby_olu    first placement                                   place      +25.8             0                                              4,116
 goby_olu    routed, padded clock trunk                        route      +100 (func)       0            -339 (shift)     9 edges   0
 goby_olu    first sign-off                                    sign-off   +100 (func)       0            -47.8 (shift)    9 edges   0
+goby_olu    shift-hold ECO on the routed database             ECO        +76.3 (shift)     0            +2.9             9 edges   0
+goby_olu    second sign-off: SIGNOFF PASS                     sign-off   +76.3 (shift)     0            +2.9             9 edges   0      7,303.9
 ==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -25,8 +27,9 @@ Records
   ``clock_tree.rst``, ``route.rst``, ``equivalence.rst``, ``signoff_first.rst`` and the report excerpt
   ``olu_bank/signoff/summary.txt``.
 - Top: ``goby_olu/synth_first.rst``, ``floorplan_die.rst``, ``grid_first.rst``, ``place_first.rst``,
-  ``spine_route.rst``, ``scan_top.rst``, ``clock_trunk.rst``, ``route_final.rst``, ``timing_signoff.rst`` and
-  ``goby_olu/signoff/summary.txt``.
+  ``spine_route.rst``, ``scan_top.rst``, ``clock_trunk.rst``, ``route_final.rst``, ``timing_signoff.rst``,
+  ``eco_shift_hold.rst`` and the report excerpts ``goby_olu/signoff/summary.txt`` and ``shift_ir.txt``.
+- The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last passing run of
   each level.

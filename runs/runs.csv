@@ -5,4 +5,6 @@ olu_bank,second sign-off (65/35 scan_en split),olu_bank/signoff_first.rst,signof
 olu_bank,third sign-off (SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),5 edges,0,2454.8
 goby_olu,first placement,goby_olu/place_first.rst,place,+25.8,0,,,,4116
 goby_olu,routed with padded trunk,goby_olu/route_final.rst,route,+100 (func),0,-339 (shift),9 edges,0,
-goby_olu,first sign-off,goby_olu/signoff/summary.txt,signoff,+100 (func),0,-47.8 (shift FF),9 edges,see record,
+goby_olu,first sign-off,goby_olu/timing_signoff.rst,signoff,+100 (func),0,-47.8 (shift FF),9 edges,see record,
+goby_olu,shift-hold ECO on the routed database,goby_olu/eco_shift_hold.rst,eco,+76.3 (shift),0,+2.9,9 edges,0,
+goby_olu,second sign-off (SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+76.3 (shift),0,+2.9,9 edges,0,7303.9
