@@ -6,8 +6,8 @@ and packs the fragments that are free to run into 32-lane warps on a valid/ready
 arrive at two per cycle and wake the next fragment of a pixel. The unit is built in ASAP7 at 900 MHz as a top
 level (`goby_olu`) and eight hardened pending-table partitions (`olu_bank`), each with two 128x64 two-port tag
 SRAMs and one 256x64 held-fragment SRAM. Control is an AXI4-Lite slave at 450 MHz, divided from the core clock
-and forwarded on `axi_clk_out`. The specification is in [doc/plan.rst](doc/plan.rst) and the ports and registers
-in [doc/interface.rst](doc/interface.rst).
+and forwarded on `axi_clk_out`. The specification, the interface specification (ports and registers), the
+design review table and the integration notes are in `doc/`.
 
 ![Routed top: two rows of four partitions on either side of the spine, east cap on the right](runs/goby_olu/routed.png)
 
@@ -18,7 +18,7 @@ and the documents. The outlines follow the floorplan rules: the partition at 53%
 68.04 x 100.98 um (6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap,
 a 10 um west strip and 9.72 um channels, to 336.7 x 242.2 um (81,543 um2).
 
-Figures come from the runs named in `runs/README.rst`, at commit `1d934c5`: the partition's whole sign-off run
+Figures come from the runs named in the run table in `runs/`, at commit `1d934c5`: the partition's whole sign-off run
 (SIGNOFF PASS), the top's whole sign-off run on the ECO'd database (SIGNOFF PASS), and the project's flat checks on the same
 routed databases. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -68,7 +68,7 @@ Open (listed in `signoff/pending` with their figures):
 - At power-up with both resets asserted, the AXI slave's outputs are unknown until the AXI clock runs, about
   five core cycles after `rst_n` rises, because the divider stops that clock during a core reset. The four-state
   check judges the state after both resets, where every control output is known.
-- Four mutants survive, each with its reason in `runs/mutants.rst` (a link row written on the falling edge, a
+- Four mutants survive, each with its reason in the mutant run record in `runs/` (a link row written on the falling edge, a
   reset that only a one-cycle reset would show, and two that only delay a fragment by a cycle).
 
 ## Building and testing
@@ -93,7 +93,7 @@ Other targets:
 
 `build/` may be a link to a folder outside the checkout. The project needs the installed `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, and the tools listed in
-[tools/README.rst](tools/README.rst), which also says which tool runs each step.
+the tools notes in `tools/`, which also say which tool runs each step.
 
 ## Layout of the repository
 
