@@ -35,7 +35,8 @@ check-early: bank-place top-synth
 	signoff run signoff/goby_olu.toml --early $(BUILD)/goby_olu/synth/goby_olu.v --out $(BUILD)/ci/goby_olu.early
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with the chain and stagger-group tables.
+# GDS, netlist, SPEF, DEF and SDC of each level, the partition's LEF and Liberty, the chain and stagger-group
+# tables, and the IR results of both workloads from the sign-off runs.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
@@ -48,6 +49,11 @@ handoff: bank-final bank-views top-final checks-chains
 	  $(BUILD)/goby_olu/final/goby_olu.def $(BUILD)/goby_olu/chains.tsv $(BUILD)/goby_olu/stagger_groups.tsv $(HANDOFF)/goby_olu/
 	for level in olu_bank goby_olu; do \
 	  mkdir -p $(HANDOFF)/$$level/sdc && cp -r constraints/$$level/*.sdc constraints/common $(HANDOFF)/$$level/sdc/; \
+	  for workload in peak shift; do \
+	    run=$(BUILD)/signoff/$$level$$( [ $$workload = shift ] && echo .shift ); \
+	    test -d $$run/ir || { echo "no $$workload IR results for $$level in $$run"; exit 1; }; \
+	    mkdir -p $(HANDOFF)/$$level/ir_$$workload && cp -r $$run/ir/. $(HANDOFF)/$$level/ir_$$workload/; \
+	  done; \
 	done
 	@echo "hand-off views in $(HANDOFF)"
 

@@ -68,6 +68,7 @@ Open (listed in `signoff/pending` with their figures):
 - At power-up with both resets asserted, the AXI slave's outputs are unknown until the AXI clock runs, about
   five core cycles after `rst_n` rises, because the divider stops that clock during a core reset. The four-state
   check judges the state after both resets, where every control output is known.
+- The top's own LEF abstract and Liberty timing views for chip integration are not built yet.
 - Four mutants survive, each with its reason in the mutant run record in `runs/` (a link row written on the falling edge, a
   reset that only a one-cycle reset would show, and two that only delay a fragment by a cycle).
 
@@ -85,8 +86,9 @@ floorplan, scan and constraint checks, the equivalence of the placed partition w
 Other targets:
 - `make signoff` rebuilds both levels to GDS and runs the whole sign-off of the partition, then of the top,
   and the project's own checks (`make checks`).
-- `make handoff` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, DEF, SDC, chain
-  and stagger-group tables) in `build/handoff/`.
+- `make handoff` collects the hand-off views in `build/handoff/`: GDS, netlist, SPEF, DEF and SDC of both
+  levels, the partition's LEF and Liberty views, the chain and stagger-group tables, and the IR results of both
+  workloads from the sign-off runs. The top's own LEF abstract and timing views are not written yet.
 - `make model` runs the Murphi ordering models (needs the Debian package `rumur`; not run in CI).
 - `make bank-final`, `make top-final` and the stages before them build each level; every stage reruns only
   when the content of its inputs changes.
