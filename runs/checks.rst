@@ -29,7 +29,7 @@ core skew, flat                            34.5 ps at SS, 37.3 ps at FF (limit 1
 skew in each shift group                   group 0: 237.1 ps SS, 150.2 ps FF; groups 1 to 3:   FAIL
                                            17.5 ps SS, 11.7 ps FF (limit 100)
 spacing of the group edges in shift        1,152 ps at SS, 1,192 ps at FF (at least 1,000)     PASS
-Vt mix                                     partition SLVT 14.6%, top 10.7%, no LVT             PASS
+Vt mix                                     partition SLVT 9.5%, top 10.7%, no LVT              PASS
 chain balance                              spread 0.43%, longest 234                           PASS
 partition utilization at floorplan         53.06%                                              PASS
 channel widths                             six channels, 9.72 um each (at most 10)             PASS

@@ -33,7 +33,7 @@ routed databases. Figures that rest on the SRAMs' typical-only timing views are 
 | shift group edge spacing | >= 1 ns | | 1,152 ps at SS, 1,192 ps at FF |
 | static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% | 1.25% |
 | static IR drop, shift | the same | 0.035% (4.1 mW) | 1.22%, with each partition at its functional-peak power, so an upper bound |
-| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 14.6% | LVT 0, SLVT 8.3% |
+| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 9.5% | LVT 0, SLVT 10.7% |
 | scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all, 233-234 flops, spread 0.43% |
 | intake | 4 fragments per cycle | 4.000 (workload window) | |
 | warp interval x width | <= 32 | 8.000 x 4 = 32 | |
@@ -62,7 +62,7 @@ Closed:
   no router or DRC violation, and 29 of 30 and 20 of 20 mutants. The shift-mode hold of the chain inputs of
   groups 1 to 3 was closed by a scripted ECO on the routed database (`make top-eco`, 155 cells on 84 nets).
 
-Open (listed in `signoff/pending` with their figures):
+Open (the first stands in `signoff/pending` with its figure):
 - Skew within shift group 0 is 237.1 ps at SS and 150.2 ps at FF, against 100 ps. The AXI divider and the AXI
   registers sit early in the scan modes, where the divider is a plain scan register; groups 1 to 3 read 17.5 ps.
 - At power-up with both resets asserted, the AXI slave's outputs are unknown until the AXI clock runs, about
