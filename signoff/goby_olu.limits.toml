@@ -81,3 +81,7 @@ max = 32.0
 [[goal]]
 figure = "bench_release_latency_cycles"    # release to woken lane in the repacker, without contention
 max = 10
+
+[[goal]]
+figure = "die_area_um2"                    # two rows of four partitions about the spine, 10 um channels: 336.7 x 242.2 um
+max = 81544

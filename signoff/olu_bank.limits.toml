@@ -21,3 +21,7 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+[[goal]]
+figure = "die_area_um2"                    # outline at the specification's 53% starting utilization, 68.04 x 100.98 um
+max = 6871
