@@ -559,6 +559,11 @@ Resets at the ports
        core cycles after ``rst_n`` is first sampled high. ``CTRL``,
        ``FLUSH_TIMEOUT`` and the AXI slave keep their state, and a
        transfer in flight completes after the clock returns.
+       ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are
+       0 from the sixth edge that samples ``rst_n`` low until the third
+       edge that samples it high, two core cycles before the first rising
+       edge of ``axi_clk_out``. They then show the slave's state again, so
+       the master sees no change at any of its clock edges.
    * - ``s_axi_aresetn`` alone
      - 4 rising edges of ``axi_clk_out`` sampling it low, with ``rst_n``
        high
@@ -576,6 +581,16 @@ Resets at the ports
        edges after ``rst_n``
      - the effects of both. ``s_axi_aresetn`` counts only AXI edges, which
        run only after the core reset.
+
+At power-up the system asserts ``rst_n`` and ``s_axi_aresetn`` together,
+with ``clk`` running, and keeps both low for at least 160 ``clk`` edges.
+Every register is unknown until the reset has reached it. The fragment,
+release and launch handshake outputs are 0 after the first edge that
+samples ``rst_n`` low, and the AXI handshake outputs after the sixth. The
+system then releases ``rst_n``, and releases ``s_axi_aresetn`` after at
+least 4 rising edges of ``axi_clk_out``. The AXI master, clocked by
+``axi_clk_out``, sees no edge until the core reset ends, and only 0 on the
+slave's handshake outputs until ``s_axi_aresetn`` is released.
 
 The system must finish or kill every launched warp and discard its
 pending releases before it releases ``rst_n``. After a core reset no

@@ -61,6 +61,7 @@ module goby_olu
   logic                                 core_clk;
   logic                                 core_rst_n;
   logic                                 axi_clk;
+  logic                                 axi_ports_enable;
 
   // CONFIGURATION
   logic [SEED_W-1:0]                    seed;
@@ -117,16 +118,17 @@ module goby_olu
 
   // CLOCK ENTRY
   olu_clock_reset u_clock_reset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_clk     ({scan_clk3, scan_clk2, scan_clk1, scan_clk0}),
-    .scan_mode    (scan_mode),
-    .scan_en      (scan_en),
-    .group_clk    (group_clk),
-    .axi_clk      (axi_clk),
-    .axi_clk_out  (axi_clk_out),
-    .bank_rst_n   (bank_rst_n),
-    .core_rst_n   (core_rst_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_clk         ({scan_clk3, scan_clk2, scan_clk1, scan_clk0}),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .group_clk        (group_clk),
+    .axi_clk          (axi_clk),
+    .axi_clk_out      (axi_clk_out),
+    .axi_ports_enable (axi_ports_enable),
+    .bank_rst_n       (bank_rst_n),
+    .core_rst_n       (core_rst_n)
   );
 
   assign core_clk = group_clk[0];
@@ -426,6 +428,7 @@ module goby_olu
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
     .axi_clk                (axi_clk),
+    .axi_ports_enable       (axi_ports_enable),
     .s_axi_aresetn          (s_axi_aresetn),
     .s_axi_awvalid          (s_axi_awvalid),
     .s_axi_awready          (s_axi_awready),

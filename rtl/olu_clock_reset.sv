@@ -10,6 +10,7 @@ module olu_clock_reset
   output logic [NUM_COLUMNS-1:0] group_clk,
   output logic                   axi_clk,
   output logic                   axi_clk_out,
+  output logic                   axi_ports_enable,
   output logic                   bank_rst_n,
   output logic                   core_rst_n
 );
@@ -57,14 +58,38 @@ module olu_clock_reset
 
   // AXI CLOCK
   // The divider stops while the core is in reset, which freezes the control
-  // logic and its master instead of resetting them.
+  // logic and its master instead of resetting them. It has a clock mux of its
+  // own so that the layout can clock it early in func, where the AXI registers
+  // behind it must line up with the core's, and with the rest of group 0 in
+  // the scan modes, where it is an ordinary scan register.
+  logic divider_clk;
   logic axi_divide;
 
-  always_ff @(posedge group_clk[0]) begin
+  olu_clock_mux u_divider_mux (
+    .clk0    (group_clk[0]),
+    .clk1    (group_clk[0]),
+    .select  (scan_mode),
+    .clk_out (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk) begin
     if (!core_rst_n) begin
       axi_divide <= 1'b0;
     end else begin
       axi_divide <= !axi_divide;
+    end
+  end
+
+  // AXI PORT ENABLE
+  // Gates the AXI handshake outputs through a core reset. It changes only on an
+  // edge that is not followed by an AXI rising edge one core cycle later: it
+  // falls once the divider has stopped low, and rises two core cycles before
+  // the divider's first rising edge after the reset. The path to the AXI ports
+  // therefore has a whole AXI cycle, which the constraints state as a
+  // multicycle path.
+  always_ff @(posedge group_clk[0]) begin
+    if (!core_rst_n && !axi_divide) begin
+      axi_ports_enable <= reset_stage[1];
     end
   end
 

@@ -5,6 +5,7 @@ module olu_csr
   input  logic                                  clk,             // core clock (group 0)
   input  logic                                  rst_n,           // core reset
   input  logic                                  axi_clk,
+  input  logic                                  axi_ports_enable, // low through a core reset
 
   // AXI4-LITE SLAVE
   input  logic                                  s_axi_aresetn,
@@ -92,6 +93,8 @@ module olu_csr
   logic                      write_address_full;
   logic                      write_data_full;
   logic                      read_address_full;
+  logic                      write_response_valid;
+  logic                      read_data_valid;
   logic [5:0]                write_word;
   logic [5:0]                read_word;
   logic [15:0]               write_data;
@@ -138,12 +141,17 @@ module olu_csr
   // AXI CLOCK DOMAIN: HANDSHAKES
   // One write and one read at a time. A complete write is performed before a
   // read that is waiting with it, so the read returns the new value.
-  assign s_axi_awready = axi_live && !write_address_full;
-  assign s_axi_wready  = axi_live && !write_data_full;
-  assign s_axi_arready = axi_live && !read_address_full;
+  // The AXI clock stops during a core reset and leaves these registers as they
+  // were, unknown at power-up, so every handshake output is also gated by
+  // axi_ports_enable, which is low from the first cycles of a core reset.
+  assign s_axi_awready = axi_ports_enable && axi_live && !write_address_full;
+  assign s_axi_wready  = axi_ports_enable && axi_live && !write_data_full;
+  assign s_axi_arready = axi_ports_enable && axi_live && !read_address_full;
+  assign s_axi_bvalid  = axi_ports_enable && write_response_valid;
+  assign s_axi_rvalid  = axi_ports_enable && read_data_valid;
 
-  assign write_go = write_address_full && write_data_full && !s_axi_bvalid;
-  assign read_go  = read_address_full && !s_axi_rvalid && !(write_address_full && write_data_full && !s_axi_bvalid);
+  assign write_go = write_address_full && write_data_full && !write_response_valid;
+  assign read_go  = read_address_full && !read_data_valid && !(write_address_full && write_data_full && !write_response_valid);
 
   always_ff @(posedge axi_clk) begin
     axi_live <= s_axi_aresetn;
@@ -151,36 +159,36 @@ module olu_csr
 
   always_ff @(posedge axi_clk) begin
     if (!s_axi_aresetn) begin
-      write_address_full <= 1'b0;
-      write_data_full    <= 1'b0;
-      read_address_full  <= 1'b0;
-      s_axi_bvalid       <= 1'b0;
-      s_axi_rvalid       <= 1'b0;
+      write_address_full   <= 1'b0;
+      write_data_full      <= 1'b0;
+      read_address_full    <= 1'b0;
+      write_response_valid <= 1'b0;
+      read_data_valid      <= 1'b0;
     end else begin
       if (s_axi_awvalid && s_axi_awready) begin
         write_address_full <= 1'b1;
-      end else if (s_axi_bvalid && s_axi_bready) begin
+      end else if (write_response_valid && s_axi_bready) begin
         write_address_full <= 1'b0;
       end
       if (s_axi_wvalid && s_axi_wready) begin
         write_data_full <= 1'b1;
-      end else if (s_axi_bvalid && s_axi_bready) begin
+      end else if (write_response_valid && s_axi_bready) begin
         write_data_full <= 1'b0;
       end
       if (s_axi_arvalid && s_axi_arready) begin
         read_address_full <= 1'b1;
-      end else if (s_axi_rvalid && s_axi_rready) begin
+      end else if (read_data_valid && s_axi_rready) begin
         read_address_full <= 1'b0;
       end
       if (write_go) begin
-        s_axi_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
       if (read_go) begin
-        s_axi_rvalid <= 1'b1;
+        read_data_valid <= 1'b1;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        read_data_valid <= 1'b0;
       end
     end
   end
