@@ -39,6 +39,16 @@ set_input_delay -clock axi_clk_out -min 0 $axi_inputs
 set_output_delay -clock axi_clk_out -max 1100 $axi_outputs
 set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
+# AXI PORT ENABLE
+# A core-clock register gates the AXI handshake outputs through a core reset. It changes only on a clk edge that no
+# rising edge of axi_clk_out follows one core cycle later: it falls once the divider has stopped, and rises two core
+# cycles before the divider's first rising edge. The path to these outputs therefore has a whole AXI cycle. The reset
+# runs of the testbench assert that rule at every core reset.
+set axi_ports_enable [get_cells u_clock_reset.axi_ports_enable*]
+set axi_handshakes [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+set_multicycle_path 2 -setup -start -from $axi_ports_enable -to $axi_handshakes
+set_multicycle_path 1 -hold -start -from $axi_ports_enable -to $axi_handshakes
+
 # SCAN PORTS
 # The tester's 2 ns in shift is a fifth of the scan period, and the same share keeps them timed in functional mode.
 set_input_delay {*}$core_clock -max 222.2 [get_ports scan_in*]

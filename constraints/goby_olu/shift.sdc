@@ -14,46 +14,45 @@ foreach group {1 2 3} {
 
 source constraints/goby_olu/tester.sdc
 
+# PARTITION CLOCK PINS
+# Groups 1 to 3 clock no register at this level. Their chain ports and scan_en count from the clock pin of a
+# partition of the group, and the partition's timing view carries its own tree from that pin to its registers. The
+# port budgets count from the registers' mean arrival, which that tree puts up to 174 ps after the pin at SS, so the
+# maxima take 200 ps more and the output minima 200 ps less. This holds the same with ideal or built clocks and with
+# any corners loaded. Read flat, with the partitions as netlists, the pin is hierarchical, and the ports keep the
+# plain clock: the flat check times registers to registers only.
+set partition_tree 200
+proc partition_clock {group bank} {
+  set pin [get_pins -quiet $bank/clk]
+  if {[llength $pin] == 1 && ![get_property $pin is_hierarchical]} {
+    return [list -clock scan_clk$group -reference_pin $pin]
+  }
+  return [list -clock scan_clk$group]
+}
+
 # SCAN ENABLE
 # scan_en changes after the fall of scan_clk3, while every scan clock is low, and must settle before the next
 # scan_clk0 edge 1250 ps later. The tester takes a fifth of that window, as it does of the period at the scan ports.
-# scan_clk3 clocks no register at this level, so where the partitions are blocks scan_en counts from the clock pin
-# of u_bank6, a partition of group 3. Sign-off counts from the mean arrival at the partition's registers, which its
-# own tree puts up to 174 ps after that pin at SS, so maxima carry 200 ps more and every delay stays within its
-# budget at every corner. Read flat, or with ideal clocks, the usual mean arrival serves.
-proc group_reference {group bank} {
-  set reference [at_mean_arrival scan_clk$group]
-  if {"-reference_pin" in $reference || [llength [get_pins -quiet $bank/clk]] == 0} {
-    return [list $reference 0]
-  }
-  # Ideal clocks, before the tree: the pin and the registers see the same edge.
-  if {[catch {mean_clock_arrival scan_clk0} group0_arrival] || $group0_arrival == 0} {
-    return [list $reference 0]
-  }
-  return [list [list -clock scan_clk$group -reference_pin [get_pins $bank/clk]] 200]
-}
-
-lassign [group_reference 3 u_bank6] last_group partition_tree
+set last_group [partition_clock 3 u_bank6]
 set_input_delay {*}$last_group -clock_fall -max [expr {250 + $partition_tree}] [get_ports scan_en]
 set_input_delay {*}$last_group -clock_fall -min 0 [get_ports scan_en]
 
 # SCAN PORTS
 # Each chain is timed against the scan clock of its own group. Bank b holds chains 16b to 16b+15 and sits in
 # group b/2, and the top's own chains 128 to 168 are in group 0.
-# Groups 1 to 3 have no register at this level, so their chain ports count from the clock pin of the column's
-# partitions in the same way, and their output minimum carries 200 ps less.
 set group_chains {0 {0 31 128 168} 1 {32 63} 2 {64 95} 3 {96 127}}
 dict for {group ranges} $group_chains {
   if {$group == 0} {
     set chain_clock [at_mean_arrival scan_clk0]
-    set partition_tree 0
+    set allowance 0
   } else {
-    lassign [group_reference $group u_bank[expr {2 * $group}]] chain_clock partition_tree
+    set chain_clock [partition_clock $group u_bank[expr {2 * $group}]]
+    set allowance $partition_tree
   }
   foreach {first last} $ranges {
-    set_input_delay {*}$chain_clock -max [expr {2000 + $partition_tree}] [get_ports "scan_in\[$last:$first\]"]
+    set_input_delay {*}$chain_clock -max [expr {2000 + $allowance}] [get_ports "scan_in\[$last:$first\]"]
     set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$last:$first\]"]
-    set_output_delay {*}$chain_clock -max [expr {2000 + $partition_tree}] [get_ports "scan_out\[$last:$first\]"]
-    set_output_delay {*}$chain_clock -min [expr {-$partition_tree}] [get_ports "scan_out\[$last:$first\]"]
+    set_output_delay {*}$chain_clock -max [expr {2000 + $allowance}] [get_ports "scan_out\[$last:$first\]"]
+    set_output_delay {*}$chain_clock -min [expr {-$allowance}] [get_ports "scan_out\[$last:$first\]"]
   }
 }
