@@ -41,9 +41,12 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/goby_olu.v $(TOP_SDC) $(BANK_LEF) $(BA
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(BANK_FAST_LIB) \
   $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl pins.tcl bumps.tcl grid_check.tcl place_report.tcl \
     scan_stitch.tcl place_settings.tcl)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place \
-  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl post_cts.tcl clock_report.tcl)
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(TOP_FLOW)/,config.mk route_report.tcl clock_report.tcl)
+TOP_MODE_SDC = $(wildcard constraints/goby_olu/*.sdc constraints/common/*.sdc)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_MODE_SDC) \
+  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl scan_modes.tcl \
+    post_cts.tcl clock_report.tcl)
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(TOP_MODE_SDC) \
+  $(addprefix $(TOP_FLOW)/,config.mk clock_nets.tcl scan_modes.tcl route_modes.tcl route_report.tcl clock_report.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(TOP_FLOW)/config.mk
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route $(BANK_LIB) $(BANK_FAST_LIB) constraints/goby_olu/shift.sdc \
   constraints/goby_olu/tester.sdc $(wildcard constraints/common/*.sdc) $(TOP_FLOW)/config.mk \

@@ -198,7 +198,7 @@ def group_of_root(root):
     match = re.search(r"g_group\[(\d+)\]\.u_mode_mux", root)
     if match:
         return match.group(1)
-    if re.search(r"u_group0_mode_mux|u_axi_mux", root):
+    if re.search(r"u_group0_mode_mux|u_axi_mux|u_divider_mux", root):
         return "0"
     if root == "port:clk":
         return "clk"

@@ -45,6 +45,10 @@ proc axi_clock_mux { block } {
   return [find_instance $block {^u_clock_reset\.u_axi_mux\.u_and_or$} "AXI clock mux"]
 }
 
+proc divider_clock_mux { block } {
+  return [find_instance $block {^u_clock_reset\.u_divider_mux\.u_and_or$} "AXI divider clock mux"]
+}
+
 proc axi_divider { block } {
   return [find_instance $block {^u_clock_reset\.axi_divide} "AXI clock divider"]
 }

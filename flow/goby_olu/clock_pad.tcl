@@ -226,6 +226,29 @@ $axi_mux setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement
 set scan_gap_after [expr { [mean_arrival $core_sinks] - [mean_arrival $axi_sinks] }]
+
+# The divider hangs on a clock mux of its own, which passes the early tap in
+# func. Its scan input gets stages until the divider meets the mean of the
+# other registers in capture too, where it is a plain scan register of group 0.
+set divider_mux [divider_clock_mux $block]
+set divider_sinks [clock_sinks [[$divider_mux findITerm Y] getNet]]
+$divider_mux setDoNotTouch 0
+set divider_gap [expr { [mean_arrival $core_sinks] - [mean_arrival $divider_sinks] }]
+set divider_stages 0
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set count [expr { round($divider_gap / $stage_delay) }]
+  if { $pass == 0 } {
+    set count [expr { max(0, $count) }]
+  }
+  pad_change $block $pad_master [$divider_mux getName] $count A1
+  incr divider_stages $count
+  detailed_placement
+  estimate_parasitics -placement
+  set divider_gap [expr { [mean_arrival $core_sinks] - [mean_arrival $divider_sinks] }]
+}
+$divider_mux setDoNotTouch 1
+utl::info FLW 287 [format "AXI divider clock mux scan input: %d stages; divider %.1f ps from the mean of the others in capture." \
+  $divider_stages [expr { -$divider_gap }]]
 delete_clock [get_clocks scan_probe]
 unset_case_analysis [get_ports {scan_mode scan_en}]
 read_flow_constraints

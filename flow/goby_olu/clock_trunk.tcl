@@ -12,7 +12,8 @@ set_wire_rc -clock -layer $::env(TOP_LEAF_CLOCK_LAYER)
 
 # GROUP MUXES AT THE CORNER
 # The muxes go next to the clock port, so every trunk starts at the southwest
-# corner and the longest one reaches the east cap's corners.
+# corner and the longest one reaches the east cap's corners. Every clock mux
+# takes the faster threshold, since each one drives a trunk or a tap.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set clock_box [$clock_pin getBBox]
 set entry_y [expr { ([$clock_box yMin] + [$clock_box yMax]) / 2 }]
@@ -20,13 +21,16 @@ set strip_x [::floorplan::um [expr { $::floorplan::west_strip / 2.0 }]]
 set spine_y [::floorplan::um [expr { ($::floorplan::spine_low + $::floorplan::spine_high) / 2.0 }]]
 set row [::floorplan::um 1.08]
 set group_net {}
+set mux_master [$db findMaster $::env(TOP_CLOCK_MUX_CELL)]
 for { set group 0 } { $group < $::floorplan::columns } { incr group } {
   set mux [clock_mux $block $group]
+  $mux swapMaster $mux_master
   $mux setLocation [expr { $strip_x - [::floorplan::um 2.0] }] [expr { $entry_y + $group * $row }]
   $mux setPlacementStatus PLACED
   lappend group_net [[$mux findITerm Y] getNet]
   if { $group > 0 } {
     set shift_mux [shift_mux $block $group]
+    $shift_mux swapMaster $mux_master
     $shift_mux setLocation [expr { $strip_x - [::floorplan::um 4.5] }] [expr { $entry_y + $group * $row }]
     $shift_mux setPlacementStatus PLACED
   }
@@ -186,8 +190,8 @@ for { set group 0 } { $group < $::floorplan::columns } { incr group } {
 
 # SINKS
 # Each group net's loads move to taps: partition clock pins to one tap per
-# column, the AXI clock divider to a tap of its own, and registers and clock
-# gates to the nearest tap of their group.
+# column, both inputs of the AXI divider's clock mux to a tap of its own, and
+# registers and clock gates to the nearest tap of their group.
 proc nearest { stations x y } {
   set best {}
   set best_distance 0
@@ -203,6 +207,7 @@ proc nearest { stations x y } {
 }
 
 set divider [axi_divider $block]
+set divider_mux [divider_clock_mux $block]
 set taps {}
 proc new_tap { block master station kind name } {
   upvar taps taps
@@ -231,8 +236,8 @@ for { set group 0 } { $group < $::floorplan::columns } { incr group } {
     }
     if { [[$inst getMaster] isBlock] } {
       lappend partition_pins $iterm
-    } elseif { $inst eq $divider } {
-      set divider_pin $iterm
+    } elseif { $inst eq $divider_mux } {
+      lappend divider_pins $iterm
     } else {
       lappend registers $iterm
     }
@@ -251,26 +256,39 @@ for { set group 0 } { $group < $::floorplan::columns } { incr group } {
   }
 
   if { $group == 0 } {
-    if { ![info exists divider_pin] } {
-      utl::error FLW 271 "The AXI clock divider is not on group 0's clock."
+    if { ![info exists divider_pins] || [llength $divider_pins] != 2 } {
+      utl::error FLW 271 "The AXI divider's clock mux is not on group 0's clock."
     }
+    # The divider's tap drives only the func input of its clock mux. A second
+    # tap on the same station drives the scan inputs of that mux and of the AXI
+    # clock mux, which get their padding once the tree stands.
     lassign [$divider getLocation] x y
-    set tap_net [new_tap $block $tap_master [nearest $stations_of(0) $x $y] divider tap_g0_divider]
-    $divider_pin disconnect
-    $divider_pin connect $tap_net
+    set station [nearest $stations_of(0) $x $y]
+    set tap_net [new_tap $block $tap_master $station divider tap_g0_divider]
+    set scan_tap_net [new_tap $block $tap_master $station scan tap_g0_scan_inputs]
+    foreach iterm $divider_pins {
+      $iterm disconnect
+      if { [[$iterm getMTerm] getName] eq "A1" } {
+        $iterm connect $scan_tap_net
+      } else {
+        $iterm connect $tap_net
+      }
+    }
 
     # In the scan modes the AXI clock mux passes scan_clk0, which group 0's
-    # trunk also carries then. Its scan input is taken from the divider's tap
-    # instead of the port, so that the AXI registers keep their place in the
-    # tree in every mode and do not run ahead of the rest in capture.
+    # trunk also carries then. Its scan input is taken from the station instead
+    # of the port, so that the AXI registers keep their place in the tree in
+    # every mode and do not run ahead of the rest in capture.
     set scan_input [[axi_clock_mux $block] findITerm A1]
     $scan_input disconnect
-    $scan_input connect $tap_net
+    $scan_input connect $scan_tap_net
 
-    # The divider's clock-to-output, the inverter after it and the mux are part
-    # of the AXI clock's latency, which the placement left at some 250 ps. The
-    # three go side by side with stronger cells, the inverter straight on the
-    # divider's output, and repairs keep off them.
+    # The divider's clock mux, its clock-to-output, the inverter after it and
+    # the AXI clock mux are part of the AXI clock's latency, which the placement
+    # left at some 250 ps. The four go side by side with stronger cells, the
+    # inverter straight on the divider's output, and repairs keep off them. The
+    # divider's clock mux takes the tap straight in func; its scan input is
+    # padded to the rest of group 0 once the tree stands.
     set mux [axi_clock_mux $block]
     lassign [$mux getLocation] mux_x mux_y
     set inverter [[[[$mux findITerm B1] getNet] getFirstOutput] getInst]
@@ -279,9 +297,14 @@ for { set group 0 } { $group < $::floorplan::columns } { incr group } {
     [$inverter findITerm A] connect $divider_output
     $inverter swapMaster [$db findMaster $::env(TOP_AXI_INVERTER_CELL)]
     $divider swapMaster [$db findMaster $::env(TOP_AXI_DIVIDER_CELL)]
+    $divider_mux swapMaster $mux_master
+    $mux swapMaster $mux_master
     $inverter setLocation [expr { $mux_x - [::floorplan::um 1.0] }] $mux_y
     $divider setLocation [expr { $mux_x - [::floorplan::um 3.0] }] [expr { $mux_y + [::floorplan::um 0.27] }]
-    foreach inst [list $mux $inverter $divider] {
+    $divider_mux setLocation [expr { $mux_x - [::floorplan::um 5.5] }] [expr { $mux_y + [::floorplan::um 0.27] }]
+    [$block findInst tap_g0_divider] setLocation [expr { $mux_x - [::floorplan::um 8.0] }] [expr { $mux_y + [::floorplan::um 0.27] }]
+    [$block findInst tap_g0_scan_inputs] setLocation [expr { $mux_x - [::floorplan::um 8.0] }] [expr { $mux_y + $row }]
+    foreach inst [list $mux $inverter $divider $divider_mux] {
       $inst setDoNotTouch 1
     }
   }

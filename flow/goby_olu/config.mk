@@ -61,7 +61,8 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK_PORT_CELL    = BUFx12f_ASAP7_75t_SL
-export TOP_CLOCK_BALANCE_CELL = AO22x2_ASAP7_75t_R
+export TOP_CLOCK_MUX_CELL     = AO22x2_ASAP7_75t_SL
+export TOP_CLOCK_BALANCE_CELL = AO22x2_ASAP7_75t_SL
 export TOP_TIE_HIGH           = TIEHIx1_ASAP7_75t_R H
 export TOP_TIE_LOW            = TIELOx1_ASAP7_75t_R L
 export TOP_TRUNK_PITCH        = 100
@@ -87,7 +88,9 @@ export TOP_FORWARDED_CLOCK_LAG_PS     = 70
 export HOLD_SLACK_MARGIN              = 10
 
 # GLOBAL ROUTE
+# The repair after global routing times the shift and capture modes too.
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_modes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_report.tcl
 
 # FINAL

@@ -3,7 +3,8 @@ set db [ord::get_db]
 
 # CLOCK GROUP OF A REGISTER
 # A clock pin is traced back through clock gates and buffers to the mux that
-# drives it. Group 0's mode mux and the AXI clock mux both belong to group 0.
+# drives it. Group 0's mode mux, the AXI clock mux and the AXI divider's clock
+# mux all belong to group 0.
 proc clock_group { iterm } {
   set net [$iterm getNet]
   for { set depth 0 } { $net ne "NULL" && $depth < 16 } { incr depth } {
@@ -13,7 +14,7 @@ proc clock_group { iterm } {
     }
     set inst [$driver getInst]
     set name [$inst getName]
-    if { [regexp {u_group0_mode_mux|u_axi_mux} $name] } {
+    if { [regexp {u_group0_mode_mux|u_axi_mux|u_divider_mux} $name] } {
       return 0
     }
     if { [regexp {g_group\\?\[(\d+)\\?\]\.u_mode_mux} $name -> group] } {
