@@ -26,7 +26,7 @@ define TOP_ROUTE_RECIPE
 endef
 
 define TOP_ECO_RECIPE
-	$(TOP_ORFS) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_shift_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_shift_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  TOP_ECO_SOURCE=$(abspath $(TOP_RESULTS)/5_route.odb) TOP_ECO_HOLD_MARGIN_PS=20 \
 	  > $(TOP_BUILD)/5_4_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/5_4_eco.log; exit 1; }
 	grep -E '^eco|DRT-0199|Number of violations|^worst slack' $(TOP_BUILD)/5_4_eco.log | tail -24
