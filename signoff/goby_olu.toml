@@ -1,10 +1,12 @@
-include = ["signoff/goby_olu.limits.toml", "signoff/goby_olu.power.toml", "signoff/goby_olu.power_$workload.toml"]
+include = ["signoff/goby_olu.limits.toml", "signoff/goby_olu.power.toml", "signoff/goby_olu.power_$workload.toml", "$block_power"]
 design = "design.json"
 patience = 3
 
-# The power workload: peak (functional) or shift, as -D workload=shift.
+# The power workload: peak (functional) or shift, as -D workload=shift. The partitions' power in the shift workload
+# comes from the partition's own shift run through a generated include, -D block_power=FILE.
 [vars]
 workload = "peak"
+block_power = "signoff/goby_olu.block_power_own.toml"
 
 [files]
 synth = "build/goby_olu/synth/goby_olu.v"
