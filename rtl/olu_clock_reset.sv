@@ -81,14 +81,14 @@ module olu_clock_reset
   end
 
   // AXI PORT ENABLE
-  // Gates the AXI handshake outputs through a core reset. It changes only on an
-  // edge that is not followed by an AXI rising edge one core cycle later: it
-  // falls once the divider has stopped low, and rises two core cycles before
-  // the divider's first rising edge after the reset. The path to the AXI ports
-  // therefore has a whole AXI cycle, which the constraints state as a
-  // multicycle path.
+  // Gates the AXI handshake outputs through a core reset. It loads only while
+  // core_rst_n, the divider and reset_stage[2] are all low, so core_rst_n is
+  // still low one cycle later and the divider cannot rise at the next edge. It
+  // falls once the divider has stopped, and rises two core cycles before the
+  // divider's first rising edge. The path to the AXI ports therefore has a
+  // whole AXI cycle, which the constraints state as a multicycle path.
   always_ff @(posedge group_clk[0]) begin
-    if (!core_rst_n && !axi_divide) begin
+    if (!core_rst_n && !axi_divide && !reset_stage[2]) begin
       axi_ports_enable <= reset_stage[1];
     end
   end

@@ -40,10 +40,10 @@ set_output_delay -clock axi_clk_out -max 1100 $axi_outputs
 set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
 # AXI PORT ENABLE
-# A core-clock register gates the AXI handshake outputs through a core reset. It changes only on a clk edge that no
-# rising edge of axi_clk_out follows one core cycle later: it falls once the divider has stopped, and rises two core
-# cycles before the divider's first rising edge. The path to these outputs therefore has a whole AXI cycle. The reset
-# runs of the testbench assert that rule at every core reset.
+# A core-clock register gates the AXI handshake outputs through a core reset. It loads only on an edge before which
+# core_rst_n, the divider and the reset stage ahead of core_rst_n are all low. core_rst_n is then still low after that
+# edge, so the divider stays low through the next one, and no rising edge of axi_clk_out follows a change of the
+# enable by one core cycle. The path to these outputs therefore has a whole AXI cycle, whatever rst_n does.
 set axi_ports_enable [get_cells u_clock_reset.axi_ports_enable*]
 set axi_handshakes [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 set_multicycle_path 2 -setup -start -from $axi_ports_enable -to $axi_handshakes
