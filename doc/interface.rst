@@ -580,7 +580,9 @@ Resets at the ports
      - ``rst_n`` 160 edges, ``s_axi_aresetn`` released at least 4 AXI
        edges after ``rst_n``
      - the effects of both. ``s_axi_aresetn`` counts only AXI edges, which
-       run only after the core reset.
+       run only after the core reset. While ``s_axi_aresetn`` is low at the
+       release of ``rst_n``, the AXI handshake outputs stay 0 until the first
+       rising edge of ``axi_clk_out``, where the AXI reset takes effect.
 
 At power-up the system asserts ``rst_n`` and ``s_axi_aresetn`` together,
 with ``clk`` running, and keeps both low for at least 160 ``clk`` edges.
@@ -591,6 +593,8 @@ system then releases ``rst_n``, and releases ``s_axi_aresetn`` after at
 least 4 rising edges of ``axi_clk_out``. The AXI master, clocked by
 ``axi_clk_out``, sees no edge until the core reset ends, and only 0 on the
 slave's handshake outputs until ``s_axi_aresetn`` is released.
+``s_axi_aresetn`` is synchronous to ``axi_clk_out`` and may change only
+after its rising edges.
 
 The system must finish or kill every launched warp and discard its
 pending releases before it releases ``rst_n``. After a core reset no

@@ -120,6 +120,7 @@ module goby_olu
   olu_clock_reset u_clock_reset (
     .clk              (clk),
     .rst_n            (rst_n),
+    .s_axi_aresetn    (s_axi_aresetn),
     .scan_clk         ({scan_clk3, scan_clk2, scan_clk1, scan_clk0}),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),

@@ -4,6 +4,7 @@ module olu_clock_reset
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   s_axi_aresetn,
   input  logic [NUM_COLUMNS-1:0] scan_clk,
   input  logic                   scan_mode,
   input  logic                   scan_en,
@@ -81,15 +82,20 @@ module olu_clock_reset
   end
 
   // AXI PORT ENABLE
-  // Gates the AXI handshake outputs through a core reset. It loads only while
-  // core_rst_n, the divider and reset_stage[2] are all low, so core_rst_n is
-  // still low one cycle later and the divider cannot rise at the next edge. It
-  // falls once the divider has stopped, and rises two core cycles before the
-  // divider's first rising edge. The path to the AXI ports therefore has a
-  // whole AXI cycle, which the constraints state as a multicycle path.
+  // Gates the AXI handshake outputs through a core reset. In the reset it
+  // loads only while core_rst_n, the divider and reset_stage[2] are all low, so
+  // core_rst_n is still low one cycle later and the divider cannot rise at the
+  // next edge. It falls once the divider has stopped. It rises two core cycles
+  // before the divider's first rising edge, so that a transfer frozen by the
+  // reset shows at that edge as before, unless the AXI reset is asserted too.
+  // Then the slave's registers are only reset at that edge, and the enable
+  // rises with it. Every change therefore leaves the AXI ports a whole AXI
+  // cycle, which the constraints state as a multicycle path.
   always_ff @(posedge group_clk[0]) begin
     if (!core_rst_n && !axi_divide && !reset_stage[2]) begin
-      axi_ports_enable <= reset_stage[1];
+      axi_ports_enable <= reset_stage[1] && s_axi_aresetn;
+    end else if (core_rst_n && !axi_divide) begin
+      axi_ports_enable <= 1'b1;
     end
   end
 

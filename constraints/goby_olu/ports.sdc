@@ -40,14 +40,19 @@ set_output_delay -clock axi_clk_out -max 1100 $axi_outputs
 set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
 # AXI PORT ENABLE
-# A core-clock register gates the AXI handshake outputs through a core reset. It loads only on an edge before which
-# core_rst_n, the divider and the reset stage ahead of core_rst_n are all low. core_rst_n is then still low after that
-# edge, so the divider stays low through the next one, and no rising edge of axi_clk_out follows a change of the
-# enable by one core cycle. The path to these outputs therefore has a whole AXI cycle, whatever rst_n does.
+# A core-clock register gates the AXI handshake outputs through a core reset. In the reset it loads only on an edge
+# before which core_rst_n, the divider and the reset stage ahead of core_rst_n are all low, so core_rst_n is still
+# low after that edge and the divider stays low through the next one. Out of the reset it loads only on an edge at
+# which the divider rises. No rising edge of axi_clk_out therefore follows a change of the enable by one core cycle,
+# whatever rst_n does, and the path to these outputs has a whole AXI cycle.
 set axi_ports_enable [get_cells u_clock_reset.axi_ports_enable*]
 set axi_handshakes [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 set_multicycle_path 2 -setup -start -from $axi_ports_enable -to $axi_handshakes
 set_multicycle_path 1 -hold -start -from $axi_ports_enable -to $axi_handshakes
+# The enable reads s_axi_aresetn only in the reset, on an edge before which the divider was low, so the last rising
+# edge of axi_clk_out, after which the master may change s_axi_aresetn, lies two core cycles back or more.
+set_multicycle_path 2 -setup -end -from [get_ports s_axi_aresetn] -to $axi_ports_enable
+set_multicycle_path 1 -hold -end -from [get_ports s_axi_aresetn] -to $axi_ports_enable
 
 # SCAN PORTS
 # The tester's 2 ns in shift is a fifth of the scan period, and the same share keeps them timed in functional mode.
