@@ -263,4 +263,25 @@ module olu_bank
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
 
+  // CHECKS AFTER A SCAN LOAD
+  // The units' checks hold from a reset on. Where this RTL stands for the
+  // partition in a gate-level run of the top, a scan shift feeds it arbitrary
+  // inputs, so the checks are off from the first shift cycle until a reset of
+  // SETS cycles has followed. Only the checks read scan_reset_run.
+  int scan_reset_run;
+
+  initial scan_reset_run = SETS + 1;
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      scan_reset_run <= 0;
+      $assertoff(0, u_input, u_pipe, u_retry, u_chain, u_wake, u_stat);
+    end else if (scan_reset_run <= SETS) begin
+      scan_reset_run <= local_rst_n ? 0 : scan_reset_run + 1;
+      if (!local_rst_n && scan_reset_run == SETS) begin
+        $asserton(0, u_input, u_pipe, u_retry, u_chain, u_wake, u_stat);
+      end
+    end
+  end
+
 endmodule
