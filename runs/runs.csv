@@ -8,3 +8,5 @@ goby_olu,routed with padded trunk,goby_olu/route_final.rst,route,+100 (func),0,-
 goby_olu,first sign-off,goby_olu/timing_signoff.rst,signoff,+100 (func),0,-47.8 (shift FF),9 edges,see record,
 goby_olu,shift-hold ECO on the routed database,goby_olu/eco_shift_hold.rst,eco,+76.3 (shift),0,+2.9,9 edges,0,
 goby_olu,second sign-off (SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+76.3 (shift),0,+2.9,9 edges,0,7303.9
+goby_olu,divider clock mux with the RTL mux alone (run r1),goby_olu/group0_skew.rst,eco,+44.5 (shift),0,+8.9 (shift),0,0,
+goby_olu,SLVT clock muxes and hold repair in all modes (run r4; gatesim shift and levels failed),goby_olu/shift_hold_flow.rst,signoff,+59.2,0,+10.6,0,0,7265.6
