@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/olu_bank.mk
 -include flow/goby_olu.mk
+-include flow/goby_olu_views.mk
 -include checks/checks.mk
 
 .PHONY: all
@@ -34,28 +35,20 @@ check-early: bank-place top-synth
 	signoff run signoff/olu_bank.toml --early $(BUILD)/olu_bank/olu_bank_placed.def --out $(BUILD)/ci/olu_bank.early
 	signoff run signoff/goby_olu.toml --early $(BUILD)/goby_olu/synth/goby_olu.v --out $(BUILD)/ci/goby_olu.early
 
-# HAND-OFF VIEWS
-# GDS, netlist, SPEF, DEF and SDC of each level, the partition's LEF and Liberty, the chain and stagger-group
-# tables, and the IR results of both workloads from the sign-off runs.
+# HAND-OFF
+# For both levels: GDS, DEF, LEF, Liberty at each corner, the final netlist, the sign-off run's SPEF at each corner,
+# the SDC of every mode, the chain and stagger-group tables, and the worst drop per rail with a map for both IR
+# workloads. The stages are brought up to date and the top's views checked first. The manifest lists each file with
+# the run that made it and the commit, and the collection fails when an input is missing or a sign-off run read
+# another layout than the one handed off.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 .PHONY: handoff
-handoff: bank-final bank-views top-final checks-chains
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/olu_bank $(HANDOFF)/goby_olu
-	cp $(BUILD)/olu_bank/final/olu_bank.gds $(BUILD)/olu_bank/final/olu_bank.v $(BUILD)/olu_bank/final/olu_bank.spef \
-	  $(BUILD)/olu_bank/final/olu_bank.def $(BUILD)/olu_bank/views/olu_bank.lef $(BUILD)/olu_bank/views/olu_bank_*.lib \
-	  $(BUILD)/olu_bank/chains.tsv $(BUILD)/olu_bank/stagger_groups.tsv $(HANDOFF)/olu_bank/
-	cp $(BUILD)/goby_olu/final/goby_olu.gds $(BUILD)/goby_olu/final/goby_olu.v $(BUILD)/goby_olu/final/goby_olu.spef \
-	  $(BUILD)/goby_olu/final/goby_olu.def $(BUILD)/goby_olu/chains.tsv $(BUILD)/goby_olu/stagger_groups.tsv $(HANDOFF)/goby_olu/
-	for level in olu_bank goby_olu; do \
-	  mkdir -p $(HANDOFF)/$$level/sdc && cp -r constraints/$$level/*.sdc constraints/common $(HANDOFF)/$$level/sdc/; \
-	  for workload in peak shift; do \
-	    run=$(BUILD)/signoff/$$level$$( [ $$workload = shift ] && echo .shift ); \
-	    test -d $$run/ir || { echo "no $$workload IR results for $$level in $$run"; exit 1; }; \
-	    mkdir -p $(HANDOFF)/$$level/ir_$$workload && cp -r $$run/ir/. $(HANDOFF)/$$level/ir_$$workload/; \
-	  done; \
-	done
-	@echo "hand-off views in $(HANDOFF)"
+handoff: bank-final bank-views top-final top-views checks-chains
+	$(MAKE) --no-print-directory top-views-check
+	python3 scripts/handoff_manifest.py --out $(HANDOFF) --bank-build $(BUILD)/olu_bank --top-build $(BUILD)/goby_olu \
+	  --signoff $(HANDOFF_SIGNOFF)
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition first, since the top's levels check needs its passing run on the same GDS and RTL. The shift
