@@ -476,25 +476,4 @@ module goby_olu
   assign scan_out[SCAN_CHAINS-1:TOP_CHAIN_FIRST] = '0;
   assign unused_inputs = &{1'b0, scan_in[SCAN_CHAINS-1:TOP_CHAIN_FIRST], stat_lookup};
 
-  // CHECKS AFTER A SCAN LOAD
-  // The units' checks hold from a reset on. Where this RTL runs beside a
-  // partition netlist, a scan shift feeds it arbitrary inputs, so the checks
-  // are off from the first shift cycle until a reset of SETS cycles has
-  // followed. Only the checks read scan_reset_run.
-  int scan_reset_run;
-
-  initial scan_reset_run = SETS + 1;
-
-  always @(posedge core_clk) begin
-    if (scan_en) begin
-      scan_reset_run <= 0;
-      $assertoff(0, u_xbar, u_router, u_gather, u_repacker);
-    end else if (scan_reset_run <= SETS) begin
-      scan_reset_run <= core_rst_n ? 0 : scan_reset_run + 1;
-      if (!core_rst_n && scan_reset_run == SETS) begin
-        $asserton(0, u_xbar, u_router, u_gather, u_repacker);
-      end
-    end
-  end
-
 endmodule

@@ -123,6 +123,7 @@ module olu_bank
   olu_tag_pipe u_pipe (
     .clk            (clk),
     .rst_n          (local_rst_n),
+    .scan_en        (scan_en),
     .rel_valid      (rel_valid),
     .rel_data       (rel_data),
     .rel_set        (rel_set),
@@ -211,6 +212,7 @@ module olu_bank
   olu_wake u_wake (
     .clk          (clk),
     .rst_n        (local_rst_n),
+    .scan_en      (scan_en),
     .wake_valid   (wake_valid),
     .wake_data    (wake_data),
     .wake_credit  (wake_credit),
@@ -236,6 +238,7 @@ module olu_bank
   olu_bank_stat u_stat (
     .clk            (clk),
     .rst_n          (local_rst_n),
+    .scan_en        (scan_en),
     .t2_append      (t2_append),
     .t2_take        (t2_take),
     .t2_free        (t2_free),
@@ -262,26 +265,5 @@ module olu_bank
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
-
-  // CHECKS AFTER A SCAN LOAD
-  // The units' checks hold from a reset on. Where this RTL stands for the
-  // partition in a gate-level run of the top, a scan shift feeds it arbitrary
-  // inputs, so the checks are off from the first shift cycle until a reset of
-  // SETS cycles has followed. Only the checks read scan_reset_run.
-  int scan_reset_run;
-
-  initial scan_reset_run = SETS + 1;
-
-  always @(posedge clk) begin
-    if (scan_en) begin
-      scan_reset_run <= 0;
-      $assertoff(0, u_input, u_pipe, u_retry, u_chain, u_wake, u_stat);
-    end else if (scan_reset_run <= SETS) begin
-      scan_reset_run <= local_rst_n ? 0 : scan_reset_run + 1;
-      if (!local_rst_n && scan_reset_run == SETS) begin
-        $asserton(0, u_input, u_pipe, u_retry, u_chain, u_wake, u_stat);
-      end
-    end
-  end
 
 endmodule

@@ -161,13 +161,19 @@ module olu_router
 
   // CHECK ENABLE
   // The checks wait for a reset as long as the banks' tag sweep, because the
-  // reset stages power up in an unknown state. Only the checks read reset_run.
+  // reset stages power up in an unknown state. A scan shift leaves the state
+  // arbitrary, so the checks also wait for a new reset after scan_en has been
+  // high. Only the checks read reset_run.
   int reset_run;
 
   initial reset_run = 0;
 
   always @(posedge clk) begin
-    reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+    if (scan_en) begin
+      reset_run <= 0;
+    end else begin
+      reset_run <= (reset_run > SETS) ? reset_run : (rst_n ? 0 : reset_run + 1);
+    end
   end
 
   // CHECKS
