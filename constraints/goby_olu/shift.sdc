@@ -19,15 +19,20 @@ source constraints/goby_olu/tester.sdc
 # partition of the group, and the partition's timing view carries its own tree from that pin to its registers. The
 # port budgets count from the registers' mean arrival, which that tree puts up to 174 ps after the pin at SS, so the
 # maxima take 200 ps more and the output minima 200 ps less. This holds the same with ideal or built clocks and with
-# any corners loaded. Read flat, with the partitions as netlists, the pin is hierarchical, and the ports keep the
-# plain clock: the flat check times registers to registers only.
+# any corners loaded. Read flat, with the partitions as netlists, the pin is hierarchical, and the first cell input
+# behind it, which sees the same edge, takes its place.
 set partition_tree 200
 proc partition_clock {group bank} {
   set pin [get_pins -quiet $bank/clk]
   if {[llength $pin] == 1 && ![get_property $pin is_hierarchical]} {
     return [list -clock scan_clk$group -reference_pin $pin]
   }
-  return [list -clock scan_clk$group]
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $bank/clk]] {
+    if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+      return [list -clock scan_clk$group -reference_pin $load]
+    }
+  }
+  error "no clock pin of $bank for scan_clk$group"
 }
 
 # SCAN ENABLE

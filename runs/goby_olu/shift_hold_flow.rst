@@ -18,8 +18,10 @@ They now count from the clock pin of a partition of their group in every session
 ``u_bank6``, with ``scan_en`` on ``u_bank6``. The partition's timing view carries its tree from that pin to its
 registers, and the allowance covers the distance from the pin to the registers' mean arrival, from which the
 specification's port budgets count (up to 174 ps at SS). The reason is written once in the file. Read flat, with
-the partitions as netlists, the pin is hierarchical and the ports keep the plain clock, which the flat check
-does not use, since it times registers to registers only.
+the partitions as netlists, the pin is hierarchical, and the first cell input behind it takes its place. A
+first version gave the ports the plain clock there instead, and the flat check then failed shift hold at the
+chain inputs by 160.2 ps at SS and 163.6 ps at FF, because the ideal edge of the port lay some 500 ps before
+the registers' clock.
 
 Flow
 ----
