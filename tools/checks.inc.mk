@@ -8,10 +8,23 @@ checks-reset:
 	@mkdir -p $(RESET_XCHECK_DIR)
 	set -o pipefail; python3 tools/reset_xcheck.py --work $(RESET_XCHECK_DIR) | tee $(RESET_XCHECK_DIR)/summary.log
 
-# A copy of the RTL whose AXI slave leaves bvalid out of its reset. The check must fail on it.
+# RTL copies the check must fail on, each with its own miss: one whose AXI handshake outputs are not gated through
+# a core reset, and one whose AXI port enable loads on every edge.
+RESET_BROKEN_DIR := $(RESET_XCHECK_DIR)/broken
+
 checks-reset-broken:
-	rm -rf $(RESET_XCHECK_DIR)/broken && mkdir -p $(RESET_XCHECK_DIR)/broken
-	cp -r rtl $(RESET_XCHECK_DIR)/broken/
-	grep -q "^      s_axi_bvalid       <= 1'b0;" $(RESET_XCHECK_DIR)/broken/rtl/olu_csr.sv
-	sed -i "/^      s_axi_bvalid       <= 1'b0;/d" $(RESET_XCHECK_DIR)/broken/rtl/olu_csr.sv
-	! python3 tools/reset_xcheck.py --rtl $(RESET_XCHECK_DIR)/broken --work $(RESET_XCHECK_DIR)/broken/work
+	rm -rf $(RESET_BROKEN_DIR) && mkdir -p $(RESET_BROKEN_DIR)/ungated $(RESET_BROKEN_DIR)/every_edge
+	cp -r rtl $(RESET_BROKEN_DIR)/ungated/ && cp -r rtl $(RESET_BROKEN_DIR)/every_edge/
+	sed -i 's/= axi_ports_enable && /= /' $(RESET_BROKEN_DIR)/ungated/rtl/olu_csr.sv
+	! grep -q "axi_ports_enable &&" $(RESET_BROKEN_DIR)/ungated/rtl/olu_csr.sv
+	sed -i 's/^    if (!core_rst_n && !axi_divide && !reset_stage\[2\]) begin$$/    if (axi_divide || !axi_divide) begin/' \
+	  $(RESET_BROKEN_DIR)/every_edge/rtl/olu_clock_reset.sv
+	grep -q "if (axi_divide || !axi_divide) begin" $(RESET_BROKEN_DIR)/every_edge/rtl/olu_clock_reset.sv
+	python3 tools/reset_xcheck.py --rtl $(RESET_BROKEN_DIR)/ungated --work $(RESET_BROKEN_DIR)/ungated/work \
+	  > $(RESET_BROKEN_DIR)/ungated.log || true
+	grep -q "^MISS .*edges into the core reset.*AXI handshakes" $(RESET_BROKEN_DIR)/ungated.log
+	grep -q "^FAIL" $(RESET_BROKEN_DIR)/ungated.log
+	python3 tools/reset_xcheck.py --rtl $(RESET_BROKEN_DIR)/every_edge --work $(RESET_BROKEN_DIR)/every_edge/work \
+	  > $(RESET_BROKEN_DIR)/every_edge.log || true
+	grep -q "^MISS .*axi_ports_enable changed one core cycle before" $(RESET_BROKEN_DIR)/every_edge.log
+	grep -q "^FAIL" $(RESET_BROKEN_DIR)/every_edge.log
