@@ -26,8 +26,8 @@ check-tests:
 	python3 -m pytest -q tests
 
 check-function:
-	signoff run signoff/olu_bank.toml --only lock,design,bench,mutants --out $(BUILD)/ci/olu_bank.function
-	signoff run signoff/goby_olu.toml --only lock,design,bench,mutants --out $(BUILD)/ci/goby_olu.function
+	signoff run signoff/olu_bank.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/olu_bank.function
+	signoff run signoff/goby_olu.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/goby_olu.function
 
 check-flow: bank-check bank-equiv
 

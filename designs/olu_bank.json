@@ -58,7 +58,7 @@
       "+test=flush",
       "+test=errors",
       "+test=seed",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_axi",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=shift"

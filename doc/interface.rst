@@ -314,6 +314,39 @@ rise by one for each credit pulse. A transfer is sent only when the
 counter is above 0. The partition has no configuration port, because the
 hash is computed at the top and nothing in the bank is programmable.
 
+Bank timing
+-----------
+
+A bank takes one operation into its tag pipeline (T0, T1, T2) in each
+cycle: a release first, then the retry candidate, then the oldest lookup
+of its input queue. A lookup written into the input queue at one edge can
+enter T0 in the next cycle. It enters in the first cycle with no release
+and no retry candidate in which a held entry can be reserved and the
+retry queue has room for it, that is, while the queued entries and the new
+lookups in T1 and T2 number at most seven. Each of those may still go to
+the queue.
+
+A miss in T2 takes the wake register, and leaves on the wake port in the
+next cycle, when the bank holds a wake credit and issued no held-buffer
+read in the cycle before. Otherwise the miss is written to the held buffer
+and joins the ready list. The held buffer reads the head of the ready
+list, or the fragment that a release in T2 wakes, in every cycle in which
+it is not written and a wake credit is left after that cycle's miss. The
+fragment read leaves on the wake port two cycles after the read.
+
+With nothing else in the bank, these rules give the following cycles.
+
+=================================================  =============================
+case                                               cycles
+=================================================  =============================
+four lookups written at edges n to n + 3, misses,  enter T0 in n + 1 to n + 4
+up to five entries queued for another set
+the same with six entries queued                   n + 1, n + 2, n + 4, n + 5
+the same with seven entries queued                 n + 1, n + 4, n + 7, n + 10
+a release in T2 in cycle c wakes W, misses M1 and  wake port: W in c + 2, M2 in
+M2 follow in c + 1 and c + 2, four wake credits    c + 3, M1 in c + 4
+=================================================  =============================
+
 Fragment intake
 ===============
 
@@ -357,6 +390,12 @@ written before e restarts the count, and a lane written at e starts the
 next warp. With ``FLUSH_EN`` = 0 a partial warp waits until it fills. A
 full warp moves at the first such edge after its 32nd lane is written.
 ``launch_valid`` is high from the move edge on.
+
+The gather takes at most one wake of each bank in a cycle. Wakes that
+leave one bank on consecutive cycles, while no other bank wakes and no
+warp waits for the launch register, are written into the assembly buffer
+on consecutive cycles. The flush rule then cuts them into warps by the
+bank timing under Partition ports.
 
 While ``launch_ready`` is low, the offered warp stays on the port
 unchanged. The unit keeps taking releases, fills its queues and held

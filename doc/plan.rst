@@ -689,10 +689,22 @@ Reference model and testbench
 -----------------------------
 
 A Python reference model gives the launched fragments, order rules and
-counters for any input trace. The self-checking top-level testbench is
-written from the interface specification and checks the unit against the
-model and the interface rules. Test inputs that the project writes are
-kept in ``tests/cases/``.
+counters for any input trace, and the cycle rules of one bank (admission
+into T0 and the wake port) as stated under Bank timing in the interface
+specification. The self-checking top-level testbench is written from the
+interface specification and checks the unit against the model and the
+interface rules. Test inputs that the project writes are kept in
+``tests/cases/``.
+
+Some checks run in every run. The AXI handshake outputs are checked at
+every core edge through each core reset: 0 from the sixth edge that
+samples ``rst_n`` low to the third that samples it high, from any start
+state, and otherwise changing only at a rising edge of ``axi_clk_out`` or
+at those reset edges. No change may come one core cycle before a rising
+edge of ``axi_clk_out``, which is the multicycle path from the AXI port
+enable seen at the ports. After both resets the master must see only 0
+until ``s_axi_aresetn`` rises. Each run prints the simulator's seed,
+which also sets the random start of ``reset_core`` and ``reset_both``.
 
 ===================  =========================================================
 run                  what it does
@@ -704,7 +716,9 @@ run                  what it does
 ``overlap``          same-pixel lookups and releases at every spacing from
                      one to four cycles, and two lanes on one bank
 ``full_tables``      fills one set past four ways, one bank's held buffer
-                     and one retry queue, with same-pixel fragments queued
+                     and one retry queue, with same-pixel fragments queued,
+                     and checks the bank timing against the model through
+                     the flush timer
 ``launch_stall``     ``launch_ready`` low for long stretches, ready lists
                      and held buffers fill, intake backs up
 ``flush``            partial warps with ``FLUSH_EN`` 0 and 1 and several
@@ -713,15 +727,20 @@ run                  what it does
                      capture and W1C clear, unmapped addresses
 ``seed``             seed writes while busy, while fragments are travelling
                      and when quiescent, then traffic with the new seed
-``reset_core``       ``rst_n`` alone at minimum length, in mid-traffic,
-                     from a random state, with an access in the first cycle
+``reset_core``       ``rst_n`` alone at minimum length from a random start
+                     of every register, then in mid-traffic with an AXI
+                     write frozen by it, with an access in the first cycle
                      after it
 ``reset_axi``        ``s_axi_aresetn`` alone at minimum length in
                      mid-traffic and in each cycle of a transfer
-``reset_both``       both resets together, and ``rst_n`` in each cycle of
-                     a core-to-AXI transfer
-``shift``            scan shift and capture on the netlist through every
-                     chain, with the stated ``scan_en`` timing
+``reset_both``       both resets together from a random start of every
+                     register, and ``rst_n`` in each cycle of a core-to-AXI
+                     transfer
+``shift``            scan shift and capture through every chain, with the
+                     stated ``scan_en`` timing. On the netlist every chain
+                     is loaded in full with random data before both resets
+                     and again before ``rst_n`` alone, each at minimum
+                     length and followed by traffic
 ===================  =========================================================
 
 Model checking
@@ -750,6 +769,7 @@ Own scripts
 
 Our own scripts cover what the sign-off command does not measure: the
 scan shift simulation through every chain on the final netlist, a
-four-state simulation in which no control output is unknown after reset,
+four-state simulation in which no control output is unknown after reset
+and the handshake outputs are 0 through each core reset,
 flat timing across the hierarchy, core skew and insertion delay, stagger
 edge spacing, Vt mix, utilization and chain balance.

@@ -96,6 +96,36 @@ def expected_lines(trace, seed=0):
     return lines
 
 
+# BANK TIMING
+# Four lookups written into one bank's input queue on consecutive cycles,
+# behind a given number of retry-queue entries, and the warps that the
+# flush timer cuts from their wakes. Each line holds the queued count, the
+# timeout and the warp of each lookup, one hex digit each.
+ADMISSION_CASES = ((0, 1), (5, 1), (6, 1), (6, 2), (7, 2), (7, 3))
+
+
+def admission_lines():
+    lines = []
+    for queued, timeout in ADMISSION_CASES:
+        entered = olu_ref.admission_cycles([0, 1, 2, 3], queued)
+        warps = olu_ref.flush_warps(entered, timeout)
+        lines.append(f"{queued:x}{timeout:x}" + "".join(f"{warp:x}" for warp in warps))
+    return lines
+
+
+# A release that wakes chained fragment 0, then misses 1 and 2 in the next
+# two cycles of T2. Each line is a fragment in launch order and its warp
+# with a timeout of 1.
+WAKE_OPERATIONS = ((0, "pop"), (1, "miss"), (2, "miss"))
+
+
+def wake_lines():
+    leaves = olu_ref.wake_cycles(list(WAKE_OPERATIONS))
+    order = sorted(leaves, key=leaves.get)
+    warps = olu_ref.flush_warps([leaves[name] for name in order], 1)
+    return [f"{name:x}{warp:x}" for name, warp in zip(order, warps)]
+
+
 # FILES
 def write_lines(path, lines):
     with open(path, "w") as handle:
@@ -117,6 +147,8 @@ def main(argv=None):
     write_lines(os.path.join(args.out, "overlap_trace.hex"),
                 [olu_ref.trace_line(*item) for item in trace])
     write_lines(os.path.join(args.out, "overlap_expected.hex"), expected_lines(trace))
+    write_lines(os.path.join(args.out, "bank_admission.hex"), admission_lines())
+    write_lines(os.path.join(args.out, "bank_wake.hex"), wake_lines())
     return 0
 
 

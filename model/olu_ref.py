@@ -15,6 +15,8 @@ SETS = 128
 WAYS = 4
 HELD_DEPTH = 256
 LOOKUP_CREDITS = 4
+WAKE_CREDITS = 4
+RETRY_SLOTS = 8
 
 # FORMATS
 KEY_W = 24
@@ -275,6 +277,85 @@ def run(trace, seed=0, round_trip=64, flush_timeout=64, tables=True, max_cycles=
 
     result.cycles = cycle
     return result
+
+
+# BANK TIMING
+# run() above leaves the bank pipeline out. These functions give the cycle
+# rules of one bank that the testbench checks through the flush timer.
+def admission_cycles(arrivals, queued):
+    """Cycles in which new lookups, written into a bank's input queue in the
+    given cycles, enter T0. No release or retry candidate competes, every
+    lookup misses, and the queued entries stay in the retry queue. A lookup
+    can enter in the cycle after it is written, and enters only while the
+    queued entries and the new lookups in T1 and T2 are fewer than
+    RETRY_SLOTS."""
+    if queued >= RETRY_SLOTS:
+        raise ValueError(f"{queued} queued entries leave no room for a new lookup")
+    waiting = deque(sorted(arrivals))
+    entered = []
+    in_t1 = in_t2 = False
+    cycle = waiting[0] + 1 if waiting else 0
+    while waiting:
+        take = waiting[0] < cycle and queued + in_t1 + in_t2 < RETRY_SLOTS
+        if take:
+            entered.append(cycle)
+            waiting.popleft()
+        in_t2, in_t1 = in_t1, take
+        cycle += 1
+    return entered
+
+
+def wake_cycles(operations, credits=WAKE_CREDITS):
+    """Cycle in which each fragment leaves on a bank's wake port, for a list
+    of (name, kind) operations in T2, one per cycle from cycle 0. kind is
+    "miss" (a lookup that took a way), "pop" (a release that wakes the
+    chained fragment named) or None. A miss takes the wake register, and
+    leaves one cycle later, when a credit is left and no held-buffer read
+    was issued in the cycle before; otherwise it is written to the held
+    buffer and joins the ready list. The held buffer reads the ready-list
+    head, or the fragment a pop wakes, in every cycle without a write while
+    a credit is left after that cycle's miss, and the fragment read leaves
+    two cycles after the read. No credit returns, so a fragment left without
+    one is missing from the result."""
+    ready = deque()
+    leaves = {}
+    read_before = False
+    for cycle, (name, kind) in enumerate(operations):
+        direct = kind == "miss" and not read_before and credits > 0
+        write = kind == "miss" and not direct
+        room = credits > 1 if direct else credits > 0
+        read = not write and room and (bool(ready) or kind == "pop")
+        if direct:
+            leaves[name] = cycle + 1
+        if read:
+            leaves[ready.popleft() if ready else name] = cycle + 2
+            if kind == "pop" and name not in leaves:
+                ready.append(name)
+        elif kind == "pop" or write:
+            ready.append(name)
+        credits -= int(direct) + int(read)
+        read_before = read
+    cycle = len(operations)
+    while ready and credits > 0:
+        leaves[ready.popleft()] = cycle + 2
+        credits -= 1
+        cycle += 1
+    return leaves
+
+
+def flush_warps(write_cycles, timeout):
+    """Warp number of each lane written in the given cycles (in order, one
+    lane a cycle at most), by the flush rule with FLUSH_EN set and the launch
+    register free: a lane written within timeout cycles of the one before
+    joins its warp."""
+    warps = []
+    for position, cycle in enumerate(write_cycles):
+        if position == 0:
+            warps.append(0)
+        else:
+            joined = cycle - write_cycles[position - 1] <= timeout
+            warps.append(warps[-1] if joined else warps[-1] + 1)
+    return warps
 
 
 # CHECKS

@@ -19,8 +19,10 @@ chain tables, top with eight partitions    169 chains of 233 to 234 flops, 39,50
 shift simulation, partition alone          16 chains, 715 cycles, 3,972 bits compared          PASS
 shift simulation, top and partitions       169 chains, 715 cycles, 41,994 bits compared,       PASS
                                            capture changed 19,846 bits
-four-state reset simulation (RTL)          160-cycle core reset and 4 AXI cycles, 80 cycles    PASS
-                                           watched after both, no unknown control output
+four-state reset simulation (RTL)          both resets at power-up, then two core resets       PASS
+                                           alone with a read held; 471 cycles watched after
+                                           both, AXI handshakes 0 in all 471 reset cycles,
+                                           6 changes of the AXI port enable, 0 misses
 flat timing, func                          setup +72.0 ps SS, hold +32.4 ps SS, +13.5 ps FF    PASS
 flat timing, shift                         setup +84.7 ps SS, hold +4.1 ps SS, +1.9 ps FF      PASS
 flat timing, capture                       setup +2,628 ps SS, hold +6.5 ps SS, +3.8 ps FF     PASS
@@ -46,5 +48,17 @@ by about 220 ps at SS. That spread is the 237.1 ps. The fix is in the clock stru
 tap padded like the core registers' in the scan modes, or clock it from the group 0 mux through a balance stage.
 It is listed in ``signoff/pending``.
 
-Each check was seen to fail once on a bad input: a partition netlist with one chain link rewired, an RTL copy
-without the reset of ``bvalid``, missing views, and the small bad inputs under ``tests/cases/checks/``.
+The four-state row is from the RTL of commit ``1c5f66a`` (``make checks-reset``). The AXI handshake outputs are
+judged from the sixth edge that samples ``rst_n`` low to the third that samples it high, and at every cycle while
+``s_axi_aresetn`` is low after both resets, and the check asserts that the AXI port enable never changes one core
+cycle before a rising edge of the AXI clock. On the RTL before commit ``9db7b06`` it failed with two misses, the
+five outputs unknown in the two cycles before the first AXI edge after both resets::
+
+  MISS cycle 163, 3 edges after the core reset, s_axi_aresetn low: AXI handshakes xxxxx
+  MISS cycle 164, 4 edges after the core reset, s_axi_aresetn low: AXI handshakes xxxxx
+
+Each check was seen to fail once on a bad input: a partition netlist with one chain link rewired, missing views,
+the small bad inputs under ``tests/cases/checks/``, and for the four-state check two RTL copies
+(``make checks-reset-broken``). Without the gating of the AXI outputs it reports 475 misses, and with the port
+enable loaded on every edge it reports the enable changing one core cycle before an AXI rising edge (cycles 172
+and 204).

@@ -1,6 +1,9 @@
-=========================
-Mutant survivors, round 2
-=========================
+================
+Mutant survivors
+================
+
+Round 2
+=======
 
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and the testbench must catch 26 and 14 of them. The
@@ -17,7 +20,7 @@ Commands::
   signoff run signoff/goby_olu.toml --only design,bench -j 4 --out build/tb2/bench
 
 Results
-=======
+-------
 
 =========================  ==============  ==============
 draw                       before          after
@@ -34,10 +37,10 @@ All twelve runs pass with no mutant, and take 15.6 s together
 failing in ``latency``, and a hang counts as caught.
 
 What the survivors needed
-=========================
+-------------------------
 
 Retry queue
------------
+~~~~~~~~~~~
 
 Top mutants 2 (a constant in the pick of ``u_bank5``'s retry queue) and 21
 (slot 7 of ``u_bank2``'s queue cleared on every cycle), and partition
@@ -68,7 +71,7 @@ Mutants 91 and 99 send a lookup of another set into the queue, which shows
 in ``CNT_RETRIES``.
 
 Held buffer
------------
+~~~~~~~~~~~
 
 Partition mutant 13 loses entry 0 of the held buffer the first time its
 reservation is returned, so every bank holds 255 fragments instead of 256.
@@ -81,7 +84,7 @@ two plateaus must differ by 256 - 8 = 248. The run shows::
   full_tables: 15 fragments waiting behind a full retry queue in bank 3
 
 Gather and ready lists
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Top mutant 91 hides a wake that is alone in its gather queue and not
 picked, and mutant 94 corrupts the prefetched link of ``u_bank0``'s ready
@@ -97,7 +100,7 @@ new fairness traffic also leaves ``u_bank0`` with a ready list of several
 entries.
 
 Crossbar fairness
------------------
+~~~~~~~~~~~~~~~~~
 
 Top mutant 96 serves lanes 0 and 2 of bank 6 alternately and starves lanes
 1 and 3. ``overlap`` now sends 16 fragments on each of the four lanes to
@@ -107,10 +110,11 @@ the lane count, to allow for the intake buffers. The correct design stays
 at 9, and the mutant reached 38.
 
 What still survives
-===================
+-------------------
 
-The four mutants below still survive. No port-level test can tell them
-apart from the design under the specification's rules, for these reasons.
+Four mutants survived round 2. No port-level test could tell the first
+two apart from the design under the specification's rules, for these
+reasons.
 
 - Top mutant 14 clocks one row of ``u_bank1``'s link table on the falling
   edge. The row's load enable and data come from T2 registers, so in a
@@ -126,11 +130,78 @@ apart from the design under the specification's rules, for these reasons.
   loaded from ``t1_valid``, which is reset, so it reads 0 from the second
   cycle of any reset. It differs only during a reset of one cycle, which
   is far below the specified 160 cycles.
-- Partition mutant 11 forces bit 0 of the queue-room sum to 1, so a bank
-  with 5 or 6 queued entries admits new lookups a cycle later than it
-  could. Partition mutant 105 stops a held-buffer read from issuing in the
-  same cycle as a miss that goes straight to the wake register. Both only
-  delay fragments. The specification gives no rate for admission with a
-  nearly full queue and no time bound for a ready-list fragment while
-  misses of its bank take the wake register, and order and launches are
-  unchanged. A test would have to take its timing from the RTL itself.
+- Partition mutants 11 and 105 only delayed fragments by a cycle, which no
+  rule of the specification bounded then. Round 3 answers them.
+
+Round 3
+=======
+
+Partition mutants 11 and 105 only delay fragments by a cycle, and the
+interface specification gave no rule that a delay broke. The rules that
+the RTL implements are now stated under Bank timing in the interface
+specification: when a new lookup enters T0, and when a miss takes the wake
+register and a held-buffer read issues beside it. The reference model
+gives the cycles (``admission_cycles`` and ``wake_cycles``), and
+``model/gen_cases.py`` writes the expected warps to ``tests/cases/``.
+
+The bench sees one-cycle delays at the launch port through the flush
+timer. With ``FLUSH_TIMEOUT`` t, a lane written more than t cycles after
+the one before starts a new warp, so a burst of wakes that must leave on
+consecutive cycles must launch as one warp. ``full_tables`` runs six
+admission cases (0, 5, 6, 6, 7 and 7 entries queued for another set, four
+lookups from one lane on consecutive cycles, t from 1 to 3) and, in every
+bank, a release that wakes a chained fragment followed by two misses, with
+ten releases of other pixels holding the misses in the input queue until
+then. Mutant 11 turns the burst behind five queued entries into two warps,
+and mutant 105 moves the second miss into a warp of its own::
+
+  BENCH FAIL full_tables: bank 1 with 5 queued, FLUSH_TIMEOUT 1: lookup 2 launched 3 cycles after lookup 1, expected the same warp
+  BENCH FAIL full_tables: bank 0: wake of fragment 1 launched 2 cycles after fragment 2 at lane 0, expected the next lane of its warp
+
+Those lines are from hand-made copies of the two mutants in a development
+build. The sign-off runs below, on the RTL of commit ``1c5f66a`` with the
+draw unchanged, report both as caught in ``full_tables``.
+
+Commands::
+
+  signoff run signoff/olu_bank.toml --only design,bench,mutants,coverage -j 4 --out build/tb3/e_olu_bank
+  signoff run signoff/goby_olu.toml --only design,bench,mutants,coverage -j 4 --out build/tb3/e_goby_olu
+
+=========================  ==============  ==============
+draw                       before          after
+=========================  ==============  ==============
+partition, all modules     28 of 30        29 of 30
+partition, control logic   19 of 20        20 of 20
+top, all modules           29 of 30        29 of 30
+top, control logic         20 of 20        20 of 20
+=========================  ==============  ==============
+
+All twelve runs pass with no mutant, in 16.1 s at the partition level and
+14.2 s at the top (``rtl_simulation_s``), and the bench still has twelve
+runs. Coverage stays at 100% of lines and branches at both levels.
+
+The same round changed the reset runs. ``reset_core`` now starts with
+``rst_n`` alone from a random start of every register, and ``shift`` loads
+every chain in full with random data before both resets and again before
+``rst_n`` alone. Every run checks the AXI handshake outputs at each core
+edge through a core reset, including that none changes one core cycle
+before a rising edge of ``axi_clk_out``. Two RTL copies showed that these
+checks fail:
+
+==========================================  ============================================================
+RTL copy                                    first failure
+==========================================  ============================================================
+AXI handshake outputs not gated             ``reset_core``, ``reset_both`` and ``shift``: "AXI handshake
+                                            outputs 11100 after the sixth edge that sampled rst_n low"
+AXI port enable loaded on every edge        ``reset_core``: "AXI handshake outputs moved from 00110 to
+                                            00000 with no rising edge of axi_clk_out (3 edges into a core
+                                            reset, 0 after it)"; ``reset_both`` fails too, ``shift`` passes
+==========================================  ============================================================
+
+Still surviving
+---------------
+
+Top mutant 14 and partition mutant 22 stand, for the reasons given under
+round 2: a link-table row clocked on the falling edge reads alike at every
+rising edge in a zero-delay simulation, and the reset of ``t2_append``
+matters only in a reset of one cycle, far below the specified 160.

@@ -113,6 +113,7 @@ module goby_olu_tb;
 
   // RUN STATE
   string test_name = "";
+  int start_seed = 0;
   longint cycle = 0;
   longint watchdog_limit = 200000;
   int errors = 0;
@@ -160,6 +161,7 @@ module goby_olu_tb;
   int launch_seq [logic [25:0]];
   int owner [logic [23:0]];
   longint launch_cycle [int];
+  int launch_position [int];
   longint accept_cycle [int];
   longint release_cycle [int];
   int next_id = 32'h1000;
@@ -203,7 +205,7 @@ module goby_olu_tb;
     if (lane != key_lane(key)) count_lane_errors++;
   endfunction
 
-  function automatic void scoreboard_launch(input logic [63:0] data);
+  function automatic void scoreboard_launch(input logic [63:0] data, input int position);
     int id;
     logic [23:0] key;
     logic [25:0] lane_key;
@@ -228,6 +230,7 @@ module goby_olu_tb;
     if (log_launches) launch_log.push_back(data);
     sent.delete(id);
     launch_cycle[id] = cycle;
+    launch_position[id] = position;
     count_launched++;
     shader_launch(id, key);
   endfunction
@@ -391,6 +394,61 @@ module goby_olu_tb;
       fail("frag_ready or rel_ready followed an input within the cycle");
   end
 
+  // AXI HANDSHAKE OUTPUTS THROUGH A CORE RESET
+  // handshake holds the five outputs as the core edge samples them. From any
+  // state they are 0 from the sixth edge that samples rst_n low to the third
+  // that samples it high. With a known slave they change only at a rising
+  // edge of axi_clk_out, at the fifth or sixth low edge, or at the third high
+  // edge. A change one core cycle before an AXI rising edge would break the
+  // multicycle path from the AXI port enable.
+  logic [4:0] handshake;
+  logic [4:0] handshake_before = '0;
+  logic [4:0] handshake_frozen = '0;
+  logic axi_clock_before = 1'b0;
+  bit handshake_moved_before = 1'b0;
+  bit slave_known = 1'b0;          // the slave has seen its reset since the last scan
+  bit both_resets = 1'b0;          // s_axi_aresetn low since a core reset
+  bit reset_state_known = 1'b0;    // the reset pipeline has been flushed since the last scan
+  int functional_edges = 0;
+  int low_edges_before = 0;
+  int release_edges_before = 0;
+  int last_reset_length = 0;
+
+  function automatic void check_handshake_through_reset();
+    bit axi_rose;
+    bit moved;
+    axi_rose = axi_clk_out && !axi_clock_before;
+    moved = handshake != handshake_before;
+
+    if (reset_state_known && functional_edges >= 3 && handshake_moved_before && axi_rose)
+      fail($sformatf("AXI handshake outputs changed to %05b one core cycle before a rising edge of axi_clk_out",
+                     handshake_before));
+
+    if (reset_low_edges >= 7 && handshake != 0)
+      fail($sformatf("AXI handshake outputs %05b after the sixth edge that sampled rst_n low", handshake));
+    if (rst_n && release_edges <= 3 && last_reset_length >= 6 && handshake != 0)
+      fail($sformatf("AXI handshake outputs %05b before the third edge that sampled rst_n high", handshake));
+
+    if (!slave_known) return;
+    if (reset_low_edges == 5) handshake_frozen = handshake;
+    if (moved && !axi_rose) begin
+      if (low_edges_before == 5 || low_edges_before == 6) begin
+        if (handshake != 0) fail($sformatf("AXI handshake outputs moved to %05b in a core reset", handshake));
+      end else if (rst_n && release_edges_before == 3) begin
+        if (handshake != handshake_frozen)
+          fail($sformatf("AXI handshake outputs came back as %05b after the core reset, not as %05b",
+                         handshake, handshake_frozen));
+      end else begin
+        fail($sformatf("AXI handshake outputs moved from %05b to %05b with no rising edge of axi_clk_out (%0d edges into a core reset, %0d after it)",
+                       handshake_before, handshake, low_edges_before, release_edges_before));
+      end
+    end
+    if (rst_n && (release_edges == 4 || release_edges == 5) && last_reset_length >= 6
+        && handshake != handshake_frozen)
+      fail($sformatf("AXI handshake outputs %05b after the third edge that sampled rst_n high, expected the frozen %05b",
+                     handshake, handshake_frozen));
+  endfunction
+
   // CORE-SIDE MONITOR
   bit launch_pending = 1'b0;
   logic [31:0] pending_mask = '0;
@@ -413,15 +471,35 @@ module goby_olu_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    low_edges_before = reset_low_edges;
+    release_edges_before = release_edges;
 
     if (!rst_n) begin
       reset_low_edges++;
       release_edges = 0;
     end else begin
-      if (reset_low_edges != 0) reset_seen = reset_low_edges >= RESET_CYCLES;
+      if (reset_low_edges != 0) begin
+        reset_seen = reset_low_edges >= RESET_CYCLES;
+        last_reset_length = reset_low_edges;
+      end
       reset_low_edges = 0;
       if (release_edges < 1000) release_edges++;
     end
+
+    handshake = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+    if (!rst_n && !s_axi_aresetn) both_resets = 1'b1;
+    if (scan_mode) begin
+      slave_known = 1'b0;
+      reset_state_known = 1'b0;
+      functional_edges = 0;
+    end else begin
+      if (reset_low_edges >= 6) reset_state_known = 1'b1;
+      if (functional_edges < 1000) functional_edges++;
+      check_handshake_through_reset();
+    end
+    handshake_moved_before = handshake != handshake_before;
+    handshake_before = handshake;
+    axi_clock_before = axi_clk_out;
 
     if (!scan_mode) begin
       // ports closed from the edge after rst_n is first sampled low until
@@ -504,7 +582,7 @@ module goby_olu_tb;
         if (launch_ready) begin
           count_warps++;
           for (int i = 0; i < WARP_LANES; i++)
-            if (launch_mask[i]) scoreboard_launch(launch_data[64*i +: 64]);
+            if (launch_mask[i]) scoreboard_launch(launch_data[64*i +: 64], i);
           if (window_start >= 0 && cycle >= window_start && cycle < window_end) window_warps++;
           if (overdraw_start >= 0 && cycle >= overdraw_start && overdraw_end < 0)
             overdraw_launches += $countones(launch_mask);
@@ -540,41 +618,57 @@ module goby_olu_tb;
   bit axi_write_busy = 1'b0;
   bit axi_read_busy = 1'b0;
 
+  // The AXI clock rises in the same step as clk, after the core registers
+  // have taken the edge, and the AXI port enable is one of them. The master
+  // therefore uses the handshake outputs sampled by the core edge, which are
+  // what it sees just before its own edge.
   always @(posedge axi_clk_out) begin
+    logic awready;
+    logic wready;
+    logic arready;
+    logic bvalid;
+    logic rvalid;
+    {awready, wready, arready, bvalid, rvalid} = handshake;
     axi_edges++;
     if (!scan_mode) begin
       if (!s_axi_aresetn) axi_reset_edges++;
       else axi_reset_edges = 0;
+      if (!s_axi_aresetn && reset_state_known) slave_known = 1'b1;
+      if (s_axi_aresetn) both_resets = 1'b0;
       if (axi_reset_edges == 1) axi_reset_edge = axi_edges;
-      if (s_axi_awvalid && s_axi_awready && !aw_done) begin
+      if (s_axi_awvalid && awready && !aw_done) begin
         aw_done = 1'b1;
         aw_edge = axi_edges;
       end
-      if (s_axi_wvalid && s_axi_wready && !w_done) begin
+      if (s_axi_wvalid && wready && !w_done) begin
         w_done = 1'b1;
         w_edge = axi_edges;
       end
-      if (s_axi_bvalid && s_axi_bready && !b_done) begin
+      if (bvalid && s_axi_bready && !b_done) begin
         if (!(aw_done && w_done)) fail("write response before address and data");
         b_done = 1'b1;
         b_edge = axi_edges;
         b_resp = s_axi_bresp;
       end
-      if (s_axi_arvalid && s_axi_arready && !ar_done) begin
+      if (s_axi_arvalid && arready && !ar_done) begin
         ar_done = 1'b1;
         ar_edge = axi_edges;
       end
-      if (s_axi_rvalid && s_axi_rready && !r_done) begin
+      if (rvalid && s_axi_rready && !r_done) begin
         if (!ar_done) fail("read data before read address");
         r_done = 1'b1;
         r_edge = axi_edges;
         r_resp = s_axi_rresp;
         r_value = s_axi_rdata;
       end
+      // After both resets the master sees only 0 until s_axi_aresetn rises.
+      if (both_resets && rst_n && !s_axi_aresetn && handshake != 0)
+        fail($sformatf("AXI handshake outputs %05b at AXI edge %0d after both resets, s_axi_aresetn low",
+                       handshake, axi_reset_edges));
       if (monitors_on && axi_reset_edges > 1) begin
-        if (s_axi_awready || s_axi_wready || s_axi_arready)
+        if (awready || wready || arready)
           fail("AXI ready is high while s_axi_aresetn is low");
-        if (s_axi_bvalid || s_axi_rvalid)
+        if (bvalid || rvalid)
           fail("AXI response valid while s_axi_aresetn is low");
       end
     end
@@ -750,6 +844,56 @@ module goby_olu_tb;
     reset_both();
     expect_reg(REG_ID, ID_VALUE);
     write_reg(REG_CTRL, ctrl);
+  endtask
+
+  // Core reset alone at its minimum length from whatever state the unit is
+  // in, with s_axi_aresetn high. The core must come out empty and cleared.
+  // CTRL, FLUSH_TIMEOUT and the AXI slave keep that state, so the master
+  // stays off the port until it has given the AXI reset.
+  task automatic reset_core_from_any_state();
+    logic [23:0] stray_keys [BANKS];
+    logic [31:0] value;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (rst_n) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+    end
+    while (reset_low_edges < RESET_CYCLES) @(negedge clk);
+    forget_core_state();
+    for (int i = 0; i < LANES; i++) lane_queue[i].delete();
+    ctrl_shadow = '0;
+    rst_n = 1'b1;
+    monitors_on = 1'b1;
+    last_release_edge = '{cycle, cycle};
+
+    // no warp may come out, and a release of any pixel finds it free
+    wait_cycles(20);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stray_keys[bank] = new_pixel(bank % LANES, bank, 11 * bank);
+      stray_release(stray_keys[bank], 16'(16'hC000 + bank), cycle + 1 + bank);
+    end
+    wait_cycles(60);
+
+    axi_reset();
+    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_CTRL, 32'h0, 32'h3);
+    expect_reg(REG_FLUSH_TIMEOUT, 64, 32'hFFFF);
+    expect_reg(REG_SEED, 0, 32'h3FF);
+    expect_reg(REG_CNT_FRAGMENTS, 0);
+    expect_reg(REG_CNT_WARPS, 0);
+    expect_reg(REG_CNT_LANES, 0);
+    expect_reg(REG_CNT_CHAINED, 0);
+    expect_reg(REG_CNT_RETRIES, 0);
+    expect_reg(REG_CNT_LANE_ERRORS, 0);
+    expect_reg(REG_CNT_RELEASES, BANKS);
+    expect_reg(REG_CNT_DROPPED, BANKS);
+    expect_reg(REG_STATUS, 32'h0000_FF02, 32'h0000_FF02);
+    read_reg(REG_ERROR_INFO, value);
+    if (value != {16'hC000, 16'h0002})
+      fail($sformatf("ERROR_INFO %08h after a core reset from any state, expected the first stray release", value));
+    expect_reg(REG_ERROR_KEY, {8'b0, stray_keys[0]});
+    write_reg(REG_STATUS, 32'h2);
   endtask
 
   // Waits until the number of fragments taken but not launched has not
@@ -1395,6 +1539,7 @@ module goby_olu_tb;
 
     run_queue_model(48);
     run_scenarios();
+    run_bank_timing();
     check_counters();
   endtask
 
@@ -1623,6 +1768,124 @@ module goby_olu_tb;
       fail($sformatf("queue model: CNT_CHAINED rose by %0d, expected %0d", chained_after - chained_before,
                      model_chained));
     drain();
+  endtask
+
+  // BANK TIMING
+  // The bank's admission and wake-port rules are seen at the launch port
+  // through the flush timer: with FLUSH_TIMEOUT t, a lane written more than
+  // t cycles after the one before starts a new warp. The reference model
+  // gives the expected warps in tests/cases.
+  localparam int TIMING_SET = 100;
+
+  // Four lookups from one lane, taken on consecutive cycles, to a bank whose
+  // retry queue holds a given number of lookups of another set.
+  task automatic admission_case(input int bank, input int queued, input int timeout,
+                                input logic [3:0] expected [4]);
+    int ways [4];
+    int burst [4];
+    int lane;
+    logic [31:0] retries_before;
+    auto_release = 1'b0;
+    lane = bank % LANES;
+    write_reg(REG_FLUSH_TIMEOUT, timeout);
+    fill_set(bank, TIMING_SET, ways);
+    read_reg(REG_CNT_RETRIES, retries_before);
+    for (int n = 0; n < queued; n++) void'(send_fragment(new_pixel(n % LANES, bank, TIMING_SET)));
+    wait_cycles(60);
+    expect_reg(REG_CNT_RETRIES, retries_before + queued);
+
+    @(negedge clk);
+    for (int n = 0; n < 4; n++) burst[n] = send_fragment(new_pixel(lane, bank, TIMING_SET + 1 + n), lane, cycle + 1);
+    foreach (burst[n]) wait_launch(burst[n], 400);
+    if (verbose)
+      $display("bank timing: bank %0d, %0d queued, FLUSH_TIMEOUT %0d, burst taken at %0d, launched at %0d %0d %0d %0d",
+               bank, queued, timeout, sent_accept_cycle(burst[0]), launch_cycle[burst[0]], launch_cycle[burst[1]],
+               launch_cycle[burst[2]], launch_cycle[burst[3]]);
+    for (int n = 1; n < 4; n++) begin
+      if (sent_accept_cycle(burst[n]) != sent_accept_cycle(burst[0]) + n)
+        fail($sformatf("bank timing: lookup %0d of the burst to bank %0d was not taken on the next cycle", n, bank));
+      if ((launch_cycle[burst[n]] == launch_cycle[burst[n-1]]) != (expected[n] == expected[n-1]))
+        fail($sformatf("bank %0d with %0d queued, FLUSH_TIMEOUT %0d: lookup %0d launched %0d cycles after lookup %0d, expected %s warp",
+                       bank, queued, timeout, n, launch_cycle[burst[n]] - launch_cycle[burst[n-1]], n - 1,
+                       expected[n] == expected[n-1] ? "the same" : "the next"));
+    end
+    release_all_held();
+    auto_release = 1'b1;
+    drain();
+  endtask
+
+  // A release wakes chained fragment W, and lookups M1 and M2 miss in the
+  // two cycles after it. Ten releases of other pixels of the bank hold M1
+  // and M2 in the input queue until the waking release, so the three
+  // operations reach T2 on consecutive cycles.
+  task automatic wake_case(input int bank, input logic [7:0] expected [3]);
+    int owner;
+    int fragments [3];
+    int blockers [10];
+    int lane;
+    longint start;
+    auto_release = 1'b0;
+    lane = bank % LANES;
+    write_reg(REG_FLUSH_TIMEOUT, 1);
+    owner = send_fragment(new_pixel(lane, bank, TIMING_SET));
+    wait_launch(owner);
+    fragments[0] = send_fragment(owned_pixel(owner));
+    foreach (blockers[n]) begin
+      blockers[n] = send_fragment(new_pixel(n % LANES, bank, TIMING_SET + 1 + n / 4));
+      wait_launch(blockers[n]);
+    end
+    wait_cycles(40);
+    if (launch_cycle.exists(fragments[0])) fail("bank timing: W launched while its pixel was busy");
+
+    @(negedge clk);
+    start = cycle;
+    foreach (blockers[n]) release_at(blockers[n], start + 1 + n);
+    release_at(owner, start + 11);
+    fragments[1] = send_fragment(new_pixel(lane, bank, TIMING_SET + 4), lane, start + 4);
+    fragments[2] = send_fragment(new_pixel(lane, bank, TIMING_SET + 5), lane, start + 5);
+    foreach (fragments[n]) wait_launch(fragments[n], 400);
+
+    for (int n = 0; n < 3; n++) begin
+      int id;
+      int previous;
+      id = fragments[expected[n][7:4]];
+      if (n == 0) continue;
+      previous = fragments[expected[n-1][7:4]];
+      if ((launch_cycle[id] == launch_cycle[previous]) != (expected[n][3:0] == expected[n-1][3:0])
+          || (launch_cycle[id] == launch_cycle[previous] && launch_position[id] != launch_position[previous] + 1)
+          || launch_cycle[id] < launch_cycle[previous])
+        fail($sformatf("bank %0d: wake of fragment %0d launched %0d cycles after fragment %0d at lane %0d, expected %s",
+                       bank, expected[n][7:4], launch_cycle[id] - launch_cycle[previous], expected[n-1][7:4],
+                       launch_position[id], expected[n][3:0] == expected[n-1][3:0] ? "the next lane of its warp"
+                       : "a later warp"));
+    end
+    release_all_held();
+    auto_release = 1'b1;
+    drain();
+  endtask
+
+  task automatic run_bank_timing();
+    logic [23:0] admission [16];
+    logic [7:0] wake [3];
+    int cases;
+    foreach (admission[n]) admission[n] = '1;
+    foreach (wake[n]) wake[n] = '1;
+    $readmemh("tests/cases/bank_admission.hex", admission);
+    $readmemh("tests/cases/bank_wake.hex", wake);
+    cases = 0;
+    foreach (admission[n]) begin
+      logic [3:0] expected [4];
+      if (admission[n] == '1) continue;
+      for (int k = 0; k < 4; k++) expected[k] = admission[n][12 - 4 * k +: 4];
+      admission_case(cases % BANKS, int'(admission[n][23:20]), int'(admission[n][19:16]), expected);
+      cases++;
+    end
+    if (cases < 6) fail($sformatf("only %0d admission cases loaded", cases));
+    if (wake[2] == '1) fail("wake case not loaded");
+    for (int bank = 0; bank < BANKS; bank++) wake_case(bank, wake);
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+    $display("full_tables: bank timing, %0d admission cases and %0d wake cases match the reference model", cases,
+             BANKS);
   endtask
 
   // Scenarios S1 to S5 of the ordering models, each in a set of its own
@@ -2156,7 +2419,8 @@ module goby_olu_tb;
     int first;
     logic [23:0] stray_key;
     watchdog_limit = 40000;
-    start_unit(32'h0);
+    s_axi_aresetn = 1'b1;
+    reset_core_from_any_state();
     wait_quiescent();
     write_reg(REG_SEED, 32'h1A5);
     seed = 10'h1A5;
@@ -2167,23 +2431,31 @@ module goby_olu_tb;
     random_traffic(600, 2);
     wait_cycles(120);
 
-    // reset in mid-traffic, with an access on every port in the first cycle after
-    @(negedge clk);
-    rst_n = 1'b0;
-    wait_cycles(RESET_CYCLES - 1);
-    @(negedge clk);
-    forget_core_state();
-    for (int i = 0; i < LANES; i++) lane_queue[i].delete();
-    first = send_fragment(new_pixel(2, 1, 3), -1, cycle + 1);
-    stray_key = new_pixel(0, 6, 6);
-    stray_release(stray_key, 16'h0A0A, cycle + 1);
-    rst_n = 1'b1;
-    axi_read(REG_ID, value, resp);
-    if (resp != RESP_OKAY || value != ID_VALUE) fail("first AXI read after the core reset failed");
+    // Reset in mid-traffic, just after the address and data of an AXI write
+    // were taken, so the write is frozen. An access on every port in the
+    // first cycle after.
+    fork
+      write_reg(REG_FLUSH_TIMEOUT, 32'h21);
+      begin
+        wait (aw_done && w_done && axi_write_busy);
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_cycles(RESET_CYCLES - 1);
+        @(negedge clk);
+        forget_core_state();
+        for (int i = 0; i < LANES; i++) lane_queue[i].delete();
+        first = send_fragment(new_pixel(2, 1, 3), -1, cycle + 1);
+        stray_key = new_pixel(0, 6, 6);
+        stray_release(stray_key, 16'h0A0A, cycle + 1);
+        rst_n = 1'b1;
+        axi_read(REG_ID, value, resp);
+        if (resp != RESP_OKAY || value != ID_VALUE) fail("first AXI read after the core reset failed");
+      end
+    join
     wait_launch(first);
     expect_reg(REG_CNT_DROPPED, 1);
     expect_reg(REG_ERROR_KEY, {8'b0, stray_key}, 32'h00FF_FFFF);
-    expect_reg(REG_FLUSH_TIMEOUT, 32'h20, 32'hFFFF);
+    expect_reg(REG_FLUSH_TIMEOUT, 32'h21, 32'hFFFF);
     expect_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH, 32'h3);
     expect_reg(REG_SEED, 0, 32'h3FF);
 
@@ -2365,6 +2637,16 @@ module goby_olu_tb;
     end
   endtask
 
+  // Longer than any chain, so every scan flop takes a random bit.
+  localparam int CHAIN_FLOPS_MAX = 250;
+
+  task automatic shift_random(input int periods);
+    for (int n = 0; n < periods; n++) begin
+      scan_in = SCAN_WIDTH'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      scan_period(1'b1);
+    end
+  endtask
+
   task automatic run_shift();
     logic held_valid;
     logic [31:0] held_mask;
@@ -2427,27 +2709,26 @@ module goby_olu_tb;
         || frag_ready !== held_ready)
       fail("the unit changed state on clk in scan mode");
 
-    // shift, capture, shift; scan_en moves only while every scan clock is low
+    // Every chain is filled with random data, captured once and filled again,
+    // so each scan flop starts from a random value. Both resets at their
+    // minimum lengths follow, then traffic.
     #5.0 scan_en = 1'b1;
     #5.0;
+    $display("shift: random chain data from seed %0d", start_seed);
     $display("FIGURE shift_start_ns %0.1f", $realtime);
-    for (int n = 0; n < 24; n++) begin
-      scan_in = SCAN_WIDTH'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-      scan_period(1'b1);
-    end
+    shift_random(CHAIN_FLOPS_MAX);
     $display("FIGURE shift_end_ns %0.1f", $realtime);
     scan_en = 1'b0;
     #5.0;
     scan_period(1'b0);
     scan_en = 1'b1;
     #5.0;
-    for (int n = 0; n < 8; n++) scan_period(1'b1);
+    shift_random(CHAIN_FLOPS_MAX);
     scan_en = 1'b0;
     #5.0;
     @(negedge clk);
     scan_mode = 1'b0;
 
-    // back to functional mode
     force_launch_ready_low = 1'b0;
     for (int i = 0; i < LANES; i++) lane_queue[i].delete();
     reset_both();
@@ -2456,13 +2737,32 @@ module goby_olu_tb;
     random_traffic(400, 2);
     drain();
     check_counters();
+
+    // The core reset alone from a random state of every chain.
+    @(negedge clk);
+    while (axi_clk_out) @(negedge clk);
+    monitors_on = 1'b0;
+    scan_mode = 1'b1;
+    #5.0 scan_en = 1'b1;
+    #5.0;
+    shift_random(CHAIN_FLOPS_MAX);
+    scan_en = 1'b0;
+    #5.0;
+    @(negedge clk);
+    scan_mode = 1'b0;
+    reset_core_from_any_state();
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    random_traffic(300, 2);
+    drain();
+    check_counters();
   endtask
 
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
-    $display("bench: test %s, clk period %0.3f ns", test_name, period_ns);
+    if (!$value$plusargs("verilator+seed+%d", start_seed)) start_seed = 0;
+    $display("bench: test %s, clk period %0.3f ns, simulator seed %0d", test_name, period_ns, start_seed);
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();

@@ -149,6 +149,44 @@ def test_overlap_cases_match_model():
     assert olu_ref.check_launches(trace, result.launches) == []
 
 
+# BANK TIMING
+@pytest.mark.parametrize("queued", range(6))
+def test_burst_enters_back_to_back_below_six_queued(queued):
+    assert olu_ref.admission_cycles([0, 1, 2, 3], queued) == [1, 2, 3, 4]
+
+
+def test_admission_counts_new_lookups_in_t1_and_t2():
+    assert olu_ref.admission_cycles([0, 1, 2, 3], 6) == [1, 2, 4, 5]
+    assert olu_ref.admission_cycles([0, 1, 2, 3], 7) == [1, 4, 7, 10]
+    assert olu_ref.admission_cycles([0, 5], 7) == [1, 6]
+    with pytest.raises(ValueError):
+        olu_ref.admission_cycles([0], olu_ref.RETRY_SLOTS)
+
+
+def test_held_read_beside_a_direct_miss():
+    operations = [("W", "pop"), ("M1", "miss"), ("M2", "miss")]
+    assert olu_ref.wake_cycles(operations) == {"W": 2, "M2": 3, "M1": 4}
+    # one credit short: the read waits for a credit after the miss
+    assert olu_ref.wake_cycles(operations, credits=2) == {"W": 2, "M2": 3}
+    assert olu_ref.wake_cycles([("A", "miss"), ("B", "miss")]) == {"A": 1, "B": 2}
+    assert olu_ref.wake_cycles([("A", "miss")], credits=0) == {}
+
+
+def test_flush_rule_cuts_warps_at_gaps_over_the_timeout():
+    assert olu_ref.flush_warps([2, 3, 4], 1) == [0, 0, 0]
+    assert olu_ref.flush_warps([2, 3, 5], 1) == [0, 0, 1]
+    assert olu_ref.flush_warps([0, 3, 6], 3) == [0, 0, 0]
+    assert olu_ref.flush_warps([0, 4], 3) == [0, 1]
+
+
+def test_bank_timing_cases_match_model():
+    for name, lines in (("bank_admission.hex", gen_cases.admission_lines()),
+                        ("bank_wake.hex", gen_cases.wake_lines())):
+        with open(os.path.join(CASES, name)) as handle:
+            assert handle.read().splitlines() == [gen_cases.HEADER] + lines
+    assert gen_cases.wake_lines() == ["00", "20", "10"]
+
+
 # THROUGHPUT
 def test_full_rate_from_empty_tables():
     bound = olu_ref.throughput_bound()
