@@ -1,53 +1,93 @@
-=======================
+=================
 Integration notes
-=======================
+=================
 
-Goby-OLU is a hard block of about 405 x 290 um with eight hardened
-``olu_bank`` partitions inside it, and the chip places it as one macro.
-The GPU carries six instances, one behind each raster engine. Ports, registers and reset rules are in the interface
-specification, and the architecture in the specification.
+Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
+chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
+reset rules are in the interface specification, and the architecture in the specification. Figures below come
+from the release run that the README names. Those that rest on the SRAMs' typical-only views are estimates, as
+the last section says.
+
+Outline and pins
+================
+
+The block is 81,543 um2. Signals use M1 to M7, and M8 and M9 carry the power grid only. The abstract
+(``goby_olu.lef``) closes M1 to M7 over the whole block.
+
+=========================  ======  =====================================================
+ports                      edge    layers (count)
+=========================  ======  =====================================================
+``clk``                    west    M6, at the southwest corner
+``scan_clk0`` to ``3``     west    M4 (3), M6 (1), beside ``clk``
+``rst_n``, ``scan_mode``   west    M4, M6
+``frag_*``                 west    M4 (162), M6 (102), at the spine
+``rel_*``                  north   M5 (43), M7 (41), over the centre channel
+``launch_*``               east    M4 (1,273), M6 (809)
+``s_axi_*``                south   M5 (56), M7 (43)
+``axi_clk_out``            south   M7
+``scan_en``                south   M7
+``scan_in``, ``scan_out``  south   M5 (96), M7 (74), over the channels
+``scan_in``, ``scan_out``  north   M5 (91), M7 (77), over the channels
+=========================  ======  =====================================================
 
 Clocks
 ======
 
-- ``clk`` (900 MHz) enters at the southwest corner from the GPU spine.
-  The block's tree is padded so that every sink sits at about 500 ps
-  insertion delay at SS, within the specification's limit of 595 ps.
-- ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the
-  block and forwarded at the south edge. The AXI4-Lite master must run on
-  it, and the control port's 1,100 ps budgets refer to the clock at that
-  pin. It stops while the core is in reset.
-- ``scan_clk0`` to ``scan_clk3`` (100 MHz) enter at the southwest corner
-  beside ``clk``. They are exclusive with ``clk``. In the scan modes ``axi_clk_out`` carries ``scan_clk0``.
+- ``clk`` (900 MHz) enters at the southwest corner from the GPU spine. A padded trunk brings every register to
+  the same arrival. The insertion delay from the ``clk`` pin to the registers, measured flat on the routed
+  block, is 503.9 ps at SS and 327.9 ps at FF (latest register, late derate), with 37.6 ps of skew. The
+  Liberty views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` for the chip's tree
+  balancing.
+- ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the block and forwarded at the south edge.
+  The AXI4-Lite master must run on it, and the control port's 1,100 ps budgets refer to the clock at that pin.
+  It stops low while the core is in reset. The chip defines it as a clock generated from ``clk``, divided by
+  two, at the macro's ``axi_clk_out`` pin. The timing views relate every AXI arc to ``clk``, so the chip gives
+  the AXI ports a whole AXI cycle: a setup multicycle of 2 and a hold multicycle of 1, at the ``clk`` end from
+  ``axi_clk_out`` into the AXI inputs and at the ``clk`` start from the AXI outputs to ``axi_clk_out``. Paths
+  from ``axi_clk_out`` into the macro take the AXI setup uncertainty (66.6 ps).
+- ``scan_clk0`` to ``scan_clk3`` (100 MHz) enter at the southwest corner beside ``clk``. They are exclusive
+  with ``clk``. In the scan modes ``axi_clk_out`` carries ``scan_clk0``.
 
-The chip's constraints take the block's SDC for each mode (``func``,
-``shift``, ``capture``) and must define ``axi_clk_out`` as a generated
-clock of ``clk`` at that pin, as the block's own SDC does.
+The timing views (``goby_olu_slow.lib``, ``_typical.lib``, ``_fast.lib``) cover ``func``. Their setup and hold
+arcs already carry the block's own on-chip variation, and the chip applies its cell derates to the macro as to
+any cell. The views cannot carry the common clock path of the forwarded clock and the AXI registers, so the
+AXI ports read 32 to 64 ps worse through the views than the block does flat. The views run record gives their
+check against the routed block.
 
-Resets
-======
+The scan modes have no timing views. In shift and capture every scan-mode port has a 2 ns tester budget at
+each end of the 10 ns cycle, which the block meets at SS, TT and FF, so the chip times scan from the block's
+``shift`` and ``capture`` constraints. Those budgets count from the scan clock inside the block, so the chip
+adds the block's scan-clock insertion delay, which ``make top-views-check`` prints for every scan clock and
+corner.
 
-- ``rst_n`` is synchronous to ``clk`` and must stay low for at least 160
-  ``clk`` cycles.
-- ``s_axi_aresetn`` is synchronous to ``axi_clk_out`` and must be sampled
-  low on at least 4 of its rising edges with ``rst_n`` high. At power-up
-  both are asserted, and ``s_axi_aresetn`` is released at least 4 AXI
-  edges after ``rst_n``.
-- Before ``rst_n`` is released the system must finish or kill every warp
-  the block launched and discard its pending releases. A release from
-  before a core reset must never reach the block after it.
-- After a core reset the seed is 0, and ``CTRL`` keeps the value it had
-  (intake stays enabled if it was). Software that wants a new seed clears
-  ``INTAKE_EN``, waits for ``STATUS.QUIESCENT`` and writes ``SEED``.
+Resets and power-up
+===================
+
+- At power-up the system asserts ``rst_n`` and ``s_axi_aresetn`` together, with ``clk`` running, and keeps
+  both low for at least 160 ``clk`` edges. It releases ``rst_n`` first, and ``s_axi_aresetn`` after at least 4
+  rising edges of ``axi_clk_out``. ``s_axi_aresetn`` changes only after rising edges of ``axi_clk_out``.
+- ``rst_n`` is synchronous to ``clk``. A core reset alone lasts at least 160 edges. It stops ``axi_clk_out``
+  within 5 core cycles and restarts it within 6 after ``rst_n`` is first sampled high. The fragment, release
+  and launch handshakes are 0 after the first edge that samples ``rst_n`` low. The AXI handshake outputs
+  (``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``) are 0 from the sixth such edge, also at
+  power-up, when they are unknown before it. They show the slave's state again two core cycles before the first
+  rising edge of ``axi_clk_out``, or at that edge when ``s_axi_aresetn`` is low, so the master never sees a
+  handshake change without a clock edge.
+- ``s_axi_aresetn`` alone is sampled low on at least 4 rising edges of ``axi_clk_out`` with ``rst_n`` high. It
+  returns ``CTRL`` and ``FLUSH_TIMEOUT`` to their reset values and leaves the fragment, release and launch
+  ports working.
+- Before ``rst_n`` is released the system must finish or kill every warp the block launched and discard its
+  pending releases. A release from before a core reset must never reach the block after it.
+- After a core reset the seed is 0, and ``CTRL`` keeps the value it had (intake stays enabled if it was).
+  Software that wants a new seed clears ``INTAKE_EN``, waits for ``STATUS.QUIESCENT`` and writes ``SEED``.
 
 Scan
 ====
 
-The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``),
-16 per partition and 32 for the top, none longer than 250 flops and
-balanced within 10%. These counts are planned and are confirmed at the
-first scan insertion. Shift uses four stagger groups with rising edges at
-0, 1.25, 2.5 and 3.75 ns of a 10 ns period.
+The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition and 41 in the
+top's own logic, of 233 or 234 flops each. Shift uses four stagger groups with rising edges at 0, 1.25, 2.5
+and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,126 ps apart at SS on the routed
+block.
 
 =====  ===============================  ===================================
 group  logic                            chains
@@ -58,35 +98,47 @@ group  logic                            chains
 3      ``u_bank6``, ``u_bank7``         96 to 127
 =====  ===============================  ===================================
 
-``scan_mode`` is 1 in shift and capture. ``scan_en`` is 1 while shifting
-and may change only while all four scan clocks are low, after the falling
-edge of ``scan_clk3`` and before the next rising edge of ``scan_clk0``. In
-capture every group is clocked by ``scan_clk0``, so the tester pulses only
-that clock. No chain crosses groups, so there are no lockup latches.
+The tester's protocol:
+
+- ``scan_mode`` is 1 in shift and capture, and 0 in functional operation.
+- In shift ``scan_en`` is 1, and the four scan clocks run staggered, each group on its own clock.
+- ``scan_en`` may change only while all four scan clocks are low, after the falling edge of ``scan_clk3`` and
+  at least 1 ns before the next rising edge of ``scan_clk0``.
+- In capture ``scan_en`` is 0 and every group is clocked by ``scan_clk0``, so the tester pulses only that
+  clock.
+- Chains stay within one group, so there are no lockup latches. The hand-off's chain table gives each chain's
+  group, ports, length and partition.
+
+Power
+=====
+
+The block's grid is M8 and M9 over the whole block, fed by 35 bumps on a 50 um grid in a checkerboard, 18 VDD
+and 17 VSS. Each bump feeds the M9 straps of its net under its 16 um pad, at the 188 VDD and 168 VSS points of
+``flow/goby_olu/bumps.tsv``, and the chip's bumps must land there.
+
+==================  ========  ==============  ===========================
+workload            power     static IR drop  limit at workload power
+==================  ========  ==============  ===========================
+functional peak     208.4 mW  1.25%           2.0% top, 0.4% partition
+shift               38.8 mW   0.13%           2.0% top, 0.4% partition
+==================  ========  ==============  ===========================
+
+The limit is 3% per rail at 1.25 times each workload's power, 2.4% at the workload's own power, split as 2.0%
+for the top and 0.4% for the partition. In the shift workload each partition counts at the power of its own
+shift run.
 
 Hand-off
 ========
 
-The hand-off holds, for the top and for the partition:
-
-- GDS, LEF and Liberty views,
-- the netlist and SPEF,
-- SDC for each mode (``func``, ``shift``, ``capture``),
-- the scan chain definitions and the stagger-group definitions,
-- static IR results for the functional peak and shift workloads.
-
-The IR limit is 3% per rail at 1.25 times each workload's power, split as
-2.0% for the top and 0.4% for the partition. The block's power grid is M8
-and M9 under bumps on a 50 um checkerboard, and the chip's bumps must land
-on it.
+``make handoff`` collects, for the top and for the partition: GDS, DEF, LEF, Liberty at SS, TT and FF, the final
+netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``, ``capture``), the chain table and the
+stagger-group definitions, and the IR results of both workloads (worst drop per rail and a drop map). Its
+manifest lists each file with the run and commit that made it.
 
 What is estimated
 =================
 
-The SRAM views (``fakeregfile_128x64`` and ``fakeram_256x64``) are
-typical only. Timing through the SRAMs carries a 10% derate instead of
-corner data, and SRAM power is taken as 3 mW per macro accessed each cycle
-and 0.2 mW idle. Every figure that rests on these views, SRAM path timing,
-SRAM power and the IR results, is an estimate. The cell counts (16,000
-top, 24,000 per partition, about 208,000 in all) are estimates until the
-first synthesis.
+The SRAM views (``fakeregfile_128x64`` and ``fakeram_256x64``) are typical only. Timing through the SRAMs
+carries a 10% derate instead of corner data, and SRAM power is taken as 3 mW per macro accessed each cycle and
+0.2 mW idle. Every figure that rests on these views, SRAM path timing, power and the IR results, is an
+estimate.

@@ -161,8 +161,9 @@ priority is:
 operation and state                outcome
 ================================  =========================================================
 lookup, pixel not present          takes a free way (busy 1, chain empty), the fragment
-(miss)                             goes straight to the wake port; with no wake credit it
-                                   is written to the held buffer and put on the ready list
+(miss)                             goes straight to the wake port; with no wake credit, or
+                                   with a held-buffer read in flight, it is written to the
+                                   held buffer and put on the ready list
 lookup, pixel busy (hit)           fragment written to the held buffer at the chain tail
 lookup, no hit, four busy ways     fragment goes to the retry queue
 release, pixel busy, chain empty   way freed (busy 0)
