@@ -53,16 +53,17 @@ handoff: bank-final bank-views top-final top-views checks-chains
 # SIGN-OFF OF EVERY LEVEL
 # The partition first, since the top's levels check needs its passing run on the same GDS and RTL. The shift
 # workload's power and IR drop run apart at each level, and the top's counts each partition at the power of the
-# partition's own shift run. Every step runs, and the target fails if any of them failed.
+# partition's own shift run. The whole runs write their figures to runs/signoff.csv, which is committed after a
+# release run. Every step runs, and the target fails if any of them failed.
 SHIFT_WORKLOAD := test=shift +period_ns=10
 BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu.block_power_shift.toml
 
 .PHONY: signoff
 signoff: bank-final bank-views top-final signoff/goby_olu.power.toml
 	status=0; \
-	signoff run signoff/olu_bank.toml -j 8 --out $(BUILD)/signoff/olu_bank || status=1; \
+	signoff run signoff/olu_bank.toml -j 8 --record --out $(BUILD)/signoff/olu_bank || status=1; \
 	signoff run signoff/olu_bank.toml -j 8 -D workload=shift --only power,ir --out $(BUILD)/signoff/olu_bank.shift || status=1; \
-	signoff run signoff/goby_olu.toml -j 8 --out $(BUILD)/signoff/goby_olu || status=1; \
+	signoff run signoff/goby_olu.toml -j 8 --record --out $(BUILD)/signoff/goby_olu || status=1; \
 	python3 scripts/block_power.py $(BUILD)/signoff/olu_bank.shift/report.json $(BLOCK_SHIFT_POWER) \
 	  --block olu_bank --workload "$(SHIFT_WORKLOAD)" \
 	  && signoff run signoff/goby_olu.toml -j 8 -D workload=shift -D block_power=$(BLOCK_SHIFT_POWER) \
