@@ -4,9 +4,10 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Rows 1 to 13 are the findings of that review. Rows 14 to 19 were found
-afterwards by reading the plan, and row 20 by the ordering models. Every row changed the specification as
-given, and names the testbench run (``+test=NAME``), model or check that
-covers it.
+afterwards by reading the plan, and row 20 by the ordering models. Rows 21
+and 22 were found after the RTL freeze, during closure, and changed the
+RTL. Every row changed the specification as given, and names the testbench
+run (``+test=NAME``), model, check or run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +58,15 @@ covers it.
      - medium
      - Fixed. The low five bits of x and y map one to one onto the index,
        so the patch fills each pair once.
-     - reference model hash test, ``+test=workload``
+     - model tests (an aligned patch fills every pair once),
+       ``+test=workload``
    * - 6
      - In the scan modes the control registers, on the divided AXI clock,
        get no clock or half of ``scan_clk0``.
      - high
      - Fixed. A mux after the divider gives ``scan_clk0`` in the scan
        modes, and the divider and control registers are on group 0 chains.
-     - ``+test=shift``, timing in both scan modes
+     - ``+test=shift``, sign-off slack in shift and capture
    * - 7
      - ``scan_en`` fixed by case analysis in every mode leaves the
        shift-to-capture change untimed, and a late change reaches groups 2
@@ -72,7 +74,7 @@ covers it.
      - medium
      - Fixed. ``scan_en`` is timed in shift against ``scan_clk3`` and
        changes only while all scan clocks are low.
-     - ``+test=shift``, shift-mode timing
+     - ``+test=shift``, sign-off slack in shift
    * - 8
      - The AXI divider is unknown without reset, circular if reset by the
        AXI reset, and with both resets released together the control
@@ -88,15 +90,18 @@ covers it.
        over the 100 ps skew, and hold into western partitions fails at FF.
      - high
      - Fixed. Every tap, top registers included, is padded to the east
-       cap corners, about 500 ps at SS.
-     - flat skew and insertion script at SS and FF, flat hold timing
+       cap corners, about 500 ps at SS. The AXI divider's tap in ``func``
+       is the one exception (row 22).
+     - flat clock measurement (``make checks-clocks``) and flat timing
+       (``make checks-flat-timing``) at SS and FF
    * - 10
      - At about 2.6 W/mm2 and 70.7 um between a rail's bumps, narrow M8
        and M9 straps drop about 4%, over the 2.4% at workload power.
      - high
      - Fixed. Split 2.0% top and 0.4% partition, M8 and M9 straps over
        about half of each layer, first grid checked before placement.
-     - IR check in both workloads at both levels, grid run record
+     - sign-off IR in the functional peak and shift workloads at both
+       levels, record of the first power grid
    * - 11
      - A merge width of 3 or 2 gives a warp every 10.7 or 16 cycles and
        cannot carry four fragments per cycle.
@@ -108,7 +113,8 @@ covers it.
        give about 750 usable tracks.
      - medium
      - Fixed. The spine is planned at about 40 um and set at global route.
-     - top global-route overflow and congestion, run record
+     - global-route overflow, records of the spine height and of the
+       top's routing
    * - 13
      - The kit's SRAM models OR new data into old, so a busy bit never
        clears in netlist simulation, and the two-port model has
@@ -116,7 +122,8 @@ covers it.
      - medium
      - Fixed. Each wrapper's macro has its own behavioural model with the
        LEF's pins.
-     - every testbench run on RTL and netlist, sign-off macro check
+     - every testbench run on RTL and netlist, sign-off ``macros`` and
+       ``gatesim`` checks
    * - 14
      - Two queued entries of one set retried together let a later fragment
        of pixel P take a freed way while the earlier one of P is still in
@@ -138,7 +145,7 @@ covers it.
        tester channels match within 8 ps.
      - medium
      - Fixed. In capture every group mux takes ``scan_clk0``.
-     - ``+test=shift``, capture-mode timing
+     - ``+test=shift``, sign-off slack in capture
    * - 17
      - The seed write guard looks at idle banks only and misses fragments
        still travelling from the intake to the banks.
@@ -171,3 +178,28 @@ covers it.
      - Fixed. A lookup enters T0 only while the queued entries and the
        lookups in T0 to T2 together fit in the queue.
      - pipeline model, ``+test=full_tables``
+   * - 21
+     - The divider stops the AXI clock through a core reset, so the AXI
+       handshake outputs stayed unknown at power-up until about five core
+       cycles after ``rst_n`` rose, and with both resets the master's first
+       AXI edge could see the slave's power-up state.
+     - high
+     - Fixed in the RTL. A core-clock register, the AXI port enable, holds
+       the five outputs at 0 from the sixth edge that samples ``rst_n`` low.
+       It loads only on edges that no AXI rising edge follows one core
+       cycle later, and with ``s_axi_aresetn`` low it rises at the first
+       AXI edge. The constraints give its multicycle path that argument.
+     - the port checks of every testbench run (``+test=reset_core``,
+       ``+test=reset_both``, ``+test=shift``), four-state reset simulation
+       (``make checks-reset``) with its assertion on the enable
+   * - 22
+     - In the scan modes the AXI divider, a plain scan register of group 0,
+       still sat on its early ``func`` tap, and group 0's skew in shift was
+       237.1 ps at SS against 100 ps.
+     - high
+     - Fixed in the RTL and layout. The divider takes its clock through a
+       mux of its own, fed from the early tap in ``func`` and from a padded
+       tap in the scan modes. No function change.
+     - flat clock measurement (``make checks-clocks``), run r4 in the
+       record of the skew within shift group 0 (26.7 ps at SS, 27.2 ps at
+       FF)

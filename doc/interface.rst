@@ -191,9 +191,10 @@ edge of ``scan_clk3``. Chain c of ``u_bank{b}`` uses ``scan_in[16b+c]``
 and ``scan_out[16b+c]``, and chain c of the top uses ``scan_in[128+c]``
 and ``scan_out[128+c]``. The chains of a south-row bank have their pins on
 the south edge and those of a north-row bank on the north edge, over the
-channel or strip beside the bank. Top chains 0 to 15 are on the south edge
-and 16 to 31 on the north edge. ``scan_out`` is 0 in RTL and is stitched
-in layout.
+channels between the columns. The top's 41 chains are dealt over four
+channels by chain number modulo 4, so chain c of the top is on the south
+edge when c mod 4 is 0 or 1 (21 chains) and on the north edge otherwise
+(20 chains). ``scan_out`` is 0 in RTL and is stitched in layout.
 
 Partition ports
 ===============

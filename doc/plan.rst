@@ -32,8 +32,10 @@ partition     ``olu_bank``   8 (``u_bank0`` to           24,000 each
                              ``u_bank7``)
 ============  =============  ==========================  =======================
 
-The block holds about 208,000 cells and 24 SRAMs (three per bank). Both
-figures are estimates until the first synthesis.
+The block was planned at about 208,000 cells and holds 24 SRAMs (three per
+bank). The cell counts in the table are the first estimates. Synthesis in
+the passing sign-off runs of the run table gave 10,541 cells per partition
+and 26,128 of the top's own, 110,456 in all.
 
 Data flow
 =========
@@ -104,7 +106,8 @@ Top units
 unit                  place                 function
 ====================  ====================  =================================================
 ``olu_clock_reset``   west strip            clock entry, four group clock muxes, AXI clock
-                                            divider and its scan mux, reset pipeline
+                                            divider with a clock mux of its own, AXI clock
+                                            scan mux, AXI port enable, reset pipeline
 ``olu_intake``        west end of spine     four lane skid buffers, lane check, hash, bank
                                             decode, lookup credit counters
 ``olu_xbar``          along the spine       per bank, round-robin pick among the lanes that
@@ -345,8 +348,8 @@ Workload of the window
   presents the release of each launched fragment 32 cycles after its
   launch handshake, in launch order, two per cycle on the two ports. A
   release that cannot be presented yet waits in the model's queue.
-- The warm-up starts at the first fragment handshake. The window is the
-  next 1,024 cycles.
+- The 64-cycle warm-up starts at the first fragment handshake, and the
+  window is the 1,024 cycles after it.
 
 The run prints ``FIGURE intake_per_cycle`` (fragment handshakes in the
 window divided by 1,024), ``FIGURE warp_interval_cycles`` (1,024 divided
@@ -425,9 +428,12 @@ aspect 1.5 to 1                  about 84 x 126 um, set to 85 x 125 um
 ===============================  ==========================================
 
 The average cell area of 0.18 um2 is our estimate for a flop-heavy mix of
-7.5-track cells, and the size is set again after the first synthesis. The
-long side runs across the spine, so the 85 um pin edge faces it. The bank
-has about 270 signal pins, which fit easily on 85 um of M4 and M6.
+7.5-track cells. The first synthesis gave 10,616 cells, so the partition's
+first floorplan run set the outline from the synthesized area instead: a
+core of 65.88 x 98.82 um at 53% utilization, in an outline of
+68.04 x 100.98 um. The long side runs across the spine, so the pin edge
+faces it. The bank has 267 signal pins, on M5 along the north edge, one
+every four tracks.
 
 The three macros sit against the core edge nearest the spine with halos,
 their pin edges facing the pipeline logic. Macro orientations use
@@ -443,16 +449,20 @@ Top
 ==============  ========================  ===========================================
 item            size                      reason
 ==============  ========================  ===========================================
-channel         10 um                     between neighbouring partitions, the
-                                          requirements' maximum
-spine           about 40 um tall          horizontal tracks for about 860 long signals
-east cap        about 25 um wide,         repacker, launch register and the 2,080
+channel         9.72 um                   between neighbouring partitions, at most the
+                                          requirements' 10 um, on the column grid
+spine           40.23 um tall             horizontal tracks for about 860 long signals
+east cap        25 um wide,               repacker, launch register and the 2,082
                 full height               launch pins
-west strip      about 10 um wide,         clock entry, clock muxes, reset pipeline
+west strip      10.37 um wide,            clock entry, clock muxes, reset pipeline
                 full height
-die width       about 405 um              10 + 4 x 85 + 3 x 10 + 25
-die height      about 290 um              2 x 125 + 40
+die width       336.69 um                 10.37 + 4 x 68.04 + 3 x 9.72 + 25
+die height      242.19 um                 2 x 100.98 + 40.23
 ==============  ========================  ===========================================
+
+The floorplan derives these sizes from the partition's outline and rounds
+them to the column, row and site grids. With the first estimate of an
+85 x 125 um partition the die came to about 405 x 290 um.
 
 The spine is sized by its busiest cut. About 860 long signals cross it
 (crossbar, wake buses, releases, control and scan). Its horizontal layers
@@ -462,7 +472,7 @@ usable, about 1,000 tracks, which leaves 14% margin. At 30 um the same
 count gives about 750 usable tracks, too few. The height is set at global
 route, and merging wake lanes per column is the other lever.
 
-The east edge carries 2,082 launch pins over 290 um, about 7 pins per um,
+The east edge carries 2,082 launch pins over 242 um, about 9 pins per um,
 against about 36 horizontal tracks per um on M4 and M6. Scan ports and
 AXI pins sit over the channels, so their wires reach the spine without
 crossing a partition. Partitions route on M1 to M6 and the top on M1 to
@@ -532,8 +542,13 @@ AXI clock
 ---------
 
 The AXI clock is a divide-by-two flop on ``group_clk[0]`` (``clk`` in
-``func``), cleared by the core reset. A fifth mux after it gives the
-control logic ``scan_clk0`` in both scan modes::
+``func``), cleared by the core reset. The divider takes that clock through
+a mux of its own (``u_divider_mux``), whose two inputs are both
+``group_clk[0]`` and whose select is ``scan_mode``. The mux changes no
+function. It lets the layout clock the divider from an early tap in
+``func`` and from a tap padded like the rest of group 0 in the scan modes.
+The AXI clock mux after the divider gives the control logic ``scan_clk0``
+in both scan modes::
 
   axi_clk = scan_mode ? scan_clk0 : divided
 
@@ -560,6 +575,12 @@ muxes and leaf buffers. Without padding the intake and launch registers
 would differ by 200 ps or more, and hold into the western partitions would
 fail. Insertion delay must stay under 595 ps and core skew under 100 ps,
 and skew within each shift group under 100 ps.
+
+The divider is the exception. In ``func`` its clock-to-output, an inverter
+and the AXI clock mux lie in front of the AXI registers, which must line up
+with the core's, so its mux takes an unpadded tap there. In the scan modes
+the divider is a plain scan register of group 0, and the mux's scan input
+is padded until the divider meets the mean of group 0 in capture.
 
 Power
 =====
@@ -607,6 +628,9 @@ partition power                 25 to 30 mW (estimate)
 block power                     about 250 mW (estimate)
 ==============================  ===========================================
 
+In the functional peak workload the passing sign-off runs of the run table
+measured 24.5 mW for a partition and 208.2 mW for the block.
+
 Scan
 ====
 
@@ -621,7 +645,7 @@ insertion must cross groups, the crossing gets a lockup latch.
   (``SCAN_CHAINS``). The counts follow from the first scan-inserted flop
   counts (3,734 flops per bank and about 9,570 in the top), which put every
   chain at 233 or 234 flops.
-- Group 0 therefore has 64 chains (32 top, 16 each for ``u_bank0`` and
+- Group 0 therefore has 73 chains (41 top, 16 each for ``u_bank0`` and
   ``u_bank1``), and groups 1 to 3 have 32 each.
 - ``scan_in[16 b + c]`` and ``scan_out[16 b + c]`` serve chain c of
   ``u_bank{b}``, and ``scan_in[128 + c]`` and ``scan_out[128 + c]`` chain c
@@ -664,6 +688,11 @@ Core reset alone
   registers (``CTRL``, ``FLUSH_TIMEOUT``) and the AXI slave are frozen, not
   reset, and a transfer in flight completes after the clock returns.
   ``frag_ready``, ``rel_ready`` and ``launch_valid`` are 0 during the reset.
+  The five AXI handshake outputs are 0 too while the AXI clock is stopped.
+  A core-clock register, the AXI port enable, gates them, and it loads only
+  on edges that no rising edge of ``axi_clk_out`` follows one core cycle
+  later, so its path to the ports is a multicycle path. The interface
+  specification gives the edges, under Resets at the ports.
 
 AXI reset alone
   resets the AXI slave, ``CTRL`` and ``FLUSH_TIMEOUT``. It never changes

@@ -30,7 +30,7 @@ Records
   ``olu_bank/signoff/summary.txt``.
 - Top: ``goby_olu/synth_first.rst``, ``floorplan_die.rst``, ``grid_first.rst``, ``place_first.rst``,
   ``spine_route.rst``, ``scan_top.rst``, ``clock_trunk.rst``, ``route_final.rst``, ``timing_signoff.rst``,
-  ``eco_shift_hold.rst``, ``group0_skew.rst``, ``shift_hold_flow.rst`` and the report excerpts
+  ``eco_shift_hold.rst``, ``group0_skew.rst``, ``shift_hold_flow.rst``, ``views.rst`` and the report excerpts
   ``goby_olu/signoff/summary.txt`` and ``shift_ir.txt``.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.

@@ -112,4 +112,5 @@ the tree and so get little back from pessimism removal.
 
 The partition's own tree is a constant here (170 ps at SS, 105 ps at FF), so these figures are not flat. The
 extraction is the flow's, not sign-off's, and the skew of each shift group in ``shift`` was not measured by this
-flow.
+flow. The project's clock measurement later found group 0 at 237.1 ps in shift, from the divider's early tap (record
+of the skew within shift group 0).

@@ -49,11 +49,14 @@ one old cell by hand after legalisation.
 
 Two points are not obvious:
 
-- ``shift.sdc`` takes the partition clock pin as reference only where the mean
-  clock arrival has one corner. With the slow and fast corners loaded together it
-  falls back to ideal-clock delays, which read these paths about 190 ps worse than
-  sign-off does. The session therefore holds the fast corner alone, where the
-  paths are shortest, and the slow and typical corners are left to sign-off.
+- ``shift.sdc`` took the partition clock pin as reference only where the mean
+  clock arrival had one corner. With the slow and fast corners loaded together it
+  fell back to ideal-clock delays, which read these paths about 190 ps worse than
+  sign-off does. The session therefore held the fast corner alone, where the
+  paths are shortest, and the slow and typical corners were left to sign-off.
+  Both changed later. The shift constraints now take the partition pin in every
+  session, and the ECO reads both corners (record of shift hold in the flow's
+  own repair).
 - A first try put the delay cells directly on the pins. Sign-off then failed the
   slew limit at SS on ``scan_in[15]`` of four partitions (0.3236 ns against
   0.2017 ns), because that pin loads 13.6 fF. The buffer at each pin cured it.
@@ -102,4 +105,4 @@ Not checked
 - During the work ``shift.sdc`` briefly gave the chain inputs a 100 ps minimum.
   With that constraint the unpadded layout passed shift hold on its own (chain
   inputs +52.2 ps at FF, ``build/eco_top/timing_before``), and the stage then
-  padded nothing. The figures above are for the 0 ps minimum that the file holds now.
+  padded nothing. The figures above are for the 0 ps minimum that the file held at this run.

@@ -45,7 +45,8 @@ The stand-in abstract (85 x 125 um, pins on M5 along its north edge, supply stra
 outside the repository, before the partition's flow had published an abstract. It reproduced the plan's die of
 about 405 x 290 um. The preliminary abstract comes from the partition's floorplan before its RTL was final, so the
 die will move again when the partition's outline does. The die is then about 30% smaller in area than planned, because the
-partition synthesized to fewer cells than its estimate.
+partition synthesized to fewer cells than its estimate. The final partition kept the 68.040 x 100.980 um outline, so
+the die stayed at 336.690 x 242.190 um through sign-off.
 
 The tap rule passed in sign-off's early run on the placed top (see the record of the first placement). The project's
 floorplan check covers the partition only, so the top's pin sides and routing layers are held by this flow alone for

@@ -41,17 +41,17 @@ Results
 
 Development runs of the top flow on the unchanged partition, measured flat by ``make checks-clocks``:
 
-=====================================  ==================  ==================
-figure                                 before (``1d934c5``)  after (run r4)
-=====================================  ==================  ==================
-skew in group 0, shift, SS / FF        237.1 / 150.2 ps    26.7 / 27.2 ps
-skew in groups 1 to 3, SS / FF         17.5 / 11.7 ps      17.5 / 11.7 ps
-padding target                         492.7 ps            469.9 ps
-insertion delay, func, SS / FF         522.5 / 328.0 ps    503.9 / 327.9 ps
-core skew, func, SS / FF               34.5 / 37.3 ps      37.6 / 37.2 ps
-closest group edges, shift, SS / FF    1,152 / 1,192 ps    1,126 / 1,179 ps
+===================================  ====================  =====================================
+figure                               before (``1d934c5``)  after (run r4)
+===================================  ====================  =====================================
+skew in group 0, shift, SS / FF      237.1 / 150.2 ps      26.7 / 27.2 ps
+skew in groups 1 to 3, SS / FF       17.5 / 11.7 ps        17.5 / 11.7 ps
+padding target                       492.7 ps              469.9 ps
+insertion delay, func, SS / FF       522.5 / 328.0 ps      503.9 / 327.9 ps
+core skew, func, SS / FF             34.5 / 37.3 ps        37.6 / 37.2 ps
+closest group edges, shift, SS / FF  1,152 / 1,192 ps      1,126 / 1,179 ps
 divider scan-input stages                                  16 (-4.2 ps from the mean in capture)
-=====================================  ==================  ==================
+===================================  ====================  =====================================
 
 Run r1, with the RTL mux alone, had the target at 543.9 ps and 591.7 ps of insertion at SS, and the enable on
 the divider's clock put 193.2 ps of core skew into func. Those figures led to the second and third steps of the

@@ -35,7 +35,7 @@ spine (um)    die y (um)  busiest cut      overflow edges   worst slack (ps)
 A 30 um spine already overflows before the clock trunks, hold buffers and scan wiring arrive, which is the case of
 the plan's review. We keep 40 um for now, which leaves room for the designed clock trunk along the spine on M6 and
 M7 with its double-width rule. A 34 um spine routed without overflow, so the height can come down by about 6 um once
-the trunk is in and routes clean.
+the trunk is in and routes clean. It was not lowered, and the final layout keeps the 40.23 um spine.
 
 Not checked: detailed routing, the clock trunk's own tracks, and the final RTL and abstract. The worst slack column
 shows placement noise rather than an effect of the spine.

@@ -43,5 +43,5 @@ The slack figures are synthesis's own, with ideal clocks and wires by fan-out be
 met the clock with 2 ps to spare in the second run and 5 ps in the third. The first run's latest path ended at
 ``rel_ready``, which the RTL then took from a register. Placement timing is in the record of the first placement.
 
-Not covered here: scan insertion at the top (the 32 top chains are not yet stitched), the fast corner, and the
-equivalence check of this netlist.
+Not covered here: scan insertion at the top (the top's own chains, 32 in the plan of the time and 41 since, were
+not yet stitched), the fast corner, and the equivalence check of this netlist.

@@ -60,7 +60,7 @@ Group 0's chains, whose ports count from the mean of the top's registers, meet h
 constraints, which the top's layout cannot mend without some 500 ps on each of those inputs, far beyond their
 ``func`` budget. The constraints would need to count those ports from the partitions' clock pins.
 
-Three earlier misses were mended in the layout, between runs on the same flow:
+Six earlier misses were mended in the layout, between runs on the same flow:
 
 =========================================================  ====================  ====================
 miss                                                       before                after
@@ -86,6 +86,8 @@ What was not checked
   own netlist and parasitics.
 - Sign-off's ``clock_skew_ns`` reads 0.236 ns: in shift the AXI clock divider's clock pin is 220 ps ahead of the
   mean, because in ``func`` that pin must lead the AXI registers by the divider's own delay. The clocks check
-  allows 500 ps there and passes.
+  allows 500 ps there and passes. The specification's 100 ps within a shift group was not measured here. The
+  project's clock measurement later read 237.1 ps in group 0, and the divider got a clock mux of its own (record
+  of the skew within shift group 0).
 - The hold margin left in capture is 3.7 ps, on ``s_axi_awaddr`` into the AXI registers.
 - No whole sign-off run was made.

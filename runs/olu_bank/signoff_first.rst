@@ -65,3 +65,6 @@ Open items
   top's credit counter is full, and the top's credit_bound assertion fires. The assertion is in the
   top's RTL. We have not traced the failing cycle further.
 - record: runs/signoff.csv has no row for the bank.
+
+None of the three was open after the third sign-off, which reached SIGNOFF PASS and wrote the bank's row in
+``runs/signoff.csv`` (run table).
