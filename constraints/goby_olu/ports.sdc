@@ -44,7 +44,8 @@ set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 # before which core_rst_n, the divider and the reset stage ahead of core_rst_n are all low, so core_rst_n is still
 # low after that edge and the divider stays low through the next one. Out of the reset it loads only on an edge at
 # which the divider rises. No rising edge of axi_clk_out therefore follows a change of the enable by one core cycle,
-# whatever rst_n does, and the path to these outputs has a whole AXI cycle.
+# whatever rst_n does, and the path to these outputs has a whole AXI cycle. The four-state reset check asserts
+# this rule on the enable.
 set axi_ports_enable [get_cells u_clock_reset.axi_ports_enable*]
 set axi_handshakes [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 set_multicycle_path 2 -setup -start -from $axi_ports_enable -to $axi_handshakes

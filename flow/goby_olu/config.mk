@@ -30,8 +30,8 @@ export TOP_SCAN_MAX_FLOPS    = 250
 export TOP_SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_R
 export TOP_SCAN_BUFFER_CELL  = BUFx2_ASAP7_75t_R
 export TOP_SCAN_CHAIN_FILE   = $(TOP_BUILD_DIR)/goby_olu_scan_chains.tsv
-# pin regions of pins.tcl from west to east: north channel 0, south channel 1,
-# south channel 2, north channel 2
+# Scan pin regions of pins.tcl in west-to-east order: 2 (north channel 0),
+# 0 (south channel 1), 1 (south channel 2), 3 (north channel 2)
 export TOP_SCAN_REGION_ORDER = 2 0 1 3
 
 # ROUTING LAYERS

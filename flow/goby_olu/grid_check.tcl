@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] bumps.tcl]
 
 # ESTIMATED LOAD
-# Until there is workload power, each partition draws the upper end of its estimate
-# and the top's placed cells share the rest of the unit's estimate by area.
+# This early check has no workload power, so each partition draws the upper end of
+# its estimate and the top's placed cells share the rest of the unit's estimate by area.
 set partition_mw 30.0
 set unit_mw 250.0
 set supply_volts 0.70

@@ -1,6 +1,6 @@
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, some four thousand pins, and
-# the bank has 245 ps for it in shift, of which the SE setup of a scan flop
+# the bank has 350 ps for it in shift, of which the SE setup of a scan flop
 # takes some 60 to 80 ps at the slow corner. Repair builds such a tree for slew
 # and timing-driven placement pads it further, so after placement the repair
 # buffers on scan_en are taken out and a tree is built by place, in which
