@@ -45,7 +45,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 .PHONY: handoff
-handoff: bank-final bank-views top-final top-views checks-chains
+handoff:
+	$(MAKE) --no-print-directory bank-final bank-views
+	$(MAKE) --no-print-directory top-final top-views checks-chains
 	$(MAKE) --no-print-directory top-views-check
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) --bank-build $(BUILD)/olu_bank --top-build $(BUILD)/goby_olu \
 	  --signoff $(HANDOFF_SIGNOFF)
@@ -58,8 +60,12 @@ handoff: bank-final bank-views top-final top-views checks-chains
 SHIFT_WORKLOAD := test=shift +period_ns=10
 BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu.block_power_shift.toml
 
+# The top's flow reads the partition's views only where they exist when make starts, so the partition is built
+# by a make of its own first.
 .PHONY: signoff
-signoff: bank-final bank-views top-final signoff/goby_olu.power.toml
+signoff:
+	$(MAKE) --no-print-directory bank-final bank-views
+	$(MAKE) --no-print-directory top-final signoff/goby_olu.power.toml
 	status=0; \
 	signoff run signoff/olu_bank.toml -j 8 --record --out $(BUILD)/signoff/olu_bank || status=1; \
 	signoff run signoff/olu_bank.toml -j 8 -D workload=shift --only power,ir --out $(BUILD)/signoff/olu_bank.shift || status=1; \
