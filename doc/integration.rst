@@ -35,7 +35,7 @@ Clocks
 
 - ``clk`` (900 MHz) enters at the southwest corner from the GPU spine. A padded trunk brings every register to
   the same arrival. The insertion delay from the ``clk`` pin to the registers, measured flat on the routed
-  block, is 503.9 ps at SS and 327.9 ps at FF (latest register, late derate), with 37.6 ps of skew. The
+  block, is 508.3 ps at SS and 325.4 ps at FF (latest register, late derate), with 34.2 ps of skew. The
   Liberty views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` for the chip's tree
   balancing.
 - ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the block and forwarded at the south edge.
@@ -86,7 +86,7 @@ Scan
 
 The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition and 41 in the
 top's own logic, of 233 or 234 flops each. Shift uses four stagger groups with rising edges at 0, 1.25, 2.5
-and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,126 ps apart at SS on the routed
+and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,150.7 ps apart at SS on the routed
 block.
 
 =====  ===============================  ===================================
@@ -120,7 +120,7 @@ and 17 VSS. Each bump feeds the M9 straps of its net under its 16 um pad, at the
 workload            power     static IR drop  limit at workload power
 ==================  ========  ==============  ===========================
 functional peak     208.4 mW  1.25%           2.0% top, 0.4% partition
-shift               38.8 mW   0.13%           2.0% top, 0.4% partition
+shift               37.3 mW   0.21%           2.0% top, 0.4% partition
 ==================  ========  ==============  ===========================
 
 The limit is 3% per rail at 1.25 times each workload's power, 2.4% at the workload's own power, split as 2.0%

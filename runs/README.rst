@@ -20,6 +20,8 @@ goby_olu    shift-hold ECO on the routed database             ECO        +76.3 (
 goby_olu    second sign-off: SIGNOFF PASS                     sign-off   +76.3 (shift)     0            +2.9             9 edges   0      7,303.9
 goby_olu    divider clock mux, RTL mux alone (run r1)         ECO        +44.5 (shift)     0            +8.9 (shift)     0         0
 goby_olu    SLVT clock muxes, all-mode hold repair (r4)       sign-off   +59.2             0            +10.6            0         0      7,265.6
+olu_bank    release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu    release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
 ==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -30,9 +32,9 @@ Records
   ``olu_bank/signoff/summary.txt``.
 - Top: ``goby_olu/synth_first.rst``, ``floorplan_die.rst``, ``grid_first.rst``, ``place_first.rst``,
   ``spine_route.rst``, ``scan_top.rst``, ``clock_trunk.rst``, ``route_final.rst``, ``timing_signoff.rst``,
-  ``eco_shift_hold.rst``, ``group0_skew.rst``, ``shift_hold_flow.rst``, ``views.rst`` and the report excerpts
+  ``eco_shift_hold.rst``, ``group0_skew.rst``, ``shift_hold_flow.rst``, ``shift_ir.rst``, ``views.rst`` and the report excerpts
   ``goby_olu/signoff/summary.txt`` and ``shift_ir.txt``.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
-- ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last passing run of
+- ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of
   each level.

@@ -5,28 +5,31 @@ goby_olu,bench_merge_width,4
 goby_olu,bench_overdraw_end_ns,2054.2
 goby_olu,bench_overdraw_start_ns,1483.2
 goby_olu,bench_release_latency_cycles,9
-goby_olu,bench_shift_end_ns,1791.5
+goby_olu,bench_shift_end_ns,4051.5
 goby_olu,bench_shift_start_ns,1551.5
 goby_olu,bench_warp_interval_cycles,8
-goby_olu,cell_area_um2,7303.85
+goby_olu,cell_area_um2,7340.08
 goby_olu,core_area_um2,81543
 goby_olu,die_area_um2,81543
-goby_olu,excepted_endpoints,0
-goby_olu,exceptions,8
-goby_olu,hold_slack_ns,0.002887
+goby_olu,excepted_endpoints,12
+goby_olu,exceptions,12
+goby_olu,hold_slack_ns,0.010848
+goby_olu,multicycles,3
 goby_olu,period_ns,1.111
-goby_olu,power_mw,208.242
-goby_olu,setup_slack_ns,0.076295
-goby_olu,synth_cells,26128
-goby_olu,timed_endpoints,77457
+goby_olu,power_mw,208.404
+goby_olu,setup_slack_ns,0.085639
+goby_olu,synth_cells,26186
+goby_olu,timed_endpoints,77464
 goby_olu,warp_cycles_times_width,32
-goby_olu,wire_length_um,450901
+goby_olu,wire_length_um,442723
 olu_bank,bench_cycles,3640
 olu_bank,bench_intake_per_cycle,4
 olu_bank,bench_merge_width,4
 olu_bank,bench_overdraw_end_ns,2054.2
 olu_bank,bench_overdraw_start_ns,1483.2
 olu_bank,bench_release_latency_cycles,9
+olu_bank,bench_shift_end_ns,4051.5
+olu_bank,bench_shift_start_ns,1551.5
 olu_bank,bench_warp_interval_cycles,8
 olu_bank,cell_area_um2,2454.78
 olu_bank,core_area_um2,6510.26

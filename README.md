@@ -11,35 +11,54 @@ design review table and the integration notes are in `doc/`.
 
 ![Routed top: two rows of four partitions on either side of the spine, east cap on the right](runs/goby_olu/routed.png)
 
+## Release 1.0
+
+The figures below come from one `make signoff` run from a clean checkout, with an empty build folder, of commit
+`5874e9a` (release run 1): the partition's whole sign-off run, its shift-workload power and IR run, the top's
+whole sign-off run, the top's shift-workload run, and the project's own checks (`make checks`). Both levels give
+SIGNOFF PASS and every project check passes. Later commits change documents, run records and the Makefile.
+
+That run also showed a fault of the Makefile. The top's flow reads the partition's published views only where
+they exist when make starts, so in the clean build the top was placed and routed against the partition's budget
+view. Sign-off and the flat checks timed that layout with the partition's real views and passed, but a second
+`make` rebuilds the top. Commit `dc23bb5` builds the partition in a make of its own first. A release run of that
+commit has not completed at this commit, so the release is not tagged `v1.0` yet.
+
 ## Targets and results
 
-RTL freeze is declared at commit `2f07918`: every later change is in constraints, layout scripts, the testbench
-and the documents. The outlines follow the floorplan rules: the partition at 53% utilization and 1.48:1 comes to
-68.04 x 100.98 um (6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap,
-a 10 um west strip and 9.72 um channels, to 336.7 x 242.2 um (81,543 um2).
-
-Figures come from the runs named in the run table in `runs/`, at commit `1d934c5`: the partition's whole sign-off run
-(SIGNOFF PASS), the top's whole sign-off run on the ECO'd database (SIGNOFF PASS), and the project's flat checks on the same
-routed databases. Figures that rest on the SRAMs' typical-only timing views are estimates.
+The outlines follow the floorplan rules: the partition at 53% utilization and 1.48:1 comes to 68.04 x 100.98 um
+(6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap, a 10 um west
+strip and 9.72 um channels, to 336.69 x 242.19 um (81,543 um2). Both are within the specification's outline
+goals. Figures that rest on the SRAMs' typical-only timing views are estimates. "Sign-off" is the sign-off
+command's run, "flat" the project's own check across the hierarchy; both come from the release run.
 
 | target | limit | partition `olu_bank` | top `goby_olu` |
 |---|---|---|---|
 | clock | 900 MHz (1.111 ns) | 1.111 ns | 1.111 ns |
-| setup, every mode, SS, 5% OCV | >= 0 | +49.0 ps | +76.3 ps (shift), +100.0 ps (func); flat +72.0 ps func, +84.7 ps shift |
-| hold, every mode, SS and FF | >= 0 | +12.9 ps (FF) | +2.9 ps worst, +11.5 ps func at FF; flat +1.85 ps (shift, FF) |
-| insertion delay, flat | <= 595 ps | 174 ps inside the partition (SS) | 522.5 ps at SS, 328.0 ps at FF |
-| core skew, flat | <= 100 ps | 17.3 ps | 34.5 ps at SS, 37.3 ps at FF |
-| skew in each shift group | <= 100 ps | | groups 1 to 3: 17.5 ps; group 0: 237.1 ps at SS, 150.2 ps at FF (open) |
-| shift group edge spacing | >= 1 ns | | 1,152 ps at SS, 1,192 ps at FF |
-| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% | 1.25% |
-| static IR drop, shift | the same | 0.035% (4.1 mW) | 1.22%, with each partition at its functional-peak power, so an upper bound |
-| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 9.5% | LVT 0, SLVT 10.7% |
-| scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all, 233-234 flops, spread 0.43% |
+| setup, every mode, SS, 5% OCV | >= 0 | +49.0 ps (sign-off, shift) | +85.6 ps (sign-off, func); flat +72.0 ps func, +93.6 ps shift |
+| hold, every mode, SS and FF | >= 0 | +12.9 ps (sign-off, FF) | +10.8 ps (sign-off, FF); flat +11.5 ps (FF) |
+| insertion delay, flat | <= 595 ps | 174 ps inside the partition (SS) | 508.3 ps at SS, 325.4 ps at FF |
+| core skew, flat | <= 100 ps | 17.3 ps | 34.2 ps at SS, 34.3 ps at FF |
+| skew in each shift group, flat | <= 100 ps | | group 0: 34.2 ps SS, 29.9 ps FF; groups 1 to 3: 17.5 ps SS, 11.7 ps FF |
+| shift group edge spacing, flat | >= 1 ns | | 1,150.7 ps at SS, 1,193.2 ps at FF |
+| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% (24.5 mW) | 1.25% (208.4 mW) |
+| static IR drop, shift | the same | 0.034% (3.99 mW) | 0.21% (37.3 mW, each partition at its own shift power) |
+| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 9.5% | LVT 0, SLVT 11.3% |
+| scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all (41 the top's own), 233-234 flops, spread 0.43% |
+| outline (goal) | 6,871 / 81,544 um2 | 6,870.7 um2 | 81,543 um2 |
 | intake | 4 fragments per cycle | 4.000 (workload window) | |
 | warp interval x width | <= 32 | 8.000 x 4 = 32 | |
 | release latency | <= 10 cycles | 9 cycles | |
-| synthesized cells | estimate 24,000 / 16,000 | 10,541 | 26,128 (110,456 in all, against 208,000) |
-| sign-off | SIGNOFF PASS | PASS (27 checks) | PASS (29 checks) |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| coverage, lines and branches | | 100% / 100% | 100% / 100% |
+| synthesized cells | estimate 24,000 / 16,000 | 10,541 | 26,186 (110,514 in all, against 208,000) |
+| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) |
+
+The top's sign-off reports a clock skew of 241 ps over its own registers. That figure counts the AXI divider,
+which by design runs about 235 ps ahead of the mean of the other registers in func at SS so that the AXI registers behind it line up
+with the core's; the flat core skew leaves the divider out as the clock's generator. The flow's hold repair in all
+three modes added 6,300 cells after the clock tree and 4,223 after global routing, and the post-route ECO 37 cells
+on 37 chain inputs, which all met hold before it (worst +8.1 ps, under the ECO's 20 ps margin).
 
 `MERGE_WIDTH` is fixed at 4. A width of 5 or 6 cannot meet interval x width <= 32, because intake carries at
 most four fragments per cycle, so the planned cell count was corrected instead: the design synthesizes to about
@@ -47,30 +66,45 @@ half of the 208,000-cell estimate. Nothing was added to reach the estimate.
 
 ## What is closed and what is open
 
-Closed:
-- `olu_bank` signs off: SIGNOFF PASS in a whole run of the routed partition (bench, coverage, 28 of 30 and
-  19 of 20 mutants, gate-level simulation, equivalence, crossings, timing in func, shift and capture at SS, TT
-  and FF, clocks, electrical, placement, routing, grid, power, IR, DRC and LVS). Its shift-workload IR passes too.
-- The testbench passes all twelve runs on the RTL and the netlists and meets the throughput and latency goals.
-  Top-level mutants: 29 of 30 and 20 of 20.
-- Both ordering models (`make model`) pass; their counterexamples for broken rules are directed tests.
-- The project's own checks on the final netlists: the shift simulation through all 169 chains of the top with
+Closed in release 1.0:
+- Both levels sign off: SIGNOFF PASS in whole runs of `olu_bank` (28 checks) and then of `goby_olu` (29
+  checks, levels included), with no pending row.
+- The project's own checks pass on the final netlists: the shift simulation through all 169 chains of the top with
   its eight partitions, the four-state reset simulation, flat timing in every mode at SS and FF, insertion delay,
-  core skew and group edge spacing, Vt mix, chain balance, partition utilization and channel widths.
-- `goby_olu` signs off: SIGNOFF PASS in a whole run of the routed top on the partition's views, after the
-  partition's passing run on the same GDS and RTL (levels), with IR drop 1.25% at 208 mW in the functional peak,
-  no router or DRC violation, and 29 of 30 and 20 of 20 mutants. The shift-mode hold of the chain inputs of
-  groups 1 to 3 was closed by a scripted ECO on the routed database (`make top-eco`, 155 cells on 84 nets).
+  core skew, skew within each shift group and group edge spacing, Vt mix, chain balance, partition utilization
+  and channel widths.
+- Skew within shift group 0: the AXI divider takes its clock through a clock mux of its own, padded in the scan
+  modes (run record `runs/goby_olu/group0_skew.rst`).
+- Shift hold is met by the flow's own repair, which times func, shift and capture at both corners; the
+  post-route ECO pads what routing leaves under its 20 ps margin (`runs/goby_olu/shift_hold_flow.rst`).
+- The shift constraints count the chain ports of groups 1 to 3 and `scan_en` from a partition's clock pin in every
+  session.
+- The AXI handshake outputs are 0 from the sixth core edge of a power-up or core reset, and the master sees no
+  change at its clock edges. The testbench checks them at the ports in every reset run, and the four-state check
+  judges them during and after the resets.
+- Resets from a random start state: every chain is loaded in full with random data before both resets and before
+  `rst_n` alone, at their minimum lengths, and `reset_core` starts from a random power-up state.
+- The bank's admission and wake timing is settled in the interface specification and the model and checked cycle by
+  cycle; partition mutants 11 and 105 are caught.
+- The top's shift-workload IR counts each partition at its own shift power.
+- The top's LEF abstract and its Liberty views at SS, TT and FF for `func`, checked against the routed top
+  (`runs/goby_olu/views.rst`); `make handoff` builds every hand-off view with a manifest.
+- CI runs coverage as well.
 
-Open (the first stands in `signoff/pending` with its figure):
-- Skew within shift group 0 is 237.1 ps at SS and 150.2 ps at FF, against 100 ps. The AXI divider and the AXI
-  registers sit early in the scan modes, where the divider is a plain scan register; groups 1 to 3 read 17.5 ps.
-- At power-up with both resets asserted, the AXI slave's outputs are unknown until the AXI clock runs, about
-  five core cycles after `rst_n` rises, because the divider stops that clock during a core reset. The four-state
-  check judges the state after both resets, where every control output is known.
-- The top's own LEF abstract and Liberty timing views for chip integration are not built yet.
-- Four mutants survive, each with its reason in the mutant run record in `runs/` (a link row written on the falling edge, a
-  reset that only a one-cycle reset would show, and two that only delay a fragment by a cycle).
+Open:
+- Two mutants survive, each with its reason in `runs/mutants.rst`: top mutant 14 (a link row written on the falling
+  edge, which a zero-delay simulation cannot tell apart) and partition mutant 22 (a reset that only a one-cycle
+  reset would show, below the specification's reset length).
+- The scan modes have no Liberty views. The chip times scan from the block's shift and capture constraints, as the
+  integration notes say.
+- The top's views are pessimistic on the AXI ports by 32 to 64 ps, the common clock path credit that a Liberty view
+  cannot carry.
+
+Observations on the tools: the sign-off command's mean arrival for a scan clock whose registers all sit inside
+hardened partitions was seen at the partition pin for groups 1 and 2 and about 168 ps later for group 3. The shift
+constraints count those ports from the partition pin with a 200 ps allowance, so every budget holds under either
+reading, and nothing fails under it. The timing model of the layout tool leaves out the forwarded clock's arc and
+keeps only one launch clock's early arcs at an output that two clocks drive; the view script closes both gaps.
 
 ## Building and testing
 
@@ -78,24 +112,30 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the Python tests, the testbench and mutants at both levels through the sign-off command
-(`signoff run --only lock,design,bench,mutants`), the partition's flow through global placement with its
+It runs the Python tests, the testbench, mutants and coverage at both levels through the sign-off command
+(`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through global placement with its
 floorplan, scan and constraint checks, the equivalence of the placed partition with its RTL, and
-`signoff run --early` at both levels. It takes about 17 minutes on 15 cores.
+`signoff run --early` at both levels. It took 8 minutes in a fresh clone on 15 cores.
 
 Other targets:
-- `make signoff` rebuilds both levels to GDS and runs the whole sign-off of the partition, then of the top,
-  and the project's own checks (`make checks`).
-- `make handoff` collects the hand-off views in `build/handoff/`: GDS, netlist, SPEF, DEF and SDC of both
-  levels, the partition's LEF and Liberty views, the chain and stagger-group tables, and the IR results of both
-  workloads from the sign-off runs. The top's own LEF abstract and timing views are not written yet.
+- `make signoff` rebuilds both levels to GDS, the top's ECO included, runs the whole sign-off of the partition and
+  then of the top (recording their figures in `runs/signoff.csv`), the shift-workload power and IR of both, and the
+  project's own checks (`make checks`). It took 66 minutes from a clean checkout.
+- `make handoff`, after `make signoff`, writes and checks the top's LEF and Liberty views and collects in
+  `build/handoff/` for both levels: GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner,
+  the SDC of every mode, the chain and stagger-group tables, and the IR results of both workloads with drop maps. Its
+  `MANIFEST.tsv` lists each file with the run and commit that made it.
 - `make model` runs the Murphi ordering models (needs the Debian package `rumur`; not run in CI).
-- `make bank-final`, `make top-final` and the stages before them build each level; every stage reruns only
-  when the content of its inputs changes.
+- `make bank-final`, `make top-final` and the stages before them build each level; every stage reruns only when the
+  content of its inputs changes.
 
-`build/` may be a link to a folder outside the checkout. The project needs the installed `signoff` command
-(the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, and the tools listed in
-the tools notes in `tools/`, which also say which tool runs each step.
+`build/` may be a link to a folder outside the checkout. The project needs the installed `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, and the tools listed in the
+tools notes in `tools/`, which also say which tool runs each step.
+
+RTL freeze was declared at commit `2f07918`. Five later commits change the RTL, and each message names the
+finding that called for it: the AXI handshake outputs through a core reset together with the divider's own clock
+mux (one commit), two refinements of the AXI port enable, and two for the units' checks after a scan shift.
 
 ## Layout of the repository
 
@@ -106,9 +146,9 @@ the tools notes in `tools/`, which also say which tool runs each step.
 | `model/` | the Python reference model and the Murphi ordering models |
 | `tests/` | pytest cases; `tests/cases/` holds the inputs that the project generates |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts of each level |
-| `checks/`, `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts of each level |
+| `checks/`, `scripts/` | the project's own checks and the hand-off manifest |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, design review table, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
