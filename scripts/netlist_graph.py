@@ -462,7 +462,7 @@ def is_plain_flop(master):
 
 def repeater_polarity(master):
     """1 for an inverter, 0 for a buffer or delay cell, None for anything else."""
-    if re.match(r"^INV", master):
+    if re.match(r"^(INV|CKINV)", master):
         return 1
     if re.match(r"^(BUF|HB\d)", master):
         return 0
