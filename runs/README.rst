@@ -22,6 +22,8 @@ goby_olu    divider clock mux, RTL mux alone (run r1)         ECO        +44.5 (
 goby_olu    SLVT clock muxes, all-mode hold repair (r4)       sign-off   +59.2             0            +10.6            0         0      7,265.6
 olu_bank    release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
 goby_olu    release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
+olu_bank    release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu    release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
 ==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records

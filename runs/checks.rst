@@ -3,7 +3,7 @@ The project's own checks on the final netlists
 
 These checks cover what the sign-off command does not measure. Each prints its figures as ``FIGURE`` lines and
 ends with ``PASS`` or ``FAIL``; ``make checks`` runs them all. The figures below are from the release run, ``make
-signoff`` from a clean checkout of commit ``5874e9a``, on the partition's routed database and the top's after its
+signoff`` from a clean checkout of commit ``dc23bb5`` (release run 2; release run 1 on ``5874e9a`` gave the same figures), on the partition's routed database and the top's after its
 shift-hold ECO (37 delay cells on 37 chain inputs, no clock net touched).
 
 Results

@@ -11,4 +11,6 @@ goby_olu,second sign-off (SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+76
 goby_olu,divider clock mux with the RTL mux alone (run r1),goby_olu/group0_skew.rst,eco,+44.5 (shift),0,+8.9 (shift),0,0,
 goby_olu,SLVT clock muxes and hold repair in all modes (run r4; gatesim shift and levels failed),goby_olu/shift_hold_flow.rst,signoff,+59.2,0,+10.6,0,0,7265.6
 olu_bank,release run 1 (5874e9a; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
-goby_olu,release run 1 (5874e9a; SIGNOFF PASS; top laid out against the partition's budget view),goby_olu/signoff/summary.txt,signoff,+85.6,0,+10.8 (FF),0,0,7340.1
+goby_olu,release run 1 (5874e9a; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+85.6,0,+10.8 (FF),0,0,7340.1
+olu_bank,release run 2 (dc23bb5; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
+goby_olu,release run 2 (dc23bb5; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+85.6,0,+10.8 (FF),0,0,7340.1

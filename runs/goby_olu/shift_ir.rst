@@ -23,7 +23,7 @@ Results
 -------
 
 =================================  =======================  ==========================
-top, shift workload                before (``1d934c5``)     release run (``5874e9a``)
+top, shift workload                before (``1d934c5``)     release run 2 (``dc23bb5``)
 =================================  =======================  ==========================
 power                              201.9 mW                 37.3 mW
 of which the eight partitions      at peak, 8 x 24.5 mW     8 x 3.99 mW (31.9 mW)

@@ -158,3 +158,11 @@ Not checked
   earlier, inside the 20 ps bound. The cause was not traced.
 - The view reproduces the layout tool's own flat timing to within 0.5 ps on the spot-checked ports only
   (``s_axi_wdata[15]`` and ``launch_ready`` on two earlier databases); that comparison is not part of the check.
+
+Release run
+-----------
+
+``make handoff`` after release run 2 (commit ``dc23bb5``) wrote the views from the signed-off database and ran the
+check again: ``PASS`` at SS, TT and FF, with the SS figures above unchanged (for example AXI input hold 237.15 ps
+flat against 175.57 ps through the view after 59.03 ps of common-path credit, and release input setup 572.81
+against 572.88 ps).

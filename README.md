@@ -13,16 +13,18 @@ design review table and the integration notes are in `doc/`.
 
 ## Release 1.0
 
-The figures below come from one `make signoff` run from a clean checkout, with an empty build folder, of commit
-`5874e9a` (release run 1): the partition's whole sign-off run, its shift-workload power and IR run, the top's
-whole sign-off run, the top's shift-workload run, and the project's own checks (`make checks`). Both levels give
-SIGNOFF PASS and every project check passes. Later commits change documents, run records and the Makefile.
+Release 1.0 is commit `dc23bb5`, tagged `v1.0`. Its figures come from one `make signoff` run from a clean
+checkout of that commit, with an empty build folder (release run 2, 66 minutes): the partition's whole sign-off
+run, its shift-workload power and IR run, the top's whole sign-off run, the top's shift-workload run, and the
+project's own checks (`make checks`). Both levels give SIGNOFF PASS and every project check passes. `make handoff`
+then built every hand-off view from the same build without rebuilding a stage, and the top's views passed their
+check. Later commits change documents, run records and the chain tracer of the project's checks (so that it also
+follows the kit's clock inverters, which the layout repair may put on a chain link).
 
-That run also showed a fault of the Makefile. The top's flow reads the partition's published views only where
-they exist when make starts, so in the clean build the top was placed and routed against the partition's budget
-view. Sign-off and the flat checks timed that layout with the partition's real views and passed, but a second
-`make` rebuilds the top. Commit `dc23bb5` builds the partition in a make of its own first. A release run of that
-commit has not completed at this commit, so the release is not tagged `v1.0` yet.
+An earlier run of the same design, release run 1 on commit `5874e9a`, gave the same figures to the last digit. It
+showed a fault of the Makefile: the top's first stage recorded the hash of its inputs as make saw them when it
+started, before the partition's views existed, so a second `make` rebuilt the top. `make signoff` and `make
+handoff` now build the partition in a make of their own first (`dc23bb5`).
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ The outlines follow the floorplan rules: the partition at 53% utilization and 1.
 (6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap, a 10 um west
 strip and 9.72 um channels, to 336.69 x 242.19 um (81,543 um2). Both are within the specification's outline
 goals. Figures that rest on the SRAMs' typical-only timing views are estimates. "Sign-off" is the sign-off
-command's run, "flat" the project's own check across the hierarchy; both come from the release run.
+command's run, "flat" the project's own check across the hierarchy; both come from release run 2.
 
 | target | limit | partition `olu_bank` | top `goby_olu` |
 |---|---|---|---|
