@@ -23,7 +23,7 @@ R2_CONES_INPUTS = $(R2_STAMPS)/diff $(TOP_STAMPS)/final scripts/eco_cones.py scr
 R2_ECO_INPUTS = $(R2_STAMPS)/cones $(TOP_STAMPS)/final $(TOP_MODE_SDC) $(BANK_LIB) $(BANK_FAST_LIB) \
   $(addprefix flow/goby_olu_r2/,eco_function.tcl) \
   $(addprefix $(TOP_FLOW)/,config.mk clock_nets.tcl scan_modes.tcl) tools/goby_olu_r2.inc.mk
-R2_FINAL_INPUTS = $(R2_STAMPS)/eco $(BANK_GDS) \
+R2_FINAL_INPUTS = $(R2_STAMPS)/eco $(BANK_GDS) signoff/goby_olu_r2.removed.toml scripts/eco_frozen.py \
   $(addprefix $(TOP_FLOW)/,config.mk final_report.tcl clock_report.tcl clock_nets.tcl)
 
 # As for the release, a stage reruns only when the content of its inputs changes.
@@ -111,9 +111,20 @@ r2-eco-run:
 # FINAL DATABASE AND GDS
 .PHONY: r2-final-run
 r2-final-run:
+	python3 scripts/eco_frozen.py $(R2_REMOVED) signoff/goby_olu_r2.removed.toml --check
 	$(R2_FINAL_RECIPE)
 	mkdir -p $(R2_BUILD)/final
 	cp $(R2_RESULTS)/6_final.def $(R2_BUILD)/final/goby_olu.def
 	cp $(R2_RESULTS)/6_final.gds $(R2_BUILD)/final/goby_olu.gds
 	cp $(R2_RESULTS)/6_final.v $(R2_BUILD)/final/goby_olu.v
 	cp $(R2_RESULTS)/6_final.spef $(R2_BUILD)/final/goby_olu.spef
+
+# EXCEPT LIST OF THE FROZEN CHECK
+# The release's cells that the ECO removed are listed for the frozen check in a generated
+# include. The final stage fails when this build removed other cells than the list names;
+# r2-removed writes the list anew, to be committed.
+R2_REMOVED := $(R2_BUILD)/orfs/reports/asap7/goby_olu/base/r2_removed.txt
+
+.PHONY: r2-removed
+r2-removed: r2-eco
+	python3 scripts/eco_frozen.py $(R2_REMOVED) signoff/goby_olu_r2.removed.toml

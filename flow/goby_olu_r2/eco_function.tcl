@@ -17,9 +17,23 @@ set ::clock_tree_built 1
 read_scan_modes
 set hold_margin $::env(R2_HOLD_MARGIN_PS)
 
+# Worst setup and hold slack of each mode at each corner, for the run record.
 proc extract_and_report { label } {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-  report_mode_slack $label
+  foreach mode {func shift capture} {
+    set_mode $mode
+    foreach corner {slow fast} {
+      set scene [expr { $mode eq "func" ? $corner : "${mode}_$corner" }]
+      set line [format "r2 %s %s %s:" $label $mode $corner]
+      foreach delay {max min} {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+        if { [llength $paths] == 0 } { utl::error FLW 312 "r2: no $delay path in $mode at $corner." }
+        append line [format " %s %.1f ps" [dict get {max setup min hold} $delay] [get_property [lindex $paths 0] slack]]
+      }
+      puts $line
+    }
+  }
+  set_mode func
 }
 
 proc worst_slack { delay } {
@@ -35,7 +49,7 @@ proc worst_slack { delay } {
   return $worst
 }
 
-extract_and_report r2_before
+extract_and_report before
 
 # NET AND CELL RECORD
 # Each round compares the nets' pins and the cells' places with a record taken
@@ -412,7 +426,7 @@ lock_start $start
 repair_design
 legalise_new_cells $start
 set patch_nets [route_changed $start patch]
-extract_and_report r2_patch
+extract_and_report patch
 
 # REPAIR
 # The router also moved neighbouring wires, so the whole die is timed in every
@@ -436,7 +450,7 @@ if { $worst_hold < $hold_margin || $worst_setup < 0 } {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp -verbose
   legalise_new_cells $before_repair
   set repair_nets [route_changed $before_repair repair]
-  extract_and_report r2_repair
+  extract_and_report repair
 }
 
 # RESULT
