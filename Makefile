@@ -6,6 +6,7 @@ BUILD := build
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/r2_cross.mk
 -include flow/olu_bank.mk
 -include flow/goby_olu.mk
 -include flow/goby_olu_views.mk
@@ -50,8 +51,8 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 handoff:
 	$(MAKE) --no-print-directory bank-final bank-views
 	$(MAKE) --no-print-directory top-final top-views checks-chains
-	$(MAKE) --no-print-directory r2-final r2-views r2-checks-top-chains
-	$(MAKE) --no-print-directory top-views-check r2-views-check
+	$(MAKE) --no-print-directory r2-final r2-views
+	$(MAKE) --no-print-directory top-views-check r2-views-check r2-checks-top-chains
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) --bank-build $(BUILD)/olu_bank --top-build $(BUILD)/goby_olu \
 	  --r2-build $(BUILD)/goby_olu_r2 --signoff $(HANDOFF_SIGNOFF)
 

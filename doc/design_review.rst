@@ -6,8 +6,11 @@ The plan was reviewed before design work by working concrete cases through
 it. Rows 1 to 13 are the findings of that review. Rows 14 to 19 were found
 afterwards by reading the plan, and row 20 by the ordering models. Rows 21
 and 22 were found after the RTL freeze, during closure, and changed the
-RTL. Every row changed the specification as given, and names the testbench
-run (``+test=NAME``), model, check or run record that covers it.
+RTL. Rows 23 to 29 come from the review of revision 2, the functional ECO on
+the routed top of release 1.0: rows 23 to 27 were found before the change was
+made, and rows 28 and 29 while it was made. Every row changed the specification
+or the ECO as given, and names the testbench run (``+test=NAME``), model, check
+or run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +206,71 @@ run (``+test=NAME``), model, check or run record that covers it.
      - flat clock measurement (``make checks-clocks``), run r4 in the
        record of the skew within shift group 0 (26.7 ps at SS, 27.2 ps at
        FF)
+   * - 23
+     - The router rips up neighbouring nets and clock-trunk wires around an
+       ECO's new cells, so a bound on the rerouted nets taken from the cone
+       count fails, and hold can move far from the patch.
+     - medium
+     - The ECO times the whole die in func, shift and capture at both
+       corners after the patch is routed, and pads every end under the
+       flow's 10 ps hold margin. The bound on rerouted nets comes from the
+       first ECO run's measured figure.
+     - revision 2 run record, ``goals`` of the revision's sign-off
+   * - 24
+     - If ``CLEAR`` re-armed capture in its own cycle but, as the counters
+       do, dropped that cycle's events, an error in that cycle would leave
+       ``ERROR`` set with every counter at 0.
+     - medium
+     - Fixed in the specification and the RTL. The pass starts at one
+       boundary: an error in the clear's own core cycle is neither counted
+       nor captured, and capture is armed from the next cycle.
+     - the revision's testbench, cases with an error in the clear's cycle
+       and in the next
+   * - 25
+     - ``CLEAR`` and the write-1-to-clear of ``STATUS`` cannot meet in one
+       cycle, because the slave takes one write at a time at different
+       addresses, so a test of their meeting could not fail.
+     - low
+     - The interface specification says so and gives the outcome of the two
+       writes back to back.
+     - the revision's testbench, the back-to-back case
+   * - 26
+     - A resized cell that keeps its place is not reported by the frozen
+       placement check, so naming it under ``except`` fails as a name that
+       matches nothing.
+     - low
+     - The except list is generated from the cells that the ECO removed,
+       and the final stage stops when a build removed others. The ECO
+       resizes no cell of the release.
+     - the revision's ``frozen`` check, ``make r2-final``
+   * - 27
+     - Revision 2 had no shift-workload power and IR run, though the
+       hand-off carries the IR results of both workloads.
+     - medium
+     - ``make signoff`` runs the revision's shift workload with each
+       partition at its own shift power, and ``make handoff`` collects it.
+     - ``make signoff``, the hand-off manifest
+   * - 28
+     - Synthesis names a register after its RTL name and its flop kind,
+       which holds the reset value, so the five registers whose reset value
+       changes (``ctrl_flush_timeout[5]``, ``ctrl_flush_timeout[6]``,
+       ``flush_timeout[5]``, ``flush_timeout[6]``,
+       ``flush_timeout_less_one[5]``) are named differently in the revised
+       netlist and the routed top.
+     - medium
+     - The ECO finds registers by their RTL name, and the routed top keeps
+       the release's instance names. The equivalence check of the revision
+       pairs them by behaviour.
+     - ``equiv`` and ``frozen`` of the revision's sign-off
+   * - 29
+     - Cone gates wired straight to a register output or an input port
+       loaded the reset register ``core_rst_n`` and the buffer behind
+       ``s_axi_aresetn``. Setup to the AXI port enable fell to -17.5 ps,
+       and the repair resized ``core_rst_n`` and moved it by a row, which
+       changes the clock tree's sinks.
+     - high
+     - Fixed in the ECO. A leaf is taken from the copy in its buffer tree
+       nearest to the new cell, and registers, clock gates and clock cells
+       are kept from every repair.
+     - revision 2 run record, ``clock_tree`` of the revision's ``frozen``
+       check

@@ -17,7 +17,9 @@ R2_ORFS = $(TOP_ORFS) WORK_HOME=$(abspath $(R2_BUILD)/orfs) NUM_CORES=$(R2_THREA
 # STAGE INPUTS
 R2_SRC_INPUTS = $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv) design.json $(R2_PATCHES) \
   $(wildcard $(R2_ECO_DIR)/bench.json) scripts/eco_design.py
-R2_SYNTH_INPUTS = $(R2_STAMPS)/src $(TOP_SDC) $(BANK_LIB) tools/synth.tcl tools/goby_olu_r2.inc.mk
+# Synthesis follows the patched RTL alone, so a change of the testbench patch does not rerun it.
+R2_SYNTH_INPUTS = $(wildcard rtl/*.sv) $(R2_ECO_DIR)/rtl.patch $(TOP_SDC) $(BANK_LIB) tools/synth.tcl \
+  tools/goby_olu_r2.inc.mk
 R2_DIFF_INPUTS = $(R2_STAMPS)/synth $(TOP_STAMPS)/synth tools/goby_olu_r2.inc.mk
 R2_CONES_INPUTS = $(R2_STAMPS)/diff $(TOP_STAMPS)/final scripts/eco_cones.py scripts/netlist_graph.py
 R2_ECO_INPUTS = $(R2_STAMPS)/cones $(TOP_STAMPS)/final $(TOP_MODE_SDC) $(BANK_LIB) $(BANK_FAST_LIB) \

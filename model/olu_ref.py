@@ -18,6 +18,13 @@ LOOKUP_CREDITS = 4
 WAKE_CREDITS = 4
 RETRY_SLOTS = 8
 
+# REVISIONS
+# Revision 1 is release 1.0. Revision 2 changes the FLUSH_TIMEOUT reset value
+# and lets CLEAR also clear ERROR.
+REVISIONS = (1, 2)
+FLUSH_TIMEOUT_RESET = {1: 64, 2: 32}
+RESET = "reset"      # flush_timeout left at the revision's reset value
+
 # FORMATS
 KEY_W = 24
 PAYLOAD_W = 40
@@ -149,7 +156,12 @@ class Pixel:
         self.owner = None
 
 
-def run(trace, seed=0, round_trip=64, flush_timeout=64, tables=True, max_cycles=1_000_000):
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+
+
+def run(trace, seed=0, round_trip=64, flush_timeout=RESET, tables=True, max_cycles=1_000_000, revision=1):
     """Launch the fragments of a trace and group them into warps.
 
     The model keeps the ordering rules, the table sizes, the bank input
@@ -160,8 +172,11 @@ def run(trace, seed=0, round_trip=64, flush_timeout=64, tables=True, max_cycles=
     indicative. Every launched fragment is released round_trip cycles after
     its warp launches, at most two releases per cycle, and a partial warp
     launches flush_timeout cycles after its last lane was written (None
-    waits for 32 lanes).
+    waits for 32 lanes, RESET takes the revision's reset value).
     """
+    check_revision(revision)
+    if flush_timeout == RESET:
+        flush_timeout = FLUSH_TIMEOUT_RESET[revision]
     lanes = [deque() for _ in range(NUM_LANES)]
     seen = set()
     for order, (cycle, lane, fragment) in enumerate(sorted(trace, key=lambda item: item[0])):
@@ -358,6 +373,65 @@ def flush_warps(write_cycles, timeout):
     return warps
 
 
+# COUNTERS AND ERROR CAPTURE
+# Core cycles as the interface specification counts them from edge c, the
+# first core edge that samples the bvalid of a CLEAR or ERROR-clear write:
+# the write acts in cycle c, a wrong-lane handshake at edge h is an error
+# of cycle h + 1, and a dropped release handshake at h one of cycle h + 8.
+WRONG_LANE_DELAY = 1
+DROP_DELAY = 8
+WRONG_LANE = 1
+DROPPED = 2
+
+
+@dataclass
+class Error:
+    kind: int        # WRONG_LANE or DROPPED
+    key: int
+    lane: int = 0
+    source: int = 0
+
+
+def error_registers(events, revision=1):
+    """Counters of both error kinds, ERROR and the captured error after a
+    list of (cycle, what, error) events, what being "error", "clear"
+    (CTRL.CLEAR) or "error_clear" (write 1 to STATUS bit 1). Errors of one
+    cycle are taken wrong lanes first, lower lane first, then in list order.
+    CLEAR drops the errors of its own cycle from the counters, and in
+    revision 2 from the capture too, which it re-arms for the next cycle.
+    The ERROR clear re-arms the capture in its own cycle."""
+    check_revision(revision)
+    cycles = defaultdict(lambda: {"errors": [], "clear": False, "error_clear": False})
+    for cycle, what, error in events:
+        if what == "error":
+            cycles[cycle]["errors"].append(error)
+        elif what in ("clear", "error_clear"):
+            cycles[cycle][what] = True
+        else:
+            raise ValueError(f"unknown event {what!r}")
+
+    counts = {WRONG_LANE: 0, DROPPED: 0}
+    flag = False
+    captured = None
+    for cycle in sorted(cycles):
+        step = cycles[cycle]
+        if step["clear"] and step["error_clear"]:
+            raise ValueError(f"CLEAR and the ERROR clear cannot act in one cycle ({cycle})")
+        errors = sorted(step["errors"], key=lambda error: (error.kind != WRONG_LANE, error.lane))
+        if step["clear"]:
+            counts = {WRONG_LANE: 0, DROPPED: 0}
+        else:
+            for error in errors:
+                counts[error.kind] += 1
+        if step["clear"] and revision >= 2:
+            flag = False
+        elif not flag or step["error_clear"]:
+            flag = bool(errors)
+            if errors:
+                captured = errors[0]
+    return counts, flag, captured
+
+
 # CHECKS
 def launch_order(launches):
     """Per pixel and intake lane, the fragments in launch order."""
@@ -476,7 +550,9 @@ def main(argv=None):
     run_command.add_argument("trace")
     run_command.add_argument("--seed", type=lambda text: int(text, 0), default=0)
     run_command.add_argument("--round-trip", type=int, default=64)
-    run_command.add_argument("--flush-timeout", type=int, default=64)
+    run_command.add_argument("--flush-timeout", type=int, default=None,
+                             help="the revision's reset value if left out")
+    run_command.add_argument("--revision", type=int, choices=REVISIONS, default=1)
 
     figures_command = commands.add_parser("figures", help="throughput bound and a sample run")
     figures_command.add_argument("--window", type=int, default=1024)
@@ -493,7 +569,8 @@ def main(argv=None):
     if args.command == "run":
         trace = read_trace(args.trace)
         result = run(trace, seed=args.seed, round_trip=args.round_trip,
-                     flush_timeout=args.flush_timeout)
+                     flush_timeout=RESET if args.flush_timeout is None else args.flush_timeout,
+                     revision=args.revision)
         for launch in result.launches:
             print(f"{launch.warp} {launch.cycle} {launch.lane} {launch.fragment:016x}")
         faults = check_launches(trace, result.launches)

@@ -187,6 +187,61 @@ def test_bank_timing_cases_match_model():
     assert gen_cases.wake_lines() == ["00", "20", "10"]
 
 
+# REVISIONS
+def test_flush_timeout_reset_by_revision():
+    trace = [(0, 1, olu_ref.make_fragment(olu_ref.make_key(1, 0), 1))]
+    launched = {revision: olu_ref.run(trace, revision=revision).warps[0][0] for revision in olu_ref.REVISIONS}
+    assert launched[1] - launched[2] == 64 - 32
+    assert olu_ref.run(trace, flush_timeout=64).warps == olu_ref.run(trace, revision=1).warps
+    assert olu_ref.run(trace, flush_timeout=7, revision=2).warps == olu_ref.run(trace, flush_timeout=7).warps
+    with pytest.raises(ValueError):
+        olu_ref.run(trace, revision=3)
+
+
+def clear_near_error(kind, distance, error_set, revision):
+    """A CLEAR acting at edge 0 and one error whose handshake is distance
+    edges from it, after an earlier capture that is kept or cleared."""
+    earlier = olu_ref.Error(olu_ref.WRONG_LANE, key=0x000001)
+    error = olu_ref.Error(kind, key=0x123456, lane=2 if kind == olu_ref.WRONG_LANE else 0, source=0xE000)
+    delay = olu_ref.WRONG_LANE_DELAY if kind == olu_ref.WRONG_LANE else olu_ref.DROP_DELAY
+    events = [(-40, "error", earlier), (0, "clear", None), (distance + delay, "error", error)]
+    if not error_set:
+        events.append((-20, "error_clear", None))
+    counts, flag, captured = olu_ref.error_registers(events, revision)
+    return counts[kind], flag, captured is error
+
+
+@pytest.mark.parametrize("kind,own", [(olu_ref.WRONG_LANE, -1), (olu_ref.DROPPED, -8)])
+@pytest.mark.parametrize("error_set", [True, False])
+def test_clear_starts_the_pass_after_its_own_cycle(kind, own, error_set):
+    for distance in range(own - 3, 3):
+        counted, flag, new = clear_near_error(kind, distance, error_set, revision=2)
+        in_pass = distance > own
+        assert counted == int(in_pass) and flag == in_pass
+        assert new == (in_pass or (not error_set and distance < own))
+
+        counted, flag, new = clear_near_error(kind, distance, error_set, revision=1)
+        assert counted == int(in_pass)
+        assert flag
+        assert new == (not error_set)
+
+
+@pytest.mark.parametrize("clear_first", [True, False])
+def test_clear_and_error_clear_back_to_back(clear_first):
+    earlier = olu_ref.Error(olu_ref.WRONG_LANE, key=0x000001)
+    between = olu_ref.Error(olu_ref.WRONG_LANE, key=0x000002, lane=2)
+    first, second = ("clear", "error_clear") if clear_first else ("error_clear", "clear")
+    events = [(-40, "error", earlier), (0, first, None), (2, "error", between), (8, second, None)]
+    counts, flag, captured = olu_ref.error_registers(events, revision=2)
+    assert not flag and captured is between
+    assert counts[olu_ref.WRONG_LANE] == int(clear_first)
+    counts, flag, captured = olu_ref.error_registers(events, revision=1)
+    assert flag == (not clear_first)
+    assert captured is (earlier if clear_first else between)
+    with pytest.raises(ValueError):
+        olu_ref.error_registers([(0, "clear", None), (0, "error_clear", None)])
+
+
 # THROUGHPUT
 def test_full_rate_from_empty_tables():
     bound = olu_ref.throughput_bound()
