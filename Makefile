@@ -84,4 +84,5 @@ signoff:
 	  --only power,ir --out $(BUILD)/signoff/goby_olu_r2.shift || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory r2-checks || status=1; \
+	$(MAKE) --no-print-directory r2-bench-cross || status=1; \
 	exit $$status

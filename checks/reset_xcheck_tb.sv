@@ -7,8 +7,11 @@ module reset_xcheck_tb;
   localparam int CORE_RESET_CYCLES = 160;
   localparam int AXI_RESET_EDGES = 4;
   localparam int WATCH_CYCLES = 64;
-  localparam logic [31:0] ID_VALUE = 32'h4F4C_0001;
   localparam logic [7:0] FLUSH_TIMEOUT_ADDRESS = 8'h08;
+
+  // Register values of the revision under check, release 1.0's by default
+  parameter logic [31:0] ID_VALUE = 32'h4F4C_0001;
+  parameter logic [31:0] FLUSH_TIMEOUT_RESET = 32'd64;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -246,7 +249,7 @@ module reset_xcheck_tb;
       if (s_axi_rvalid !== 1'b1) miss("rvalid did not rise before the core reset");
       core_reset(phase);
       repeat (8) axi_step();
-      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== 32'd64)
+      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== FLUSH_TIMEOUT_RESET)
         miss($sformatf("read held through a core reset: rvalid %b, data %h", s_axi_rvalid, s_axi_rdata));
       s_axi_rready = 1'b1;
       axi_step();

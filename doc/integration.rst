@@ -132,8 +132,10 @@ Hand-off
 
 ``make handoff`` collects, for the top and for the partition: GDS, DEF, LEF, Liberty at SS, TT and FF, the final
 netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``, ``capture``), the chain table and the
-stagger-group definitions, and the IR results of both workloads (worst drop per rail and a drop map). Its
-manifest lists each file with the run and commit that made it.
+stagger-group definitions, and the IR results of both workloads (worst drop per rail and a drop map). The top
+is handed off twice, as release 1.0 and as revision 2, the functional ECO on its routed layout, each in a folder
+of its own. The partition is the same in both. The manifest lists each file with its revision and the run and
+commit that made it.
 
 What is estimated
 =================

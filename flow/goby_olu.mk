@@ -170,7 +170,7 @@ top-final-run:
 top-spine: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/spine_route.tcl) RUN_LOG_NAME_STEM=3_spine \
 	  > $(TOP_BUILD)/spine.log 2>&1 || { tail -20 $(TOP_BUILD)/spine.log; exit 1; }
-	grep -E '^spine|GRT-9038|^Total ' $(TOP_BUILD)/spine.log
+	grep -E '^spine|] Overflow|^Total ' $(TOP_BUILD)/spine.log
 
 # PICTURES
 .PHONY: top-routed-image

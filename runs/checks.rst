@@ -60,3 +60,12 @@ the small bad inputs under ``tests/cases/checks/``, and for the four-state check
 (``make checks-reset-broken``). Without the gating of the AXI outputs it reports 475 misses, and with the port
 enable loaded on every edge it reports the enable changing one core cycle before an AXI rising edge (cycles 172
 and 204).
+
+Revision 2
+----------
+
+``make r2-checks`` runs the top's checks on revision 2 with the same recipes and limits, reading the revision's
+final netlist, SPEF and DEF and writing to ``build/checks/r2``. The partition is the release's, so its own chain
+table and shift simulation are not repeated. The four-state check reads the revision's patched RTL and SRAM models
+and expects the revision's reset values of ``ID`` and ``FLUSH_TIMEOUT``. The target has not yet run on revision 2's
+final layout, so this record holds no figures of it.

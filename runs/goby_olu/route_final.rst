@@ -28,8 +28,8 @@ hold buffers after global routing              4,442 (613 endpoints)
 repair buffers after global routing            8,384 on 7,844 nets
 =============================================  ================================================
 
-The tightest area after global routing is in the spine at x = 154 um, next to the north row (``GRT-9011``, 97% of
-what detailed routing can fill), and no part of the die is above 100%.
+The tightest area after global routing is in the spine at x = 154 um, next to the north row (97% of what detailed
+routing can fill, in the global router's report), and no part of the die is above 100%.
 
 Partition edges
 ---------------
@@ -50,10 +50,10 @@ Buffers
 -------
 
 Global routing's ``repair_design`` adds some 8,400 buffers, mostly on nets into the partitions and on the nets that
-M7 carries over them (``RSZ-9972``, 8,412 nets into or over blocks). The hold repair adds about 10,100 buffers over
-the two stages. Most of them sit on scan links and short register-to-register paths whose two clocks branch apart
-at the padding, so pessimism removal gives them little back. The synthesized netlist (26,157 cells) is what the
-limit of 32,000 cells counts; the final database holds 26,932 repair buffers on top of it.
+M7 carries over them (8,412 nets into or over blocks, by the repair's own count). The hold repair adds about 10,100
+buffers over the two stages. Most of them sit on scan links and short register-to-register paths whose two clocks
+branch apart at the padding, so pessimism removal gives them little back. The synthesized netlist (26,157 cells) is
+what the limit of 32,000 cells counts; the final database holds 26,932 repair buffers on top of it.
 
 Not done
 --------

@@ -13,7 +13,9 @@ columns 0 and 1::
     spine tracks M2 1042
     spine tracks M4 838
     spine tracks M6 629
-    [INFO GRT-9011] Tightest area (257.6, 109.4) (259.9, 111.7) um: 100% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The global router put its tightest area at (257.6, 109.4) to (259.9, 111.7) um, at 100% of what detailed routing
+can fill, and no part of the die above 100% (the tools' log excerpts, section Spine height at global route).
 
 The count is close to the plan's estimate of about 860 long signals, and the busiest cut moves between the channels
 from run to run. M4 is the fullest layer there, at 46% of its tracks, M6 at 37% and M2 at 38%. The final global

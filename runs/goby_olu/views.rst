@@ -50,10 +50,10 @@ port                corner  flat (ps)   view before    view after
 ``s_axi_arready``   FF      -7.25       +11.23         -9.64
 ==================  ======  ==========  =============  ============
 
-In ``laypnr`` 0.25.0 the model came out byte for byte the same with and without the port drivers, and with and
-without the port budgets. ``view.sdc`` leaves both out all the same. OpenROAD's own ``write_timing_model``, run on
-the DEF as a trial, read 5 to 48 ps more slack than the flat top in every port group and gave the forwarded clock
-no path, so it is not used.
+In the layout tool's version in use the model came out byte for byte the same with and without the port drivers, and
+with and without the port budgets. ``view.sdc`` leaves both out all the same. OpenROAD's own ``write_timing_model``,
+run on the DEF as a trial, read 5 to 48 ps more slack than the flat top in every port group and gave the forwarded
+clock no path, so it is not used.
 
 The check
 ---------
@@ -74,7 +74,7 @@ the latency. Input loads must agree within 0.05 fF. Common-path credit is left o
 comparison, because a Liberty view cannot carry it, and is printed on its own.
 
 On the ports we spot-checked, the largest gaps come from the layout tool's timer, which writes the views, and not
-from the model. On the database before this one (SHA-256 ``e403c77a``), ``laypnr``'s own flat timing read
+from the model. On the database before this one (SHA-256 ``e403c77a``), the layout tool's own flat timing read
 ``s_axi_wdata[15]`` at +158.28 ps of hold at SS, where the view gave +157.80 and ``sta`` flat +179.93.
 
 ``make top-views-check``, worst slack of each group without common-path credit and the range of view minus flat

@@ -23,16 +23,11 @@ Results
      - not equivalent
      - 1
 
-From the passing run::
-
-   [info] [eqcheck] No difference was found.
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-   replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
-
-From the run on the changed netlist, which was made outside the repository and removed afterwards::
-
-   [info] [eqcheck] diagnosis: suspect: u_pipe.g_tag[0].u_tag.u_macro.ren_in (pin) net net812
-   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+The passing run found no difference, and a proof checker accepted its certificate, with registers free
+(not paired one to one) and scan_en held at 0. On the changed netlist, which was made outside the
+repository and removed afterwards, the checker named the read enable of the first tag macro
+(``u_pipe.g_tag[0].u_tag.u_macro.ren_in``, net ``net812``) as the suspect. The checker's lines from
+both runs are in the tools' log excerpts, section Equivalence of the placed netlist.
 
 Not covered
 -----------

@@ -10,12 +10,10 @@ Global route
 The first routes overflow between the scan flops of the link table, and the router's extra
 iterations clear nearly all of it. In the routing run before the last RTL change the final
 congestion report had no overflow. On the last netlist one M2 edge stays a track over its adjusted
-capacity, with real tracks free, and the detailed router routes it without a violation::
-
-   [INFO GRT-9038] Overflow of the first routes: 1235 tracks on 636 gcell edges, 301 edges short of tracks.
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   M2              123685         15839           12.81%             1 /  0 /  1
+capacity, with real tracks free, and the detailed router routes it without a violation. The first
+routes overflowed by 1,235 tracks on 636 gcell edges (301 edges short of tracks), and the final
+report leaves 1 track on 1 M2 edge, where 15,839 of 123,685 resources (12.81%) are used. The
+router's lines are in the tools' log excerpts, section Routing of the bank.
 
 The edge is at (42.18, 18.81) to (42.75, 19.38) um, among SDFH flops and a scan_en leaf buffer. We
 tried three changes, and none cleared it, so the platform's settings stay:
@@ -44,12 +42,9 @@ Detailed route
 
 The first detailed route left 418 violations after 10 rounds, every one at x = 33.9 um on M4 and
 M5, along the pin edge of the east tag macro (metal spacing, end-of-line spacing and corner spacing
-between pin wires and the macro's own supply bars)::
-
-   [WARNING DRT-9910] 418 violations are left after 10 rounds; this layout does not close.
-   violation type: Metal Spacing
-     srcs: net:_03801_ net:VDD
-     bbox = (33.9080, 66.7680) - (33.9250, 66.7680) on Layer M4
+between pin wires and the macro's own supply bars). The first in the router's report is a metal
+spacing between net ``_03801_`` and VDD on M4, from (33.908, 66.768) to (33.925, 66.768) um. The
+router's lines are in the same section of the tools' log excerpts.
 
 The west tag macro, with the same orientation and pins, had none. Its left edge was 24.57 um from the
 west tag's, which is 511.875 M5 pitches, so the router met the east tag's pins at another phase of the

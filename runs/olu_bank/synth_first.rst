@@ -31,10 +31,10 @@ Results
    * - LVT cells
      - 0
 
-From the synthesis log::
-
-   Note: [FLOW-040] 10619 cells, 3734 of them registers, area 3152.9; the clock of 1111 ps is met
-   with 5 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Synthesis counted 10,619 cells, 3,734 of them registers, in 3,152.9 um2 with the macros, and
+estimated that the 1,111 ps clock is met with 5 ps to spare once wires, the clock tree and the
+buffers at the ports are added. Its note is in the tools' log excerpts, section First full
+synthesis of the bank.
 
 Decisions
 ---------
