@@ -5,8 +5,32 @@ Integration notes
 Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
 chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
 reset rules are in the interface specification, and the architecture in the specification. Figures below come
-from the release run that the README names. Those that rest on the SRAMs' typical-only views are estimates, as
+from the release runs that the README names: release 1.0's from release run 2, revision 2's from release run 3,
+which gave the same figures for release 1.0. Those that rest on the SRAMs' typical-only views are estimates, as
 the last section says.
+
+Revision 2
+==========
+
+Release 1.1 is revision 2 of the block, a functional ECO on the routed layout of release 1.0. The chip sees the
+same macro: the outline, every pin and its layer, the clock tree and the placement of every cell are unchanged,
+and the partitions are the same. Software sees three changes, given in the interface specification beside
+revision 1's rules:
+
+- ``FLUSH_TIMEOUT`` resets to 32 instead of 64 on ``s_axi_aresetn``, so a driver that sets ``FLUSH_EN`` without
+  writing ``FLUSH_TIMEOUT`` launches the last partial warp of a draw 32 cycles sooner.
+- ``CTRL.CLEAR`` also clears ``STATUS.ERROR`` and arms the first-error capture from the clear's next core cycle,
+  so one write starts a clean profiling pass. ``ERROR_INFO`` and ``ERROR_KEY`` keep their values until the next
+  capture.
+- ``ID`` reads ``32'h4F4C_0002``, so software can tell the revisions apart.
+
+Revision 2's timing views replace revision 1's, and pass the same check against the revision's flat timing (worst
+gap -22.2 ps, on AXI input hold at SS). The AXI ports change most, because the patched logic lies behind them:
+at SS the AXI inputs keep 353.9 ps of setup slack and 126.0 ps of hold slack through the views (377.3 and
+175.6 ps in revision 1). Every other port moves by 2 to 6 ps. The router rerouted some clock wires around the
+patch, and the insertion delay of ``clk`` is 510.7 ps at SS and 327.5 ps at FF (508.3 and
+325.4 ps in revision 1), still
+carried by the views for the chip's tree balancing.
 
 Outline and pins
 ================
@@ -122,6 +146,8 @@ workload            power     static IR drop  limit at workload power
 functional peak     208.4 mW  1.25%           2.0% top, 0.4% partition
 shift               37.3 mW   0.21%           2.0% top, 0.4% partition
 ==================  ========  ==============  ===========================
+
+Revision 2 gives the same power and drop to the digits above (208.4 mW and 1.25%, 37.3 mW and 0.21%).
 
 The limit is 3% per rail at 1.25 times each workload's power, 2.4% at the workload's own power, split as 2.0%
 for the top and 0.4% for the partition. In the shift workload each partition counts at the power of its own

@@ -205,3 +205,32 @@ Top mutant 14 and partition mutant 22 stand, for the reasons given under
 round 2: a link-table row clocked on the falling edge reads alike at every
 rising edge in a zero-delay simulation, and the reset of ``t2_append``
 matters only in a reset of one cycle, far below the specified 160.
+
+Revision 2
+==========
+
+The mutant check of revision 2 (``signoff/goby_olu_r2.toml``) draws from the
+patched RTL with the patched testbench. It caught 29 of 30 over all modules
+and 20 of 20 in control logic. The survivor is mutant 14, the same link row
+of the partition's chain as in revision 1, with the same reason.
+
+No drawn mutant touched the lines that revision 2 changes in ``olu_csr``, so
+five were put in by hand and run through all twelve tests:
+
+======================================================  =======================================
+mutant                                                  result
+======================================================  =======================================
+AXI-side ``FLUSH_TIMEOUT`` reset of 64                  caught in ``flush``, ``reset_axi``,
+                                                        ``reset_both``, ``reset_core``,
+                                                        ``seed``, ``shift``
+``ERROR`` set by an error in the clear's own cycle      caught, error at c - 1
+``CLEAR`` also zeroes ``ERROR_KEY``                     caught
+``CLEAR`` acts in both core cycles of its command       caught, error at c
+core-side copy of ``FLUSH_TIMEOUT`` reset to 64 and 63  survives
+======================================================  =======================================
+
+The last one stays. The core-side copy loads the AXI-side register from the
+second core edge after ``rst_n`` rises, before any fragment can reach the
+assembly buffer (``frag_ready`` is 0 until the fourth edge), and an AXI reset
+alone reaches it through the same copy. Its reset value never reaches the
+flush timer, so no test at the ports can see it.

@@ -14,3 +14,7 @@ olu_bank,release run 1 (5874e9a; SIGNOFF PASS),olu_bank/signoff/summary.txt,sign
 goby_olu,release run 1 (5874e9a; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+85.6,0,+10.8 (FF),0,0,7340.1
 olu_bank,release run 2 (dc23bb5; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
 goby_olu,release run 2 (dc23bb5; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+85.6,0,+10.8 (FF),0,0,7340.1
+goby_olu_r2,revision 2 ECO first runs (patch straight to leaves; setup -17.5 ps and a moved reset register),goby_olu/eco_revision2.rst,eco,-17.5,,+1.7 (FF),0,0,
+olu_bank,release run 3 (c2fc24c; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
+goby_olu,release run 3 (c2fc24c; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+85.6,0,+10.8 (FF),0,0,7340.1
+goby_olu_r2,release run 3 (c2fc24c; SIGNOFF PASS),goby_olu_r2/signoff/summary.txt,signoff,+85.2,0,+10.5 (FF),0,0,7336.0

@@ -163,3 +163,76 @@ The ECO routed 881 nets whose pins changed, and the router moved the wires of
 as many neighbours again. The frozen check found no change of ports, pins,
 pin order, outline or clock tree, and only the 444 removed cells in the
 placement.
+
+Testbench cross-runs
+--------------------
+
+``make r2-bench-cross`` runs the revision's testbench on release 1.0, on its
+RTL and on its synthesis netlist (the kit's cells built from their Liberty,
+the partition in RTL, flops from random values), and the release's testbench
+on the revision's RTL. Each test runs to its end with the error limit raised,
+since a failed check otherwise stops a run in the sign-off's simulator, and
+the failed checks of each set must equal the list in ``eco/revision2/cross``.
+
+.. code-block:: text
+
+   r2_cross revision 2 testbench on release 1.0 RTL: 59 failed checks in 12 tests, 59 expected
+   r2_cross revision 2 testbench on release 1.0 synthesis netlist: 59 failed checks in 12 tests, 59 expected
+   r2_cross release 1.0 testbench on revision 2 RTL: 21 failed checks in 12 tests, 21 expected
+
+- The revision's testbench on release 1.0 fails 16 ``ID`` checks (the first
+  read of every test among them), 8 checks of the ``FLUSH_TIMEOUT`` reset
+  (for example ``flush: after both resets a partial warp launched after 74
+  cycles, expected 42 (FLUSH_TIMEOUT reset 32)``) and 35 checks of the
+  ``CLEAR`` pass (for example ``errors: CLEAR with ERROR set, wrong-lane
+  handshake at edge c-1: STATUS.ERROR 1, expected 0``). No counter check
+  failed, so the counters' boundary is the same in both revisions.
+- The release's testbench on revision 2 fails 16 ``ID`` checks and 5 register
+  reads of the ``FLUSH_TIMEOUT`` reset, and nothing else. It never reads
+  ``ERROR`` after a ``CLEAR`` and never times a launch with the reset
+  timeout, so it cannot see the other changes. Because every test reads
+  ``ID`` first, each of its sign-off runs on revision 2 stops there.
+- The target fails when the expected list is wrong: with two lines taken out
+  and one added it stopped with exit 2 and named the unexpected and the
+  missing checks.
+
+Mutants of the revision are in the mutant record. The core-side copy of
+``FLUSH_TIMEOUT`` keeps a reset value that no port can show, so a mutant of it
+survives.
+
+Sign-off
+--------
+
+Release run 3 (``c2fc24c``, ``make signoff`` from a clean checkout) rebuilt
+release 1.0 and the ECO and ran ``signoff/goby_olu_r2.toml``:
+``SIGNOFF PASS goby_olu_r2: 30 passed``, with ``frozen``, ``equiv`` (against
+the patched RTL's synthesis) and ``rtl`` (against the patched RTL) among them.
+The lines are in ``runs/goby_olu_r2/signoff/summary.txt``.
+
+.. code-block:: text
+
+   pass placement: 0 changes
+   pass listed: 0 frozen.except names that match no change
+   slack setup/func/SS 0.085168 ns (at least 0), rel_valid[0] to u_router.g_port[0].u_port_gate.u_icg/ENA
+   slack hold/shift/FF 0.010524 ns (at least 0), s_axi_aresetn to u_csr.ctrl_flush_timeout[5]$_SDFFE_PP0P_/D
+
+=======================  ====================  ====================
+sign-off figure          release 1.0           revision 2
+=======================  ====================  ====================
+setup, func, SS          +85.6 ps              +85.2 ps
+hold, worst, FF          +10.8 ps (func)       +10.5 ps (shift)
+power, peak workload     208.4 mW              208.4 mW
+IR drop, peak            1.25%                 1.25%
+IR drop, shift           0.21% (37.3 mW)       0.21% (37.3 mW)
+cell area                7,340.1 um2           7,336.0 um2
+=======================  ====================  ====================
+
+The worst hold of revision 2 is the end that the ECO's repair padded, the
+reset value of ``ctrl_flush_timeout[5]`` from ``s_axi_aresetn`` in the scan
+modes. It meets the margin that the flow keeps (10 ps), as every end of
+release 1.0 does.
+
+Not checked: the ECO holds no other net's wiring, so the router's rerouting
+of 1,746 nets is judged only by timing, DRC and the frozen figures. Clock
+wires near the patch were among them, and the insertion delay and core skew
+of revision 2 are in the project's checks.
