@@ -6,25 +6,29 @@ cell is a figure that the run did not measure. Overflow counts global-route edge
 that still had free tracks; the detailed router closed them. DRC is the router's violation count after detailed
 route, and area the standard-cell area. ``runs.csv`` holds the same table.
 
-==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
-level       run                                               stage      WNS (ps)          TNS (ps)     hold (ps)        overflow  DRC    area um2
-==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
-olu_bank    first synthesis and placement                     place      +4.8              0                                              1,914.6
-olu_bank    first sign-off, rst_n unregistered                sign-off   -15.0                                           0         0
-olu_bank    second sign-off, 65/35 scan_en split              sign-off   -35.6 (shift)     -4,230       +13.0 (FF)       1 edge    0
-olu_bank    third sign-off: SIGNOFF PASS                      sign-off   +49.0             0            +12.9 (FF)       5 edges   0      2,454.8
-goby_olu    first placement                                   place      +25.8             0                                              4,116
-goby_olu    routed, padded clock trunk                        route      +100 (func)       0            -339 (shift)     9 edges   0
-goby_olu    first sign-off                                    sign-off   +100 (func)       0            -47.8 (shift)    9 edges   0
-goby_olu    shift-hold ECO on the routed database             ECO        +76.3 (shift)     0            +2.9             9 edges   0
-goby_olu    second sign-off: SIGNOFF PASS                     sign-off   +76.3 (shift)     0            +2.9             9 edges   0      7,303.9
-goby_olu    divider clock mux, RTL mux alone (run r1)         ECO        +44.5 (shift)     0            +8.9 (shift)     0         0
-goby_olu    SLVT clock muxes, all-mode hold repair (r4)       sign-off   +59.2             0            +10.6            0         0      7,265.6
-olu_bank    release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu    release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
-olu_bank    release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu    release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
-==========  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+level         run                                               stage      WNS (ps)          TNS (ps)     hold (ps)        overflow  DRC    area um2
+============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+olu_bank      first synthesis and placement                     place      +4.8              0                                              1,914.6
+olu_bank      first sign-off, rst_n unregistered                sign-off   -15.0                                           0         0
+olu_bank      second sign-off, 65/35 scan_en split              sign-off   -35.6 (shift)     -4,230       +13.0 (FF)       1 edge    0
+olu_bank      third sign-off: SIGNOFF PASS                      sign-off   +49.0             0            +12.9 (FF)       5 edges   0      2,454.8
+goby_olu      first placement                                   place      +25.8             0                                              4,116
+goby_olu      routed, padded clock trunk                        route      +100 (func)       0            -339 (shift)     9 edges   0
+goby_olu      first sign-off                                    sign-off   +100 (func)       0            -47.8 (shift)    9 edges   0
+goby_olu      shift-hold ECO on the routed database             ECO        +76.3 (shift)     0            +2.9             9 edges   0
+goby_olu      second sign-off: SIGNOFF PASS                     sign-off   +76.3 (shift)     0            +2.9             9 edges   0      7,303.9
+goby_olu      divider clock mux, RTL mux alone (run r1)         ECO        +44.5 (shift)     0            +8.9 (shift)     0         0
+goby_olu      SLVT clock muxes, all-mode hold repair (r4)       sign-off   +59.2             0            +10.6            0         0      7,265.6
+olu_bank      release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu      release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
+olu_bank      release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu      release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
+goby_olu_r2   revision 2 ECO, patch straight to the leaves      ECO        -17.5             0            +1.7 (FF)        0         0
+olu_bank      release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu      release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
+goby_olu_r2   release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.2             0            +10.5 (FF)       0         0      7,336.0
+============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
 -------
@@ -36,6 +40,8 @@ Records
   ``spine_route.rst``, ``scan_top.rst``, ``clock_trunk.rst``, ``route_final.rst``, ``timing_signoff.rst``,
   ``eco_shift_hold.rst``, ``group0_skew.rst``, ``shift_hold_flow.rst``, ``shift_ir.rst``, ``views.rst`` and the report excerpts
   ``goby_olu/signoff/summary.txt`` and ``shift_ir.txt``.
+- Revision 2 of the top: ``goby_olu/eco_revision2.rst`` and the report excerpts
+  ``goby_olu_r2/signoff/summary.txt`` and ``shift_ir.txt``.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of
