@@ -152,8 +152,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the Python tests, the testbench, mutants and coverage of the partition and of both revisions of the top
 through the sign-off command (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through global placement with its
 floorplan, scan and constraint checks, the equivalence of the placed partition with its RTL, and
-`signoff run --early` at both levels. It passed in a fresh clone of `c2fc24c` in 16 minutes on 15 cores, with a
-release run sharing the machine.
+`signoff run --early` at both levels. It passed in a fresh clone of `1fc6b18` in 13 minutes on 15 cores, and of
+`c2fc24c` in 16 minutes while a release run shared the machine.
 
 Other targets:
 - `make signoff` rebuilds both levels to GDS, the top's shift-hold ECO and revision 2's functional ECO included,
