@@ -14,15 +14,7 @@ Revision 2
 
 Release 1.1 is revision 2 of the block, a functional ECO on the routed layout of release 1.0. The chip sees the
 same macro: the outline, every pin and its layer, the clock tree and the placement of every cell are unchanged,
-and the partitions are the same. Software sees three changes, given in the interface specification beside
-revision 1's rules:
-
-- ``FLUSH_TIMEOUT`` resets to 32 instead of 64 on ``s_axi_aresetn``, so a driver that sets ``FLUSH_EN`` without
-  writing ``FLUSH_TIMEOUT`` launches the last partial warp of a draw 32 cycles sooner.
-- ``CTRL.CLEAR`` also clears ``STATUS.ERROR`` and arms the first-error capture from the clear's next core cycle,
-  so one write starts a clean profiling pass. ``ERROR_INFO`` and ``ERROR_KEY`` keep their values until the next
-  capture.
-- ``ID`` reads ``32'h4F4C_0002``, so software can tell the revisions apart.
+and the partitions are the same. Software sees the registers described under Control registers.
 
 Revision 2's timing views replace revision 1's, and pass the same check against the revision's flat timing (worst
 gap -22.2 ps, on AXI input hold at SS). The AXI ports change most, because the patched logic lies behind them:
@@ -83,6 +75,19 @@ each end of the 10 ns cycle, which the block meets at SS, TT and FF, so the chip
 ``shift`` and ``capture`` constraints. Those budgets count from the scan clock inside the block, so the chip
 adds the block's scan-clock insertion delay, which ``make top-views-check`` prints for every scan clock and
 corner.
+
+Control registers
+=================
+
+Software drives the block through the AXI4-Lite registers of the interface specification. Three of their rules
+matter most to a driver:
+
+- ``FLUSH_TIMEOUT`` resets to 32 on ``s_axi_aresetn``. With ``FLUSH_EN`` set and the timeout left at its reset
+  value, the last partial warp of a draw launches 32 core cycles after its last lane.
+- ``CTRL.CLEAR`` clears every counter and ``STATUS.ERROR``, and arms the first-error capture from the clear's next
+  core cycle, so one write starts a clean profiling pass. ``ERROR_INFO`` and ``ERROR_KEY`` keep their values until
+  the next capture.
+- ``ID`` reads ``32'h4F4C_0002``.
 
 Resets and power-up
 ===================

@@ -456,9 +456,7 @@ Register map
 ============
 
 All registers are 32 bits at byte addresses. Bits not listed read 0 and
-ignore writes. Revision 2 of the top differs from revision 1 (release 1.0)
-in three places: the reset value of ``FLUSH_TIMEOUT``, the effect of
-``CLEAR`` on the error capture, and ``ID``. Every other rule holds for both.
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +471,7 @@ in three places: the reset value of ``FLUSH_TIMEOUT``, the effect of
      - ``CTRL``
      - RW, AXI side
      - [0] ``INTAKE_EN``, [1] ``FLUSH_EN``, [8] ``CLEAR`` (write 1 clears
-       every counter, and in revision 2 also ``ERROR``, reads 0)
+       every counter and ``STATUS.ERROR``, reads 0)
      - 0 (``s_axi_aresetn``)
    * - 0x04
      - ``SEED``
@@ -487,7 +485,7 @@ in three places: the reset value of ``FLUSH_TIMEOUT``, the effect of
      - RW, AXI side
      - [15:0] core cycles a partial warp waits after its last lane before
        it launches, when ``FLUSH_EN`` is 1. 0 launches it at once.
-     - 64, 32 in revision 2 (``s_axi_aresetn``)
+     - 32 (``s_axi_aresetn``)
    * - 0x0C
      - ``STATUS``
      - RO, W1C on [1]
@@ -551,7 +549,7 @@ in three places: the reset value of ``FLUSH_TIMEOUT``, the effect of
      - ``ID``
      - RO
      - fixed value
-     - ``32'h4F4C_0001``, ``32'h4F4C_0002`` in revision 2
+     - ``32'h4F4C_0002``
 
 - Unmapped addresses (0x18, 0x1C and 0x44 to 0xFC) answer DECERR. A read
   returns 0 and a write changes nothing.
@@ -574,8 +572,9 @@ in three places: the reset value of ``FLUSH_TIMEOUT``, the effect of
   at 0 after a core reset.
 - Capture holds the first error while ``ERROR`` is 0 and sets ``ERROR``.
   Later errors are counted but not captured until software clears
-  ``ERROR``. ``ERROR_INFO`` and ``ERROR_KEY`` keep their values after the
-  clear until the next capture.
+  ``ERROR``, with a write of 1 to ``STATUS`` bit 1 or with ``CLEAR``.
+  ``ERROR_INFO`` and ``ERROR_KEY`` keep their values after the clear until
+  the next capture.
 
 Clearing the counters
 ---------------------
@@ -611,16 +610,13 @@ release to the same bank is one cycle later still. A release taken from
 c - 7 to c - 1 and dropped is therefore counted in ``CNT_DROPPED`` but not
 in ``CNT_RELEASES``.
 
-In revision 1 ``CLEAR`` leaves ``ERROR`` and the capture alone. An error
-in the clear's own cycle is not counted but is captured if ``ERROR`` is 0.
-
-In revision 2 ``CLEAR`` also sets ``ERROR`` to 0 and arms the capture from
-the clear's next cycle, so one write starts a clean profiling pass. The
-error of the last handshake in the table that is left out (a wrong lane at
-c - 1, a dropped release at c - 8) is neither counted nor captured, and
-the error of the first one counted is both. An earlier error may have been
-captured before the clear acted. ``ERROR`` then reads 0 and ``ERROR_INFO``
-and ``ERROR_KEY`` keep that error until the next capture, as after the
+``CLEAR`` also sets ``ERROR`` to 0 and arms the capture from the clear's
+next cycle, so one write starts a clean profiling pass. The error of the
+last handshake in the table that is left out (a wrong lane at c - 1, a
+dropped release at c - 8) is neither counted nor captured, and the error
+of the first one counted is both. An earlier error may have been captured
+before the clear acted. ``ERROR`` then reads 0, and ``ERROR_INFO`` and
+``ERROR_KEY`` keep that error until the next capture, as after the
 write-1-to-clear of ``ERROR``.
 
 Resets at the ports
@@ -659,9 +655,9 @@ Resets at the ports
        that edge is discarded. A transfer in flight is abandoned without a
        response, and a write counts as performed only if ``bvalid`` had
        risen. ``CTRL`` returns to 0, so intake stops, and
-       ``FLUSH_TIMEOUT`` to 64 (32 in revision 2). The seed, counters,
-       ``STATUS`` and error capture are unchanged. The fragment, release
-       and launch ports keep working. The slave accepts again from the second AXI edge after the
+       ``FLUSH_TIMEOUT`` to 32. The seed, counters, ``STATUS`` and error
+       capture are unchanged. The fragment, release and launch ports keep
+       working. The slave accepts again from the second AXI edge after the
        first edge that samples ``s_axi_aresetn`` high.
    * - both
      - ``rst_n`` 160 edges, ``s_axi_aresetn`` released at least 4 AXI
@@ -744,20 +740,18 @@ Requests that meet
    * - ``CLEAR`` and a counted event in one core cycle
      - the counter reads 0 afterwards, the event is not counted.
    * - ``CLEAR`` and a new error in one core cycle
-     - not counted. Revision 1 captures it if ``ERROR`` is 0, revision 2
-       does not capture it and ``ERROR`` reads 0 afterwards.
+     - the error is neither counted nor captured, and ``ERROR`` reads 0
+       afterwards.
    * - ``ERROR`` clear and a new error in one core cycle
      - the new error is captured and ``ERROR`` stays 1.
    * - ``CLEAR`` and the ``ERROR`` clear
      - they cannot meet in one core cycle, because the slave takes one
        write at a time and they sit at different addresses (``CTRL`` and
        ``STATUS``). Back to back, each acts at the edge of its own write by
-       its own rule. In revision 2 an error between the two is captured
-       in both orders and ``ERROR`` reads 0 after both. It stays counted
-       when the ``ERROR`` clear comes second and is cleared from the count
-       when ``CLEAR`` comes second. In revision 1 ``CLEAR`` leaves
-       ``ERROR``, so the error between them is captured only if ``ERROR``
-       was 0.
+       its own rule. An error between the two is captured in both orders,
+       and ``ERROR`` reads 0 after both. The error stays counted when the
+       ``ERROR`` clear comes second and is cleared from the count when
+       ``CLEAR`` comes second.
    * - two errors less than 16 core cycles apart
      - either may be captured. Errors in one cycle are taken in the order
        wrong lane before dropped release, then lower lane first.

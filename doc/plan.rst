@@ -37,14 +37,6 @@ bank). The cell counts in the table are the first estimates. Synthesis in
 the passing sign-off runs of the run table gave 10,541 cells per partition
 and 26,128 of the top's own, 110,456 in all.
 
-Revision 2 of the top follows release 1.0 (revision 1) and changes only
-``olu_csr``. ``FLUSH_TIMEOUT`` resets to 32 instead of 64, so a driver that
-sets ``FLUSH_EN`` and leaves the timeout launches the last partial warp of
-a draw 32 cycles sooner. ``CTRL.CLEAR`` also clears ``STATUS.ERROR`` and
-re-arms the first-error capture, so one write starts a clean profiling
-pass, and ``ID`` reads ``32'h4F4C_0002``. The partition and every other
-unit are those of the release.
-
 Data flow
 =========
 
@@ -291,13 +283,13 @@ A release for a pixel that is not busy is dropped. The bank pulses
 and source. A fragment on the wrong lane is counted and captured by the
 intake. Capture holds the first error until software clears it.
 
-In revision 1 only the write-1-to-clear of ``STATUS.ERROR`` clears it, and
-it re-arms capture in its own cycle, so an error in that cycle is
-captured. In revision 2 ``CLEAR`` clears it as well and starts the pass
-where the counters start theirs. The counters drop the events of the
-clear's own cycle, so an error in that cycle is neither counted nor
-captured, and capture is armed from the next cycle. The fields keep their
-values until the next capture in both cases. The interface specification
+Software clears ``STATUS.ERROR`` in two ways. The write-1-to-clear of
+``ERROR`` re-arms capture in its own cycle, so an error in that cycle is
+captured. ``CTRL.CLEAR`` clears the counters and ``ERROR`` together, so one
+write starts a clean profiling pass. The counters and the capture drop the
+events of the clear's own cycle, so an error in that cycle is neither
+counted nor captured, and capture is armed from the next cycle. The fields
+keep their values until the next capture. The interface specification
 gives the handshakes that fall on each side, under Clearing the counters.
 
 SRAM models
@@ -769,15 +761,15 @@ run                  what it does
 ``launch_stall``     ``launch_ready`` low for long stretches, ready lists
                      and held buffers fill, intake backs up
 ``flush``            partial warps with ``FLUSH_EN`` 0 and 1 and several
-                     timeouts. From revision 2 also a partial warp with
-                     ``FLUSH_TIMEOUT`` at its reset value, after both
-                     resets and after ``s_axi_aresetn`` alone
+                     timeouts, and with ``FLUSH_TIMEOUT`` at its reset
+                     value after both resets and after ``s_axi_aresetn``
+                     alone
 ``errors``           wrong lanes and releases of pixels that are not busy,
-                     capture and W1C clear, unmapped addresses. From
-                     revision 2 also ``CLEAR`` against a wrong lane and a
-                     dropped release at each edge around it, from
-                     ``ERROR`` set and clear, and back to back with the W1C
-                     clear in both orders
+                     capture and W1C clear, unmapped addresses, ``CLEAR``
+                     against a wrong lane and a dropped release at each
+                     edge around it from ``ERROR`` set and clear, and
+                     ``CLEAR`` back to back with the W1C clear in both
+                     orders
 ``seed``             seed writes while busy, while fragments are travelling
                      and when quiescent, then traffic with the new seed
 ``reset_core``       ``rst_n`` alone at minimum length from a random start

@@ -18,12 +18,8 @@ LOOKUP_CREDITS = 4
 WAKE_CREDITS = 4
 RETRY_SLOTS = 8
 
-# REVISIONS
-# Revision 1 is release 1.0. Revision 2 changes the FLUSH_TIMEOUT reset value
-# and lets CLEAR also clear ERROR.
-REVISIONS = (1, 2)
-FLUSH_TIMEOUT_RESET = {1: 64, 2: 32}
-RESET = "reset"      # flush_timeout left at the revision's reset value
+# REGISTERS
+FLUSH_TIMEOUT_RESET = 32
 
 # FORMATS
 KEY_W = 24
@@ -156,12 +152,7 @@ class Pixel:
         self.owner = None
 
 
-def check_revision(revision):
-    if revision not in REVISIONS:
-        raise ValueError(f"revision {revision} is not one of {REVISIONS}")
-
-
-def run(trace, seed=0, round_trip=64, flush_timeout=RESET, tables=True, max_cycles=1_000_000, revision=1):
+def run(trace, seed=0, round_trip=64, flush_timeout=FLUSH_TIMEOUT_RESET, tables=True, max_cycles=1_000_000):
     """Launch the fragments of a trace and group them into warps.
 
     The model keeps the ordering rules, the table sizes, the bank input
@@ -172,11 +163,8 @@ def run(trace, seed=0, round_trip=64, flush_timeout=RESET, tables=True, max_cycl
     indicative. Every launched fragment is released round_trip cycles after
     its warp launches, at most two releases per cycle, and a partial warp
     launches flush_timeout cycles after its last lane was written (None
-    waits for 32 lanes, RESET takes the revision's reset value).
+    waits for 32 lanes).
     """
-    check_revision(revision)
-    if flush_timeout == RESET:
-        flush_timeout = FLUSH_TIMEOUT_RESET[revision]
     lanes = [deque() for _ in range(NUM_LANES)]
     seen = set()
     for order, (cycle, lane, fragment) in enumerate(sorted(trace, key=lambda item: item[0])):
@@ -392,15 +380,14 @@ class Error:
     source: int = 0
 
 
-def error_registers(events, revision=1):
+def error_registers(events):
     """Counters of both error kinds, ERROR and the captured error after a
     list of (cycle, what, error) events, what being "error", "clear"
     (CTRL.CLEAR) or "error_clear" (write 1 to STATUS bit 1). Errors of one
     cycle are taken wrong lanes first, lower lane first, then in list order.
-    CLEAR drops the errors of its own cycle from the counters, and in
-    revision 2 from the capture too, which it re-arms for the next cycle.
-    The ERROR clear re-arms the capture in its own cycle."""
-    check_revision(revision)
+    CLEAR drops the errors of its own cycle from the counters and from the
+    capture, and arms the capture for the next cycle. The ERROR clear
+    re-arms the capture in its own cycle."""
     cycles = defaultdict(lambda: {"errors": [], "clear": False, "error_clear": False})
     for cycle, what, error in events:
         if what == "error":
@@ -420,12 +407,11 @@ def error_registers(events, revision=1):
         errors = sorted(step["errors"], key=lambda error: (error.kind != WRONG_LANE, error.lane))
         if step["clear"]:
             counts = {WRONG_LANE: 0, DROPPED: 0}
-        else:
-            for error in errors:
-                counts[error.kind] += 1
-        if step["clear"] and revision >= 2:
             flag = False
-        elif not flag or step["error_clear"]:
+            continue
+        for error in errors:
+            counts[error.kind] += 1
+        if not flag or step["error_clear"]:
             flag = bool(errors)
             if errors:
                 captured = errors[0]
@@ -550,9 +536,7 @@ def main(argv=None):
     run_command.add_argument("trace")
     run_command.add_argument("--seed", type=lambda text: int(text, 0), default=0)
     run_command.add_argument("--round-trip", type=int, default=64)
-    run_command.add_argument("--flush-timeout", type=int, default=None,
-                             help="the revision's reset value if left out")
-    run_command.add_argument("--revision", type=int, choices=REVISIONS, default=1)
+    run_command.add_argument("--flush-timeout", type=int, default=FLUSH_TIMEOUT_RESET)
 
     figures_command = commands.add_parser("figures", help="throughput bound and a sample run")
     figures_command.add_argument("--window", type=int, default=1024)
@@ -569,8 +553,7 @@ def main(argv=None):
     if args.command == "run":
         trace = read_trace(args.trace)
         result = run(trace, seed=args.seed, round_trip=args.round_trip,
-                     flush_timeout=RESET if args.flush_timeout is None else args.flush_timeout,
-                     revision=args.revision)
+                     flush_timeout=args.flush_timeout)
         for launch in result.launches:
             print(f"{launch.warp} {launch.cycle} {launch.lane} {launch.fragment:016x}")
         faults = check_launches(trace, result.launches)

@@ -17,7 +17,8 @@ package olu_tb_pkg;
   localparam logic [7:0] REG_CNT_LANE_ERRORS = 8'h3C;
   localparam logic [7:0] REG_ID              = 8'h40;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F4C_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4F4C_0002;
+  localparam int FLUSH_TIMEOUT_RESET = 32;
 
   localparam logic [31:0] CTRL_INTAKE = 32'h1;
   localparam logic [31:0] CTRL_FLUSH  = 32'h2;

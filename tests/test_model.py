@@ -1,6 +1,7 @@
 import collections
 import os
 import random
+import re
 import sys
 
 import pytest
@@ -187,18 +188,25 @@ def test_bank_timing_cases_match_model():
     assert gen_cases.wake_lines() == ["00", "20", "10"]
 
 
-# REVISIONS
-def test_flush_timeout_reset_by_revision():
+# FLUSH TIMEOUT AND ERROR CAPTURE
+def test_partial_warp_waits_for_the_reset_timeout():
     trace = [(0, 1, olu_ref.make_fragment(olu_ref.make_key(1, 0), 1))]
-    launched = {revision: olu_ref.run(trace, revision=revision).warps[0][0] for revision in olu_ref.REVISIONS}
-    assert launched[1] - launched[2] == 64 - 32
-    assert olu_ref.run(trace, flush_timeout=64).warps == olu_ref.run(trace, revision=1).warps
-    assert olu_ref.run(trace, flush_timeout=7, revision=2).warps == olu_ref.run(trace, flush_timeout=7).warps
-    with pytest.raises(ValueError):
-        olu_ref.run(trace, revision=3)
+    at_once = olu_ref.run(trace, flush_timeout=0).warps[0][0]
+    assert olu_ref.FLUSH_TIMEOUT_RESET == 32
+    assert olu_ref.run(trace).warps[0][0] - at_once == 32
+    assert olu_ref.run(trace, flush_timeout=7).warps[0][0] - at_once == 7
 
 
-def clear_near_error(kind, distance, error_set, revision):
+def test_flush_timeout_reset_matches_rtl_and_bench():
+    with open(os.path.join(ROOT, "rtl", "olu_csr.sv")) as handle:
+        rtl = re.search(r"FLUSH_TIMEOUT_RESET\s*=\s*16'd(\d+);", handle.read())
+    with open(os.path.join(ROOT, "tb", "olu_tb_pkg.sv")) as handle:
+        bench = re.search(r"int FLUSH_TIMEOUT_RESET\s*=\s*(\d+);", handle.read())
+    assert rtl and bench
+    assert int(rtl.group(1)) == int(bench.group(1)) == olu_ref.FLUSH_TIMEOUT_RESET
+
+
+def clear_near_error(kind, distance, error_set):
     """A CLEAR acting at edge 0 and one error whose handshake is distance
     edges from it, after an earlier capture that is kept or cleared."""
     earlier = olu_ref.Error(olu_ref.WRONG_LANE, key=0x000001)
@@ -207,7 +215,7 @@ def clear_near_error(kind, distance, error_set, revision):
     events = [(-40, "error", earlier), (0, "clear", None), (distance + delay, "error", error)]
     if not error_set:
         events.append((-20, "error_clear", None))
-    counts, flag, captured = olu_ref.error_registers(events, revision)
+    counts, flag, captured = olu_ref.error_registers(events)
     return counts[kind], flag, captured is error
 
 
@@ -215,15 +223,11 @@ def clear_near_error(kind, distance, error_set, revision):
 @pytest.mark.parametrize("error_set", [True, False])
 def test_clear_starts_the_pass_after_its_own_cycle(kind, own, error_set):
     for distance in range(own - 3, 3):
-        counted, flag, new = clear_near_error(kind, distance, error_set, revision=2)
+        counted, flag, new = clear_near_error(kind, distance, error_set)
         in_pass = distance > own
-        assert counted == int(in_pass) and flag == in_pass
-        assert new == (in_pass or (not error_set and distance < own))
-
-        counted, flag, new = clear_near_error(kind, distance, error_set, revision=1)
         assert counted == int(in_pass)
-        assert flag
-        assert new == (not error_set)
+        assert flag == in_pass
+        assert new == (in_pass or (not error_set and distance < own))
 
 
 @pytest.mark.parametrize("clear_first", [True, False])
@@ -232,12 +236,10 @@ def test_clear_and_error_clear_back_to_back(clear_first):
     between = olu_ref.Error(olu_ref.WRONG_LANE, key=0x000002, lane=2)
     first, second = ("clear", "error_clear") if clear_first else ("error_clear", "clear")
     events = [(-40, "error", earlier), (0, first, None), (2, "error", between), (8, second, None)]
-    counts, flag, captured = olu_ref.error_registers(events, revision=2)
-    assert not flag and captured is between
+    counts, flag, captured = olu_ref.error_registers(events)
+    assert not flag
+    assert captured is between
     assert counts[olu_ref.WRONG_LANE] == int(clear_first)
-    counts, flag, captured = olu_ref.error_registers(events, revision=1)
-    assert flag == (not clear_first)
-    assert captured is (earlier if clear_first else between)
     with pytest.raises(ValueError):
         olu_ref.error_registers([(0, "clear", None), (0, "error_clear", None)])
 
