@@ -6,12 +6,11 @@ BUILD := build
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
--include tb/r2_cross.mk
 -include flow/olu_bank.mk
 -include flow/goby_olu.mk
 -include flow/goby_olu_views.mk
--include flow/goby_olu_r2.mk
 -include checks/checks.mk
+-include checks/cells.mk
 
 .PHONY: all
 all: bank-place top-place
@@ -27,10 +26,9 @@ check: check-tests check-function check-flow check-early
 check-tests:
 	python3 -m pytest -q tests
 
-check-function: r2-src
+check-function:
 	signoff run signoff/olu_bank.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/olu_bank.function
 	signoff run signoff/goby_olu.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/goby_olu.function
-	signoff run signoff/goby_olu_r2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/goby_olu_r2.function
 
 check-flow: bank-check bank-equiv
 
@@ -39,11 +37,11 @@ check-early: bank-place top-synth
 	signoff run signoff/goby_olu.toml --early $(BUILD)/goby_olu/synth/goby_olu.v --out $(BUILD)/ci/goby_olu.early
 
 # HAND-OFF
-# For both levels, and for the top of both revisions: GDS, DEF, LEF, Liberty at each corner, the final netlist, the
-# sign-off run's SPEF at each corner, the SDC of every mode, the chain and stagger-group tables, and the worst drop per
-# rail with a map for both IR workloads. The stages are brought up to date and the top's views of both revisions
-# checked first. The manifest lists each file with its revision, the run that made it and the commit, and the
-# collection fails when an input is missing or a sign-off run read another layout than the one handed off.
+# For both levels: GDS, DEF, LEF, Liberty at each corner, the final netlist, the sign-off run's SPEF at each corner,
+# the SDC of every mode, the chain and stagger-group tables, and the worst drop per rail with a map for both IR
+# workloads. The stages are brought up to date and the top's views checked first. The manifest lists each file with
+# the run that made it and the commit, and the collection fails when an input is missing or a sign-off run read
+# another layout than the one handed off.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
@@ -51,17 +49,15 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 handoff:
 	$(MAKE) --no-print-directory bank-final bank-views
 	$(MAKE) --no-print-directory top-final top-views checks-chains
-	$(MAKE) --no-print-directory r2-final r2-views
-	$(MAKE) --no-print-directory top-views-check r2-views-check r2-checks-top-chains
+	$(MAKE) --no-print-directory top-views-check
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) --bank-build $(BUILD)/olu_bank --top-build $(BUILD)/goby_olu \
-	  --r2-build $(BUILD)/goby_olu_r2 --signoff $(HANDOFF_SIGNOFF)
+	  --signoff $(HANDOFF_SIGNOFF)
 
 # SIGN-OFF OF EVERY LEVEL
-# The partition first, since the top's levels check needs its passing run on the same GDS and RTL, then release
-# 1.0's top and revision 2, the ECO on it. The shift workload's power and IR drop run apart for each, and a top's
-# counts each partition at the power of the partition's own shift run. The whole runs write their figures to
-# runs/signoff.csv, which is committed after a release run. Every step runs, and the target fails if any of them
-# failed.
+# The partition first, since the top's levels check needs its passing run on the same GDS and RTL. The shift
+# workload's power and IR drop run apart at each level, and the top's counts each partition at the power of the
+# partition's own shift run. The whole runs write their figures to runs/signoff.csv, which is committed after a
+# release run. Every step runs, and the target fails if any of them failed.
 SHIFT_WORKLOAD := test=shift +period_ns=10
 BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu.block_power_shift.toml
 
@@ -70,7 +66,7 @@ BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu.block_power_shift.toml
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory bank-final bank-views
-	$(MAKE) --no-print-directory top-final r2-final signoff/goby_olu.power.toml
+	$(MAKE) --no-print-directory top-final signoff/goby_olu.power.toml
 	status=0; \
 	signoff run signoff/olu_bank.toml -j 8 --record --out $(BUILD)/signoff/olu_bank || status=1; \
 	signoff run signoff/olu_bank.toml -j 8 -D workload=shift --only power,ir --out $(BUILD)/signoff/olu_bank.shift || status=1; \
@@ -79,10 +75,5 @@ signoff:
 	  --block olu_bank --workload "$(SHIFT_WORKLOAD)" || status=1; \
 	signoff run signoff/goby_olu.toml -j 8 -D workload=shift -D block_power=$(BLOCK_SHIFT_POWER) \
 	  --only power,ir --out $(BUILD)/signoff/goby_olu.shift || status=1; \
-	signoff run signoff/goby_olu_r2.toml -j 8 --record --out $(BUILD)/signoff/goby_olu_r2 || status=1; \
-	signoff run signoff/goby_olu_r2.toml -j 8 -D workload=shift -D block_power=$(BLOCK_SHIFT_POWER) \
-	  --only power,ir --out $(BUILD)/signoff/goby_olu_r2.shift || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory r2-checks || status=1; \
-	$(MAKE) --no-print-directory r2-bench-cross || status=1; \
 	exit $$status

@@ -8,10 +8,8 @@ module reset_xcheck_tb;
   localparam int AXI_RESET_EDGES = 4;
   localparam int WATCH_CYCLES = 64;
   localparam logic [7:0] FLUSH_TIMEOUT_ADDRESS = 8'h08;
-
-  // Register values of the revision under check, release 1.0's by default
-  parameter logic [31:0] ID_VALUE = 32'h4F4C_0001;
-  parameter logic [31:0] FLUSH_TIMEOUT_RESET = 32'd64;
+  localparam logic [31:0] ID_VALUE = 32'h4F4C_0002;
+  localparam logic [31:0] FLUSH_TIMEOUT_RESET = 32'd32;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

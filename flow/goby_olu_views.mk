@@ -5,21 +5,19 @@ TOP_VIEW_SOURCE    = $(TOP_ECO_RESULTS)
 TOP_VIEW_SDC       := constraints/goby_olu/view.sdc
 TOP_VIEW_CORNERS   := fast typical slow
 TOP_VIEW_THREADS   := 4
-view_files         = $(1)/goby_olu.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(1)/goby_olu_$(corner).lib)
-TOP_VIEW_FILES     = $(call view_files,$(TOP_VIEW_DIR))
+TOP_VIEW_FILES     = $(TOP_VIEW_DIR)/goby_olu.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/goby_olu_$(corner).lib)
 
-VIEW_INPUTS = $(TOP_FLOW)/views.tcl $(TOP_FLOW)/bumps.tsv $(TOP_VIEW_SDC) \
+TOP_VIEWS_INPUTS = $(TOP_STAMPS)/final $(TOP_FLOW)/views.tcl $(TOP_FLOW)/bumps.tsv $(TOP_VIEW_SDC) \
   constraints/goby_olu/clocks.sdc constraints/common/environment.sdc \
   $(foreach corner,$(TOP_VIEW_CORNERS),$(BANK_VIEWS)/olu_bank_$(corner).lib) tools/goby_olu_views.inc.mk
-TOP_VIEWS_INPUTS = $(TOP_STAMPS)/final $(VIEW_INPUTS)
 
 # The stamp alone would keep views that were deleted, so a missing view clears it.
-.PHONY: top-views top-views-run r2-views-run
+.PHONY: top-views top-views-run
 top-views: top-final
 	@for file in $(TOP_VIEW_FILES); do test -s $$file || rm -f $(TOP_STAMPS)/views; done
 	$(call top_stage,views,$(TOP_VIEWS_INPUTS))
 
-top-views-run r2-views-run:
+top-views-run:
 	$(TOP_VIEWS_RECIPE)
 
 # CHECK OF THE VIEWS
@@ -32,8 +30,8 @@ TOP_VIEW_BROKEN_DIR = $(TOP_VIEW_CHECK_DIR)/broken
 TOP_VIEW_CHECK_ARGS = --netlist $(TOP_VIEW_SOURCE)/6_final.v --spef $(TOP_VIEW_SOURCE)/6_final.spef \
   --bank-views $(BANK_VIEWS) --jobs $(TOP_VIEW_THREADS)
 
-.PHONY: top-views-check top-views-check-broken r2-views-check
-top-views-check r2-views-check:
+.PHONY: top-views-check top-views-check-broken
+top-views-check:
 	@mkdir -p $(TOP_VIEW_CHECK_DIR)
 	$(call TOP_VIEWS_LEF_RECIPE,$(TOP_VIEW_DIR)/goby_olu.lef,$(TOP_VIEW_CHECK_DIR)/lef.log)
 	set -o pipefail; python3 scripts/view_check.py --views $(TOP_VIEW_DIR) --lef-log $(TOP_VIEW_CHECK_DIR)/lef.log \
@@ -52,24 +50,3 @@ top-views-check-broken:
 	  $(TOP_VIEW_CHECK_ARGS) --work $(TOP_VIEW_BROKEN_DIR)/sta | tee $(TOP_VIEW_BROKEN_DIR)/check.log
 	grep -F 'frag_valid[0] setup' $(TOP_VIEW_BROKEN_DIR)/check.log
 	grep -F 'abstract: clk has' $(TOP_VIEW_BROKEN_DIR)/check.log
-
-# REVISION 2 VIEWS
-# The revision's views are made and checked by the release's recipes, on its final
-# database and in folders of its own. Its two targets set the view variables for
-# their own recipes, and the top's build folder, which holds the logs, to the
-# revision's. Prerequisites would inherit those values, so they have none.
-R2_VIEW_SOURCE    = $(R2_RESULTS)
-R2_VIEW_DIR       = $(R2_BUILD)/views
-R2_VIEW_CHECK_DIR = $(R2_BUILD)/views_check
-R2_VIEWS_INPUTS   = $(R2_STAMPS)/final $(VIEW_INPUTS) tools/goby_olu_r2_views.inc.mk
-
-.PHONY: r2-views
-r2-views: r2-final
-	@for file in $(call view_files,$(R2_VIEW_DIR)); do test -s $$file || rm -f $(R2_STAMPS)/views; done
-	$(call r2_stage,views,$(R2_VIEWS_INPUTS))
-
-r2-views-run r2-views-check: TOP_BUILD = $(R2_BUILD)
-r2-views-run r2-views-check: TOP_VIEW_SOURCE = $(R2_VIEW_SOURCE)
-r2-views-run r2-views-check: TOP_VIEW_DIR = $(R2_VIEW_DIR)
-r2-views-run r2-views-check: TOP_VIEW_CHECK_DIR = $(R2_VIEW_CHECK_DIR)
-r2-views-run r2-views-check: TOP_VIEW_ORFS = $(R2_VIEW_ORFS)

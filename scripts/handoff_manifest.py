@@ -15,15 +15,10 @@ import zlib
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 WORKLOADS = (("peak", ""), ("shift", ".shift"))
 RAILS = ("VDD", "VSS")
-# Each part of the hand-off is a folder named as its sign-off run. Stages give the make target and content stamp
-# below the build folder. The partition is the same in both revisions of the top.
-PARTS = {
-    "olu_bank": {"design": "olu_bank", "revision": "1.0 and 2", "chains": "make checks-chains",
-                 "final": ("bank-final", "final.sha"), "views": ("bank-views", "views.sha")},
-    "goby_olu": {"design": "goby_olu", "revision": "1.0", "chains": "make checks-chains",
-                 "final": ("top-final", "stamps/final"), "views": ("top-views", "stamps/views")},
-    "goby_olu_r2": {"design": "goby_olu", "revision": "2", "chains": "make r2-checks-top-chains",
-                    "final": ("r2-final", "stamps/final"), "views": ("r2-views", "stamps/views")},
+# Stage names and content stamps of each level's make targets, below its build folder.
+STAGES = {
+    "olu_bank": {"final": ("bank-final", "final.sha"), "views": ("bank-views", "views.sha")},
+    "goby_olu": {"final": ("top-final", "stamps/final"), "views": ("top-views", "stamps/views")},
 }
 
 
@@ -39,8 +34,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def stamp(build, part, stage):
-    target, name = PARTS[part][stage]
+def stamp(build, level, stage):
+    target, name = STAGES[level][stage]
     path = os.path.join(build, name)
     if not os.path.exists(path):
         raise Missing(f"{path}: no stamp of make {target}")
@@ -176,28 +171,27 @@ def copy(source, destination):
     return destination
 
 
-def collect_part(part, build, signoff, out):
-    """The part's files as (handed-off path, made by), and the runs' verdicts."""
-    design = PARTS[part]["design"]
+def collect_level(level, build, signoff, out):
+    """The level's files as (handed-off path, made by), and the runs' verdicts."""
     files = []
-    final = stamp(build, part, "final")
-    views = stamp(build, part, "views")
+    final = stamp(build, level, "final")
+    views = stamp(build, level, "views")
 
     layout = {}
     for suffix in ("gds", "def", "v"):
-        source = os.path.join(build, "final", f"{design}.{suffix}")
-        files.append((copy(source, os.path.join(out, f"{design}.{suffix}")), final))
+        source = os.path.join(build, "final", f"{level}.{suffix}")
+        files.append((copy(source, os.path.join(out, f"{level}.{suffix}")), final))
         layout[source] = sha256(source)
 
-    files.append((copy(os.path.join(build, "views", f"{design}.lef"), os.path.join(out, f"{design}.lef")), views))
+    files.append((copy(os.path.join(build, "views", f"{level}.lef"), os.path.join(out, f"{level}.lef")), views))
     for corner, _ in CORNERS:
-        name = f"{design}_{corner}.lib"
+        name = f"{level}_{corner}.lib"
         files.append((copy(os.path.join(build, "views", name), os.path.join(out, name)), views))
 
     for name in ("chains.tsv", "stagger_groups.tsv"):
-        files.append((copy(os.path.join(build, name), os.path.join(out, name)), PARTS[part]["chains"]))
+        files.append((copy(os.path.join(build, name), os.path.join(out, name)), "make checks-chains"))
 
-    for folder in (f"constraints/{design}", "constraints/common"):
+    for folder in (f"constraints/{level}", "constraints/common"):
         for name in sorted(os.listdir(folder)):
             if name.endswith(".sdc"):
                 source = os.path.join(folder, name)
@@ -205,7 +199,7 @@ def collect_part(part, build, signoff, out):
 
     verdicts = []
     for workload, suffix in WORKLOADS:
-        run = os.path.join(signoff, part + suffix)
+        run = os.path.join(signoff, level + suffix)
         data = report(run)
         same_layout(run, data, layout)
         verdict = data["verdict"]
@@ -216,7 +210,7 @@ def collect_part(part, build, signoff, out):
         if workload == "peak":
             for _, tag in CORNERS:
                 source = os.path.join(run, "parasitics", f"{tag}.spef")
-                files.append((copy(source, os.path.join(out, f"{design}_{tag}.spef")), by))
+                files.append((copy(source, os.path.join(out, f"{level}_{tag}.spef")), by))
         for path, how in ir_results(run, data, os.path.join(out, f"ir_{workload}")):
             files.append((path, f"{by}; {how}"))
     return files, verdicts
@@ -230,13 +224,11 @@ def tree_state():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Collect the hand-off of both levels and both revisions of the top, "
-                                                 "and write its manifest.")
+    parser = argparse.ArgumentParser(description="Collect the hand-off of both levels and write its manifest.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--bank-build", required=True, help="the partition's build folder")
-    parser.add_argument("--top-build", required=True, help="the top's build folder, release 1.0")
-    parser.add_argument("--r2-build", required=True, help="the top's build folder, revision 2")
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, PART and PART.shift")
+    parser.add_argument("--top-build", required=True, help="the top's build folder")
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, LEVEL and LEVEL.shift")
     args = parser.parse_args()
 
     head, changed = tree_state()
@@ -245,10 +237,10 @@ def main():
         shutil.rmtree(args.out)
     rows, verdicts = [], []
     try:
-        for part, build in (("olu_bank", args.bank_build), ("goby_olu", args.top_build), ("goby_olu_r2", args.r2_build)):
-            files, part_verdicts = collect_part(part, build, args.signoff, os.path.join(args.out, part))
-            rows += [(path, PARTS[part]["revision"], by) for path, by in files]
-            verdicts += part_verdicts
+        for level, build in (("olu_bank", args.bank_build), ("goby_olu", args.top_build)):
+            files, level_verdicts = collect_level(level, build, args.signoff, os.path.join(args.out, level))
+            rows += files
+            verdicts += level_verdicts
     except Missing as error:
         print(f"handoff: {error}")
         print("FAIL")
@@ -264,11 +256,9 @@ def main():
         for verdict in verdicts:
             handle.write(f"# sign-off {verdict}\n")
         handle.write("# The SDC files source /opt/signoff/sdc.tcl, which comes with the sign-off command.\n")
-        handle.write("# Revision 2 is a functional ECO on the routed top of release 1.0, with the same partition.\n")
-        handle.write("file\trevision\tbytes\tsha256\tmade_by\tcommit\n")
-        for path, revision, by in rows:
-            handle.write(f"{os.path.relpath(path, args.out)}\t{revision}\t{os.path.getsize(path)}\t{sha256(path)}\t{by}"
-                         f"\t{commit}\n")
+        handle.write("file\tbytes\tsha256\tmade_by\tcommit\n")
+        for path, by in rows:
+            handle.write(f"{os.path.relpath(path, args.out)}\t{os.path.getsize(path)}\t{sha256(path)}\t{by}\t{commit}\n")
     for verdict in verdicts:
         print(f"sign-off {verdict}")
     print(f"hand-off in {args.out}: {len(rows)} files, commit {commit}")
