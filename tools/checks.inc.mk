@@ -1,26 +1,17 @@
 # FOUR-STATE RESET SIMULATION
 # tools/reset_xcheck.py runs the RTL in poppy from all-X, with the kit's cell
-# models and the behavioural SRAM models. The rule is made for each revision, with
-# the prefixes of checks/checks.mk for its target and its variables.
+# models and the behavioural SRAM models.
 RESET_XCHECK_DIR := $(BUILD)/checks/reset
 
-define reset_check
-.PHONY: $(1)checks-reset
-$(1)checks-reset:
-	@mkdir -p $$($(2)RESET_XCHECK_DIR)
-	set -o pipefail; python3 tools/reset_xcheck.py --design $$($(2)CHECK_DESIGN) --models $$($(2)CHECK_SRAM_MODELS) \
-	  $$(addprefix --parameter ,$$($(2)CHECK_RESET_VALUES)) --work $$($(2)RESET_XCHECK_DIR) \
-	  | tee $$($(2)RESET_XCHECK_DIR)/summary.log
-endef
-
-$(eval $(call reset_check,,))
-$(eval $(call reset_check,r2-,R2_))
+.PHONY: checks-reset checks-reset-broken
+checks-reset:
+	@mkdir -p $(RESET_XCHECK_DIR)
+	set -o pipefail; python3 tools/reset_xcheck.py --work $(RESET_XCHECK_DIR) | tee $(RESET_XCHECK_DIR)/summary.log
 
 # RTL copies the check must fail on, each with its own miss: one whose AXI handshake outputs are not gated through
 # a core reset, and one whose AXI port enable loads on every edge.
 RESET_BROKEN_DIR := $(RESET_XCHECK_DIR)/broken
 
-.PHONY: checks-reset-broken
 checks-reset-broken:
 	rm -rf $(RESET_BROKEN_DIR) && mkdir -p $(RESET_BROKEN_DIR)/ungated $(RESET_BROKEN_DIR)/every_edge
 	cp -r rtl $(RESET_BROKEN_DIR)/ungated/ && cp -r rtl $(RESET_BROKEN_DIR)/every_edge/

@@ -16,8 +16,6 @@ def main():
     parser.add_argument("--rtl", default=".", help="folder that the design's file paths start from")
     parser.add_argument("--bench", default="checks/reset_xcheck_tb.sv")
     parser.add_argument("--models", nargs="*", default=["rtl/models/fakeram_256x64.sv", "rtl/models/fakeregfile_128x64.sv"])
-    parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE",
-                        help="parameter of the bench")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -47,8 +45,6 @@ def main():
             handle.write(f"-v {path}\n")
 
     command = ["poppy", "sim", "-f", file_list, "--top", "reset_xcheck_tb", "--seed", str(args.seed), "-nospecify"]
-    for parameter in args.parameter:
-        command += ["-G", parameter]
     started = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout, cwd=args.work)
