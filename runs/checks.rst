@@ -64,11 +64,11 @@ and 204).
 Revision 2
 ----------
 
-``make r2-checks`` runs the top's checks on revision 2 with the same recipes and limits, reading the revision's
-final netlist, SPEF and DEF and writing to ``build/checks/r2``. The partition is the release's, so its own chain
-table and shift simulation are not repeated. The four-state check reads the revision's patched RTL and SRAM models
-and expects the revision's reset values of ``ID`` and ``FLUSH_TIMEOUT``. In release run 3 every check passed on
-revision 2:
+``make r2-checks`` (in git history at tag ``v1.1``) runs the top's checks on revision 2 with the same recipes and
+limits, reading the revision's final netlist, SPEF and DEF and writing to ``build/checks/r2``. The partition is the
+release's, so its own chain table and shift simulation are not repeated. The four-state check reads the revision's
+patched RTL and SRAM models and expects the revision's reset values of ``ID`` and ``FLUSH_TIMEOUT``. In release
+run 3 every check passed on revision 2:
 
 ====================================  ==============================  ==============================
 check                                 release 1.0                     revision 2

@@ -209,10 +209,11 @@ matters only in a reset of one cycle, far below the specified 160.
 Revision 2
 ==========
 
-The mutant check of revision 2 (``signoff/goby_olu_r2.toml``) draws from the
-patched RTL with the patched testbench. It caught 29 of 30 over all modules
-and 20 of 20 in control logic. The survivor is mutant 14, the same link row
-of the partition's chain as in revision 1, with the same reason.
+The mutant check of revision 2 (``signoff/goby_olu_r2.toml``, in git history
+at tag ``v1.1``) draws from the patched RTL with the patched testbench. It
+caught 29 of 30 over all modules and 20 of 20 in control logic. The survivor
+is mutant 14, the same link row of the partition's chain as in revision 1,
+with the same reason.
 
 No drawn mutant touched the lines that revision 2 changes in ``olu_csr``, so
 five were put in by hand and run through all twelve tests:

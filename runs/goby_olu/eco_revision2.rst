@@ -8,6 +8,10 @@ change is made on the routed, signed-off top of release 1.0 (``v1.0``). The
 release's RTL and scripts are unchanged, so ``make`` still rebuilds its
 databases, and the partition is the same in both revisions.
 
+The patches, scripts, configuration and make targets that this record names
+are no longer on main, where revision 2 is now part of the RTL. They are in
+git history at tag ``v1.1``.
+
 How the patch is made
 ---------------------
 

@@ -149,33 +149,42 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the Python tests, the testbench, mutants and coverage of the partition and of both revisions of the top
-through the sign-off command (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through global placement with its
-floorplan, scan and constraint checks, the equivalence of the placed partition with its RTL, and
-`signoff run --early` at both levels. It passed in a fresh clone of `1fc6b18` in 13 minutes on 15 cores, and of
-`c2fc24c` in 16 minutes while a release run shared the machine.
+It runs the Python tests, the testbench, mutants and coverage of the partition and of the top through the sign-off
+command (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through global placement
+with its floorplan, scan and constraint checks, the equivalence of the placed partition with its RTL, and `signoff
+run --early` at both levels. With revision 2's function run as a third sign-off run, it passed in a fresh clone of
+`1fc6b18` in 13 minutes on 15 cores, and of `c2fc24c` in 16 minutes while a release run shared the machine.
 
 Other targets:
-- `make signoff` rebuilds both levels to GDS, the top's shift-hold ECO and revision 2's functional ECO included,
-  runs the whole sign-off of the partition, of release 1.0's top and of revision 2 (recording their figures in
-  `runs/signoff.csv`), the shift-workload power and IR of each, the project's own checks on both tops (`make
-  checks`, `make r2-checks`) and the testbench cross-runs (`make r2-bench-cross`). It took 141 minutes from
-  a clean checkout (release run 3). The checks' own tests need the Python package `pytest` (`python3 -m pip install
+- `make signoff` rebuilds both levels to GDS, the top's shift-hold ECO included, runs the whole sign-off of the
+  partition and of the top (recording their figures in `runs/signoff.csv`), the shift-workload power and IR of
+  each, and the project's own checks (`make checks`). The same steps took 66 minutes from a clean checkout of
+  release 1.0 (release run 2). The checks' own tests need the Python package `pytest` (`python3 -m pip install
   pytest`); nothing else beyond the installed tools.
-- `make handoff`, after `make signoff`, writes and checks the top's LEF and Liberty views of both revisions and
-  collects in `build/handoff/` for the partition and both tops: GDS, DEF, LEF, Liberty at SS, TT and FF, the final
-  netlist, SPEF at each corner, the SDC of every mode, the chain and stagger-group tables, and the IR results of
-  both workloads with drop maps. Its `MANIFEST.tsv` lists each file with its revision and the run and commit that
-  made it.
+- `make handoff`, after `make signoff`, writes and checks the top's LEF and Liberty views and collects in
+  `build/handoff/` for the partition and the top: GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF
+  at each corner, the SDC of every mode, the chain and stagger-group tables, and the IR results of both workloads
+  with drop maps. Its `MANIFEST.tsv` lists each file with the run and commit that made it.
 - `make model` runs the Murphi ordering models (needs the Debian package `rumur`; not run in CI).
-- `make bank-final`, `make top-final`, `make r2-final` and the stages before them build each level and revision;
-  every stage reruns only when the content of its inputs changes.
+- `make bank-final`, `make top-final` and the stages before them build each level; every stage reruns only when
+  the content of its inputs changes.
 
 RTL freeze was declared at commit `2f07918`. Five later commits change the RTL, and each message names the
 finding that called for it: the AXI handshake outputs through a core reset together with the divider's own clock
 mux (one commit), two refinements of the AXI port enable, and two for the units' checks after a scan shift. The
-RTL of release 1.0 is now locked. Revision 2 changes only the patched copies that `eco/revision2/rtl.patch`
-makes in the build folder.
+RTL is locked. Revision 2's changes to `olu_csr` and to the testbench are now in `rtl/` and `tb/`, and its patches
+are in git history at tag `v1.1`.
+
+### Rebuilding releases 1.0 and 1.1
+
+Each release is rebuilt from its tag in a clean clone, with an empty build folder:
+
+    git checkout v1.0    # or v1.1
+    make signoff
+
+On `v1.1`, `make signoff` rebuilds release 1.0 and then revision 2's ECO on its routed top, and runs the sign-off
+and the project's own checks of both tops and the cross-runs of both testbenches (141 minutes in release run 3).
+`make handoff` then collects that tag's hand-off.
 
 ## Layout of the repository
 
