@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/olu_bank.mk
 -include flow/goby_olu.mk
 -include flow/goby_olu_views.mk
+-include flow/goby_olu_lef_compare.mk
 -include checks/checks.mk
 -include checks/cells.mk
 
