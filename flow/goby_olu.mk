@@ -40,17 +40,16 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/goby_olu.v $(TOP_SDC) $(BANK_LEF) $(BA
   flow/olu_bank/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(BANK_FAST_LIB) \
   $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl pins.tcl bumps.tcl grid_check.tcl place_report.tcl \
-    scan_stitch.tcl place_settings.tcl)
+    scan_stitch.tcl place_settings.tcl) tools/goby_olu_pnr.tcl tools/goby_olu.inc.mk
 TOP_MODE_SDC = $(wildcard constraints/goby_olu/*.sdc constraints/common/*.sdc)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_MODE_SDC) \
-  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl scan_modes.tcl \
-    post_cts.tcl clock_report.tcl)
+  $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl scan_restitch.tcl \
+    scan_modes.tcl post_cts.tcl clock_report.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(TOP_MODE_SDC) \
   $(addprefix $(TOP_FLOW)/,config.mk clock_nets.tcl scan_modes.tcl route_modes.tcl route_report.tcl clock_report.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(TOP_FLOW)/config.mk
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route $(BANK_LIB) $(BANK_FAST_LIB) constraints/goby_olu/shift.sdc \
-  constraints/goby_olu/tester.sdc $(wildcard constraints/common/*.sdc) $(TOP_FLOW)/config.mk \
-  $(TOP_FLOW)/eco_shift_hold.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route $(BANK_LIB) $(BANK_FAST_LIB) $(TOP_MODE_SDC) \
+  $(addprefix $(TOP_FLOW)/,config.mk clock_nets.tcl scan_modes.tcl eco_hold.tcl)
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco $(BANK_GDS) \
   $(addprefix $(TOP_FLOW)/,config.mk final_report.tcl clock_report.tcl clock_nets.tcl)
 
@@ -144,10 +143,10 @@ top-grt-run:
 top-route-run:
 	$(TOP_ROUTE_RECIPE)
 
-# SHIFT HOLD ECO
-# The chain inputs of stagger groups 1 to 3 are timed only by the shift constraints,
-# and those short of the hold margin there get delay cells on the routed top. The
-# result is a flow variant of its own, so that the route stage's database stays as routed.
+# HOLD ECO
+# Ends that routing leaves short of the ECO's hold margin, in any mode, get delay
+# cells on the routed top. The result is a flow variant of its own, so that the
+# route stage's database stays as routed.
 .PHONY: top-eco-run
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS)

@@ -12,6 +12,7 @@ KIT_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef"
 
 # CELL KINDS
 BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -30,6 +31,8 @@ def cell_family(master):
 NAME_RULES = [
     ("hold buffers", "hold repair (hold)", r"hold\d+$"),
     ("hold buffers", "post-route ECO (shift_hold_drive)", r"shift_hold_drive_\d+$"),
+    ("hold buffers", "post-route ECO delay cells (eco_hold)", r"eco_hold_\d+$"),
+    ("hold buffers", "post-route ECO pin buffers (eco_hold_drive)", r"eco_hold_drive_\d+$"),
     ("design repair", "slew (load_slew)", r"load_slew\d+$"),
     ("design repair", "wire length (max_length)", r"max_length\d+$"),
     ("design repair", "wire (wire)", r"wire\d+$"),
@@ -161,11 +164,14 @@ class Design:
     def scan_enable_tree(self, port):
         if port not in self.module.ports:
             raise CountError(f"no scan-enable port {port}")
+        # Repairs build the tree of buffers and of pairs of inverters; the inverters of synthesis end it.
         tree = set()
         stack = [self.netlist.find(port)]
         while stack:
             for load, _ in self.loads.get(stack.pop(), []):
-                if BUFFER.match(self.master(load)) and load not in tree:
+                master = self.master(load)
+                added = INVERTER.match(master) and any(re.match(rule, load) for _, _, rule in NAME_RULES)
+                if (BUFFER.match(master) or added) and load not in tree:
                     tree.add(load)
                     stack.append(self.pin_net(load, self.buffer_pins(load)[1]))
         return tree

@@ -112,6 +112,67 @@ foreach inst [$block getInsts] {
 }
 set added [dict create]
 
+# STATIONS
+# The register tap and the gate tap of a trunk station share the padding that
+# all their branches need, in one chain ahead of both taps, so that registers on
+# either side share the tree down to the taps. Each branch, the register tap or
+# a clock gate, then gets only what it needs beyond that chain.
+proc gate_tap { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set inst [[$net getFirstOutput] getInst]
+    if { [string match tap_*_gates [$inst getName]] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::error FLW 288 "[[$iterm getInst] getName] is not reached from a gate tap."
+}
+
+set stations [dict create]
+set stations_taps [dict create]
+foreach tap $taps {
+  lassign $tap name kind
+  if { $kind eq "registers" } {
+    set tap_inst [$block findInst $name]
+  } elseif { $kind eq "gate" } {
+    set tap_inst [gate_tap [[$block findInst $name] findITerm CLK]]
+  } else {
+    continue
+  }
+  set station [[[$tap_inst findITerm A] getNet] getName]
+  dict lappend stations $station $name
+  if { ![dict exists $stations_taps $station] || $tap_inst ni [dict get $stations_taps $station] } {
+    dict lappend stations_taps $station $tap_inst
+  }
+}
+
+# Stages go in between the station's net and the inputs of its taps.
+proc share_chain { block master station_name tap_insts count } {
+  set net [$block findNet $station_name]
+  lassign [[lindex $tap_insts 0] getLocation] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set stage [odb::dbInst_create $block $master "clock_share_$::clock_share_index"]
+    set stage_net [odb::dbNet_create $block "clock_share_${::clock_share_index}_net"]
+    incr ::clock_share_index
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $stage_net
+    set net $stage_net
+  }
+  foreach tap_inst $tap_insts {
+    set input [$tap_inst findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+}
+set ::clock_share_index 0
+set shared [dict create]
+
 # The forwarded clock's buffer is whichever cell drives the port by now, because
 # placement may have swapped the RTL's buffer for a port buffer.
 set out_buffer [[[[$block findBTerm axi_clk_out] getNet] getFirstOutput] getInst]
@@ -131,10 +192,30 @@ for { set pass 0 } { $pass < $::env(TOP_PAD_PASSES) } { incr pass } {
   }
 
   set changes 0
+  set counts [dict create]
   foreach tap $taps {
     set name [lindex $tap 0]
     set need [expr { $target - [lindex [dict get $arrivals $name] 0] }]
-    set count [expr { round($need / $stage_delay) }]
+    dict set counts $name [expr { round($need / $stage_delay) }]
+  }
+  if { $pass == 0 } {
+    dict for { station branches } $stations {
+      set common [tcl::mathfunc::min {*}[lmap name $branches { dict get $counts $name }]]
+      if { $common <= 0 } {
+        continue
+      }
+      share_chain $block $pad_master $station [dict get $stations_taps $station] $common
+      dict set shared $station $common
+      incr changes $common
+      foreach name $branches {
+        dict incr counts $name [expr { -$common }]
+        dict incr added $name $common
+      }
+    }
+  }
+  foreach tap $taps {
+    set name [lindex $tap 0]
+    set count [dict get $counts $name]
     if { $count != 0 } {
       pad_change $block $pad_master $name $count
       dict incr added $name $count
@@ -259,7 +340,7 @@ utl::info FLW 286 [format "AXI clock mux scan input: %d stages; AXI registers %.
 # Repairs may neither size nor remove the clock entry, trunk, taps or padding,
 # nor buffer the nets between the clock ports and the muxes.
 foreach inst [$block getInsts] {
-  if { [regexp {^(trunk_|tap_|clock_pad_|clock_port_|clock_balance_)} [$inst getName]]
+  if { [regexp {^(trunk_|tap_|clock_pad_|clock_share_|clock_port_|clock_balance_)} [$inst getName]]
        || [$inst getName] eq $out_buffer } {
     $inst setDoNotTouch 1
   }
@@ -286,5 +367,8 @@ foreach tap [concat $taps [list [list axi_out forwarded]]] {
   }
   puts $report [format "%-28s %-10s %6d %6d %9.1f %9.1f %9.1f" $name $kind $sinks $stages $mean $low $high]
 }
+dict for { station count } $shared {
+  puts $report [format "%-28s %-10s %6s %6d" $station shared "" $count]
+}
 close $report
-utl::info FLW 284 "Clock padding: $::clock_pad_index stages in all."
+utl::info FLW 284 "Clock padding: $::clock_pad_index stages on branches, $::clock_share_index shared by the taps of [dict size $shared] stations."

@@ -2,3 +2,6 @@
 # Every port keeps the buffer that placement gives it, because timing repair
 # would otherwise take some out and sign-off wants one at each port that switches.
 set_opt_config -keep_port_buffers 1
+
+# REPAIR SETTINGS OF THE LAYOUT TOOL
+source $::env(TOP_PNR_SETTINGS)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_pad.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 source [file join [file dirname [info script]] scan_modes.tcl]
 
@@ -10,7 +11,7 @@ read_scan_modes
 report_mode_slack 4_cts_before_repair
 
 # TIMING REPAIR
-repair_timing_helper
+repair_timing_helper {*}$::env(TOP_HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
