@@ -1,6 +1,12 @@
 # TOP TOOL COMMANDS
 # flow/goby_olu.mk names the stages and their inputs; these are the commands.
 
+# Settings of the layout tool's own, read by the top's place and repair hooks.
+# Hold repair pads only the ends that miss the margin; by default it also pads
+# ends that meet it narrowly, which took about 2,400 buffers on the top.
+export TOP_PNR_SETTINGS := $(abspath tools/goby_olu_pnr.tcl)
+export TOP_HOLD_REPAIR_ARGS := -hold_missed_only
+
 define TOP_SYNTH_RECIPE
 	$(SYNTH_TOOL) tools/synth.tcl top=goby_olu out=$(TOP_BUILD)/synth \
 	  libdir=$(TOP_LIB_DIR) threads=$(TOP_THREADS) \
@@ -26,10 +32,10 @@ define TOP_ROUTE_RECIPE
 endef
 
 define TOP_ECO_RECIPE
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_shift_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  TOP_ECO_SOURCE=$(abspath $(TOP_RESULTS)/5_route.odb) TOP_ECO_HOLD_MARGIN_PS=20 \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  TOP_ECO_SOURCE=$(abspath $(TOP_RESULTS)/5_route.odb) \
 	  > $(TOP_BUILD)/5_4_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/5_4_eco.log; exit 1; }
-	grep -E '^eco|DRT-0199|Number of violations|^worst slack' $(TOP_BUILD)/5_4_eco.log | tail -24
+	grep -E '^eco|DRT-0199|Number of violations' $(TOP_BUILD)/5_4_eco.log | tail -24
 endef
 
 define TOP_FINAL_RECIPE
