@@ -585,11 +585,42 @@ would differ by 200 ps or more, and hold into the western partitions would
 fail. Insertion delay must stay under 595 ps and core skew under 100 ps,
 and skew within each shift group under 100 ps.
 
+Group 0's padding is shared where its sinks split. At each trunk station
+the padding that the station's register tap and every clock gate on its gate
+tap all need stands in one chain ahead of both taps. The register tap and
+each gate then get only what they need beyond it, so registers behind
+different gates of one station share the tree down to the gate tap, and the
+gated registers are balanced against their ungated neighbours on the gate's
+own branch. Partition taps are padded on their own.
+
 The divider is the exception. In ``func`` its clock-to-output, an inverter
 and the AXI clock mux lie in front of the AXI registers, which must line up
 with the core's, so its mux takes an unpadded tap there. In the scan modes
 the divider is a plain scan register of group 0, and the mux's scan input
 is padded until the divider meets the mean of group 0 in capture.
+
+Hold margins
+~~~~~~~~~~~~
+
+Every hold margin is sign-off's hold goal of 5 ps plus the gap by which the
+flow's timing was seen to read hold later than sign-off at FF, compared end
+by end on the same layout:
+
+=========================  ======  ==========================================
+repair                     margin  gap it covers
+=========================  ======  ==========================================
+after the tree and after   15 ps   10 ps, exceeded at 32 to 42 of about
+global routing                     10,900 ends near the margin in each mode,
+                                   on global-route estimates; the ECO takes
+                                   those
+ECO on the routed top      14 ps   at most 9 ps on paths from registers, on
+                                   extracted wires
+ECO, paths from inputs     24 ps   at most 19 ps on paths from input ports
+=========================  ======  ==========================================
+
+The repairs pad only the ends that miss the margin. The forwarded clock
+``axi_clk_out`` is left to sign-off, since the flow's two-corner session
+gives it the slow corner's latency up to the divider.
 
 Power
 =====
@@ -662,6 +693,18 @@ insertion must cross groups, the crossing gets a lockup latch.
 
 Every crossing between stagger groups, in chains and at partition ports,
 is a hold path at FF and is closed in ``shift`` mode.
+
+The top's chains are first stitched by place after global placement, which
+keeps each chain near its ports. Once the clock tree stands they are
+stitched again in the order of a depth-first walk of group 0's tree: the
+flops of one leaf net follow each other, nearest first, and the leaf nets
+follow one another as the tree joins them, with the trunk taken last at
+each station. The order is cut into pieces of the old chains' lengths, the
+old chains take the pieces from west to east, and each piece runs in the
+direction that puts its ends nearer its ports. A link then joins two flops
+on one leaf net wherever a piece allows, and otherwise two leaf nets that
+share the tree down to their nearest common buffer. Chain lengths, ports and
+groups do not change.
 
 Resets
 ======

@@ -105,3 +105,25 @@ name = "olu_bank"
 lef = "build/olu_bank/views/olu_bank.lef"
 gds = "build/olu_bank/final/olu_bank.gds"
 lib = { slow = "build/olu_bank/views/olu_bank_slow.lib", fast = "build/olu_bank/views/olu_bank_fast.lib", typical = "build/olu_bank/views/olu_bank_typical.lib" }
+
+# GOALS OF RELEASE 1.2
+# The top's own area, without the hold and repair load that release 1.1 carried (7,336 um2 there). The hold
+# buffers alone were 898 um2, so about 475 um2 come back at 5,000 of them, and 6,900 leaves 60 um2 of noise.
+[[goal]]
+figure = "cell_area_um2"
+max = 6900
+
+# The functional peak may not draw more than release 1.1's 208.42 mW.
+[[goal]]
+figure = "power_mw"
+max = 208.42
+
+# The partition's +49 ps stays the block's limiting setup figure.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+# Hold at FF in every mode keeps 5 ps over the limit; the flow's hold margins are derived from it.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -89,9 +89,9 @@ export TOP_FORWARDED_CLOCK_LAG_PS     = 70
 # HOLD MARGINS
 # Each margin is the hold goal of sign-off (5 ps) and the gap by which the
 # flow's timing was seen to read hold later than sign-off at FF. Against global
-# routes that gap was under 10 ps at 99% of the ends near the margin, in every
-# mode. Against extracted wires, in the ECO, it was at most 9 ps on paths from
-# registers and 19 ps on paths from input ports.
+# routes that gap passed 10 ps at 32 to 42 of about 10,900 ends near the margin
+# in each mode, which the ECO takes. Against extracted wires, in the ECO, it was
+# at most 9 ps on paths from registers and 19 ps on paths from input ports.
 export HOLD_SLACK_MARGIN           = 15
 export TOP_ECO_HOLD_MARGIN_PS      = 14
 export TOP_ECO_PORT_HOLD_MARGIN_PS = 24
