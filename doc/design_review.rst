@@ -8,9 +8,12 @@ afterwards by reading the plan, and row 20 by the ordering models. Rows 21
 and 22 were found after the RTL freeze, during closure, and changed the
 RTL. Rows 23 to 29 come from the review of revision 2, the functional ECO on
 the routed top of release 1.0: rows 23 to 27 were found before the change was
-made, and rows 28 and 29 while it was made. Every row changed the specification
-or the ECO as given, and names the testbench run (``+test=NAME``), model, check
-or run record that covers it.
+made, and rows 28 and 29 while it was made. Rows 30 to 34 come from the review
+of the change plan for release 1.2, a new layout of the top with the same
+function. That plan was read against the requirements, the plan and the
+released design before the work began. Every row changed the specification,
+the ECO or the plan as given, and names the testbench run (``+test=NAME``),
+model, check or run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +218,8 @@ or run record that covers it.
        corners after the patch is routed, and pads every end under the
        flow's 10 ps hold margin. The bound on rerouted nets comes from the
        first ECO run's measured figure.
-     - revision 2 run record, ``goals`` of the revision's sign-off
+     - revision 2 run record, ``goals`` of the revision's sign-off at tag
+       ``v1.1``
    * - 24
      - If ``CLEAR`` re-armed capture in its own cycle but, as the counters
        do, dropped that cycle's events, an error in that cycle would leave
@@ -224,8 +228,8 @@ or run record that covers it.
      - Fixed in the specification and the RTL. The pass starts at one
        boundary: an error in the clear's own core cycle is neither counted
        nor captured, and capture is armed from the next cycle.
-     - the revision's testbench, cases with an error in the clear's cycle
-       and in the next
+     - ``+test=errors``, the cases with an error in the clear's cycle and
+       in the next
    * - 25
      - ``CLEAR`` and the write-1-to-clear of ``STATUS`` cannot meet in one
        cycle, because the slave takes one write at a time at different
@@ -233,7 +237,7 @@ or run record that covers it.
      - low
      - The interface specification says so and gives the outcome of the two
        writes back to back.
-     - the revision's testbench, the back-to-back case
+     - ``+test=errors``, the back-to-back case
    * - 26
      - A resized cell that keeps its place is not reported by the frozen
        placement check, so naming it under ``except`` fails as a name that
@@ -242,14 +246,15 @@ or run record that covers it.
      - The except list is generated from the cells that the ECO removed,
        and the final stage stops when a build removed others. The ECO
        resizes no cell of the release.
-     - the revision's ``frozen`` check, ``make r2-final``
+     - the revision's ``frozen`` check and ``make r2-final`` at tag
+       ``v1.1``
    * - 27
      - Revision 2 had no shift-workload power and IR run, though the
        hand-off carries the IR results of both workloads.
      - medium
      - ``make signoff`` runs the revision's shift workload with each
        partition at its own shift power, and ``make handoff`` collects it.
-     - ``make signoff``, the hand-off manifest
+     - ``make signoff`` and the hand-off manifest at tag ``v1.1``
    * - 28
      - Synthesis names a register after its RTL name and its flop kind,
        which holds the reset value, so the five registers whose reset value
@@ -261,7 +266,7 @@ or run record that covers it.
      - The ECO finds registers by their RTL name, and the routed top keeps
        the release's instance names. The equivalence check of the revision
        pairs them by behaviour.
-     - ``equiv`` and ``frozen`` of the revision's sign-off
+     - ``equiv`` and ``frozen`` of the revision's sign-off at tag ``v1.1``
    * - 29
      - Cone gates wired straight to a register output or an input port
        loaded the reset register ``core_rst_n`` and the buffer behind
@@ -273,4 +278,61 @@ or run record that covers it.
        nearest to the new cell, and registers, clock gates and clock cells
        are kept from every repair.
      - revision 2 run record, ``clock_tree`` of the revision's ``frozen``
-       check
+       check at tag ``v1.1``
+   * - 30
+     - The first plan blamed the separate clock trunks of the stagger groups
+       and expected one shared trunk to free the partitions' ports. Traced
+       to the pins they feed, the hold buffers of release 1.1's final
+       netlist are 6,384 on scan links of the top's chains (4,162 of 9,570
+       links), about 2,450 on data inputs of top registers driven by top
+       logic and about 1,700 on paths from input ports and the partitions'
+       scan ports. Almost none feeds a functional partition pin, and a goal
+       built on the trunk change could not be met.
+     - high
+     - Fixed in the plan, which targets the classes found. The top's chains
+       are restitched by leaf clock net after the clock tree, group 0's
+       padding is shared ahead of its splits, the hold margin is derived,
+       and the goals are set per class from the trace.
+     - the final netlist's cell count by class (``make checks-cells``,
+       ``scripts/cell_count.py``), the run record of the hold recovery,
+       the goals of the top's sign-off configuration
+   * - 31
+     - Feeding both clock muxes of groups 1 to 3 from group 0's clock would
+       put one mux after the tap in ``func`` and two in capture, about 25 ps
+       at SS and 12 ps at FF. With the padding set in ``func``, the 732
+       partition inputs and 96 chain inputs of columns 1 to 3 would be
+       clocked that much later in capture. Release 1.0 once failed hold
+       there by 22.6 ps for the same reason.
+     - high
+     - The mux change was dropped. No hold buffer feeds a functional
+       partition pin, and the change had nothing to recover. The clock
+       muxes and their RTL stay as released.
+     - capture hold at FF in sign-off (``slack``, hold, capture, FF) and in
+       flat timing (``make checks-flat-timing``)
+   * - 32
+     - With revision 2's patches applied in ``rtl/`` and ``tb/``, the patch
+       step of the ECO flow fails, and release 1.0 rebuilt on main would
+       carry revision 2's function.
+     - medium
+     - Fixed. Main no longer rebuilds release 1.0 or its ECO. Both releases
+       are rebuilt from their tags, and the README describes how.
+     - ``make signoff`` from a clean checkout of the release 1.2 commit,
+       the README's section on rebuilding releases 1.0 and 1.1
+   * - 33
+     - Release 1.1 measured 208.42 mW in the functional peak workload, and a
+       power goal of 208.4 mW would fail on the unchanged design.
+     - low
+     - Fixed. The bound is 208.42 mW.
+     - the ``power_mw`` goal in ``signoff/goby_olu.toml``
+   * - 34
+     - Setup and hold goals of +40 ps and +5 ps lay below release 1.1's
+       +85.2 ps and +10.5 ps, and the area goal left about 25 um2 of room.
+       The release could have traded timing margin for area without notice,
+       or missed the area goal on noise.
+     - medium
+     - Fixed. Setup is at least +50 ps, which keeps the partition's +49 ps
+       as the block's limiting figure. Hold is at least +5 ps, and the
+       flow's hold margins are derived from the measured gap between the
+       flow's timing and sign-off's at FF. Area is at most 6,900 um2.
+     - the goals in ``signoff/goby_olu.toml``, each with its reason, and
+       the before-and-after table of the run record of the hold recovery
