@@ -310,6 +310,7 @@ proc pin_distance { inst bterm } {
 }
 
 # A piece runs whichever way puts its ends nearer its ports.
+set divider [axi_divider $block]
 set start 0
 set reversed 0
 foreach port $ports_by_x {
@@ -323,6 +324,15 @@ foreach port $ports_by_x {
   if { $backward < $forward } {
     set members [lreverse $members]
     incr reversed
+  }
+
+  # The AXI divider is clocked ahead of the other registers on purpose, so it
+  # must not start or end a chain, where it would sit on a port's path.
+  set position [lsearch -exact $members $divider]
+  if { $position == 0 } {
+    set members [concat [lrange $members 1 1] [lrange $members 0 0] [lrange $members 2 end]]
+  } elseif { $position >= 0 && $position == [llength $members] - 1 } {
+    set members [concat [lrange $members 0 end-2] [lrange $members end end] [lrange $members end-1 end-1]]
   }
   dict set chains $port members $members
 }
