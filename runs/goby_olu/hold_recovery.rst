@@ -1,0 +1,202 @@
+Hold recovery of the top
+========================
+
+Release 1.1's top carried about 27,000 cells that the flow added to some 26,000 synthesized ones, 10,598 of
+them hold buffers. We counted them by class with ``scripts/cell_count.py``, traced each class to its cause, and
+changed the flow where a cause was found. The function, the partition, the RTL, the pins and the outline stay
+as in release 1.1.
+
+Runs named here:
+
+- release 1.1: the final top of tag ``v1.1``, rebuilt from that tag;
+- b0: the top flow of release 1.1 (tag ``v1.1``) on revision 2's RTL, as it stood on main before this work;
+- dev runs: single changes made on b0's placement, each through the clock tree and global routing;
+- r1: the flow of commit ``af51dc1`` to the final database, with a whole sign-off run of the top.
+
+Baseline
+--------
+
+``scripts/cell_count.py`` on release 1.1's final netlist gives the figures that the change plan started from.
+The synthesized count is taken by instance name, so it leaves out 220 cells that the layout removed or rebuilt,
+and the 62 tie copies stand apart.
+
+==========================  ==============  ==============  ==============
+class                       release 1.1     b0              r1
+==========================  ==============  ==============  ==============
+synthesized                 25,747          26,113          25,993
+hold buffers, repair        10,583          10,057          3,514
+hold cells, post-route ECO  37              37              634
+design repair               6,800           7,211           234
+timing repair               6,188           5,834           4,687
+port buffers                2,645           2,593           2,674
+clock trees                 1,518           1,530           1,277
+scan-enable tree            1,140           1,035           564
+top cells in all            55,006          54,473          39,635
+==========================  ==============  ==============  ==============
+
+==========================================  ==============  ==============  ==============
+hold buffers by what they feed              release 1.1     b0              r1
+==========================================  ==============  ==============  ==============
+scan links of the top's chains              6,390           6,017           86
+register data inputs                        3,654           3,487           3,591
+partition pins (scan ports)                 191             197             385
+output ports                                335             340             13
+scan links with a hold buffer               4,163 of 9,570  4,220 of 9,570  64 of 9,570
+data inputs with a hold buffer              2,101 of 9,651  2,252 of 9,651  2,115 of 9,651
+==========================================  ==============  ==============  ==============
+
+Release 1.1's rows match the change plan's count to within one link, once the partitions' scan ports are
+taken apart from the input ports.
+
+Scan links
+----------
+
+Before the change the top's chains were stitched by place after global placement, in west-to-east stripes.
+The tree builder later put neighbours of a chain on different leaf buffers, and on a prototype of b0 after the
+tree, 3,446 scan inputs were under the 10 ps margin at FF, nearly all between registers behind different clock
+gates. ``flow/goby_olu/scan_restitch.tcl`` now runs after the clock padding and before the repair. It walks
+group 0's tree depth first, takes the flops of each leaf net nearest first, cuts the order into pieces of the
+old chains' lengths, gives the pieces to the old chains from west to east, and turns each piece so that its
+ends lie nearer its ports. A chain that ended behind a lockup latch keeps the latch, now clocked from the new
+last flop's leaf net.
+
+.. code-block:: text
+
+   [INFO FLW-0304] Restitched 9570 flops on 694 leaf clock nets into 41 chains (4 run backwards):
+   8840 of 9529 links on one leaf net, 28 buffers of old links removed.
+
+On b0's placement the repair after the tree then added 2,184 hold buffers for 844 ends, against 5,670 for 4,311
+ends. The first version left the ends where they fell, and the scan outputs in func then read -245.9 ps of
+setup before the repair, since a piece could end 100 um or more from its port; turning the pieces brought the
+worst to -69.8 ps, which the repair closes. A first run also stopped on a link that the placement's timing
+repair had made with a pair of inverters; the tracer now follows inverters as well as buffers.
+
+Group 0's tree
+--------------
+
+Every register tap and every clock gate of group 0 was padded on its own after the trunk. On b0, 77 gates
+took 1 to 10 stages each, so two registers behind different gates of one station shared the tree only down to
+the gate tap's own tree. ``clock_pad.tcl`` now puts the padding that all branches of a station need into one
+chain ahead of the station's register and gate taps (``clock_share_*``), and each tap and gate takes only the
+rest on its own branch. The target and the stage delay are as before.
+
+.. code-block:: text
+
+   trunk_g0_net_0    shared   15
+   trunk_g0_net_1    shared    8
+   trunk_g0_net_2    shared    6
+   trunk_g0_net_3    shared    1
+
+Station 3 shares a single stage because the launch register's gate, with 2,086 sinks behind it, needs only
+that one. With the chains restitched, the repair after the tree fell from 2,184 to 1,566 hold buffers. Arrivals
+before and after, from the flat clock measurement:
+
+================================  ====================  ====================
+figure                            release 1.1           r1
+================================  ====================  ====================
+insertion delay, SS and FF        510.7 ps, 327.5 ps    524.3 ps, 335.0 ps
+core skew, SS and FF              35.8 ps, 36.0 ps      33.9 ps, 33.3 ps
+group 0 skew, SS and FF           35.8 ps, 32.6 ps      33.9 ps, 28.5 ps
+groups 1 to 3 skew, SS and FF     17.5 ps, 11.7 ps      17.5 ps, 11.7 ps
+group edge spacing, SS and FF     1,148.9 ps, 1,190.9   1,152.7 ps, 1,192.4
+padding stages                    596                   317 on branches, 30
+                                                        shared
+================================  ====================  ====================
+
+Insertion delay rose by 14 ps because the shared chains could not follow each branch to the stage, and the
+padding target is the latest branch's arrival. It stays 71 ps under the limit.
+
+Hold margins
+------------
+
+The repairs after the tree and after global routing used a margin of 10 ps, and by default the layout tool
+also pads ends that meet the margin narrowly. On b0's placement with the two changes above, the repairs added
+4,227 hold buffers with that default and 1,867 with only the missing ends padded, at the same margin. The
+project now pads missed ends only (``tools/goby_olu.inc.mk``), so the margin is what the ends get, and each
+margin is derived from the gap between the flow's timing and sign-off's at FF, end by end on b0's layout (flow
+slack minus sign-off slack, for ends the flow read between 10 and 30 ps):
+
+=================================  ===========  ===========  ===========  ===========
+gap at FF                          func         shift        capture      margin
+=================================  ===========  ===========  ===========  ===========
+global routes, 99th percentile     4.8 ps       5.2 ps       5.0 ps
+global routes, ends over 10 ps     32 of        42 of        40 of        15 ps
+                                   10,847       10,936       10,882
+extracted, paths from registers    5.6 ps max   8.9 ps max   8.9 ps max   14 ps (ECO)
+extracted, paths from input ports  6.8 ps max   19.0 ps max  19.0 ps max  24 ps (ECO)
+=================================  ===========  ===========  ===========  ===========
+
+Each margin is the 5 ps hold goal of sign-off plus the gap. The repairs aim at 15 ps, which leaves the few
+dozen ends that global routes read over 10 ps late to the ECO. The ECO on extracted wires pads every end short
+of 14 ps in any mode at either corner, and 24 ps on paths from input ports, whose larger gap we have not traced
+to its cause. b0 itself met the 10 ps
+margin in the flow and read +4.95 ps in sign-off (shift and capture at FF, ``s_axi_araddr[5]`` to
+``u_csr.read_word[3]``).
+
+On r1 the same comparison gave at most 10.3 ps on extracted paths from registers and 15.9 ps from input ports,
+and sign-off read +11.3 ps.
+
+The old shift-hold ECO padded only the partitions' chain inputs. ``eco_hold.tcl`` takes every end of every mode,
+buffers a partition pin before its delay cells, pads an output port at its port buffer, and leaves the
+forwarded clock ``axi_clk_out`` to sign-off, because no cell on its way can mend it. Cells taken off a shared net
+speed its other loads, so the ECO takes new short ends in later rounds.
+
+.. code-block:: text
+
+   eco: 413 ends under a margin of 14.0 ps, 24.0 ps from input ports; worst hold -2.3 ps (shift) at u_bank5/scan_in[7]
+   eco round 1: 413 ends under the margin
+   eco round 2: 147 ends under the margin
+   eco round 5: 0 ends under the margin
+   eco: 634 cells at 502 pad points
+   eco after: worst hold 14.2 ps (func) at u_repacker.launch_data[1800]$_DFF_P_/D
+
+Design and timing repair
+------------------------
+
+- Load buffers (``load_slew``), 7,211 on b0: the repair after global routing reported 7,902 nets into or over
+  the partitions that need sharper edges and put 7,226 buffers on 7,115 of them. That is the layout tool's cure
+  against switching neighbours, which neither sign-off nor a limit of the specification asks for. It is turned
+  off (``tools/goby_olu_pnr.tcl``). On b0's tree the repair after global routing then added 7 buffers on 5 nets,
+  and the flow's setup slack after global routing rose from +46.3 ps to +111.2 ps. On r1, 234 load buffers
+  stay, from 60 slew misses found at placement (290 buffers on 261 nets there) and one after global routing.
+- Timing-repair buffers (``rebuffer``), 4,687 on r1: 5,143 were placed by the timing-driven placement, whose
+  worst slack was -209 ps at that point, and the repair after the tree added 745 and removed some. They sit on
+  the spine's long nets, from the gather entries, the release hashes and the crossbar's lookup registers to the
+  partitions, and on the logic between them. We tried letting the flow size the scan flops, which are all
+  ``SDFHx1`` and which the platform's list bars from repair: 583 flops grew, load buffers fell from 229 to 71,
+  but timing repair rose from 4,687 to 4,822 and hold buffers from 3,514 to 3,791 at global routing, so the
+  list stays as it is.
+- The scan-enable tree (564 cells) drives 9,570 scan flops, 81 clock gates and the eight partitions, and was
+  1,035 cells on b0, 270 of them load buffers.
+- Port buffers (2,674) stay: sign-off wants a buffer at each port that switches.
+
+Sign-off
+--------
+
+r1 is the flow of commit ``af51dc1`` with the partition of the same commit. Its whole run of the top failed two
+checks. ``record`` failed because the figures had moved from release 1.1's recorded ones (cell area 5,968 against
+7,340.1 um2, setup +57.3 against +85.6 ps), which a release run records anew. ``clocks`` failed on port skew:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.25309 ns (at most 0.05555), u_clock_reset.axi_divide$_SDFF_PP0_/CLK at 0.209,
+   mean 0.4621; 1 of 2768 port registers over
+
+The restitch had put the AXI divider, which is clocked ahead of the rest by design, last on chain 130, so it
+launched the path to ``scan_out[130]``, which func times against a port budget. The restitch now keeps the
+divider off both ends of a chain (commit ``e034770``). Every other check passed, the goals included (cell area
+5,968 um2, functional peak power 207.23 mW). The sign-off figures of the release are in the README and in
+``runs/signoff.csv``. r1 read:
+
+=====================================  ======================  ======================
+figure                                 b0 (slack check only)   r1
+=====================================  ======================  ======================
+setup, worst mode, SS                  +59.7 ps (shift)        +57.3 ps (func)
+hold, worst mode, FF                   +4.95 ps (shift)        +11.3 ps (func)
+hold buffers in all, on scan links     10,094, 6,017           4,148, 86
+top cells                              54,473                  39,635
+=====================================  ======================  ======================
+
+What was not done: the timing-repair buffers keep their cause, setup on the spine at 900 MHz, and no change
+of the placement was tried against it. The flow's timing of the forwarded clock's hold is known to be wrong in
+a two-corner session and is left to sign-off.
