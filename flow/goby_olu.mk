@@ -40,7 +40,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/goby_olu.v $(TOP_SDC) $(BANK_LEF) $(BA
   flow/olu_bank/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(BANK_FAST_LIB) \
   $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl pins.tcl bumps.tcl grid_check.tcl place_report.tcl \
-    scan_stitch.tcl place_settings.tcl) tools/goby_olu_pnr.tcl tools/goby_olu.inc.mk
+    scan_stitch.tcl place_settings.tcl io_pins.tcl pins_release.tsv) tools/goby_olu_pnr.tcl tools/goby_olu.inc.mk
 TOP_MODE_SDC = $(wildcard constraints/goby_olu/*.sdc constraints/common/*.sdc)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_MODE_SDC) \
   $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl scan_restitch.tcl \
@@ -121,6 +121,15 @@ top-floorplan-run:
 	$(TOP_ORFS) do-floorplan
 	@if ! cmp -s $(TOP_RESULTS)/bumps.tsv $(TOP_FLOW)/bumps.tsv; then \
 	  cp $(TOP_RESULTS)/bumps.tsv $(TOP_FLOW)/bumps.tsv; echo "top: $(TOP_FLOW)/bumps.tsv updated"; fi
+
+# RELEASED PIN PLACES
+# The table of the pins that every release keeps, from a final DEF of release 1.0
+# (for example build/goby_olu/final/goby_olu.def of tag v1.1's make top-final).
+.PHONY: top-pins-release
+top-pins-release:
+	@test -n "$(RELEASE_DEF)" || { echo "top-pins-release: give RELEASE_DEF, a final DEF of release 1.0"; exit 1; }
+	python3 scripts/pin_table.py $(RELEASE_DEF) $(TOP_FLOW)/pins_release.tsv \
+	  --source "release 1.0's top as tag v1.1 builds it (make top-final)"
 
 # PLACEMENT
 .PHONY: top-place-run

@@ -41,7 +41,7 @@ export IO_PLACER_H       = M4 M6
 export IO_PLACER_V       = M5 M7
 
 # PLACEMENT
-export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/io_pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_settings.tcl
 export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
@@ -93,6 +93,12 @@ export TOP_FORWARDED_CLOCK_LAG_PS     = 70
 # in each mode, which the ECO takes. Against extracted wires, in the ECO, it was
 # at most 9 ps on paths from registers and 19 ps on paths from input ports.
 export HOLD_SLACK_MARGIN           = 15
+
+# SETUP MARGIN
+# The repairs aim at the top's setup goal of +50 ps, so that the partition's
+# +49 ps stays the block's limiting figure. The flow read setup 10 to 20 ps worse
+# than sign-off on the layouts of this release, so the goal is held with room.
+export SETUP_SLACK_MARGIN          = 50
 export TOP_ECO_HOLD_MARGIN_PS      = 14
 export TOP_ECO_PORT_HOLD_MARGIN_PS = 24
 
