@@ -28,6 +28,10 @@ goby_olu_r2   revision 2 ECO, patch straight to the leaves      ECO        -17.5
 olu_bank      release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
 goby_olu      release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
 goby_olu_r2   release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.2             0            +10.5 (FF)       0         0      7,336.0
+goby_olu      b0: release 1.1's flow on revision 2's RTL        slack      +59.7 (shift)     0            +4.95 (FF)       9 edges
+goby_olu      r1: restitch, shared padding, derived margins     sign-off   +57.3             0            +11.3 (FF)       3 edges   0      5,968.0
+olu_bank      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +68.8             0            +10.6 (FF)       3 edges   0      5,982.6
 ============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -40,8 +44,11 @@ Records
   ``spine_route.rst``, ``scan_top.rst``, ``clock_trunk.rst``, ``route_final.rst``, ``timing_signoff.rst``,
   ``eco_shift_hold.rst``, ``group0_skew.rst``, ``shift_hold_flow.rst``, ``shift_ir.rst``, ``views.rst`` and the report excerpts
   ``goby_olu/signoff/summary.txt`` and ``shift_ir.txt``.
-- Revision 2 of the top: ``goby_olu/eco_revision2.rst`` and the report excerpts
+- Revision 2 of the top (release 1.1): ``goby_olu/eco_revision2.rst`` and the report excerpts
   ``goby_olu_r2/signoff/summary.txt`` and ``shift_ir.txt``.
+- Release 1.2 of the top: ``goby_olu/hold_recovery.rst``. Run r1 failed sign-off on port skew at the AXI
+  divider, which the restitch had put at the end of a chain; the record gives the cause and the fix. The
+  report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` are from release run 4.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of

@@ -18,3 +18,7 @@ goby_olu_r2,revision 2 ECO first runs (patch straight to leaves; setup -17.5 ps 
 olu_bank,release run 3 (c2fc24c; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
 goby_olu,release run 3 (c2fc24c; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+85.6,0,+10.8 (FF),0,0,7340.1
 goby_olu_r2,release run 3 (c2fc24c; SIGNOFF PASS),goby_olu_r2/signoff/summary.txt,signoff,+85.2,0,+10.5 (FF),0,0,7336.0
+goby_olu,b0: release 1.1's top flow on revision 2's RTL (slack check only),goby_olu/hold_recovery.rst,signoff,+59.7 (shift),0,+4.95 (FF),9 edges,,
+goby_olu,r1: restitched chains; shared padding; derived margins (SIGNOFF FAIL: port skew at the AXI divider),goby_olu/hold_recovery.rst,signoff,+57.3,0,+11.3 (FF),3 edges,0,5968.0
+olu_bank,release run 4 (a309e1b; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
+goby_olu,release run 4 (a309e1b; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+68.8,0,+10.6 (FF),3 edges,0,5982.6

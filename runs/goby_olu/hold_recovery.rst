@@ -11,7 +11,8 @@ Runs named here:
 - release 1.1: the final top of tag ``v1.1``, rebuilt from that tag;
 - b0: the top flow of release 1.1 (tag ``v1.1``) on revision 2's RTL, as it stood on main before this work;
 - dev runs: single changes made on b0's placement, each through the clock tree and global routing;
-- r1: the flow of commit ``af51dc1`` to the final database, with a whole sign-off run of the top.
+- r1: the flow of commit ``af51dc1`` to the final database, with a whole sign-off run of the top;
+- release 1.2: release run 4, one ``make signoff`` from a clean checkout of ``a309e1b`` (tag ``v1.2``).
 
 Baseline
 --------
@@ -20,30 +21,30 @@ Baseline
 The synthesized count is taken by instance name, so it leaves out 220 cells that the layout removed or rebuilt,
 and the 62 tie copies stand apart.
 
-==========================  ==============  ==============  ==============
-class                       release 1.1     b0              r1
-==========================  ==============  ==============  ==============
-synthesized                 25,747          26,113          25,993
-hold buffers, repair        10,583          10,057          3,514
-hold cells, post-route ECO  37              37              634
-design repair               6,800           7,211           234
-timing repair               6,188           5,834           4,687
-port buffers                2,645           2,593           2,674
-clock trees                 1,518           1,530           1,277
-scan-enable tree            1,140           1,035           564
-top cells in all            55,006          54,473          39,635
-==========================  ==============  ==============  ==============
+==========================  ===========  ===========  ===========  ===========
+class                       release 1.1  b0           r1           release 1.2
+==========================  ===========  ===========  ===========  ===========
+synthesized                 25,747       26,113       25,993       25,991
+hold buffers, repair        10,583       10,057       3,514        3,592
+hold cells, post-route ECO  37           37           634          707
+design repair               6,800        7,211        234          228
+timing repair               6,188        5,834        4,687        4,698
+port buffers                2,645        2,593        2,674        2,676
+clock trees                 1,518        1,530        1,277        1,277
+scan-enable tree            1,140        1,035        564          634
+top cells in all            55,006       54,473       39,635       39,866
+==========================  ===========  ===========  ===========  ===========
 
-==========================================  ==============  ==============  ==============
-hold buffers by what they feed              release 1.1     b0              r1
-==========================================  ==============  ==============  ==============
-scan links of the top's chains              6,390           6,017           86
-register data inputs                        3,654           3,487           3,591
-partition pins (scan ports)                 191             197             385
-output ports                                335             340             13
-scan links with a hold buffer               4,163 of 9,570  4,220 of 9,570  64 of 9,570
-data inputs with a hold buffer              2,101 of 9,651  2,252 of 9,651  2,115 of 9,651
-==========================================  ==============  ==============  ==============
+====================================  ==============  ==============  ==============  ==============
+hold buffers by what they feed        release 1.1     b0              r1              release 1.2
+====================================  ==============  ==============  ==============  ==============
+scan links of the top's chains        6,390           6,017           86              91
+register data inputs                  3,654           3,487           3,591           3,740
+partition pins (scan ports)           191             197             385             387
+output ports                          335             340             13              18
+scan links with a hold buffer         4,163 of 9,570  4,220 of 9,570  64 of 9,570     62 of 9,570
+data inputs with a hold buffer        2,101 of 9,651  2,252 of 9,651  2,115 of 9,651  2,198 of 9,651
+====================================  ==============  ==============  ==============  ==============
 
 Release 1.1's rows match the change plan's count to within one link, once the partitions' scan ports are
 taken apart from the input ports.
@@ -188,14 +189,42 @@ divider off both ends of a chain (commit ``e034770``). Every other check passed,
 5,968 um2, functional peak power 207.23 mW). The sign-off figures of the release are in the README and in
 ``runs/signoff.csv``. r1 read:
 
-=====================================  ======================  ======================
-figure                                 b0 (slack check only)   r1
-=====================================  ======================  ======================
-setup, worst mode, SS                  +59.7 ps (shift)        +57.3 ps (func)
-hold, worst mode, FF                   +4.95 ps (shift)        +11.3 ps (func)
-hold buffers in all, on scan links     10,094, 6,017           4,148, 86
-top cells                              54,473                  39,635
-=====================================  ======================  ======================
+=====================================  ======================  ==================  ==================
+figure                                 b0 (slack check only)   r1                  release 1.2
+=====================================  ======================  ==================  ==================
+setup, worst mode, SS                  +59.7 ps (shift)        +57.3 ps (func)     +68.8 ps (func)
+hold, worst mode, FF                   +4.95 ps (shift)        +11.3 ps (func)     +10.6 ps (all)
+cell area                                                      5,968 um2           5,982.6 um2
+functional peak power                                          207.23 mW           207.26 mW
+hold buffers in all, on scan links     10,094, 6,017           4,148, 86           4,299, 91
+top cells                              54,473                  39,635              39,866
+=====================================  ======================  ==================  ==================
+
+Release run 4 gave SIGNOFF PASS at both levels with every goal met, and its ECO padded 443 ends with 707 cells.
+The restitch moved the divider from the end of chain 130 to the second-last place, and every other figure moved
+by little against r1.
+
+Same block for the chip
+-----------------------
+
+Release run 4's abstract did not keep release 1.1's pins. ``make top-lef-compare`` against release 1.1's
+``goby_olu.lef`` found the outline, the pin set, the pin order, directions and uses equal, but 2,562 pin shapes
+moved:
+
+.. code-block:: text
+
+   DIFF pin shape: pin axi_clk_out: reference only ['M7 RECT 80.896 0.000 80.928 0.069'],
+   new only ['M5 RECT 80.928 0.000 80.952 0.084']
+   DIFF pin shape: pin frag_data[0]: reference only ['M4 RECT 0.000 123.264 0.084 123.288'],
+   new only ['M4 RECT 0.000 129.600 0.084 129.624']
+   LEF COMPARE FAIL
+
+The pin placer orders the pins inside their regions by the placement, and the new placement (without the
+noise cures) gave it another order. The pins are now fixed before the placer runs, each with the shape that
+release 1.0's final DEF gives it (``flow/goby_olu/pins_release.tsv``, written by ``scripts/pin_table.py``
+through ``make top-pins-release``; ``io_pins.tcl`` applies it). A first try replayed release 1.0's own
+``place_pin`` calls, and 1,375 pins came out one nanometre longer, because a pin's centre is given in microns;
+the table sets each rectangle in database units instead. Release run 4 is therefore not the release.
 
 What was not done: the timing-repair buffers keep their cause, setup on the spine at 900 MHz, and no change
 of the placement was tried against it. The flow's timing of the forwarded clock's hold is known to be wrong in
