@@ -487,6 +487,11 @@ AXI pins sit over the channels, so their wires reach the spine without
 crossing a partition. Partitions route on M1 to M6 and the top on M1 to
 M7. The top may route on M7 over the partitions. M8 and M9 carry power.
 
+Every release keeps the pins of release 1.0, so the chip's floorplan does
+not change with a new layout of the top. The pin placer orders the pins
+within their regions by the placement, so the top's signal pins are fixed
+from a table of release 1.0's rectangles before it runs.
+
 Clocking
 ========
 
@@ -618,7 +623,9 @@ ECO on the routed top      14 ps   at most 9 ps on paths from registers, on
 ECO, paths from inputs     24 ps   at most 19 ps on paths from input ports
 =========================  ======  ==========================================
 
-The repairs pad only the ends that miss the margin. The forwarded clock
+The repairs pad only the ends that miss the margin. They also aim at the
+top's setup goal of +50 ps, which the flow reads 10 to 20 ps more
+pessimistically than sign-off. The forwarded clock
 ``axi_clk_out`` is left to sign-off, since the flow's two-corner session
 gives it the slow corner's latency up to the divider.
 
