@@ -5,24 +5,25 @@ Integration notes
 Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
 chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
 reset rules are in the interface specification, and the architecture in the specification. Figures below come
-from the release runs that the README names: release 1.0's from release run 2, revision 2's from release run 3,
-which gave the same figures for release 1.0. Those that rest on the SRAMs' typical-only views are estimates, as
-the last section says.
+from release run 5, the run that the README names for release 1.2. Those that rest on the SRAMs' typical-only
+views are estimates, as the last section says.
 
-Revision 2
-==========
+Release 1.2
+===========
 
-Release 1.1 is revision 2 of the block, a functional ECO on the routed layout of release 1.0. The chip sees the
-same macro: the outline, every pin and its layer, the clock tree and the placement of every cell are unchanged,
-and the partitions are the same. Software sees the registers described under Control registers.
+Release 1.2 is a new layout of the top with release 1.1's function, partition, pins and outline. For the chip:
 
-Revision 2's timing views replace revision 1's, and pass the same check against the revision's flat timing (worst
-gap -22.2 ps, on AXI input hold at SS). The AXI ports change most, because the patched logic lies behind them:
-at SS the AXI inputs keep 353.9 ps of setup slack and 126.0 ps of hold slack through the views (377.3 and
-175.6 ps in revision 1). Every other port moves by 2 to 6 ps. The router rerouted some clock wires around the
-patch, and the insertion delay of ``clk`` is 510.7 ps at SS and 327.5 ps at FF (508.3 and
-325.4 ps in revision 1), still
-carried by the views for the chip's tree balancing.
+- Function and registers are unchanged. Revision 2's register rules (under Control registers) are the design.
+- The outline, every pin, its layer, its shape and the pin order are release 1.1's. The abstract
+  (``goby_olu.lef``) compares equal to release 1.1's in all of these, and only the obstructions over the block
+  may differ, which close M1 to M7 over the whole block in both.
+- The timing views are new, because the cells and wires inside the block are. Their check against the block's
+  flat timing passes but for one arc: setup from ``s_axi_aresetn`` reads 38.2 ps at SS worse through the views
+  than flat, where the check allows 25 ps, so the views are pessimistic there. The insertion delay of ``clk`` is 507.7 ps at SS and 329.5 ps at FF (510.7 and
+  327.5 ps in release 1.1), and the chip balances its tree to the figures that the views carry.
+- The functional peak draws 207.33 mW (208.4 mW in release 1.1) and the shift workload 36.9 mW.
+- The chains keep their ports, groups and lengths, but the top's own chains (128 to 168) hold their flops in
+  another order, so the chain table of release 1.2 replaces release 1.1's for pattern generation.
 
 Outline and pins
 ================
@@ -51,7 +52,7 @@ Clocks
 
 - ``clk`` (900 MHz) enters at the southwest corner from the GPU spine. A padded trunk brings every register to
   the same arrival. The insertion delay from the ``clk`` pin to the registers, measured flat on the routed
-  block, is 508.3 ps at SS and 325.4 ps at FF (latest register, late derate), with 34.2 ps of skew. The
+  block, is 507.7 ps at SS and 329.5 ps at FF (latest register, late derate), with 33.4 ps of skew. The
   Liberty views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` for the chip's tree
   balancing.
 - ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the block and forwarded at the south edge.
@@ -115,7 +116,7 @@ Scan
 
 The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition and 41 in the
 top's own logic, of 233 or 234 flops each. Shift uses four stagger groups with rising edges at 0, 1.25, 2.5
-and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,150.7 ps apart at SS on the routed
+and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,156.9 ps apart at SS on the routed
 block.
 
 =====  ===============================  ===================================
@@ -145,14 +146,12 @@ The block's grid is M8 and M9 over the whole block, fed by 35 bumps on a 50 um g
 and 17 VSS. Each bump feeds the M9 straps of its net under its 16 um pad, at the 188 VDD and 168 VSS points of
 ``flow/goby_olu/bumps.tsv``, and the chip's bumps must land there.
 
-==================  ========  ==============  ===========================
-workload            power     static IR drop  limit at workload power
-==================  ========  ==============  ===========================
-functional peak     208.4 mW  1.25%           2.0% top, 0.4% partition
-shift               37.3 mW   0.21%           2.0% top, 0.4% partition
-==================  ========  ==============  ===========================
-
-Revision 2 gives the same power and drop to the digits above (208.4 mW and 1.25%, 37.3 mW and 0.21%).
+==================  =========  ==============  ===========================
+workload            power      static IR drop  limit at workload power
+==================  =========  ==============  ===========================
+functional peak     207.33 mW  1.24%           2.0% top, 0.4% partition
+shift               36.9 mW    0.20%           2.0% top, 0.4% partition
+==================  =========  ==============  ===========================
 
 The limit is 3% per rail at 1.25 times each workload's power, 2.4% at the workload's own power, split as 2.0%
 for the top and 0.4% for the partition. In the shift workload each partition counts at the power of its own
@@ -163,10 +162,9 @@ Hand-off
 
 ``make handoff`` collects, for the top and for the partition: GDS, DEF, LEF, Liberty at SS, TT and FF, the final
 netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``, ``capture``), the chain table and the
-stagger-group definitions, and the IR results of both workloads (worst drop per rail and a drop map). The top
-is handed off twice, as release 1.0 and as revision 2, the functional ECO on its routed layout, each in a folder
-of its own. The partition is the same in both. The manifest lists each file with its revision and the run and
-commit that made it.
+stagger-group definitions, and the IR results of both workloads (worst drop per rail and a drop map). The
+manifest lists each file with the run and commit that made it. Releases 1.0 and 1.1 are handed off from their
+tags.
 
 What is estimated
 =================

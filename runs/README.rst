@@ -32,6 +32,8 @@ goby_olu      b0: release 1.1's flow on revision 2's RTL        slack      +59.7
 goby_olu      r1: restitch, shared padding, derived margins     sign-off   +57.3             0            +11.3 (FF)       3 edges   0      5,968.0
 olu_bank      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
 goby_olu      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +68.8             0            +10.6 (FF)       3 edges   0      5,982.6
+olu_bank      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
 ============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -48,7 +50,7 @@ Records
   ``goby_olu_r2/signoff/summary.txt`` and ``shift_ir.txt``.
 - Release 1.2 of the top: ``goby_olu/hold_recovery.rst``. Run r1 failed sign-off on port skew at the AXI
   divider, which the restitch had put at the end of a chain; the record gives the cause and the fix. The
-  report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` are from release run 4.
+  report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` are from release run 5, the release.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of

@@ -2,9 +2,9 @@ The project's own checks on the final netlists
 ==============================================
 
 These checks cover what the sign-off command does not measure. Each prints its figures as ``FIGURE`` lines and
-ends with ``PASS`` or ``FAIL``; ``make checks`` runs them all. The figures below are from the release run, ``make
-signoff`` from a clean checkout of commit ``dc23bb5`` (release run 2; release run 1 on ``5874e9a`` gave the same figures), on the partition's routed database and the top's after its
-shift-hold ECO (37 delay cells on 37 chain inputs, no clock net touched).
+ends with ``PASS`` or ``FAIL``; ``make checks`` runs them all. The figures below are from release run 5, ``make
+signoff`` from a clean checkout of commit ``38f83e0``, on the partition's routed database and the top's after
+its hold ECO. Release 1.1's figures are in git history at tag ``v1.1``.
 
 Results
 -------
@@ -17,25 +17,27 @@ chain tables, top with eight partitions  169 chains of 233 to 234 flops, 39,506 
                                          outside a chain, groups 0 to 3 hold 73, 32, 32, 32
 shift simulation, partition alone        16 chains, 715 cycles, 3,972 bits compared          PASS
 shift simulation, top and partitions     169 chains, 715 cycles, 41,992 bits compared,       PASS
-                                         capture changed 19,841 bits
+                                         capture changed 19,815 bits
 four-state reset simulation (RTL)        both resets at power-up, then two core resets       PASS
                                          alone; first known cycle 165, AXI handshakes 0 in
                                          all 471 reset cycles watched, 6 changes of the
                                          port enable, 0 misses
-flat timing, func                        setup +72.0 ps SS, hold +30.6 ps SS, +11.5 ps FF    PASS
-flat timing, shift                       setup +93.6 ps SS, hold +29.9 ps SS, +11.5 ps FF    PASS
-flat timing, capture                     setup +2,596.6 ps SS, hold +27.1 ps SS, +11.5 ps    PASS
+flat timing, func                        setup +72.0 ps SS, hold +41.7 ps SS, +13.8 ps FF    PASS
+flat timing, shift                       setup +97.1 ps SS, hold +41.6 ps SS, +13.8 ps FF    PASS
+flat timing, capture                     setup +2,610.5 ps SS, hold +41.6 ps SS, +13.8 ps    PASS
                                          FF
-insertion delay, flat                    508.3 ps at SS, 325.4 ps at FF (limit 595)          PASS
-core skew, flat                          34.2 ps at SS, 34.3 ps at FF (limit 100)            PASS
-skew in each shift group                 group 0: 34.2 ps SS, 29.9 ps FF; groups 1 to 3:     PASS
+insertion delay, flat                    507.7 ps at SS, 329.5 ps at FF (limit 595)          PASS
+core skew, flat                          33.4 ps at SS, 38.2 ps at FF (limit 100)            PASS
+skew in each shift group                 group 0: 33.5 ps SS, 36.3 ps FF; groups 1 to 3:     PASS
                                          17.5 ps SS, 11.7 ps FF (limit 100)
-spacing of the group edges in shift      1,150.7 ps at SS, 1,193.2 ps at FF (at least        PASS
+spacing of the group edges in shift      1,156.9 ps at SS, 1,193.2 ps at FF (at least        PASS
                                          1,000)
-Vt mix                                   partition SLVT 9.5%, top 11.3%, no LVT              PASS
+Vt mix                                   partition SLVT 9.5%, top 12.2%, no LVT              PASS
 chain balance                            spread 0.43%, longest 234                           PASS
 partition utilization at floorplan       53.06%                                              PASS
 channel widths                           six channels, 9.72 um each (at most 10)             PASS
+top cells by class                       hold buffers 3,809 (at most 5,000), 95 on scan      PASS
+                                         links (at most 1,000)
 =======================================  ==================================================  ======
 
 Shift group 0

@@ -8,20 +8,20 @@ goby_olu,bench_release_latency_cycles,9
 goby_olu,bench_shift_end_ns,4051.5
 goby_olu,bench_shift_start_ns,1551.5
 goby_olu,bench_warp_interval_cycles,8
-goby_olu,cell_area_um2,5982.63
+goby_olu,cell_area_um2,5911.33
 goby_olu,core_area_um2,81543
 goby_olu,die_area_um2,81543
 goby_olu,excepted_endpoints,12
 goby_olu,exceptions,12
-goby_olu,hold_slack_ns,0.010632
+goby_olu,hold_slack_ns,0.009721
 goby_olu,multicycles,3
 goby_olu,period_ns,1.111
-goby_olu,power_mw,207.262
-goby_olu,setup_slack_ns,0.068821
+goby_olu,power_mw,207.326
+goby_olu,setup_slack_ns,0.084717
 goby_olu,synth_cells,26156
 goby_olu,timed_endpoints,77464
 goby_olu,warp_cycles_times_width,32
-goby_olu,wire_length_um,440067
+goby_olu,wire_length_um,506027
 goby_olu_r2,bench_cycles,3640
 goby_olu_r2,bench_intake_per_cycle,4
 goby_olu_r2,bench_merge_width,4

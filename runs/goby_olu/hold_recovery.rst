@@ -12,7 +12,8 @@ Runs named here:
 - b0: the top flow of release 1.1 (tag ``v1.1``) on revision 2's RTL, as it stood on main before this work;
 - dev runs: single changes made on b0's placement, each through the clock tree and global routing;
 - r1: the flow of commit ``af51dc1`` to the final database, with a whole sign-off run of the top;
-- release 1.2: release run 4, one ``make signoff`` from a clean checkout of ``a309e1b`` (tag ``v1.2``).
+- release run 4: one ``make signoff`` from a clean checkout of ``a309e1b``, before the pins were fixed;
+- release 1.2: release run 5, one ``make signoff`` from a clean checkout of ``38f83e0`` (tag ``v1.2``).
 
 Baseline
 --------
@@ -22,7 +23,7 @@ The synthesized count is taken by instance name, so it leaves out 220 cells that
 and the 62 tie copies stand apart.
 
 ==========================  ===========  ===========  ===========  ===========
-class                       release 1.1  b0           r1           release 1.2
+class                       release 1.1  b0           r1           run 4      
 ==========================  ===========  ===========  ===========  ===========
 synthesized                 25,747       26,113       25,993       25,991
 hold buffers, repair        10,583       10,057       3,514        3,592
@@ -36,7 +37,7 @@ top cells in all            55,006       54,473       39,635       39,866
 ==========================  ===========  ===========  ===========  ===========
 
 ====================================  ==============  ==============  ==============  ==============
-hold buffers by what they feed        release 1.1     b0              r1              release 1.2
+hold buffers by what they feed        release 1.1     b0              r1              run 4       
 ====================================  ==============  ==============  ==============  ==============
 scan links of the top's chains        6,390           6,017           86              91
 register data inputs                  3,654           3,487           3,591           3,740
@@ -190,7 +191,7 @@ divider off both ends of a chain (commit ``e034770``). Every other check passed,
 ``runs/signoff.csv``. r1 read:
 
 =====================================  ======================  ==================  ==================
-figure                                 b0 (slack check only)   r1                  release 1.2
+figure                                 b0 (slack check only)   r1                  run 4      
 =====================================  ======================  ==================  ==================
 setup, worst mode, SS                  +59.7 ps (shift)        +57.3 ps (func)     +68.8 ps (func)
 hold, worst mode, FF                   +4.95 ps (shift)        +11.3 ps (func)     +10.6 ps (all)
@@ -226,6 +227,30 @@ through ``make top-pins-release``; ``io_pins.tcl`` applies it). A first try repl
 ``place_pin`` calls, and 1,375 pins came out one nanometre longer, because a pin's centre is given in microns;
 the table sets each rectangle in database units instead. Release run 4 is therefore not the release.
 
+With release 1.0's pins the placement changed again, and sign-off setup fell to +36.6 ps (slack check only, on
+``u_repacker.fill[2]`` to ``u_gather.rank[15]``), under the goal of +50 ps. The repairs aimed at 0 ps of setup,
+and the flow read +17.9 ps on that path after global routing. They now aim at the goal itself
+(``SETUP_SLACK_MARGIN`` = 50 ps), since the flow read setup 10 to 20 ps worse than sign-off on every layout of
+this work; the next layout read +84.7 ps in sign-off, and release run 5 is built with both changes.
+
 What was not done: the timing-repair buffers keep their cause, setup on the spine at 900 MHz, and no change
 of the placement was tried against it. The flow's timing of the forwarded clock's hold is known to be wrong in
 a two-corner session and is left to sign-off.
+
+Release run 5
+-------------
+
+Release run 5 is the release (commit ``38f83e0``, tag ``v1.2``). It gave SIGNOFF PASS at both levels with
+every goal met: setup +84.7 ps, hold +9.7 ps at FF in every mode, cell area 5,911.3 um2 and
+207.33 mW in the functional peak. The top holds 3,809 hold buffers, 95 of them on
+67 scan links, and 8,839 of 9,529 links join flops on one leaf net. Its ECO padded
+473 ends with 650 cells, and its abstract compares equal to release 1.1's:
+
+.. code-block:: text
+
+   reference  MACRO goby_olu SIZE 336.690 BY 242.190, 2878 pins, 7 OBS shapes
+   new        MACRO goby_olu SIZE 336.690 BY 242.190, 2878 pins, 7 OBS shapes
+   compared   3413 pin shapes in 3234 ports, 7 OBS shapes
+     pin order      0
+     pin shape      0
+   LEF COMPARE PASS
