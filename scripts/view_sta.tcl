@@ -21,6 +21,13 @@ if {$side eq "flat"} {
   link_design goby_olu
   read_spef $::env(VIEW_SPEF)
   read_sdc constraints/goby_olu/$mode.sdc
+
+  # The view relates every AXI input arc to clk, so the macro side gives all of them the
+  # AXI uncertainty. The flat side gets the same rule, because the core-clock port enable
+  # also captures s_axi_aresetn and would otherwise read 33.3 ps less uncertainty than its arc.
+  if {$mode eq "func"} {
+    set_clock_uncertainty -setup 66.6 -from [get_clocks axi_clk_out] -to [get_clocks clk]
+  }
 }
 
 # BLOCK AS A MACRO
