@@ -5,7 +5,7 @@ Integration notes
 Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
 chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
 reset rules are in the interface specification, and the architecture in the specification. Figures below come
-from release run 5, the run that the README names for release 1.2. Those that rest on the SRAMs' typical-only
+from release run 6, the run that the README names for release 1.2. Those that rest on the SRAMs' typical-only
 views are estimates, as the last section says.
 
 Release 1.2
@@ -17,10 +17,12 @@ Release 1.2 is a new layout of the top with release 1.1's function, partition, p
 - The outline, every pin, its layer, its shape and the pin order are release 1.1's. The abstract
   (``goby_olu.lef``) compares equal to release 1.1's in all of these, and only the obstructions over the block
   may differ, which close M1 to M7 over the whole block in both.
-- The timing views are new, because the cells and wires inside the block are. Their check against the block's
-  flat timing passes but for one arc: setup from ``s_axi_aresetn`` reads 38.2 ps at SS worse through the views
-  than flat, where the check allows 25 ps, so the views are pessimistic there. The insertion delay of ``clk`` is 507.7 ps at SS and 329.5 ps at FF (510.7 and
-  327.5 ps in release 1.1), and the chip balances its tree to the figures that the views carry.
+- The timing views are new, because the cells and wires inside the block are, and their check against the
+  block's flat timing passes at SS, TT and FF. The insertion delay of ``clk`` is 507.7 ps at SS and 329.5 ps at
+  FF (510.7 and 327.5 ps in release 1.1), and the chip balances its tree to the figures that the views carry.
+- The longest setup path from ``s_axi_aresetn`` ends at the core-clock port enable. The view relates it to
+  ``clk`` like every AXI arc, so the chip's AXI uncertainty on paths from ``axi_clk_out`` into the macro (below)
+  covers it too.
 - The functional peak draws 207.33 mW (208.4 mW in release 1.1) and the shift workload 36.9 mW.
 - The chains keep their ports, groups and lengths, but the top's own chains (128 to 168) hold their flops in
   another order, so the chain table of release 1.2 replaces release 1.1's for pattern generation.

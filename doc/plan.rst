@@ -621,7 +621,12 @@ global routing                     10,900 ends near the margin in each mode,
 ECO on the routed top      14 ps   at most 9 ps on paths from registers, on
                                    extracted wires
 ECO, paths from inputs     24 ps   at most 19 ps on paths from input ports
+                                   on the first layout of release 1.2
 =========================  ======  ==========================================
+
+On release 1.2's final layout, the gap on paths from input ports was at
+most 4.9 ps, below the 7.5 ps of paths from registers. The input margin
+stays at 24 ps, because the 19 ps of the first layout is not explained.
 
 The repairs pad only the ends that miss the margin. They also aim at the
 top's setup goal of +50 ps, which the flow reads 10 to 20 ps more

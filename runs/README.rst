@@ -34,6 +34,8 @@ olu_bank      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +49.0
 goby_olu      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +68.8             0            +10.6 (FF)       3 edges   0      5,982.6
 olu_bank      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
 goby_olu      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
+olu_bank      release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu      release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
 ============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -50,7 +52,8 @@ Records
   ``goby_olu_r2/signoff/summary.txt`` and ``shift_ir.txt``.
 - Release 1.2 of the top: ``goby_olu/hold_recovery.rst``. Run r1 failed sign-off on port skew at the AXI
   divider, which the restitch had put at the end of a chain; the record gives the cause and the fix. The
-  report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` are from release run 5, the release.
+  report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` are from release run 6, the release.
+  Release run 5 gave the same figures, but its hand-off stopped at the views' check (``goby_olu/views.rst``).
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of

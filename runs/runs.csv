@@ -24,3 +24,5 @@ olu_bank,release run 4 (a309e1b; SIGNOFF PASS),olu_bank/signoff/summary.txt,sign
 goby_olu,release run 4 (a309e1b; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+68.8,0,+10.6 (FF),3 edges,0,5982.6
 olu_bank,release run 5 (38f83e0; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
 goby_olu,release run 5 (38f83e0; SIGNOFF PASS; pins of release 1.0; setup aim +50 ps),goby_olu/signoff/summary.txt,signoff,+84.7,0,+9.7 (FF),,0,5911.3
+olu_bank,release run 6 (e84dcdf; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
+goby_olu,release run 6 (e84dcdf; SIGNOFF PASS; hand-off collected),goby_olu/signoff/summary.txt,signoff,+84.7,0,+9.7 (FF),,0,5911.3

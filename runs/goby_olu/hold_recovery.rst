@@ -240,7 +240,7 @@ a two-corner session and is left to sign-off.
 Release run 5
 -------------
 
-Release run 5 is the release (commit ``38f83e0``, tag ``v1.2``). It gave SIGNOFF PASS at both levels with
+Release run 5 (commit ``38f83e0``) gave SIGNOFF PASS at both levels with
 every goal met: setup +84.7 ps, hold +9.7 ps at FF in every mode, cell area 5,911.3 um2 and
 207.33 mW in the functional peak. The top holds 3,809 hold buffers, 95 of them on
 67 scan links, and 8,839 of 9,529 links join flops on one leaf net. Its ECO padded
@@ -254,3 +254,31 @@ every goal met: setup +84.7 ps, hold +9.7 ps at FF in every mode, cell area 5,91
      pin order      0
      pin shape      0
    LEF COMPARE PASS
+
+Release run 6
+-------------
+
+Release run 6 is one ``make signoff`` and one ``make handoff`` from a clean clone of commit ``e84dcdf``, which
+differs from ``38f83e0`` in the views' check alone (``runs/goby_olu/views.rst``). It took 66 minutes for
+``make signoff`` and 6 for ``make handoff``. Every sign-off figure and every figure of the project's checks came
+out as in release run 5, the ECO included (473 ends, 650 cells), and the hand-off was collected.
+
+The gap on paths from input ports was measured again, on release run 6's final database. The flow's session
+(both corners, the three modes, wires extracted as the ECO extracts them) was compared end by end with sign-off's
+hold at FF, for the ends that the flow reads between 10 and 30 ps:
+
+================================  ===========  ===========  ===========
+flow minus sign-off at FF         func         shift        capture
+================================  ===========  ===========  ===========
+paths from registers, max         5.9 ps       7.5 ps       7.5 ps
+paths from input ports, max       1.7 ps       4.9 ps       1.3 ps
+ends compared                     8,658        8,808        8,787
+================================  ===========  ===========  ===========
+
+On this layout the input ports read no later than the registers do. In shift the flow's SDC picks another
+reference register for the port budgets than sign-off does (``u_router.release_set[50]`` against
+``u_gather.g_queue[0].count[2]``), since it looks for the register nearest the mean at both corners at once.
+Sign-off puts the two 0.6 ps apart, so the choice explains none of the gap. Several input ends read more hold in
+sign-off than in the flow, for example ``frag_data[237]`` at +31.1 ps against +24.2 ps. The 19 ps of the first
+layout was not measured again, because its database was not kept, and its cause stays untraced. The ECO keeps
+its 24 ps margin on input ports.

@@ -166,3 +166,40 @@ Release run
 check again: ``PASS`` at SS, TT and FF, with the SS figures above unchanged (for example AXI input hold 237.15 ps
 flat against 175.57 ps through the view after 59.03 ps of common-path credit, and release input setup 572.81
 against 572.88 ps).
+
+Release 1.2
+-----------
+
+In release run 5 (commit ``38f83e0``) ``make handoff`` wrote the views of the new layout and their check failed
+on one port at every corner:
+
+.. code-block:: text
+
+   FIGURE view_SS_axi_in_setup_ps flat 348.24 crpr_credit 19.41 flat_no_crpr 328.83 view 290.61 ...
+   miss: SS axi_in setup: s_axi_aresetn setup flat 328.83 view 290.61 ps
+   miss: TT axi_in setup: s_axi_aresetn setup flat 581.47 view 544.49 ps
+   miss: FF axi_in setup: s_axi_aresetn setup flat 716.14 view 680.25 ps
+
+The view was right and the check's constraints were not. Flat, the worst setup path from ``s_axi_aresetn`` ends
+at the port enable ``u_clock_reset.axi_ports_enable``, a core-clock register, which takes ``clk``'s setup
+uncertainty of 33.3 ps. In the new layout that path carries nine hold buffers from the ECO, so it has become the
+port's longest arc. The check's macro side relates every AXI input arc to ``clk`` and gives all of them the AXI
+uncertainty of 66.6 ps, because the AXI registers capture most of them. The path reports at SS show the 33.3 ps
+difference, and the arc itself accounts for the remaining 4.9 ps:
+
+.. code-block:: text
+
+   flat   -33.30  clock uncertainty       -22.51  library setup time   328.83  slack
+   macro  -66.60  inter-clock uncertainty -221.22 library setup time   290.61  slack
+
+The flat side now gets the same inter-clock rule from ``axi_clk_out`` to ``clk`` (``scripts/view_sta.tcl``),
+so both sides are timed under one set of constraints. No limit of the check changed. On release run 5's views
+the check then passed, with ``s_axi_aresetn`` at 295.53 ps flat and 290.61 ps through the view at SS, and the
+broken copy still failed on both of its faults. The integration notes already gave the chip the AXI
+uncertainty on every path from ``axi_clk_out`` into the macro.
+
+Release run 6 (commit ``e84dcdf``) wrote the views again from the same database and the check passed at every
+corner, with the AXI inputs' setup at 295.53 ps flat and 290.61 ps through the view at SS (view minus flat
+-13.27 to -0.59 ps over the 36 timed ports). The AXI inputs' hold comes nearest the bound: one port reads
+24.53 ps less through the view than flat at SS, against the 25 ps allowed, while the group's worst slack is
+151.55 ps flat and 149.78 ps through the view. The view is pessimistic there. ``make handoff`` then collected 56 files with the manifest.

@@ -13,15 +13,17 @@ design review table and the integration notes are in `doc/`.
 
 ## Releases
 
-Release 1.2 is commit `38f83e0`, tagged `v1.2`. It is a new layout of the top with release 1.1's function,
+Release 1.2 is commit `e84dcdf`, tagged `v1.2`. It is a new layout of the top with release 1.1's function,
 partition, pins and outline, and with the hold and repair load of release 1.1's top taken out at its causes:
 the top's scan chains are stitched again after the clock tree by leaf clock net, group 0's clock padding is
 shared ahead of each trunk station's split, the flow's hold margins are derived from the measured gap to
 sign-off, and the layout tool's cures against switching neighbours, which no limit asks for, are off. The run
 record is `runs/goby_olu/hold_recovery.rst`. Revision 2's RTL and testbench changes are now the design in
-`rtl/` and `tb/`. Release 1.2's figures come from one `make signoff` from a clean checkout of `38f83e0` with
-an empty build folder and the specification's locked files beside it (release run 5, 79 minutes). `make
-handoff` after it wrote the top's views but stopped at their check, which is open (below). Later commits change only documents, run records and `runs/signoff.csv`.
+`rtl/` and `tb/`. Release 1.2's figures come from one `make signoff` and one `make handoff` from a clean checkout of `e84dcdf`
+with an empty build folder and the specification's locked files beside it (release run 6, 66 and 6 minutes).
+Release run 5, on `38f83e0`, gave the same sign-off figures, but its hand-off stopped at the check of the
+top's timing views, whose constraints `e84dcdf` corrects (`runs/goby_olu/views.rst`). Later commits change only
+documents and run records.
 
 Release 1.1 (commit `c2fc24c`, tag `v1.1`) is revision 2, a functional ECO on release 1.0's routed top that
 changed `FLUSH_TIMEOUT`'s reset value, `CTRL.CLEAR` and `ID`. Release 1.0 (commit `dc23bb5`, tag `v1.0`) is
@@ -35,7 +37,7 @@ The outlines follow the floorplan rules: the partition at 53% utilization and 1.
 strip and 9.72 um channels, to 336.69 x 242.19 um (81,543 um2). Both are within the specification's outline
 goals. Figures that rest on the SRAMs' typical-only timing views are estimates. "Sign-off" is the sign-off
 command's run, "flat" the project's own check across the hierarchy. The partition and release 1.2 come from
-release run 5, release 1.1 from release run 3.
+release run 6, release 1.1 from release run 3.
 
 | target | limit | partition `olu_bank` | top, release 1.2 | top, release 1.1 |
 |---|---|---|---|---|
@@ -118,6 +120,10 @@ Closed in release 1.2:
   1.1's (`make top-lef-compare RELEASE_LEF=...`, outline, 2,878 pins and 3,413 pin shapes), and the pins are
   fixed from a table of release 1.0's (`flow/goby_olu/pins_release.tsv`).
 - Revision 2 is the design in `rtl/`, `tb/`, the specification, the interface specification and the model.
+- `make handoff` writes the top's views, their check passes at SS, TT and FF, and the hand-off is collected.
+  The check had failed in release run 5 on setup from `s_axi_aresetn`, 38.2 ps worse through the views at SS.
+  The cause was the check's own constraints: its macro side gave the path into the core-clock port enable the
+  AXI uncertainty, and its flat side the core clock's. Both sides now take the same rule.
 
 Closed in earlier releases, and still so: the skew within shift group 0 (the divider's own clock mux), shift
 hold in the flow's own repair in all three modes, the shift constraints' reference for groups 1 to 3, the AXI
@@ -125,10 +131,6 @@ handshake outputs through resets, resets from a random start state, the bank's a
 top's shift-workload IR at the partitions' shift power, and the top's LEF and Liberty views with their check.
 
 Open:
-- `make handoff` stops at the check of the top's timing views: through the views, setup from `s_axi_aresetn`
-  reads 38.2 ps at SS (37.0 at TT, 35.9 at FF) worse than the flat block after the common clock path credit,
-  where the check allows 25 ps. The LEF abstract and the Liberty views are written, but the hand-off folder is
-  not collected. Its cause is not traced yet; it stands in `signoff/pending`.
 - A mutant of the core-side copy of `FLUSH_TIMEOUT`'s reset value survives, since that value never reaches the
   flush timer and no port can show it. It was made by hand for revision 2 and is not rerun by the sign-off
   command (`runs/mutants.rst`).
@@ -138,11 +140,12 @@ Open:
 - The scan modes have no Liberty views. The chip times scan from the block's shift and capture constraints, as
   the integration notes say.
 - The top's views are pessimistic on the AXI ports by the common clock path credit that a Liberty view cannot
-  carry (19 to 61 ps of credit in release run 5).
+  carry (19 to 61 ps of credit at SS in release run 6).
 - The flow's timing of the forwarded clock's hold, with two corners in one session, reads the slow corner's
   latency up to the divider; the post-route ECO leaves `axi_clk_out` to sign-off, which passes it.
-- The larger gap on paths from input ports (up to 19 ps) is covered by its own margin but not traced to its
-  cause.
+- On the first layout of release 1.2, the flow read hold up to 19 ps later than sign-off on paths from input
+  ports, and the post-route ECO keeps a 24 ps margin there. On the release layout that gap is at most 4.9 ps,
+  below the register paths' 7.5 ps (`runs/goby_olu/hold_recovery.rst`), and the first figure is not explained.
 
 Observations on the tools: the sign-off command's mean arrival for a scan clock whose registers all sit inside
 hardened partitions was seen at the partition pin for groups 1 and 2 and about 168 ps later for group 3. The shift
@@ -161,8 +164,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the Python tests, the testbench, mutants and coverage of the partition and of the top through the sign-off
 command (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through global placement
 with its floorplan, scan and constraint checks, the equivalence of the placed partition with its RTL, and `signoff
-run --early` at both levels. It passed in a fresh clone of `38f83e0` with an empty HOME in 11 minutes on 15
-cores, while a release run shared the machine.
+run --early` at both levels. It passed in a fresh clone of `e84dcdf` with an empty HOME in 9 minutes on 15
+cores.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
@@ -171,14 +174,14 @@ in `tools/README.rst`.
 Other targets:
 - `make signoff` rebuilds both levels to GDS, the top's hold ECO included, runs the whole sign-off of the
   partition and of the top (recording their figures in `runs/signoff.csv`), the shift-workload power and IR of
-  each, and the project's own checks (`make checks`, the hold counts included). It took 79 minutes from a
-  clean checkout (release run 5). The checks' own tests need the Python package `pytest` (`python3 -m pip install
+  each, and the project's own checks (`make checks`, the hold counts included). It took 66 minutes from a
+  clean checkout (release run 6). The checks' own tests need the Python package `pytest` (`python3 -m pip install
   pytest`); nothing else beyond the installed tools.
 - `make handoff`, after `make signoff`, writes and checks the top's LEF and Liberty views and collects in
   `build/handoff/` for the partition and the top: GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF
   at each corner, the SDC of every mode, the chain and stagger-group tables, and the IR results of both workloads
-  with drop maps. Its `MANIFEST.tsv` lists each file with the run and commit that made it. In release run 5 it
-  stopped at the check of the top's views (open, above).
+  with drop maps. Its `MANIFEST.tsv` lists each file with the run and commit that made it. In release run 6 it
+  took 6 minutes and collected 56 files.
 - `make top-lef-compare RELEASE_LEF=FILE` compares the top's abstract with another release's, for example
   `build/goby_olu_r2/views/goby_olu.lef` of a `make r2-views` at tag `v1.1`.
 - `make model` runs the Murphi ordering models (needs the Debian package `rumur`; not run in CI).
