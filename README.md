@@ -19,8 +19,8 @@ the top's scan chains are stitched again after the clock tree by leaf clock net,
 shared ahead of each trunk station's split, the flow's hold margins are derived from the measured gap to
 sign-off, and the layout tool's cures against switching neighbours, which no limit asks for, are off. The run
 record is `runs/goby_olu/hold_recovery.rst`. Revision 2's RTL and testbench changes are now the design in
-`rtl/` and `tb/`. Release 1.2's figures come from one `make signoff` and one `make handoff` from a clean checkout of `e84dcdf`
-with an empty build folder and the specification's locked files beside it (release run 6, 66 and 6 minutes).
+`rtl/` and `tb/`. Release 1.2's figures come from one `make signoff` and one `make handoff` from a clean
+checkout of `e84dcdf` with an empty build folder and the specification's locked files beside it (release run 6, 66 and 6 minutes).
 Release run 5, on `38f83e0`, gave the same sign-off figures, but its hand-off stopped at the check of the
 top's timing views, whose constraints `e84dcdf` corrects (`runs/goby_olu/views.rst`). Later commits change only
 documents and run records.
