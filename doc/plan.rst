@@ -683,6 +683,117 @@ block power                     about 250 mW (estimate)
 In the functional peak workload the passing sign-off runs of the run table
 measured 24.5 mW for a partition and 208.2 mW for the block.
 
+Spare cells
+===========
+
+From release 1.3 both levels carry islands of spare cells, so that a fix of
+a few gates after tape-out changes only wires and vias. Every island holds
+the same kit cells, chosen for the fixes that usually come late: a missed
+term in a decode, an inverted enable, a mux select or a held state bit.
+
+=====  =======================  ============================================
+slot   cell                     use in a fix
+=====  =======================  ============================================
+inv0   ``INVx2_ASAP7_75t_R``    inverted enable, and one leg of a 2:1 mux
+inv1   ``INVx2_ASAP7_75t_R``    second inversion or a repowered net
+buf    ``BUFx2_ASAP7_75t_R``    repowering or a delay on a hold path
+nand0  ``NAND2x1_ASAP7_75t_R``  added term of a decode
+nand1  ``NAND2x1_ASAP7_75t_R``  second term or a gated enable
+nor0   ``NOR2x1_ASAP7_75t_R``   added term of an active-low decode
+nor1   ``NOR2x1_ASAP7_75t_R``   second term
+aoi22  ``AOI22x1_ASAP7_75t_R``  two product terms, inverted
+oai22  ``OAI22x1_ASAP7_75t_R``  two sum terms, inverted
+ao22   ``AO22x1_ASAP7_75t_R``   2:1 mux with one of the inverters
+xor2   ``XOR2x1_ASAP7_75t_R``   conditional inversion or a parity term
+sdf    ``SDFHx1_ASAP7_75t_R``   a held state bit, the design's own scan flop
+tielo  ``TIELOx1_ASAP7_75t_R``  ties every input of the island
+tiehi  ``TIEHIx1_ASAP7_75t_R``  a constant one for a fix
+=====  =======================  ============================================
+
+An island takes 109 sites, 5.886 um of row and 1.589 um2. Each instance is
+named ``spare_<island>_<slot>`` at both levels (``spare_g4_nand1``), its tie
+net ``spare_<island>_lo``, and every output but the tie-low cell's is
+unconnected. The spares are created after the chains are stitched and
+before global placement, fixed at their places, and the logic and fill go
+around them. Every spare but the flop is ``dont_touch``, so no repair sizes,
+removes or uses one. The flop has its clock, data, scan input and scan
+enable tied low and is in no chain. It carries no ``dont_touch`` because the
+tree builder stops on a flop that has one. Being a scan flop, it can be
+stitched into a chain in metal when a fix adds state, which keeps full scan.
+
+A fix that adds a spare flop takes its clock from a leaf net of the stagger
+group of the logic it joins. If it also joins a chain of another group, a
+lockup latch rule applies as for every crossing (see Scan), and an island
+holds no latch, so such a fix keeps the flop out of the chain.
+
+The project's scripts that read registers (flat timing and the clock
+measurement, the partition's placement check, both chain checks, the
+floorplan check and the top's restitch) set aside exactly the ``spare_``
+registers, and fail unless there is one per island. The synthesized cell
+count and the size estimate leave the spares out. They are counted as a
+class of their own.
+
+Reach
+-----
+
+No placed standard cell (taps, end caps, fill and spares aside) may lie
+more than 25 um, Manhattan, from the centre of its nearest island. A fix
+then adds at most about 50 um of wire to a path, out to the island and
+back. At SS on M2 and M3 (about 32 ohm/um and 0.17 fF/um) 50 um is 1.6 kohm
+and 8.7 fF. An ``INVx2`` with a 20 ps input slew drives that in about
+40 ps at SS, and the wire's own RC adds 7 ps, so a connection costs about
+47 ps. That is within the 45 to 50 ps of setup slack that the release
+keeps at the worst paths, and the gate sets it rather than the wire. At
+twice the reach the same connection costs about 95 ps, more than the worst
+paths can give.
+
+The islands are placed by a cover rule from the floorplan's regions, found
+by query, and the rule is checked before global placement: every point of
+every row, sampled each micron, must lie within 25 um of an island's
+centre. After routing a project check counts the spares by island and
+cell in the final DEF and netlist and measures the largest distance from a
+standard cell to its nearest island.
+
+Island plan
+-----------
+
+==========================  =======  ======================================
+region                      islands  rule
+==========================  =======  ======================================
+partition channels          2        one in each channel between the macros
+                                     on the pin edge, 19 um below it
+partition below the macros  9        3 by 3 grid from the core's foot to the
+                                     foot of the tag macros' halos, about
+                                     22 by 21 um
+top channels                18       three in each half of each channel, at
+                                     1/6, 1/2 and 5/6 of the partition
+                                     height from the die edge, each split
+                                     over two rows
+top spine                   25       two rows a quarter of the spine's rows
+                                     in from each edge, at most 29.9 um
+                                     apart and staggered by half a step
+top west strip              6        three in each half, at the channels'
+                                     depths
+top east cap                11       one column at the trunk's x, under
+                                     25 um apart, between the trunk's
+                                     stations
+==========================  =======  ======================================
+
+The top thus has 60 islands (95.3 um2) and the partition 11 (17.5 um2). A
+channel row is 5.616 um wide, narrower than an island, so a channel island
+takes two rows. Two islands in a channel half would cover about 89 um of
+its 99 um, and the spine's islands can't reach the rest of the mouth
+without a third row, so each half takes three. The cap column stands in the
+middle of the cap, where the trunk runs north and south, and its islands
+fall between the trunk's stations.
+
+Islands keep clear of the cells that later stages place at planned spots.
+In the partition the buffer that the clock tree stage puts beside each
+SRAM's clock pins has a kept-clear box on both sides of the macro's halo.
+At the top the trunk buffers and taps are checked against the islands when
+they are placed, and the stage stops if one lies within 0.5 um of an
+island.
+
 Scan
 ====
 

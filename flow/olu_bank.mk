@@ -54,9 +54,11 @@ BANK_SYNTH_INPUTS = tools/synth.tcl $(BANK_RTL_FILES) $(BANK_SDC_FILES) $(BANK_M
 BANK_FLOORPLAN_INPUTS = $(BANK_DIR)/synth/olu_bank.v $(BANK_SDC_FILES) flow/olu_bank/config.mk \
   flow/olu_bank/outline.tcl flow/olu_bank/pins.tcl flow/olu_bank/macros.tcl flow/olu_bank/tapcell.tcl flow/olu_bank/pdn.tcl \
   flow/olu_bank/scan_swap.tcl flow/olu_bank/abstract.tcl
-BANK_PLACE_INPUTS = $(BANK_DIR)/floorplan.sha flow/olu_bank/scan_stitch.tcl flow/olu_bank/scan_enable_tree.tcl flow/olu_bank/clusters.tcl
+BANK_PLACE_INPUTS = $(BANK_DIR)/floorplan.sha flow/olu_bank/scan_stitch.tcl flow/olu_bank/scan_enable_tree.tcl flow/olu_bank/clusters.tcl \
+  flow/olu_bank/spares.tcl flow/common/spares.tcl
 BANK_REPORT_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/report_place.tcl
-BANK_CTS_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/pre_cts.tcl flow/olu_bank/post_cts.tcl flow/olu_bank/report_stage.tcl
+BANK_CTS_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/pre_cts.tcl flow/olu_bank/post_cts.tcl flow/olu_bank/report_stage.tcl \
+  flow/common/spares.tcl
 BANK_GRT_INPUTS = $(BANK_DIR)/cts.sha
 BANK_ROUTE_INPUTS = $(BANK_DIR)/grt.sha
 BANK_FINAL_INPUTS = $(BANK_DIR)/route.sha

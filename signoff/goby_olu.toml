@@ -106,19 +106,21 @@ lef = "build/olu_bank/views/olu_bank.lef"
 gds = "build/olu_bank/final/olu_bank.gds"
 lib = { slow = "build/olu_bank/views/olu_bank_slow.lib", fast = "build/olu_bank/views/olu_bank_fast.lib", typical = "build/olu_bank/views/olu_bank_typical.lib" }
 
-# GOALS OF RELEASE 1.2
-# The top's own area, without the hold and repair load that release 1.1 carried (7,336 um2 there). The hold
-# buffers alone were 898 um2, so about 475 um2 come back at 5,000 of them, and 6,900 leaves 60 um2 of noise.
+# GOALS
+# Release 1.3 keeps the goals of release 1.2, whose layout was the first without the hold and repair load that
+# release 1.1 carried (7,336 um2 there). The hold buffers alone were 898 um2, so about 475 um2 came back at 5,000
+# of them, and 6,900 left 60 um2 of noise. The spare islands take about 87 um2 of what release 1.2 left free.
 [[goal]]
 figure = "cell_area_um2"
 max = 6900
 
-# The functional peak may not draw more than release 1.1's 208.42 mW.
+# The functional peak may not draw more than the 208.42 mW that the chip's power budget was given. The spares
+# may add leakage only, and the eight partitions and the top share the 1.09 mW left by release 1.2.
 [[goal]]
 figure = "power_mw"
 max = 208.42
 
-# The partition's +49 ps stays the block's limiting setup figure.
+# The partition's setup goal stays the block's limiting figure.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050

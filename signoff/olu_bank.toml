@@ -68,3 +68,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# GOALS
+# Release 1.2's figures with room for the new placement around the spare islands: setup +49.0 ps less 4 ps,
+# hold +12.9 ps less 3 ps, and 2,454.8 um2 of cells with about 17 um2 of spares and 1.5% more.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.045
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2510

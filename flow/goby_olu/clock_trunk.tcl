@@ -344,6 +344,16 @@ foreach net $trunk_nets {
 }
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets { $net getName }]]
 
+# SPARE ISLANDS CLEAR OF THE TRUNK
+source [file join [file dirname [info script]] .. common spares.tcl]
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  if { [string match trunk_* [$inst getName]] || [string match tap_* [$inst getName]] } {
+    lappend trunk_cells $inst
+  }
+}
+::spares::check_clear $block $trunk_cells 0.5
+
 # LEAF TREES
 # Trees are built below register and gate taps, clock gates and the AXI clock
 # mux only. The trunk, the partition taps and the divider tap stay as they are.

@@ -43,6 +43,8 @@ export IO_PLACER_V       = M5 M7
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/io_pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_settings.tcl
+export TOP_SPARES_TCL        = $(TOP_FLOW_DIR)/spares.tcl
+export TOP_SPARE_ISLANDS     = 60
 export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
 

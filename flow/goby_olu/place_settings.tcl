@@ -5,3 +5,8 @@ set_opt_config -keep_port_buffers 1
 
 # REPAIR SETTINGS OF THE LAYOUT TOOL
 source $::env(TOP_PNR_SETTINGS)
+
+# SPARE CELLS
+# The islands are placed once the chains are stitched and the pins are placed,
+# and fixed before global placement, so the logic flows around them.
+source $::env(TOP_SPARES_TCL)

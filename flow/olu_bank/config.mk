@@ -54,6 +54,12 @@ export BANK_SCAN_CHAIN_FILE = $(BANK_BUILD)/olu_bank_scan_chains.tsv
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/scan_enable_tree.tcl
 
+# SPARE CELLS
+# The islands are placed once the chains are stitched and fixed before global
+# placement, so the logic flows around them.
+export PRE_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/spares.tcl
+export BANK_SPARE_ISLANDS = 11
+
 # PLACEMENT
 export PLACE_DENSITY     = 0.65
 export GPL_TIMING_DRIVEN = 1

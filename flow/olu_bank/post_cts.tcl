@@ -40,6 +40,7 @@ if {[llength $leaves] == 0} {
 set db [ord::get_db]
 set sram_master [$db findMaster $::env(BANK_SRAM_CLOCK_BUFFER)]
 set srams [dict create]
+set sram_buffers {}
 foreach pin $::bank_sram_clock_pins {
   dict lappend srams [lindex $pin 0] [lindex $pin 1]
 }
@@ -85,9 +86,14 @@ dict for {inst_name pin_names} $srams {
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
   utl::info FLW 174 "$inst_name clock pins on $name, fed from [$parent getName]."
 }
 global_connect
+
+# SPARE ISLANDS CLEAR OF THE SRAM CLOCK BUFFERS
+source $::env(BANK_FLOW_DIR)/../common/spares.tcl
+::spares::check_clear $block $sram_buffers 0.5
 
 # PORT BUDGETS AGAINST THE BUILT TREE
 # The flow's constraints are read again, so that the port delays count from
