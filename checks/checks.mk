@@ -99,7 +99,27 @@ checks-broken-chain: checks-bank-chains
 	  --chains $(BUILD)/olu_bank/chains.tsv --models $(CHECK_SRAM_MODELS) \
 	  --work $(CHECK_BROKEN_DIR)/shift --threads $(CHECKS_JOBS)
 
+# Copies of the final netlists with one spare flop taken out, which the chain
+# tracer and the cell count must refuse for the island left without its flop.
+# A crash would pass the negation too, so each log must also hold that reason.
+CHECK_SPARE_DIR := $(CHECKS_DIR)/spare_removed
+CHECK_SPARE_MISS := spare registers: island [a-z]*[0-9]* holds 0 spare registers, one expected
+
+.PHONY: checks-spare-flop-removed
+checks-spare-flop-removed: $(CHECK_BANK_NETLIST)
+	@mkdir -p $(CHECK_SPARE_DIR)
+	python3 checks/remove_spare_flop.py $(CHECK_BANK_NETLIST) $(CHECK_SPARE_DIR)/olu_bank.v
+	! python3 scripts/scan_chains.py $(CHECK_SPARE_DIR)/olu_bank.v --top olu_bank --chains 16 \
+	  --out $(CHECK_SPARE_DIR)/bank_chains.tsv --groups $(CHECK_SPARE_DIR)/bank_groups.tsv > $(CHECK_SPARE_DIR)/bank_chains.log
+	grep -q "^miss: $(CHECK_SPARE_MISS)$$" $(CHECK_SPARE_DIR)/bank_chains.log
+	python3 checks/remove_spare_flop.py $(CHECK_TOP_FINAL) $(CHECK_SPARE_DIR)/goby_olu.v
+	! python3 scripts/scan_chains.py $(CHECK_SPARE_DIR)/goby_olu.v $(CHECK_BANK_NETLIST) --top goby_olu --chains 169 \
+	  --out $(CHECK_SPARE_DIR)/top_chains.tsv --groups $(CHECK_SPARE_DIR)/top_groups.tsv > $(CHECK_SPARE_DIR)/top_chains.log
+	grep -q "^miss: $(CHECK_SPARE_MISS)$$" $(CHECK_SPARE_DIR)/top_chains.log
+	! python3 scripts/cell_count.py $(CHECK_SPARE_DIR)/goby_olu.v > $(CHECK_SPARE_DIR)/cell_count.log
+	grep -q "^FAIL: $(CHECK_SPARE_MISS)$$" $(CHECK_SPARE_DIR)/cell_count.log
+
 # ALL
 .PHONY: checks
 checks: checks-tests checks-chains checks-shift checks-reset checks-flat-timing checks-clocks checks-levels \
-  checks-cells
+  checks-cells checks-spares checks-over-partition-wires checks-spare-flop-removed

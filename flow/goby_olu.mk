@@ -43,7 +43,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(BANK_FAST_LIB) \
     scan_stitch.tcl place_settings.tcl io_pins.tcl pins_release.tsv spares.tcl) flow/common/spares.tcl \
   tools/goby_olu_pnr.tcl tools/goby_olu.inc.mk
 TOP_MODE_SDC = $(wildcard constraints/goby_olu/*.sdc constraints/common/*.sdc)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_MODE_SDC) flow/common/spares.tcl \
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_MODE_SDC) flow/common/spares.tcl flow/common/spare_names.tcl \
   $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl clock_nets.tcl clock_trunk.tcl clock_pad.tcl scan_restitch.tcl \
     scan_modes.tcl post_cts.tcl clock_report.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(TOP_MODE_SDC) \

@@ -7,6 +7,7 @@ import re
 import sys
 
 import netlist_graph as graph
+import spare_names
 
 KIT_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
 
@@ -52,7 +53,7 @@ NAME_RULES = [
     ("functional ECO", "revision gates (r*_eco_)", r"r\d+_eco_"),
 ]
 CLASS_ORDER = ["synthesized", "hold buffers", "design repair", "timing repair", "port buffers", "clock trees",
-               "scan-enable tree", "scan stitch", "tie copies", "functional ECO", "physical only", "other"]
+               "scan-enable tree", "scan stitch", "tie copies", "functional ECO", "spare", "physical only", "other"]
 SOURCES = ["register", "input port", "logic", "partition", "other"]
 TARGETS = ["scan input", "data input", "partition", "output port", "other"]
 
@@ -185,6 +186,8 @@ def name_prefix(name):
 def classify(name, master, scan_enable):
     if PHYSICAL.match(master):
         return "physical only", master.split("_")[0]
+    if spare_names.is_spare(name):
+        return "spare", "flops (spare_)" if spare_names.is_spare_register(name, master) else "gates and ties (spare_)"
     for kind, group, pattern in NAME_RULES:
         if re.match(pattern, name):
             if name in scan_enable and kind != "hold buffers":
@@ -237,12 +240,15 @@ def count(path, masters, partitions, scan_enable_port, synth_path):
             if not BUFFER.match(master):
                 raise CountError(f"hold cell {name} is a {master}, not a buffer")
             hold_cells.append(name)
+        if kind == "spare":
+            continue
         if SCAN_FLOP.match(master) and "SI" in pins:
             scan_inputs += 1
         if REGISTER.match(master):
             data_inputs += sum(1 for pin in pins if pin in DATA_PINS)
     if classes["synthesized"]["cells"] == 0:
         raise CountError(f"{path}: no synthesized cell found")
+    spares = spare_names.Spares((name, master) for name, (master, _) in module.instances.items())
 
     # HOLD CHAINS
     table = collections.Counter()
@@ -270,6 +276,7 @@ def count(path, masters, partitions, scan_enable_port, synth_path):
         "netlist": path,
         "partitions": partition_count,
         "top_cells": sum(entry["cells"] for entry in classes.values()),
+        "spares": {"islands": spares.islands, "registers": len(spares.registers), "faults": spares.faults},
         "classes": {kind: {"cells": entry["cells"], "area_um2": round(entry["area_um2"], 2),
                            "groups": {group: {"cells": cells, "area_um2": round(group_area[(kind, group)], 2)}
                                       for group, cells in entry["groups"].most_common()}}
@@ -341,6 +348,7 @@ def report(result):
     print(f"scan links (SI of top scan flops) with a hold buffer: "
           f"{hold['scan_links']['with_hold']:,} of {hold['scan_links']['total']:,}")
     print(f"register data inputs with a hold buffer: {hold['data_inputs']['with_hold']:,} of {hold['data_inputs']['total']:,}")
+    print(f"spare registers set aside: {result['spares']['registers']:,} in {result['spares']['islands']:,} islands")
     if hold["other_targets"]:
         print("pins reached by chains counted as other: " +
               ", ".join(f"{pin} {cells}" for pin, cells in hold["other_targets"].items()))
@@ -380,7 +388,7 @@ def main():
         return 2
 
     report(result)
-    failures = []
+    failures = [f"spare registers: {fault}" for fault in result["spares"]["faults"]]
     if arguments.max_hold is not None and result["hold"]["cells"] > arguments.max_hold:
         failures.append(f"hold buffers {result['hold']['cells']:,} exceed --max-hold {arguments.max_hold:,}")
     if arguments.max_hold_scan is not None and result["hold"]["on_scan_links"] > arguments.max_hold_scan:

@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+import spare_names
+
 # TARGETS
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
@@ -255,7 +257,9 @@ def check_layers(report, design, settings):
 def check_chains(report, design, settings):
     components = design["components"]
     nets = design["nets"]
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    spares = spare_names.Spares((name, component["master"]) for name, component in components.items())
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDF") and name not in spares.registers}
     repeaters = {name for name, component in components.items() if re.match(r"^(BUF|INV|HB)", component["master"])}
     net_of_pin = {}
     for net, connections in nets.items():
@@ -275,14 +279,17 @@ def check_chains(report, design, settings):
                     reached = True
                 elif inst in scan_flops and pin == "SI":
                     found.append(inst)
+                elif inst in spares.registers and pin == "SI":
+                    stitched.add(inst)
                 elif inst in repeaters and pin == "A" and (inst, "Y") in net_of_pin:
                     queue.append(net_of_pin[(inst, "Y")])
         return found, reached
 
+    stitched = set()
     scan_in = sorted(int(re.search(r"\[(\d+)\]", name).group(1)) for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name))
     lengths = []
     seen = set()
-    faults = []
+    faults = [f"spare registers: {fault}" for fault in spares.faults]
     for index in scan_in:
         net = net_of_pin.get(("PIN", f"scan_in[{index}]"))
         length = 0
@@ -313,6 +320,8 @@ def check_chains(report, design, settings):
     left_out = len(scan_flops - seen)
     if left_out:
         faults.append(f"{left_out} scan flops on no chain")
+    if stitched:
+        faults.append(f"{len(stitched)} spare registers on a chain, such as {sorted(stitched)[0]}")
     if not scan_in or not scan_flops:
         faults.append(f"{len(scan_in)} scan inputs and {len(scan_flops)} scan flops")
     longest = max(lengths) if lengths else 0
@@ -322,7 +331,9 @@ def check_chains(report, design, settings):
     passed = not faults and longest <= CHAIN_MAX_FLOPS and limit <= CHAIN_MAX_FLOPS and balance <= CHAIN_BALANCE
     report.item("scan chains", passed,
                 f"{len(lengths)} chains of {shortest} to {longest} flops, spread {100 * balance:.1f}% "
-                f"(at most {CHAIN_MAX_FLOPS}, spread {100 * CHAIN_BALANCE:.0f}%)" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+                f"(at most {CHAIN_MAX_FLOPS}, spread {100 * CHAIN_BALANCE:.0f}%)"
+                + (f", {len(spares.registers)} spare registers in {spares.islands} islands set aside" if spares.islands else "")
+                + (f"; {'; '.join(faults[:4])}" if faults else ""))
 
 
 def check_vt(report, design):

@@ -5,6 +5,7 @@ import sys
 import time
 
 import flat_views
+import spare_names
 
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
@@ -39,14 +40,40 @@ def read_arrivals(output):
     return offsets, pins
 
 
+def read_spares(output):
+    """The (name, cell) of every spare cell that the session listed."""
+    spares = []
+    for line in output.splitlines():
+        if line.startswith("SPARE "):
+            fields = line.split()
+            if len(fields) != 3:
+                raise ValueError(f"unreadable line: {line}")
+            spares.append((fields[1], fields[2]))
+    total = re.search(r"^SPARES (\d+)$", output, re.M)
+    if not total:
+        raise ValueError("no list of spare cells")
+    if int(total.group(1)) != len(spares):
+        raise ValueError(f"{len(spares)} spare cells listed of {total.group(1)}")
+    return spares
+
+
 def is_macro(cell):
     return cell.startswith("fake")
 
 
-def judge(name, mode, offsets, pins, core_clock="clk"):
+def judge(name, mode, offsets, pins, core_clock="clk", spares=()):
     """Figures and misses of one session's register clock arrivals."""
     figures = []
     misses = []
+    # The spare registers' clocks are tied low, so their clock pins are set aside.
+    rule = spare_names.Spares(spares)
+    misses += [f"{name}: spare registers: {fault}" for fault in rule.faults]
+    set_aside = {pin for pin in pins if pin.rpartition("/")[0] in rule.registers}
+    clocked = sorted(pin for pin in set_aside if pins[pin][1])
+    if clocked:
+        misses.append(f"{name}: {len(clocked)} spare register clock pins have a clock, such as {clocked[0]}")
+    figures.append((f"clock_{name}_spare_pins_set_aside", len(set_aside)))
+    pins = {pin: entry for pin, entry in pins.items() if pin not in set_aside}
     # Latencies are taken without the clock's waveform offset. Skew uses the
     # midpoint of early and late arrival, which takes the derates out;
     # insertion and spacing use the derated late and early arrivals.
@@ -144,11 +171,12 @@ def main():
     for name, mode, output, log in flat_views.completed(results, runs, misses):
         try:
             offsets, pins = read_arrivals(output)
+            spares = read_spares(output)
         except ValueError as error:
             misses.append(f"{name}: {error}")
             continue
 
-        figures, found = judge(name, mode, offsets, pins, args.core_clock)
+        figures, found = judge(name, mode, offsets, pins, args.core_clock, spares)
         for label, value in figures:
             print(f"FIGURE {label} {value}")
         misses += found

@@ -94,6 +94,13 @@ foreach clock [all_clocks] {
   }
 }
 
+# Spare cells are listed by name, and the measurement sets their registers aside.
+set spare_cells [get_cells -hierarchical -quiet spare_*]
+foreach cell $spare_cells {
+  puts "SPARE [get_full_name $cell] [get_property $cell ref_name]"
+}
+puts "SPARES [llength $spare_cells]"
+
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]

@@ -5,6 +5,7 @@ import re
 import sys
 
 import netlist_graph as graph
+import spare_names
 
 CHAIN_LIMIT = 250
 
@@ -178,20 +179,25 @@ class Tracer:
     # INVENTORY
     def storage(self, context=None):
         context = context or self.root
-        scan, plain = [], []
+        scan, plain, spares = [], [], []
         for inst, (master, _) in context.netlist.module.instances.items():
+            name = f"{context.prefix}{inst}"
             if master in self.netlists:
-                inner_scan, inner_plain = self.storage(context.child(inst, self.netlists))
+                inner_scan, inner_plain, inner_spares = self.storage(context.child(inst, self.netlists))
                 scan += inner_scan
                 plain += inner_plain
-            elif master in self.blocks:
+                spares += inner_spares
+                continue
+            if spare_names.is_spare(name):
+                spares.append((name, master))
+            if master in self.blocks:
                 for chain in self.blocks[master].values():
-                    scan += [f"{context.prefix}{inst}/{flop}" for flop in chain["flops"]]
+                    scan += [f"{name}/{flop}" for flop in chain["flops"]]
             elif graph.is_scan_flop(master):
-                scan.append(f"{context.prefix}{inst}")
+                scan.append(name)
             elif graph.is_plain_flop(master):
-                plain.append(f"{context.prefix}{inst}")
-        return scan, plain
+                plain.append(name)
+        return scan, plain, spares
 
 
 def group_of_root(root):
@@ -319,8 +325,16 @@ def main():
             "flops": flops,
         })
 
-    scan, plain = tracer.storage()
-    unchained = sorted(set(scan) - on_chain)
+    # SPARE REGISTERS
+    # The spare flops stand apart from the chains, one in each spare island.
+    scan, plain, spare_cells = tracer.storage()
+    spares = spare_names.Spares(spare_cells)
+    faults += [f"spare registers: {fault}" for fault in spares.faults]
+    for row in rows:
+        stitched = spares.registers.intersection(row["flops"])
+        if stitched:
+            faults.append(f"chain {row['chain']}: holds {len(stitched)} spare registers, such as {sorted(stitched)[0]}")
+    unchained = sorted(set(scan) - on_chain - spares.registers)
     if not inputs:
         faults.append("no scan_in port")
     if args.chains is not None and len(inputs) != args.chains:
@@ -361,6 +375,8 @@ def main():
     print(f"FIGURE scan_chain_shortest {shortest}")
     print(f"FIGURE scan_flops_unchained {len(unchained)}")
     print(f"FIGURE flops_without_scan {len(plain)}")
+    print(f"FIGURE spare_islands {spares.islands}")
+    print(f"FIGURE spare_registers_set_aside {len(spares.registers)}")
     for group in sorted(by_group):
         print(f"FIGURE scan_group_{group}_chains {len(by_group[group])}")
     if longest > CHAIN_LIMIT:

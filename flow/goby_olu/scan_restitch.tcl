@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. common spare_names.tcl]
 
 # CELL KINDS
 # Repairs put buffers and pairs of inverters on scan links, and both count here.
@@ -63,6 +64,9 @@ proc next_scan_pin { net port } {
     }
     set inst [$load getInst]
     set pin [[$load getMTerm] getName]
+    if { $pin eq "SI" && [is_spare_register $inst] } {
+      utl::error FLW 306 "Chain $port reaches the spare register [$inst getName]."
+    }
     if { ($pin eq "SI" && [is_scan_flop $inst]) || ($pin eq "D" && [is_lockup $inst]) } {
       lappend found $load
     }
@@ -91,6 +95,15 @@ proc port_end_pin { bterm } {
   }
   return $pin
 }
+
+# SPARE REGISTERS
+# The spare flops stay off the chains, one in every spare island. Their QN has
+# no net, so the chains are traced without them.
+set spares [spare_registers $block]
+if { [llength [dict get $spares faults]] > 0 } {
+  utl::error FLW 305 "Spare registers: [join [dict get $spares faults] {; }]."
+}
+utl::info FLW 307 "[llength [dict get $spares registers]] spare registers in [dict get $spares islands] islands left off the chains."
 
 # OLD CHAINS
 # The partitions' chains take the first scan ports. Each top chain is traced from its scan input port to its scan output port. The

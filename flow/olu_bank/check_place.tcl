@@ -62,9 +62,68 @@ verdict "constraints match" [expr {[llength $::unmatched] > 0}] \
 # the text of check_setup holds its own findings only.
 sta::with_output_to_variable graph_text {report_worst_slack -max}
 sta::with_output_to_variable setup_text {check_setup -verbose}
-set setup_text [string trim $setup_text]
-verdict "timing setup" [expr {$setup_text ne ""}] \
-  [expr {$setup_text eq "" ? "no unconstrained endpoint, unclocked register, loop or missing delay" : [join [lrange [split $setup_text "\n"] 0 5] " | "]}]
+
+# SPARE REGISTERS
+# The spare flops' clocks are tied low, so check_setup lists their clock pins
+# as unclocked. Exactly those items are taken out of its text, and their heading
+# goes when no other item stays under it.
+source $::env(BANK_FLOW_DIR)/../common/spare_names.tcl
+set spares [spare_registers [ord::get_db_block]]
+set spare_pins [lmap inst [dict get $spares registers] { string cat [$inst getName] /CLK }]
+
+proc setup_without_spares { text spare_pins } {
+  set sections {}
+  foreach line [split $text "\n"] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    if { [regexp {^\s} $line] && [llength $sections] > 0 } {
+      lset sections end 1 end+1 $line
+    } else {
+      lappend sections [list $line {}]
+    }
+  }
+  set lines {}
+  set removed 0
+  foreach section $sections {
+    lassign $section heading items
+    if { [regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $heading] } {
+      set kept [lmap item $items {
+        if { [string trim $item] in $spare_pins } {
+          continue
+        }
+        set item
+      }]
+      incr removed [expr { [llength $items] - [llength $kept] }]
+      if { [llength $kept] == 0 } {
+        continue
+      }
+      set items $kept
+    }
+    lappend lines $heading {*}$items
+  }
+  return [list $lines $removed]
+}
+
+lassign [setup_without_spares $setup_text $spare_pins] findings set_aside
+set setup_clean "no unconstrained endpoint, unclocked register, loop or missing delay"
+if { $set_aside > 0 } {
+  append setup_clean ", with $set_aside spare register clock pins set aside"
+}
+verdict "timing setup" [expr {[llength $findings] > 0}] \
+  [expr {[llength $findings] ? [join [lrange $findings 0 5] " | "] : $setup_clean}]
+
+set spare_faults [dict get $spares faults]
+if { $set_aside != [llength $spare_pins] } {
+  lappend spare_faults "check_setup lists $set_aside of [llength $spare_pins] spare register clock pins as unclocked"
+}
+if { [llength $spare_faults] > 0 } {
+  verdict "spare registers" 1 [join $spare_faults {; }]
+} elseif { [dict get $spares islands] == 0 } {
+  verdict "spare registers" 0 "no spare cell"
+} else {
+  verdict "spare registers" 0 "[llength $spare_pins] spare flops, one in each of [dict get $spares islands] islands, all unclocked"
+}
 
 # PLACEMENT
 set placement_failed [catch {check_placement -verbose} placement_text]
