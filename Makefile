@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/goby_olu_lef_compare.mk
 -include checks/checks.mk
 -include checks/cells.mk
+-include checks/spares.mk
 
 .PHONY: all
 all: bank-place top-place
@@ -49,7 +50,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory bank-final bank-views
-	$(MAKE) --no-print-directory top-final top-views checks-chains
+	$(MAKE) --no-print-directory top-final top-views checks-chains checks-spares
 	$(MAKE) --no-print-directory top-views-check
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) --bank-build $(BUILD)/olu_bank --top-build $(BUILD)/goby_olu \
 	  --signoff $(HANDOFF_SIGNOFF)

@@ -190,6 +190,8 @@ def collect_level(level, build, signoff, out):
 
     for name in ("chains.tsv", "stagger_groups.tsv"):
         files.append((copy(os.path.join(build, name), os.path.join(out, name)), "make checks-chains"))
+    for name in ("spares.tsv", "spare_islands.tsv"):
+        files.append((copy(os.path.join(build, name), os.path.join(out, name)), "make checks-spares"))
 
     for folder in (f"constraints/{level}", "constraints/common"):
         for name in sorted(os.listdir(folder)):

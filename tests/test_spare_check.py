@@ -1,0 +1,383 @@
+import os
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPTS = ROOT / "scripts"
+sys.path.insert(0, str(SCRIPTS))
+
+import handoff_manifest  # noqa: E402
+
+# SYNTHETIC LEVEL
+# Two islands, g0 low on the left and g1 high on the right, three logic cells, a functional
+# flop whose name holds "spare_", and physical cells and a block far from both islands.
+SPARES = [
+    ("inv0", "INVx2_ASAP7_75t_R", "A", 0.216), ("inv1", "INVx2_ASAP7_75t_R", "A", 0.216),
+    ("buf", "BUFx2_ASAP7_75t_R", "A", 0.27), ("nand0", "NAND2x1_ASAP7_75t_R", "A B", 0.324),
+    ("nand1", "NAND2x1_ASAP7_75t_R", "A B", 0.324), ("nor0", "NOR2x1_ASAP7_75t_R", "A B", 0.324),
+    ("nor1", "NOR2x1_ASAP7_75t_R", "A B", 0.324), ("aoi22", "AOI22x1_ASAP7_75t_R", "A1 A2 B1 B2", 0.54),
+    ("oai22", "OAI22x1_ASAP7_75t_R", "A1 A2 B1 B2", 0.54), ("ao22", "AO22x1_ASAP7_75t_R", "A1 A2 B1 B2", 0.486),
+    ("xor2", "XOR2x1_ASAP7_75t_R", "A B", 0.648), ("sdf", "SDFHx1_ASAP7_75t_R", "CLK D SI SE", 1.35),
+    ("tielo", "TIELOx1_ASAP7_75t_R", "", 0.162), ("tiehi", "TIEHIx1_ASAP7_75t_R", "", 0.162),
+]
+OUTPUTS = {"TIELOx1_ASAP7_75t_R": "L", "TIEHIx1_ASAP7_75t_R": "H", "SDFHx1_ASAP7_75t_R": "QN"}
+ISLANDS = {"g0": (10.0, 10.0), "g1": (60.0, 60.0)}
+ISLAND_WIDTH = sum(width for *_, width in SPARES)
+CELLS = [("cell0", "BUFx4_ASAP7_75t_R", 12.0, 30.0), ("cell1", "BUFx4_ASAP7_75t_R", 60.0, 80.0),
+         ("u_chain.spare_valid$_DFF_P_", "SDFHx1_ASAP7_75t_R", 15.0, 15.0)]
+PHYSICAL = [("fill0", "DECAPx1_ASAP7_75t_R", 99.0, 0.0), ("tap0", "TAPCELL_ASAP7_75t_R", 0.0, 99.0),
+            ("u_blk", "blk", 80.0, 0.0)]
+
+
+def lef_text():
+    macros = {master: (width, "CORE", {pin: "INPUT" for pin in pins.split()}) for _, master, pins, width in SPARES}
+    for master, pin in OUTPUTS.items():
+        macros[master][2][pin] = "OUTPUT"
+    for master in ("INVx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_R", "NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R",
+                   "AOI22x1_ASAP7_75t_R", "OAI22x1_ASAP7_75t_R", "AO22x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R"):
+        macros[master][2]["Y"] = "OUTPUT"
+    macros["BUFx4_ASAP7_75t_R"] = (0.378, "CORE", {"A": "INPUT", "Y": "OUTPUT"})
+    macros["DECAPx1_ASAP7_75t_R"] = (0.162, "CORE", {})
+    macros["TAPCELL_ASAP7_75t_R"] = (0.108, "CORE WELLTAP", {})
+    macros["blk"] = (10.0, "BLOCK", {"a": "INPUT"})
+    text = "VERSION 5.8 ;\n"
+    for master, (width, kind, pins) in macros.items():
+        height = 10.0 if kind == "BLOCK" else 0.27
+        text += f"MACRO {master}\n  CLASS {kind} ;\n  SIZE {width} BY {height} ;\n"
+        for pin, direction in pins.items():
+            text += f"  PIN {pin}\n    DIRECTION {direction} ;\n  END {pin}\n"
+        text += f"END {master}\n"
+    return text + "END LIBRARY\n"
+
+
+def def_text(components):
+    lines = [f"    - {name} {master} + {status} ( {round(x * 1000)} {round(y * 1000)} ) N ;"
+             for name, master, status, x, y in components]
+    return ("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN lvl ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+            "DIEAREA ( 0 0 ) ( 100000 100000 ) ;\n"
+            f"COMPONENTS {len(lines)} ;\n" + "\n".join(lines) + "\nEND COMPONENTS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
+
+
+def level(tmp_path, extra_cells=()):
+    components, instances = [], []
+    for island, (x, y) in ISLANDS.items():
+        instances.append(f" wire spare_{island}_lo;")
+        for slot, master, pins, width in SPARES:
+            name = f"spare_{island}_{slot}"
+            components.append((name, master, "FIXED", x, y))
+            x += width
+            if slot == "tielo":
+                pins_text = f".L(spare_{island}_lo)"
+            else:
+                pins_text = ", ".join(f".{pin}(spare_{island}_lo)" for pin in pins.split())
+            instances.append(f" {master} {name} ({pins_text});")
+    for name, master, x, y in list(CELLS) + list(extra_cells):
+        components.append((name, master, "PLACED", x, y))
+        pins = ".CLK(clk), .D(a), .SI(a), .SE(a), .QN(q)" if master.startswith("SDF") else ".A(a), .Y(n_" + name + ")"
+        instances.append(f" {master} \\{name} ({pins});")
+    for name, master, x, y in PHYSICAL:
+        components.append((name, master, "FIXED", x, y))
+    instances.append(" blk u_blk (.a(a));")
+    netlist = "module lvl (clk, a, q);\n input clk;\n input a;\n output q;\n" + "\n".join(instances) + "\nendmodule\n"
+    paths = {"def": tmp_path / "lvl.def", "netlist": tmp_path / "lvl.v", "lef": tmp_path / "cells.lef"}
+    paths["def"].write_text(def_text(components))
+    paths["netlist"].write_text(netlist)
+    paths["lef"].write_text(lef_text())
+    return paths
+
+
+def edit(path, old, new, count=1):
+    text = path.read_text()
+    assert text.count(old) == count, old
+    path.write_text(text.replace(old, new))
+
+
+def drop_line(path, start):
+    lines = path.read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not line.strip().startswith(start)]
+    assert len(kept) == len(lines) - 1, start
+    text = "".join(kept)
+    if path.suffix == ".def":
+        count = sum(1 for line in kept if line.startswith("    - "))
+        text = text.replace(f"COMPONENTS {count + 1} ;", f"COMPONENTS {count} ;")
+    path.write_text(text)
+
+
+def check(paths, *options, islands=2):
+    command = [sys.executable, str(SCRIPTS / "spare_check.py"), "--def", str(paths["def"]),
+               "--netlist", str(paths["netlist"]), "--lef", str(paths["lef"]), "--level", "lvl",
+               "--islands", str(islands), *[str(item) for item in options]]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout.strip().splitlines()
+
+
+def figures(lines):
+    return {line.split()[1]: line.split(None, 2)[2] for line in lines if line.startswith("FIGURE ")}
+
+
+def misses(lines):
+    return [line[len("miss: "):] for line in lines if line.startswith("miss: ")]
+
+
+# GOOD LEVEL
+def test_good_level_passes_and_writes_tables(tmp_path):
+    paths = level(tmp_path)
+    table, island_table = tmp_path / "spares.tsv", tmp_path / "spare_islands.tsv"
+    code, lines = check(paths, "--out", table, "--islands-out", island_table)
+    assert code == 0, lines
+    assert lines[-1] == "PASS"
+    assert "3 standard cells measured" in lines[0]
+    values = figures(lines)
+    assert values["lvl_spare_islands"] == "2"
+    assert values["lvl_spare_instances"] == "28"
+    assert values["lvl_spare_area_um2"] == "3.178"
+    # cell1's centre (60.189, 80.135) against g1's (60 + ISLAND_WIDTH / 2, 60.135)
+    reach = abs(60.189 - (60 + ISLAND_WIDTH / 2)) + 20.0
+    assert values["lvl_spare_reach_um"] == f"{reach:.3f} cell cell1 at (60.000, 80.000) island g1"
+
+    rows = table.read_text().splitlines()
+    assert rows[0].startswith("# generated by scripts/spare_check.py from ")
+    assert rows[1] == "instance\tcell\tisland\tx_um\ty_um"
+    assert len(rows) == 2 + 28
+    assert rows[2] == "spare_g0_inv0\tINVx2_ASAP7_75t_R\tg0\t10.000\t10.000"
+    islands = island_table.read_text().splitlines()
+    assert islands[1].split("\t")[:4] == ["island", "centre_x_um", "centre_y_um", "spares"]
+    assert islands[2].split("\t")[:4] == ["g0", f"{10 + ISLAND_WIDTH / 2:.3f}", "10.135", "14"]
+    assert islands[3].split("\t")[:4] == ["g1", f"{60 + ISLAND_WIDTH / 2:.3f}", "60.135", "14"]
+
+
+# SPARE SETS
+def test_missing_spare_fails(tmp_path):
+    paths = level(tmp_path)
+    drop_line(paths["def"], "- spare_g1_xor2 ")
+    drop_line(paths["netlist"], "XOR2x1_ASAP7_75t_R spare_g1_xor2 ")
+    code, lines = check(paths)
+    assert code == 1 and lines[-1] == "FAIL"
+    assert misses(lines) == ["island g1: missing spare spare_g1_xor2"]
+
+
+def test_spare_in_one_file_only_fails(tmp_path):
+    paths = level(tmp_path)
+    drop_line(paths["netlist"], "BUFx2_ASAP7_75t_R spare_g0_buf ")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["island g0: spare spare_g0_buf is in the DEF, not in the netlist"]
+    paths = level(tmp_path)
+    drop_line(paths["def"], "- spare_g0_buf ")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["island g0: spare spare_g0_buf is in the netlist, not in the DEF"]
+
+
+def test_extra_spare_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["def"], "END COMPONENTS",
+         "    - spare_g1_nand2 NAND2x1_ASAP7_75t_R + FIXED ( 1000 1000 ) N ;\nEND COMPONENTS")
+    edit(paths["def"], "COMPONENTS 34 ;", "COMPONENTS 35 ;")
+    edit(paths["netlist"], "endmodule",
+         " NAND2x1_ASAP7_75t_R spare_g1_nand2 (.A(spare_g1_lo), .B(spare_g1_lo));\nendmodule")
+    code, lines = check(paths)
+    assert code == 1
+    assert "DEF: extra spare spare_g1_nand2, island g1 has no slot nand2" in misses(lines)
+    assert "netlist: extra spare spare_g1_nand2, island g1 has no slot nand2" in misses(lines)
+
+
+def test_badly_named_spare_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["def"], "- spare_g0_inv1 ", "- spare_G0_inv1 ")
+    edit(paths["netlist"], " spare_g0_inv1 ", " spare_G0_inv1 ")
+    code, lines = check(paths)
+    assert code == 1
+    assert "DEF: extra spare spare_G0_inv1, not a name of the form spare_<island>_<slot>" in misses(lines)
+    assert "island g0: missing spare spare_g0_inv1" in misses(lines)
+
+
+def test_spare_below_the_top_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["def"], "- spare_g0_inv1 ", "- u_sub/spare_g0_inv1 ")
+    edit(paths["netlist"], " spare_g0_inv1 ", " \\u_sub/spare_g0_inv1 ")
+    code, lines = check(paths)
+    assert code == 1
+    assert "DEF: spare u_sub/spare_g0_inv1 lies below the level's top" in misses(lines)
+
+
+def test_wrong_master_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["def"], "- spare_g0_nor0 NOR2x1_ASAP7_75t_R", "- spare_g0_nor0 NAND2x1_ASAP7_75t_R")
+    edit(paths["netlist"], "NOR2x1_ASAP7_75t_R spare_g0_nor0 ", "NAND2x1_ASAP7_75t_R spare_g0_nor0 ")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["DEF: spare_g0_nor0 is NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R expected",
+                             "netlist: spare_g0_nor0 is NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R expected"]
+
+
+def test_wrong_island_count_fails(tmp_path):
+    code, lines = check(level(tmp_path), islands=11)
+    assert code == 1
+    assert misses(lines) == ["2 spare islands, 11 expected"]
+
+
+def test_spare_not_fixed_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["def"], "- spare_g1_buf BUFx2_ASAP7_75t_R + FIXED", "- spare_g1_buf BUFx2_ASAP7_75t_R + PLACED")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["DEF: spare_g1_buf is PLACED, not FIXED"]
+
+
+# TIES
+def test_input_off_the_tie_net_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["netlist"], "spare_g1_nand0 (.A(spare_g1_lo), .B(spare_g1_lo))",
+         "spare_g1_nand0 (.A(spare_g1_lo), .B(a))")
+    code, lines = check(paths)
+    assert code == 1
+    assert "netlist: spare spare_g1_nand0 pin B is on a, not spare_g1_lo" in misses(lines)
+    assert "netlist: spare_g1_lo also reaches" not in " ".join(misses(lines))
+
+
+def test_open_input_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["netlist"], "spare_g1_inv1 (.A(spare_g1_lo))", "spare_g1_inv1 ()")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["netlist: spare spare_g1_inv1 pin A is on no net, not spare_g1_lo"]
+
+
+def test_flop_pin_not_tied_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["netlist"], "spare_g0_sdf (.CLK(spare_g0_lo)", "spare_g0_sdf (.CLK(clk)")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["netlist: spare flop spare_g0_sdf pin CLK is on clk, not spare_g0_lo"]
+
+
+def test_tie_net_reaching_logic_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["netlist"], "\\cell0 (.A(a)", "\\cell0 (.A(spare_g0_lo)")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["netlist: spare_g0_lo also reaches cell0/A"]
+
+
+def test_second_driver_on_the_tie_net_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["netlist"], "\\cell0 (.A(a), .Y(n_cell0))", "\\cell0 (.A(a), .Y(spare_g1_lo))")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["netlist: spare_g1_lo is driven by spare_g1_tielo/L, cell0/Y, not by spare_g1_tielo alone"]
+
+
+def test_connected_output_fails(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["netlist"], "spare_g0_buf (.A(spare_g0_lo))", "spare_g0_buf (.A(spare_g0_lo), .Y(n_cell0))")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["netlist: spare_g0_buf output Y is connected (net n_cell0), it must be open"]
+
+
+# REACH
+def test_far_cell_fails_the_reach(tmp_path):
+    paths = level(tmp_path, extra_cells=[("far", "BUFx4_ASAP7_75t_R", 95.0, 40.0)])
+    code, lines = check(paths)
+    assert code == 1
+    (text,) = misses(lines)
+    assert text.startswith("reach ") and text.endswith(" um over 25.0 um: cell far at (95.000, 40.000) from island g1")
+    code, lines = check(paths, "--limit", 60)
+    assert code == 0, lines
+
+
+def test_level_without_spares_fails(tmp_path):
+    paths = level(tmp_path)
+    for island in ISLANDS:
+        for slot, master, *_ in SPARES:
+            drop_line(paths["def"], f"- spare_{island}_{slot} ")
+            drop_line(paths["netlist"], f"{master} spare_{island}_{slot} ")
+    code, lines = check(paths)
+    assert code == 1
+    assert misses(lines) == ["0 spare islands, 2 expected", "no spare island to measure the reach of 3 cells from"]
+    assert figures(lines)["lvl_spare_reach_um"] == "none"
+
+
+# INPUTS THAT CANNOT BE READ
+def test_missing_file_is_an_error(tmp_path):
+    paths = level(tmp_path)
+    paths["netlist"] = tmp_path / "absent.v"
+    code, lines = check(paths)
+    assert code == 2
+    assert lines[0].startswith("ERROR: cannot read ") and lines[-1] == "FAIL"
+
+
+def test_cut_def_is_an_error(tmp_path):
+    paths = level(tmp_path)
+    text = paths["def"].read_text()
+    paths["def"].write_text(text[:text.index("END COMPONENTS")])
+    code, lines = check(paths)
+    assert code == 2
+    assert lines[0] == f"ERROR: {paths['def']}: the file ends inside COMPONENTS"
+
+
+def test_wrong_component_count_is_an_error(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["def"], "COMPONENTS 34 ;", "COMPONENTS 35 ;")
+    code, lines = check(paths)
+    assert code == 2
+    assert lines[0] == f"ERROR: {paths['def']}: COMPONENTS declares 35, the section holds 34"
+
+
+def test_unparsed_component_is_an_error(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["def"], "- cell0 BUFx4_ASAP7_75t_R + PLACED ( 12000 30000 ) N ;",
+         "- cell0 BUFx4_ASAP7_75t_R + PLACED ( 12000 ) N ;")
+    code, lines = check(paths)
+    assert code == 2
+    assert lines[0].startswith("ERROR: ") and "unreadable placement of cell0" in lines[0]
+
+
+def test_unreadable_netlist_is_an_error(tmp_path):
+    paths = level(tmp_path)
+    edit(paths["netlist"], "endmodule", "")
+    code, lines = check(paths)
+    assert code == 2
+    assert lines[0].startswith(f"ERROR: cannot read {paths['netlist']}")
+
+
+def test_cell_in_no_lef_is_an_error(tmp_path):
+    paths = level(tmp_path, extra_cells=[("odd", "BUFx8_ASAP7_75t_R", 20.0, 20.0)])
+    code, lines = check(paths)
+    assert code == 2
+    assert lines[0] == f"ERROR: {paths['def']}: 1 masters in no LEF, such as BUFx8_ASAP7_75t_R"
+
+
+def test_failing_check_leaves_no_tables(tmp_path):
+    paths = level(tmp_path)
+    table, island_table = tmp_path / "spares.tsv", tmp_path / "spare_islands.tsv"
+    code, _ = check(paths, "--out", table, "--islands-out", island_table)
+    assert code == 0 and table.exists() and island_table.exists()
+    code, _ = check(paths, "--out", table, "--islands-out", island_table, islands=3)
+    assert code == 1
+    assert not table.exists() and not island_table.exists()
+
+
+# HAND-OFF
+def test_handoff_needs_the_spare_tables(tmp_path, monkeypatch):
+    monkeypatch.chdir(ROOT)
+    build = tmp_path / "build"
+    for name in ("final.sha", "views.sha", "chains.tsv", "stagger_groups.tsv", "final/olu_bank.gds",
+                 "final/olu_bank.def", "final/olu_bank.v", "views/olu_bank.lef", "views/olu_bank_slow.lib",
+                 "views/olu_bank_typical.lib", "views/olu_bank_fast.lib"):
+        os.makedirs((build / name).parent, exist_ok=True)
+        (build / name).write_text("0123456789abcdef0123\n")
+    out = tmp_path / "handoff"
+    with pytest.raises(handoff_manifest.Missing, match="spares.tsv does not exist"):
+        handoff_manifest.collect_level("olu_bank", str(build), str(tmp_path / "signoff"), str(out))
+    (build / "spares.tsv").write_text("# table\n")
+    with pytest.raises(handoff_manifest.Missing, match="spare_islands.tsv does not exist"):
+        handoff_manifest.collect_level("olu_bank", str(build), str(tmp_path / "signoff"), str(out))
+    (build / "spare_islands.tsv").write_text("# table\n")
+    with pytest.raises(handoff_manifest.Missing, match="report.json does not exist"):
+        handoff_manifest.collect_level("olu_bank", str(build), str(tmp_path / "signoff"), str(out))
+    assert (out / "spares.tsv").exists() and (out / "spare_islands.tsv").exists()
