@@ -11,7 +11,9 @@ the routed top of release 1.0: rows 23 to 27 were found before the change was
 made, and rows 28 and 29 while it was made. Rows 30 to 34 come from the review
 of the change plan for release 1.2, a new layout of the top with the same
 function. That plan was read against the requirements, the plan and the
-released design before the work began. Every row changed the specification,
+released design before the work began. Rows 35 to 38 come from the same
+kind of review of the change plan for release 1.3, which adds spare cells,
+and row 39 from a reading of what release 1.2 landed. Every row changed the specification,
 the ECO or the plan as given, and names the testbench run (``+test=NAME``),
 model, check or run record that covers it.
 
@@ -336,3 +338,67 @@ model, check or run record that covers it.
        flow's timing and sign-off's at FF. Area is at most 6,900 um2.
      - the goals in ``signoff/goby_olu.toml``, each with its reason, and
        the before-and-after table of the run record of the hold recovery
+   * - 35
+     - A spare ``SDFHx1`` with its clock tied reads as a register without a
+       clock in flat timing, so the clock measurement would fail in every
+       mode and corner, and the partition's placement check and both chain
+       checks fail on it too. A clock pin on a leaf net can't be chosen
+       before the tree exists, and a ``dont_touch`` flop stops the tree
+       builder.
+     - high
+     - Fixed. The clock stays tied and the flop carries no ``dont_touch``.
+       The spares are made after the chains are stitched, and every project
+       script that reads registers sets aside exactly the ``spare_``
+       registers and fails unless there is one per island.
+     - ``make checks`` on the release build, and the same scripts failing on
+       a netlist with one spare flop removed (``make
+       checks-spare-flop-removed``)
+   * - 36
+     - Islands at the trunk stations and between them stand about 50 um
+       apart, so a cell on the outer edge of a spine half is about 33 um from
+       an island, and port buffers over the channels (``s_axi_aresetn``'s,
+       about 100 um from the spine) are out of reach. A channel row, 5.6 um
+       between halos, is narrower than an island.
+     - high
+     - Fixed by a cover rule checked before global placement, with the plan
+       derived from the floorplan's regions. Channel islands take two rows.
+       Two islands in each channel half, as first planned, cover about
+       89 um of the channel's 99 um, and the spine can't reach the rest of
+       the mouth, so each half takes three: 60 islands at the top.
+     - the cover check in the placement stage, and ``make checks-spares`` on
+       the final DEF, which fails above 25 um
+   * - 37
+     - In the partition the macros are flush with the pin edge, and a port
+       register at about (16.3, 98.5) um would lie about 35 um from an
+       island below the macros.
+     - medium
+     - Fixed. One island in each of the two channels between the macros,
+       19 um below the pin edge, and a 3 by 3 grid below the macros.
+     - the cover check in the placement stage, and ``make checks-spares`` on
+       the partition's final DEF
+   * - 38
+     - Lesser points of the same review: an island had no tie-high cell, the
+       reach rule did not say which cells it counts, islands could push the
+       top's trunk buffers and taps or the partition's SRAM clock buffers
+       aside, a partition hold goal of +5 ps gave away 7.9 ps, and the power
+       goal leaves 1.09 mW for nine new layouts.
+     - low
+     - Fixed. Each island has a ``TIEHIx1``. Taps, end caps, fill and spares
+       are not counted. Trunk, tap and SRAM clock buffers are checked against
+       the islands when they are placed. The partition's hold goal is
+       +10 ps. The spares may add leakage only.
+     - the spare group in ``make checks-spares``, the clearance checks in the
+       clock tree stage, the goals in ``signoff/olu_bank.toml`` and
+       ``signoff/goby_olu.toml``
+   * - 39
+     - Sign-off has no crosstalk or noise analysis, and release 1.2 turned off
+       the layout tool's repairs against switching neighbours on nets over
+       and into the partitions. The README listed this under observations
+       on the tools, not among what is open.
+     - medium
+     - Not analysed, and now listed as open in the README and the
+       integration notes, with the final layout's wiring over the
+       partitions as figures. No crosstalk checker of the project's own is
+       written.
+     - ``make checks-over-partition-wires`` on the final top
+

@@ -159,14 +159,48 @@ The limit is 3% per rail at 1.25 times each workload's power, 2.4% at the worklo
 for the top and 0.4% for the partition. In the shift workload each partition counts at the power of its own
 shift run.
 
+Spare cells
+===========
+
+Both levels carry islands of spare cells for fixes in metal only, so that a fix of a few gates changes no base
+layer of the block. Every island holds the same 14 cells, named ``spare_<island>_<slot>`` (tie net
+``spare_<island>_lo``): two ``INVx2``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one
+``OAI22x1``, one ``AO22x1``, one ``XOR2x1`` and one ``SDFHx1``, all RVT, with a ``TIELOx1`` that ties every input
+of the island and a ``TIEHIx1`` whose output is free. Every output but the tie-low cell's is unconnected.
+
+=================  =======  ==============================================================
+region             islands  where
+=================  =======  ==============================================================
+partition          11       ``ch0``, ``ch1`` in the channels between the macros, 19 um
+                            below the pin edge; ``g0`` to ``g8`` a 3 by 3 grid below the
+                            macros (each of the eight copies has its own)
+top channels       18       ``ch0`` to ``ch17``, three in each half of each channel
+top spine          25       ``sp00`` to ``sp24``, two staggered rows
+top west strip     6        ``ws0`` to ``ws5``
+top east cap       11       ``ec0`` to ``ec10``, one column
+=================  =======  ==============================================================
+
+No standard cell of either level lies more than 25 um (Manhattan) from the centre of an island, so a fix's
+connection adds at most about 50 um of wire, about 47 ps at SS. The hand-off's spare tables give every spare's
+instance, cell, island and place, and every island's centre. A metal-only fix of the next release:
+
+- takes the nearest island's cells, disconnects the inputs it needs from the island's tie-low net and wires
+  them, and leaves every cell in its place;
+- clocks a spare flop from a leaf clock net of the stagger group of the logic it joins, at the top or in the
+  partition, and keeps the flop's clock pin off the tie net;
+- stitches a spare flop into a chain of its own group only. Joining a chain of another group would need a lockup
+  latch, which no island holds, so such a flop stays out of the chains;
+- changes the eight partition copies together, since they are one block.
+
 Hand-off
 ========
 
 ``make handoff`` collects, for the top and for the partition: GDS, DEF, LEF, Liberty at SS, TT and FF, the final
 netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``, ``capture``), the chain table and the
-stagger-group definitions, and the IR results of both workloads (worst drop per rail and a drop map). The
-manifest lists each file with the run and commit that made it. Releases 1.0 and 1.1 are handed off from their
-tags.
+stagger-group definitions, the spare-cell tables (``spares.tsv`` with each spare's instance, cell, island and
+place, and ``spare_islands.tsv`` with each island's centre), and the IR results of both workloads (worst drop
+per rail and a drop map). The manifest lists each file with the run and commit that made it. Earlier releases
+are handed off from their tags.
 
 What is estimated
 =================

@@ -57,4 +57,6 @@ Records
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of
-  each level.
+  each level of main. Release 1.1's top was signed off under the configuration ``goby_olu_r2``, which main no longer has.
+  Its rows were taken out. They stay in ``signoff.csv`` at commit ``1fc6b18``, which recorded release 1.1's figures, and
+  the excerpts stay under ``goby_olu_r2/signoff``.

@@ -22,29 +22,6 @@ goby_olu,synth_cells,26156
 goby_olu,timed_endpoints,77464
 goby_olu,warp_cycles_times_width,32
 goby_olu,wire_length_um,506027
-goby_olu_r2,bench_cycles,3640
-goby_olu_r2,bench_intake_per_cycle,4
-goby_olu_r2,bench_merge_width,4
-goby_olu_r2,bench_overdraw_end_ns,2054.2
-goby_olu_r2,bench_overdraw_start_ns,1483.2
-goby_olu_r2,bench_release_latency_cycles,9
-goby_olu_r2,bench_shift_end_ns,4051.5
-goby_olu_r2,bench_shift_start_ns,1551.5
-goby_olu_r2,bench_warp_interval_cycles,8
-goby_olu_r2,cell_area_um2,7335.96
-goby_olu_r2,core_area_um2,81543
-goby_olu_r2,die_area_um2,81543
-goby_olu_r2,excepted_endpoints,12
-goby_olu_r2,exceptions,12
-goby_olu_r2,hold_slack_ns,0.010524
-goby_olu_r2,multicycles,3
-goby_olu_r2,period_ns,1.111
-goby_olu_r2,power_mw,208.42
-goby_olu_r2,setup_slack_ns,0.085168
-goby_olu_r2,synth_cells,26156
-goby_olu_r2,timed_endpoints,77464
-goby_olu_r2,warp_cycles_times_width,32
-goby_olu_r2,wire_length_um,447973
 olu_bank,bench_cycles,3640
 olu_bank,bench_intake_per_cycle,4
 olu_bank,bench_merge_width,4

@@ -13,7 +13,9 @@ Runs named here:
 - dev runs: single changes made on b0's placement, each through the clock tree and global routing;
 - r1: the flow of commit ``af51dc1`` to the final database, with a whole sign-off run of the top;
 - release run 4: one ``make signoff`` from a clean checkout of ``a309e1b``, before the pins were fixed;
-- release 1.2: release run 5, one ``make signoff`` from a clean checkout of ``38f83e0`` (tag ``v1.2``).
+- release run 5: one ``make signoff`` from a clean checkout of ``38f83e0``;
+- release 1.2: release run 6, one ``make signoff`` from a clean checkout of ``e84dcdf`` (tag ``v1.2``), which
+  differs from ``38f83e0`` in the views' check alone.
 
 Baseline
 --------
