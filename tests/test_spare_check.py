@@ -239,44 +239,27 @@ def test_input_off_the_tie_net_fails(tmp_path):
     assert "netlist: spare_g1_lo also reaches" not in " ".join(misses(lines))
 
 
-def test_open_input_fails(tmp_path):
+NETLIST_FAULTS = [
+    ("spare_g1_inv1 (.A(spare_g1_lo))", "spare_g1_inv1 ()",
+     "netlist: spare spare_g1_inv1 pin A is on no net, not spare_g1_lo"),
+    ("spare_g0_sdf (.CLK(spare_g0_lo)", "spare_g0_sdf (.CLK(clk)",
+     "netlist: spare flop spare_g0_sdf pin CLK is on clk, not spare_g0_lo"),
+    ("\\cell0 (.A(a)", "\\cell0 (.A(spare_g0_lo)",
+     "netlist: spare_g0_lo also reaches cell0/A"),
+    ("\\cell0 (.A(a), .Y(n_cell0))", "\\cell0 (.A(a), .Y(spare_g1_lo))",
+     "netlist: spare_g1_lo is driven by spare_g1_tielo/L, cell0/Y, not by spare_g1_tielo alone"),
+    ("spare_g0_buf (.A(spare_g0_lo))", "spare_g0_buf (.A(spare_g0_lo), .Y(n_cell0))",
+     "netlist: spare_g0_buf output Y is connected (net n_cell0), it must be open"),
+]
+
+
+@pytest.mark.parametrize("old, new, message", NETLIST_FAULTS)
+def test_netlist_fault_fails(tmp_path, old, new, message):
     paths = level(tmp_path)
-    edit(paths["netlist"], "spare_g1_inv1 (.A(spare_g1_lo))", "spare_g1_inv1 ()")
+    edit(paths["netlist"], old, new)
     code, lines = check(paths)
     assert code == 1
-    assert misses(lines) == ["netlist: spare spare_g1_inv1 pin A is on no net, not spare_g1_lo"]
-
-
-def test_flop_pin_not_tied_fails(tmp_path):
-    paths = level(tmp_path)
-    edit(paths["netlist"], "spare_g0_sdf (.CLK(spare_g0_lo)", "spare_g0_sdf (.CLK(clk)")
-    code, lines = check(paths)
-    assert code == 1
-    assert misses(lines) == ["netlist: spare flop spare_g0_sdf pin CLK is on clk, not spare_g0_lo"]
-
-
-def test_tie_net_reaching_logic_fails(tmp_path):
-    paths = level(tmp_path)
-    edit(paths["netlist"], "\\cell0 (.A(a)", "\\cell0 (.A(spare_g0_lo)")
-    code, lines = check(paths)
-    assert code == 1
-    assert misses(lines) == ["netlist: spare_g0_lo also reaches cell0/A"]
-
-
-def test_second_driver_on_the_tie_net_fails(tmp_path):
-    paths = level(tmp_path)
-    edit(paths["netlist"], "\\cell0 (.A(a), .Y(n_cell0))", "\\cell0 (.A(a), .Y(spare_g1_lo))")
-    code, lines = check(paths)
-    assert code == 1
-    assert misses(lines) == ["netlist: spare_g1_lo is driven by spare_g1_tielo/L, cell0/Y, not by spare_g1_tielo alone"]
-
-
-def test_connected_output_fails(tmp_path):
-    paths = level(tmp_path)
-    edit(paths["netlist"], "spare_g0_buf (.A(spare_g0_lo))", "spare_g0_buf (.A(spare_g0_lo), .Y(n_cell0))")
-    code, lines = check(paths)
-    assert code == 1
-    assert misses(lines) == ["netlist: spare_g0_buf output Y is connected (net n_cell0), it must be open"]
+    assert misses(lines) == [message]
 
 
 # REACH
