@@ -37,16 +37,20 @@ top-views-check:
 	set -o pipefail; python3 scripts/view_check.py --views $(TOP_VIEW_DIR) --lef-log $(TOP_VIEW_CHECK_DIR)/lef.log \
 	  $(TOP_VIEW_CHECK_ARGS) --work $(TOP_VIEW_CHECK_DIR)/sta | tee $(TOP_VIEW_CHECK_DIR)/check.log
 
-# A copy of the views with the slow setup arc of frag_valid[0] 40 ps shorter and the
-# clk pin 1 um off its place. The check must fail on both.
+# A copy of the views with the slow setup arc of frag_valid[0] 40 ps shorter, the slow
+# late insertion delay 30 ps longer and the clk pin 1 um off its place. The check must
+# fail on all three.
 top-views-check-broken:
 	rm -rf $(TOP_VIEW_BROKEN_DIR) && mkdir -p $(TOP_VIEW_BROKEN_DIR)
 	cp $(TOP_VIEW_DIR)/goby_olu_fast.lib $(TOP_VIEW_DIR)/goby_olu_typical.lib $(TOP_VIEW_BROKEN_DIR)/
 	python3 scripts/view_break.py $(TOP_VIEW_DIR)/goby_olu_slow.lib $(TOP_VIEW_BROKEN_DIR)/goby_olu_slow.lib \
 	  --pin 'frag_valid[0]' --timing-type setup_rising --shift-ps -40 \
 	  --lef $(TOP_VIEW_DIR)/goby_olu.lef $(TOP_VIEW_BROKEN_DIR)/goby_olu.lef --lef-pin clk --move-um 1
+	python3 scripts/view_break.py $(TOP_VIEW_BROKEN_DIR)/goby_olu_slow.lib $(TOP_VIEW_BROKEN_DIR)/goby_olu_slow.lib \
+	  --pin clk --timing-type max_clock_tree_path --shift-ps 30
 	$(call TOP_VIEWS_LEF_RECIPE,$(TOP_VIEW_BROKEN_DIR)/goby_olu.lef,$(TOP_VIEW_BROKEN_DIR)/lef.log)
 	set -o pipefail; ! python3 scripts/view_check.py --views $(TOP_VIEW_BROKEN_DIR) --lef-log $(TOP_VIEW_BROKEN_DIR)/lef.log \
 	  $(TOP_VIEW_CHECK_ARGS) --work $(TOP_VIEW_BROKEN_DIR)/sta | tee $(TOP_VIEW_BROKEN_DIR)/check.log
 	grep -F 'frag_valid[0] setup' $(TOP_VIEW_BROKEN_DIR)/check.log
 	grep -F 'abstract: clk has' $(TOP_VIEW_BROKEN_DIR)/check.log
+	grep -F 'SS insertion delay, rise late' $(TOP_VIEW_BROKEN_DIR)/check.log

@@ -68,6 +68,7 @@ def parse(output):
     the far end of each port's worst setup path."""
     slack = {"1": {}, "0": {}}
     loads, insertion, missing, unread, far = {}, {}, [], set(), {}
+    derated = {}
     for line in output.splitlines():
         fields = line.split()
         if not fields:
@@ -78,13 +79,15 @@ def parse(output):
             loads[fields[1]] = float(fields[2])
         elif fields[0] == "INSERTION" and len(fields) == 5:
             insertion.setdefault((fields[1], fields[2]), (float(fields[3]), float(fields[4])))
+        elif fields[0] == "INSERTION_DERATED" and len(fields) == 5:
+            derated.setdefault((fields[1], fields[2]), (float(fields[3]), float(fields[4])))
         elif fields[0] == "MISSING":
             missing.append(fields[1])
         elif fields[0] == "UNREAD":
             unread.add(fields[1])
         elif fields[0] == "FAR" and len(fields) == 3:
             far[fields[1]] = fields[2]
-    return slack, loads, insertion, missing, unread, far
+    return slack, loads, (insertion, derated), missing, unread, far
 
 
 def group_of(port, direction):
@@ -159,14 +162,17 @@ def compare_loads(tag, flat, view, tolerance, misses):
         misses.append(f"{tag} input load of {port}: flat {flat[port]:.4f} view {view[port]:.4f} fF")
 
 
-def compare_insertion(tag, flat, view, tolerance, misses):
+def compare_insertion(tag, flat_both, view_both, tolerance, misses):
+    """Insertion delay without derates on both sides, as the view carries it."""
+    (flat, flat_derated), (view, _) = flat_both, view_both
     for edge in ("rise", "fall"):
-        if ("clk", edge) not in flat or ("clk", edge) not in view:
+        if any(("clk", edge) not in figures for figures in (flat, flat_derated, view)):
             misses.append(f"{tag} insertion delay of the {edge} edge is not reported")
             continue
         (flat_early, flat_late), (view_early, view_late) = flat[("clk", edge)], view[("clk", edge)]
+        derated_early, derated_late = flat_derated[("clk", edge)]
         print(f"FIGURE view_{tag}_insertion_{edge}_ps flat {flat_early:.1f} {flat_late:.1f} "
-              f"view {view_early:.1f} {view_late:.1f}")
+              f"view {view_early:.1f} {view_late:.1f} flat_derated {derated_early:.1f} {derated_late:.1f}")
         for label, flat_value, view_value in (("early", flat_early, view_early), ("late", flat_late, view_late)):
             if abs(view_value - flat_value) > tolerance:
                 misses.append(f"{tag} insertion delay, {edge} {label}: flat {flat_value:.1f} view {view_value:.1f} ps")
@@ -253,12 +259,12 @@ def main():
         compare_loads(tag, flat_loads, view_loads, args.load_tolerance_ff, misses)
         compare_insertion(tag, flat_insertion, view_insertion, args.insertion_ps, misses)
 
-        # The views hold the functional mode alone. The scan clocks' own insertion is
-        # printed for the chip's scan timing and is not judged.
+        # The views hold the functional mode alone. The scan clocks' own insertion, with
+        # the derates, is printed for the chip's scan timing and is not judged.
         for mode in ("shift", "capture"):
             if ("flat", mode) not in parsed:
                 continue
-            for (clock, edge), (early, late) in sorted(parsed["flat", mode][2].items()):
+            for (clock, edge), (early, late) in sorted(parsed["flat", mode][2][1].items()):
                 if edge == "rise":
                     print(f"FIGURE view_{tag}_{mode}_insertion_{clock}_ps {early:.1f} {late:.1f}")
 

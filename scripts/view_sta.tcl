@@ -74,21 +74,32 @@ if {$side eq "macro"} {
 set_propagated_clock [all_clocks]
 
 # INSERTION DELAY
-# Down to every register, those inside the partitions or the block included.
-foreach clock [all_clocks] {
-  if {[get_property $clock is_generated]} {
-    continue
-  }
-  with_output_to_variable text [list report_clock_latency -include_internal_latency -clock [get_name $clock] -digits 3]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(rise|fall) -> } $line -> edge]} {
+# Down to every register, those inside the partitions or the block included. A view
+# carries the latency without on-chip variation, and the chip applies its own derates
+# to it, so the sides are compared without the derates. The derated figure comes first.
+proc report_insertion { label } {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
       continue
     }
-    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> early late]} {
-      puts "INSERTION [get_name $clock] $edge $early $late"
+    with_output_to_variable text [list report_clock_latency -include_internal_latency -clock [get_name $clock] -digits 3]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(rise|fall) -> } $line -> edge]} {
+        continue
+      }
+      if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> early late]} {
+        puts "$label [get_name $clock] $edge $early $late"
+      }
     }
   }
 }
+report_insertion INSERTION_DERATED
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+report_insertion INSERTION
+source constraints/common/environment.sdc
 if {$mode ne "func"} {
   puts "VIEW CHECK DONE"
   exit
