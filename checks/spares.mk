@@ -75,3 +75,15 @@ checks-over-partition-wires-broken:
 	status=0; python3 scripts/over_partition_wires.py $(SPARES_BROKEN_DIR)/top_cut.def --lef $(CHECK_BANK_LEF) \
 	  > $(SPARES_BROKEN_DIR)/top_cut.log || status=$$?; test $$status -eq 2
 	grep -q "^ERROR: " $(SPARES_BROKEN_DIR)/top_cut.log
+
+# PICTURES OF THE ISLANDS
+# Each island's centre with its 25 um reach, over the die and the macros, from the tables
+# that checks-spares wrote. The pictures are committed under runs/.
+SPARE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: spare-maps
+spare-maps:
+	$(SPARE_PYTHON) scripts/spare_map.py $(BUILD)/olu_bank/spare_islands.tsv $(SPARE_BANK_DEF) runs/olu_bank/spares.png \
+	  --width 500 --block fakeregfile_128x64 8.36 33.6 --block fakeram_256x64 16.72 42 --reach $(SPARE_REACH_UM)
+	$(SPARE_PYTHON) scripts/spare_map.py $(BUILD)/goby_olu/spare_islands.tsv $(SPARE_TOP_DEF) runs/goby_olu/spares.png \
+	  --block olu_bank 68.04 100.98 --reach $(SPARE_REACH_UM)
