@@ -5,27 +5,35 @@ Integration notes
 Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
 chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
 reset rules are in the interface specification, and the architecture in the specification. Figures below come
-from release run 6, the run that the README names for release 1.2. Those that rest on the SRAMs' typical-only
+from release run 8, the run that the README names for release 1.3. Those that rest on the SRAMs' typical-only
 views are estimates, as the last section says.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of both levels with release 1.2's function, RTL, pins, outlines and macro places,
+and with spare cells for fixes in metal only (section Spare cells). For the chip:
+
+- Function, registers, ports and reset rules are unchanged.
+- The outline, every pin, its layer, its shape and the pin order are release 1.2's at both levels. Both
+  abstracts (``goby_olu.lef`` and the partition's ``olu_bank.lef``) compare equal to release 1.2's in all of
+  these. The chains keep their ports, groups, lengths and order, so release 1.2's chain table still holds.
+- The timing views are new, because the cells and wires inside the block are, and their check against the
+  block's flat timing passes at SS, TT and FF. The views carry the clock's insertion delay without on-chip
+  variation: 465.1 ps (rise) and 482.9 ps (fall) at SS, 300.7 and 314.2 ps at FF, to the latest register. With
+  the block's own 5% derate the flat top reads 488.3 and 507.5 ps at SS. The chip balances its tree to the
+  figures that the views carry and applies its own derates to them.
+- The functional peak draws 207.13 mW (207.33 mW in release 1.2) and the shift workload 36.9 mW. The spares
+  add leakage only, about 0.12 uW for all 148 islands of the block.
+- Sign-off's setup slack is +117.3 ps and its hold slack +10.2 ps at FF in every mode (+84.7 and +9.7 ps in
+  release 1.2).
 
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of the top with release 1.1's function, partition, pins and outline. For the chip:
-
-- Function and registers are unchanged. Revision 2's register rules (under Control registers) are the design.
-- The outline, every pin, its layer, its shape and the pin order are release 1.1's. The abstract
-  (``goby_olu.lef``) compares equal to release 1.1's in all of these, and only the obstructions over the block
-  may differ, which close M1 to M7 over the whole block in both.
-- The timing views are new, because the cells and wires inside the block are, and their check against the
-  block's flat timing passes at SS, TT and FF. The insertion delay of ``clk`` is 507.7 ps at SS and 329.5 ps at
-  FF (510.7 and 327.5 ps in release 1.1), and the chip balances its tree to the figures that the views carry.
-- The longest setup path from ``s_axi_aresetn`` ends at the core-clock port enable. The view relates it to
-  ``clk`` like every AXI arc, so the chip's AXI uncertainty on paths from ``axi_clk_out`` into the macro (below)
-  covers it too.
-- The functional peak draws 207.33 mW (208.4 mW in release 1.1) and the shift workload 36.9 mW.
-- The chains keep their ports, groups and lengths, but the top's own chains (128 to 168) hold their flops in
-  another order, so the chain table of release 1.2 replaces release 1.1's for pattern generation.
+Release 1.2 was a new layout of the top with release 1.1's function, partition, pins and outline, with the
+top's hold and repair load taken out. Its chain table of the top's own chains (128 to 168) replaced release
+1.1's, and its views related every AXI arc to ``clk``, which release 1.3 keeps.
 
 Outline and pins
 ================
@@ -54,9 +62,9 @@ Clocks
 
 - ``clk`` (900 MHz) enters at the southwest corner from the GPU spine. A padded trunk brings every register to
   the same arrival. The insertion delay from the ``clk`` pin to the registers, measured flat on the routed
-  block, is 507.7 ps at SS and 329.5 ps at FF (latest register, late derate), with 33.4 ps of skew. The
-  Liberty views carry it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` for the chip's tree
-  balancing.
+  block with the late derate, is 507.5 ps at SS and 330.0 ps at FF (latest register, falling edge), and the
+  core skew is 41.8 ps at SS. The Liberty views carry the insertion without derates (482.9 and 314.2 ps) as
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` for the chip's tree balancing.
 - ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the block and forwarded at the south edge.
   The AXI4-Lite master must run on it, and the control port's 1,100 ps budgets refer to the clock at that pin.
   It stops low while the core is in reset. The chip defines it as a clock generated from ``clk``, divided by
@@ -151,7 +159,7 @@ and 17 VSS. Each bump feeds the M9 straps of its net under its 16 um pad, at the
 ==================  =========  ==============  ===========================
 workload            power      static IR drop  limit at workload power
 ==================  =========  ==============  ===========================
-functional peak     207.33 mW  1.24%           2.0% top, 0.4% partition
+functional peak     207.13 mW  1.24%           2.0% top, 0.4% partition
 shift               36.9 mW    0.20%           2.0% top, 0.4% partition
 ==================  =========  ==============  ===========================
 
@@ -209,3 +217,13 @@ The SRAM views (``fakeregfile_128x64`` and ``fakeram_256x64``) are typical only.
 carries a 10% derate instead of corner data, and SRAM power is taken as 3 mW per macro accessed each cycle and
 0.2 mW idle. Every figure that rests on these views, SRAM path timing, power and the IR results, is an
 estimate.
+
+What is not analysed
+====================
+
+Crosstalk and noise are not analysed, neither by the sign-off command nor by the project, and the layout tool's
+repairs against switching neighbours are off. The chip should not count on a noise margin inside the block. On
+the final layout no top-level net runs over a partition: 2,120 top nets reach partition pins with 44.7 um of M5
+inside the partition outlines in all (the longest 0.04 um, pin access), and M7, which the top may route over the
+partitions, carries none there. Coupling between neighbouring wires inside each level (497 mm of signal wire at
+the top) is unchecked.

@@ -36,6 +36,12 @@ olu_bank      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +49.0
 goby_olu      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
 olu_bank      release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
 goby_olu      release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
+olu_bank      spare islands, first plan (cover 28.3 um)         place
+goby_olu      spare islands, 55 (cover 27.4 um)                 place
+olu_bank      release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
+goby_olu      release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+olu_bank      release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
+goby_olu      release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
 ============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -51,9 +57,13 @@ Records
 - Revision 2 of the top (release 1.1): ``goby_olu/eco_revision2.rst`` and the report excerpts
   ``goby_olu_r2/signoff/summary.txt`` and ``shift_ir.txt``.
 - Release 1.2 of the top: ``goby_olu/hold_recovery.rst``. Run r1 failed sign-off on port skew at the AXI
-  divider, which the restitch had put at the end of a chain; the record gives the cause and the fix. The
-  report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` are from release run 6, the release.
-  Release run 5 gave the same figures, but its hand-off stopped at the views' check (``goby_olu/views.rst``).
+  divider, which the restitch had put at the end of a chain; the record gives the cause and the fix. Release run 6
+  was the release, and release run 5 gave the same figures, but its hand-off stopped at the views' check
+  (``goby_olu/views.rst``).
+- Release 1.3 of both levels: ``spare_cells.rst`` (the spare islands, their count and reach, and the figures
+  before and after), and ``goby_olu/views.rst`` for the views' check that stopped release run 7's hand-off. The
+  report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` and the pictures ``spares.png`` of each
+  level are from release run 8, the release.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of

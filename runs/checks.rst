@@ -2,9 +2,9 @@ The project's own checks on the final netlists
 ==============================================
 
 These checks cover what the sign-off command does not measure. Each prints its figures as ``FIGURE`` lines and
-ends with ``PASS`` or ``FAIL``; ``make checks`` runs them all. The figures below are from release run 5, ``make
-signoff`` from a clean checkout of commit ``38f83e0``, on the partition's routed database and the top's after
-its hold ECO. Release 1.1's figures are in git history at tag ``v1.1``.
+ends with ``PASS`` or ``FAIL``; ``make checks`` runs them all. The figures below are from release run 8, ``make
+signoff`` from a clean checkout of commit ``e5f0fad`` (tag ``v1.3``), on the partition's routed database and the
+top's after its hold ECO. Earlier releases' figures are in git history at their tags.
 
 Results
 -------
@@ -12,32 +12,43 @@ Results
 =======================================  ==================================================  ======
 check                                    figures                                             result
 =======================================  ==================================================  ======
-chain tables, partition                  16 chains of 233 to 234 flops, 3,742 flops          PASS
+chain tables, partition                  16 chains of 233 to 234 flops, 3,742 flops, 11      PASS
+                                         spare registers set aside
 chain tables, top with eight partitions  169 chains of 233 to 234 flops, 39,506 flops, none  PASS
-                                         outside a chain, groups 0 to 3 hold 73, 32, 32, 32
+                                         outside a chain, groups 0 to 3 hold 73, 32, 32,
+                                         32, 148 spare registers set aside
 shift simulation, partition alone        16 chains, 715 cycles, 3,972 bits compared          PASS
 shift simulation, top and partitions     169 chains, 715 cycles, 41,992 bits compared,       PASS
-                                         capture changed 19,815 bits
+                                         capture changed 19,795 bits
 four-state reset simulation (RTL)        both resets at power-up, then two core resets       PASS
                                          alone; first known cycle 165, AXI handshakes 0 in
                                          all 471 reset cycles watched, 6 changes of the
                                          port enable, 0 misses
-flat timing, func                        setup +72.0 ps SS, hold +41.7 ps SS, +13.8 ps FF    PASS
-flat timing, shift                       setup +97.1 ps SS, hold +41.6 ps SS, +13.8 ps FF    PASS
-flat timing, capture                     setup +2,610.5 ps SS, hold +41.6 ps SS, +13.8 ps    PASS
+flat timing, func                        setup +52.9 ps SS, hold +40.0 ps SS, +14.0 ps FF    PASS
+flat timing, shift                       setup +119.2 ps SS, hold +40.0 ps SS, +10.6 ps FF   PASS
+flat timing, capture                     setup +2,587.9 ps SS, hold +40.0 ps SS, +14.0 ps    PASS
                                          FF
-insertion delay, flat                    507.7 ps at SS, 329.5 ps at FF (limit 595)          PASS
-core skew, flat                          33.4 ps at SS, 38.2 ps at FF (limit 100)            PASS
-skew in each shift group                 group 0: 33.5 ps SS, 36.3 ps FF; groups 1 to 3:     PASS
-                                         17.5 ps SS, 11.7 ps FF (limit 100)
-spacing of the group edges in shift      1,156.9 ps at SS, 1,193.2 ps at FF (at least        PASS
+insertion delay, flat                    488.3 ps at SS, 315.7 ps at FF (limit 595), 148     PASS
+                                         spare clock pins set aside
+core skew, flat                          41.8 ps at SS, 39.1 ps at FF (limit 100)            PASS
+skew in each shift group                 group 0: 41.8 ps SS, 39.1 ps FF; groups 1 to 3:     PASS
+                                         15.2 ps SS, 15.7 ps FF (limit 100)
+spacing of the group edges in shift      1,150.5 ps at SS, 1,180.1 ps at FF (at least        PASS
                                          1,000)
-Vt mix                                   partition SLVT 9.5%, top 12.2%, no LVT              PASS
+Vt mix                                   partition SLVT 13.3%, top 7.0%, no LVT              PASS
 chain balance                            spread 0.43%, longest 234                           PASS
 partition utilization at floorplan       53.06%                                              PASS
 channel widths                           six channels, 9.72 um each (at most 10)             PASS
-top cells by class                       hold buffers 3,809 (at most 5,000), 95 on scan      PASS
-                                         links (at most 1,000)
+top cells by class                       hold buffers 3,816 (at most 5,000), 83 on scan      PASS
+                                         links (at most 1,000), 840 spares
+spare count and reach, partition         11 islands of 14 cells, farthest cell 23.76 um (at  PASS
+                                         most 25)
+spare count and reach, top               60 islands of 14 cells, farthest cell 23.60 um (at  PASS
+                                         most 25)
+wiring over the partitions               2,120 top nets reach partition pins, 44.7 um of M5  figure
+                                         inside the outlines, none passing over
+netlists with one spare flop removed     chain tracer at both levels and the cell count      PASS
+                                         fail on it, as they must
 =======================================  ==================================================  ======
 
 Shift group 0
@@ -46,7 +57,7 @@ Shift group 0
 Group 0 holds the top's own registers, the AXI clock divider and the AXI registers, and the two partitions of
 column 0. Until the divider had a clock mux of its own, its clock pin led the other registers in the scan modes by
 about 220 ps at SS, and the group read 237.1 ps (commit ``1d934c5``). The run record of the group 0 skew gives the
-fix; the release run reads 34.2 ps.
+fix; release run 8 reads 41.8 ps at SS.
 
 The four-state check runs on the RTL (``make checks-reset``). The AXI handshake outputs are
 judged from the sixth edge that samples ``rst_n`` low to the third that samples it high, and at every cycle while
@@ -58,7 +69,9 @@ five outputs unknown in the two cycles before the first AXI edge after both rese
   MISS cycle 164, 4 edges after the core reset, s_axi_aresetn low: AXI handshakes xxxxx
 
 Each check was seen to fail once on a bad input: a partition netlist with one chain link rewired, missing views,
-the small bad inputs under ``tests/cases/checks/``, and for the four-state check two RTL copies
+the small bad inputs under ``tests/cases/checks/``, for the spare check a removed spare, an extra one, moved
+spares and a cut DEF (``make checks-spares-broken``), for the register readers a netlist with one spare flop
+removed, and for the four-state check two RTL copies
 (``make checks-reset-broken``). Without the gating of the AXI outputs it reports 475 misses, and with the port
 enable loaded on every edge it reports the enable changing one core cycle before an AXI rising edge (cycles 172
 and 204).

@@ -26,3 +26,9 @@ olu_bank,release run 5 (38f83e0; SIGNOFF PASS),olu_bank/signoff/summary.txt,sign
 goby_olu,release run 5 (38f83e0; SIGNOFF PASS; pins of release 1.0; setup aim +50 ps),goby_olu/signoff/summary.txt,signoff,+84.7,0,+9.7 (FF),,0,5911.3
 olu_bank,release run 6 (e84dcdf; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+49.0,0,+12.9 (FF),0,0,2454.8
 goby_olu,release run 6 (e84dcdf; SIGNOFF PASS; hand-off collected),goby_olu/signoff/summary.txt,signoff,+84.7,0,+9.7 (FF),,0,5911.3
+olu_bank,spare islands: first plan (cover 28.3 um),spare_cells.rst,place,,,,,,
+goby_olu,spare islands: 55 islands (cover 27.4 um),spare_cells.rst,place,,,,,,
+olu_bank,release run 7 (dd482f5; SIGNOFF PASS),spare_cells.rst,signoff,+55.0,0,+12.2 (FF),3 edges,0,2481.9
+goby_olu,release run 7 (dd482f5; SIGNOFF PASS; hand-off stopped at the views' check),goby_olu/views.rst,signoff,+117.3,0,+10.2 (FF),,0,6080.3
+olu_bank,release run 8 (e5f0fad; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+55.0,0,+12.2 (FF),3 edges,0,2481.9
+goby_olu,release run 8 (e5f0fad; SIGNOFF PASS; hand-off collected),goby_olu/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),,0,6080.3

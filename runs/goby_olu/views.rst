@@ -154,8 +154,9 @@ Not checked
 
 - The abstract has no antenna figures on its pins, and it was read only by the layout tool and by OpenROAD.
 - The views carry no common-path credit, so the AXI ports are pessimistic by the amounts above.
-- The model's early insertion delay runs 6 to 10 ps later than the flat top's and its late one 9 to 16 ps
-  earlier, inside the 20 ps bound. The cause was not traced.
+- The model's early insertion delay ran 6 to 10 ps later than the flat top's and its late one 9 to 16 ps
+  earlier, inside the 20 ps bound. Release 1.3 traced it to the derates, which the flat side applied and the
+  view does not carry, and the check now compares both without them (section Release 1.3).
 - The view reproduces the layout tool's own flat timing to within 0.5 ps on the spot-checked ports only
   (``s_axi_wdata[15]`` and ``launch_ready`` on two earlier databases); that comparison is not part of the check.
 
@@ -203,3 +204,41 @@ corner, with the AXI inputs' setup at 295.53 ps flat and 290.61 ps through the v
 -13.27 to -0.59 ps over the 36 timed ports). The AXI inputs' hold comes nearest the bound: one port reads
 24.53 ps less through the view than flat at SS, against the 25 ps allowed, while the group's worst slack is
 151.55 ps flat and 149.78 ps through the view. The view is pessimistic there. ``make handoff`` then collected 56 files with the manifest.
+
+Release 1.3
+-----------
+
+In release run 7 (commit ``dd482f5``) ``make signoff`` passed at both levels, and ``make handoff`` wrote the
+views of the new layout, whose check then failed on the insertion delay alone, at SS:
+
+.. code-block:: text
+
+   FIGURE view_SS_insertion_rise_ps flat 186.8 488.3 view 196.0 465.3
+   FIGURE view_SS_insertion_fall_ps flat 193.7 507.5 view 202.2 483.1
+   miss: SS insertion delay, rise late: flat 488.3 view 465.3 ps
+   miss: SS insertion delay, fall late: flat 507.5 view 483.1 ps
+
+The latest register is the same on both sides (``u_repacker.g_lane[29].lane_q[54]`` on the rising edge,
+``u_gather.ahead[16]`` on the falling one). With every derate set to 1.0 for the measurement, the flat top read
+465.0 and 483.3 ps, within 0.4 ps of the view. The view carries the latency without on-chip variation, and the
+flat side had it with the 5% late and early derates. That is the gap that release 1.2's record left untraced
+(the view's early insertion 6 to 10 ps later and its late one 9 to 16 ps earlier): 5% of the insertion, which
+grew past the 20 ps bound as the top's insertion changed.
+
+The check now measures the insertion without derates on both sides, restores them for the ports, and prints
+the derated flat figure beside it. No bound changed, and every port figure of the check is the same as before.
+The broken copy of the views now also moves the slow late insertion by 30 ps, and the check failed on it
+(``SS insertion delay, rise late: flat 465.0 view 495.1 ps``) as well as on the shifted arc and the moved pin.
+
+======  =============================  ==================  ===========================
+        flat, no derate, early / late  view, early / late  flat, derated, early / late
+======  =============================  ==================  ===========================
+SS      196.7 / 465.0 (rise)           196.2 / 465.1       186.8 / 488.3
+        203.9 / 483.3 (fall)           202.4 / 482.9       193.7 / 507.5
+TT      152.9 / 356.5 (rise)           152.6 / 356.6       145.3 / 374.4
+FF      130.1 / 300.7 (rise)           129.8 / 300.7       123.6 / 315.7
+        137.0 / 314.3 (fall)           135.8 / 314.2       130.1 / 330.0
+======  =============================  ==================  ===========================
+
+Release run 8 (commit ``e5f0fad``, tag ``v1.3``) repeated ``make signoff`` and ``make handoff`` from a clean
+checkout with this check.

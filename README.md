@@ -11,24 +11,28 @@ design review table and the integration notes are in `doc/`.
 
 ![Routed top: two rows of four partitions on either side of the spine, east cap on the right](runs/goby_olu/routed.png)
 
+![Spare islands of the top (red) with their 25 um reach (green) over the partitions (blue)](runs/goby_olu/spares.png)
+
 ## Releases
 
-Release 1.2 is commit `e84dcdf`, tagged `v1.2`. It is a new layout of the top with release 1.1's function,
-partition, pins and outline, and with the hold and repair load of release 1.1's top taken out at its causes:
-the top's scan chains are stitched again after the clock tree by leaf clock net, group 0's clock padding is
-shared ahead of each trunk station's split, the flow's hold margins are derived from the measured gap to
-sign-off, and the layout tool's cures against switching neighbours, which no limit asks for, are off. The run
-record is `runs/goby_olu/hold_recovery.rst`. Revision 2's RTL and testbench changes are now the design in
-`rtl/` and `tb/`. Release 1.2's figures come from one `make signoff` and one `make handoff` from a clean
-checkout of `e84dcdf` with an empty build folder and the specification's locked files beside it (release run 6, 66 and 6 minutes).
-Release run 5, on `38f83e0`, gave the same sign-off figures, but its hand-off stopped at the check of the
-top's timing views, whose constraints `e84dcdf` corrects (`runs/goby_olu/views.rst`). Later commits change only
-documents and run records.
+Release 1.3 is commit `e5f0fad`, tagged `v1.3`. It is a new layout of both levels with release 1.2's function,
+RTL, testbench, pins, outlines and macro places, and with islands of spare cells for fixes in metal only: 11 in
+the partition and 60 in the top, each with the same 14 kit cells, so that no standard cell lies more than 25 um
+from an island. The specification gives the spare group, the reach rule and the island plan, the integration
+notes how a fix uses the spares, and the run record is `runs/spare_cells.rst`. Release 1.3's figures come from
+one `make signoff` and one `make handoff` from a clean checkout of `e5f0fad` with an empty build folder and the
+specification's locked files beside it (release run 8, 77 and 2 minutes). Release run 7,
+on `dd482f5`, gave the same layouts and sign-off figures, but its hand-off stopped at the check of the top's
+timing views, which compared the views' insertion delay, carried without derates, with the flat top's derated
+one (`runs/goby_olu/views.rst`). `e5f0fad` corrects the check. Later commits change only documents, run
+records and CI.
 
-Release 1.1 (commit `c2fc24c`, tag `v1.1`) is revision 2, a functional ECO on release 1.0's routed top that
-changed `FLUSH_TIMEOUT`'s reset value, `CTRL.CLEAR` and `ID`. Release 1.0 (commit `dc23bb5`, tag `v1.0`) is
-revision 1. Their figures below come from release runs 3 and 2, and both are rebuilt from their tags as the
-last section says.
+Release 1.2 (commit `e84dcdf`, tag `v1.2`) is a new layout of the top with release 1.1's function, partition,
+pins and outline, and with the hold and repair load of release 1.1's top taken out at its causes
+(`runs/goby_olu/hold_recovery.rst`). Release 1.1 (commit `c2fc24c`, tag `v1.1`) is revision 2, a functional ECO
+on release 1.0's routed top that changed `FLUSH_TIMEOUT`'s reset value, `CTRL.CLEAR` and `ID`. Release 1.0
+(commit `dc23bb5`, tag `v1.0`) is revision 1. Release 1.2's figures below come from release run 6, and every
+earlier release is rebuilt from its tag as the last section says.
 
 ## Targets and results
 
@@ -36,30 +40,31 @@ The outlines follow the floorplan rules: the partition at 53% utilization and 1.
 (6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap, a 10 um west
 strip and 9.72 um channels, to 336.69 x 242.19 um (81,543 um2). Both are within the specification's outline
 goals. Figures that rest on the SRAMs' typical-only timing views are estimates. "Sign-off" is the sign-off
-command's run, "flat" the project's own check across the hierarchy. The partition and release 1.2 come from
-release run 6, release 1.1 from release run 3.
+command's run, "flat" the project's own check across the hierarchy. Release 1.3 comes from release run 8 and
+release 1.2 from release run 6.
 
-| target | limit | partition `olu_bank` | top, release 1.2 | top, release 1.1 |
+| target | limit | partition, release 1.3 | top, release 1.3 | top, release 1.2 |
 |---|---|---|---|---|
 | clock | 900 MHz (1.111 ns) | 1.111 ns | 1.111 ns | 1.111 ns |
-| setup, every mode, SS, 5% OCV | >= 0 | +49.0 ps (sign-off, shift) | +84.7 ps (sign-off, func); flat +72.0 ps func, +97.1 ps shift | +85.2 ps (sign-off, func); flat +72.0 ps func, +97.4 ps shift |
-| hold, every mode, SS and FF | >= 0 | +12.9 ps (sign-off, FF) | +9.7 ps (sign-off, FF, every mode); flat +13.8 ps (FF) | +10.5 ps (sign-off, FF, shift); flat +11.5 ps (FF) |
-| insertion delay, flat | <= 595 ps | 174 ps inside the partition (SS) | 507.7 ps at SS, 329.5 ps at FF | 510.7 ps at SS, 327.5 ps at FF |
-| core skew, flat | <= 100 ps | 17.3 ps | 33.4 ps at SS, 38.2 ps at FF | 35.8 ps at SS, 36.0 ps at FF |
-| skew in each shift group, flat | <= 100 ps | | group 0: 33.5 ps SS, 36.3 ps FF; groups 1 to 3: 17.5 ps SS, 11.7 ps FF | group 0: 35.8 ps SS, 32.6 ps FF; groups 1 to 3: 17.5 ps SS, 11.7 ps FF |
-| shift group edge spacing, flat | >= 1 ns | | 1,156.9 ps at SS, 1,193.2 ps at FF | 1,148.9 ps at SS, 1,190.9 ps at FF |
-| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% (24.5 mW) | 1.24% (207.3 mW) | 1.25% (208.4 mW) |
-| static IR drop, shift | the same | 0.034% (3.99 mW) | 0.20% (36.9 mW, each partition at its own shift power) | 0.21% (37.3 mW) |
-| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 9.5% | LVT 0, SLVT 12.2% | LVT 0, SLVT 11.3% |
+| setup, every mode, SS, 5% OCV | >= 0 | +55.0 ps (sign-off, shift) | +117.3 ps (sign-off, shift); flat +52.9 ps func, +119.2 ps shift | +84.7 ps (sign-off, func); flat +72.0 ps func, +97.1 ps shift |
+| hold, every mode, SS and FF | >= 0 | +12.2 ps (sign-off, FF) | +10.2 ps (sign-off, FF, every mode); flat +10.6 ps (FF, shift) | +9.7 ps (sign-off, FF, every mode); flat +13.8 ps (FF) |
+| insertion delay, flat | <= 595 ps | 169 ps inside the partition (SS, its timing view) | 488.3 ps at SS, 315.7 ps at FF | 507.7 ps at SS, 329.5 ps at FF |
+| core skew, flat | <= 100 ps | in the top's figure | 41.8 ps at SS, 39.1 ps at FF | 33.4 ps at SS, 38.2 ps at FF |
+| skew in each shift group, flat | <= 100 ps | | group 0: 41.8 ps SS, 39.1 ps FF; groups 1 to 3: 15.2 ps SS, 15.7 ps FF | group 0: 33.5 ps SS, 36.3 ps FF; groups 1 to 3: 17.5 ps SS, 11.7 ps FF |
+| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,180.1 ps at FF | 1,156.9 ps at SS, 1,193.2 ps at FF |
+| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% (24.5 mW) | 1.24% (207.1 mW) | 1.24% (207.3 mW) |
+| static IR drop, shift | the same | 0.046% (4.00 mW) | 0.20% (36.9 mW, each partition at its own shift power) | 0.20% (36.9 mW) |
+| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 13.3% | LVT 0, SLVT 7.0% | LVT 0, SLVT 12.2% |
 | scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all (41 the top's own), 233-234 flops, spread 0.43% | the same 169 chains, spread 0.43% |
-| outline (goal) | 6,871 / 81,544 um2 | 6,870.7 um2 | 81,543 um2, release 1.1's | 81,543 um2 |
+| spare cells, reach | <= 25 um | 11 islands, 23.76 um | 60 islands, 23.60 um | none |
+| outline (goal) | 6,871 / 81,544 um2 | 6,870.7 um2 | 81,543 um2, release 1.2's | 81,543 um2 |
 | intake | 4 fragments per cycle | 4.000 (workload window) | | |
 | warp interval x width | <= 32 | 8.000 x 4 = 32 | | |
 | release latency | <= 10 cycles | 9 cycles | | |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
 | coverage, lines and branches | | 100% / 100% | 100% / 100% | 100% / 100% |
-| synthesized cells | estimate 24,000 / 16,000 | 10,541 | 26,156 (110,484 in all, against 208,000) | 26,156 (110,297 in all) |
-| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (30 checks, frozen included) |
+| synthesized cells | estimate 24,000 / 16,000 | 10,541 | 26,111 (110,439 in all, against 208,000) | 26,156 (110,484 in all) |
+| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (29 checks) |
 
 The partition's 28 checks include the lock check, which compares the project with the specification's locked
 files when that folder lies beside the checkout. Without it the lock check is not applicable and the partition
@@ -71,66 +76,77 @@ behind it line up with the core's; the flat core skew leaves the divider out as 
 most four fragments per cycle, so the planned cell count was corrected instead: the design synthesizes to about
 half of the 208,000-cell estimate. Nothing was added to reach the estimate.
 
-### Goals of release 1.2
+### Goals of release 1.3
 
-The goals stand in the top's sign-off configuration (`signoff/goby_olu.toml`) with their reasons, and the hold
-counts in `make checks` (`checks-cells`); the specification's limits do not change.
+The goals stand in the sign-off configurations (`signoff/olu_bank.toml`, `signoff/goby_olu.toml`) with their
+reasons, and the hold counts and the spare count and reach in `make checks`; the specification's limits do not
+change. The top keeps release 1.2's goals.
 
-| goal | bound | release 1.2 | release 1.1 |
+| goal | bound | release 1.3 | release 1.2 |
 |---|---|---|---|
-| top `cell_area_um2` | <= 6,900 um2 | 5,911.3 um2 | 7,336.0 um2 |
-| functional peak `power_mw` | <= 208.42 mW | 207.33 mW | 208.42 mW |
-| sign-off setup slack | >= +50 ps | +84.7 ps | +85.2 ps |
-| sign-off hold slack, FF, every mode | >= +5 ps | +9.7 ps | +10.5 ps |
-| hold buffers in all | <= 5,000 | 3,809 | 10,620 |
-| hold buffers on scan links | <= 1,000 | 95 | 6,390 |
-| outline, ports, pin places, pin order | release 1.1's | equal (abstracts compared) | |
+| partition `setup_slack_ns` | >= +45 ps | +55.0 ps | +49.0 ps |
+| partition `hold_slack_ns`, FF | >= +10 ps | +12.2 ps | +12.9 ps |
+| partition `cell_area_um2` | <= 2,510 um2 | 2,481.9 um2 | 2,454.8 um2 |
+| top `cell_area_um2` | <= 6,900 um2 | 6,080.3 um2 | 5,911.3 um2 |
+| functional peak `power_mw` | <= 208.42 mW | 207.13 mW | 207.33 mW |
+| top `setup_slack_ns` | >= +50 ps | +117.3 ps | +84.7 ps |
+| top `hold_slack_ns`, FF, every mode | >= +5 ps | +10.2 ps | +9.7 ps |
+| hold buffers in all | <= 5,000 | 3,816 | 3,809 |
+| hold buffers on scan links | <= 1,000 | 83 | 95 |
+| spare count and reach, each level | one group an island, <= 25 um | 11 and 60 islands, 23.76 and 23.60 um | |
+| outline, ports, pin places, pin order | release 1.2's | equal at both levels (abstracts compared) | |
 
-The top's cells by class, from `scripts/cell_count.py` on the final netlists:
+The top's cells by class, from `scripts/cell_count.py` on the final netlists. Spares are a class of their own,
+and neither the synthesized count nor the size estimate holds them.
 
-| class | release 1.1 | release 1.2 |
+| class | release 1.2 | release 1.3 |
 |---|---|---|
-| synthesized | 25,747 | 25,856 |
-| hold buffers (repair and post-route ECO) | 10,620 | 3,809 |
-| design-repair buffers | 6,800 | 249 |
-| timing-repair buffers | 6,188 | 5,247 |
-| port buffers | 2,645 | 2,634 |
-| clock trees | 1,518 | 1,245 |
-| scan-enable tree | 1,140 | 439 |
-| top cells in all | 55,006 | 39,542 |
+| synthesized | 25,856 | 25,814 |
+| hold buffers (repair and post-route ECO) | 3,809 | 3,816 |
+| design-repair buffers | 249 | 186 |
+| timing-repair buffers | 5,247 | 5,054 |
+| port buffers | 2,634 | 2,636 |
+| clock trees | 1,245 | 1,226 |
+| scan-enable tree | 439 | 692 |
+| spare cells (60 islands) | | 840 |
+| top cells in all | 39,542 | 40,327 |
 
 ## What is closed and what is open
 
-Closed in release 1.2:
-- Both levels sign off: SIGNOFF PASS in whole runs of `olu_bank` (28 checks) and then of `goby_olu` (29
-  checks, levels and goals included), with no pending row, and every goal of the release is met.
-- The top's chains are stitched again after the clock tree: 8,839 of 9,529 links join flops on one
-  leaf clock net, and 67 of 9,570 scan links carry a hold buffer (4,163 in release 1.1).
-  Chain lengths, ports and groups are unchanged, and the shift simulation passes through all 169 chains of the
-  final netlist. The hand-off's chain tables follow the new order.
-- Group 0's padding is shared per trunk station ahead of its register and gate taps; insertion delay, core skew,
-  group skew and edge spacing stay within the specification's limits (table above).
-- The flow's hold margins are derived from the gap between its timing and sign-off's at FF: 15 ps in the
-  repairs, 14 ps in the post-route ECO and 24 ps there on paths from input ports (specification, section Hold
-  margins). The ECO now pads every mode, not the partitions' chain inputs alone.
-- Design-repair buffers are traced to their cause: 7,226 of them were the layout tool's cure against
-  switching neighbours on nets over and into the partitions, which is now off. The timing-repair buffers that
-  stay are setup repair on the spine, and the run record explains them with their count.
-- The outline, ports, pin places and pin order are release 1.1's: the top's abstract compares equal to release
-  1.1's (`make top-lef-compare RELEASE_LEF=...`, outline, 2,878 pins and 3,413 pin shapes), and the pins are
-  fixed from a table of release 1.0's (`flow/goby_olu/pins_release.tsv`).
-- Revision 2 is the design in `rtl/`, `tb/`, the specification, the interface specification and the model.
-- `make handoff` writes the top's views, their check passes at SS, TT and FF, and the hand-off is collected.
-  The check had failed in release run 5 on setup from `s_axi_aresetn`, 38.2 ps worse through the views at SS.
-  The cause was the check's own constraints: its macro side gave the path into the core-clock port enable the
-  AXI uncertainty, and its flat side the core clock's. Both sides now take the same rule.
+Closed in release 1.3:
+- Both levels sign off: SIGNOFF PASS in whole runs of `olu_bank` (28 checks) and then of `goby_olu` (29 checks,
+  levels and goals included), with no pending row, and every goal of the release is met at both levels.
+- Every island at both levels holds the specification's spare group, fixed, with its inputs on its own tie-low
+  net, and no standard cell lies more than 25 um from an island: 23.76 um in the partition and 23.60 um at the
+  top (`make checks-spares`, which failed as it should on a removed spare, an extra one, moved spares and a file
+  cut short). The placement stage checks the cover rule before any logic is placed.
+- The spare flops are in no chain and have their clocks tied. Flat timing, the clock measurement, both chain
+  checks, the floorplan and placement checks, the cell count and the top's restitch set aside exactly the
+  `spare_` registers and fail unless there is one per island, as they did on a netlist with one spare flop
+  removed (`make checks-spare-flop-removed`). Sign-off's checks passed with the spares and needed no entry.
+- The abstracts of both levels compare equal to release 1.2's in outline, every pin, pin order and pin shape
+  (`make bank-lef-compare` and `make top-lef-compare`), and the chains, stagger groups, clock muxes and macro
+  places are unchanged.
+- `make handoff` adds a spare table for each level (instance, cell, island, place) and an island table.
+- Rebuilds repeat: the final DEFs of release runs 7 and 8 are byte for byte those of the development build of
+  the same flow in another folder, so a metal-only fix can start from the databases that `make` rebuilds.
+- The check of the top's timing views compares the insertion delay without derates on both sides, as the views
+  carry it. The gap that release 1.2 left untraced (9 to 16 ps) was the flat side's 5% derate.
 
-Closed in earlier releases, and still so: the skew within shift group 0 (the divider's own clock mux), shift
-hold in the flow's own repair in all three modes, the shift constraints' reference for groups 1 to 3, the AXI
-handshake outputs through resets, resets from a random start state, the bank's admission and wake timing, the
-top's shift-workload IR at the partitions' shift power, and the top's LEF and Liberty views with their check.
+Closed in earlier releases, and still so: the hold and repair load of the top (release 1.2), the skew within
+shift group 0, shift hold in the flow's own repair in all three modes, the AXI handshake outputs through resets,
+resets from a random start state, the bank's admission and wake timing, the top's shift-workload IR at the
+partitions' shift power, and the top's LEF and Liberty views with their check.
 
 Open:
+- Crosstalk and noise are not analysed. The sign-off command has no such analysis and the project writes none.
+  Since release 1.2 the layout tool's repairs against switching neighbours are off. On the final layout no top
+  net runs over a partition: 2,120 top nets reach partition pins with 44.7 um of M5 inside the outlines in all
+  (the longest 0.04 um, pin access), and M7, which may cross the partitions, carries none of it there. Coupling
+  between neighbouring wires inside each level, 497 mm of signal wire at the top, is unchecked
+  (`make checks-over-partition-wires`).
+- No fix has been made with the spares, so the delay of a fix's connection (about 47 ps at SS for 50 um of
+  wire) is a calculation in the specification, not a routed measurement.
 - A mutant of the core-side copy of `FLUSH_TIMEOUT`'s reset value survives, since that value never reaches the
   flush timer and no port can show it. It was made by hand for revision 2 and is not rerun by the sign-off
   command (`runs/mutants.rst`).
@@ -144,7 +160,7 @@ Open:
 - The flow's timing of the forwarded clock's hold, with two corners in one session, reads the slow corner's
   latency up to the divider; the post-route ECO leaves `axi_clk_out` to sign-off, which passes it.
 - On the first layout of release 1.2, the flow read hold up to 19 ps later than sign-off on paths from input
-  ports, and the post-route ECO keeps a 24 ps margin there. On the release layout that gap is at most 4.9 ps,
+  ports, and the post-route ECO keeps a 24 ps margin there. On release 1.2's layout that gap was at most 4.9 ps,
   below the register paths' 7.5 ps (`runs/goby_olu/hold_recovery.rst`), and the first figure is not explained.
 
 Observations on the tools: the sign-off command's mean arrival for a scan clock whose registers all sit inside
@@ -153,7 +169,8 @@ constraints count those ports from the partition pin with a 200 ps allowance, so
 reading, and nothing fails under it. The timing model of the layout tool leaves out the forwarded clock's arc and
 keeps only one launch clock's early arcs at an output that two clocks drive; the view script closes both gaps.
 By default the layout tool's hold repair also pads ends that meet the margin narrowly (about 2,400 buffers on
-this top), and its repair buffers nets over hardened blocks against crosstalk; `tools/` turns both off.
+this top), and its repair buffers nets over hardened blocks against crosstalk; `tools/` turns both off, and the
+open list above says what that leaves unchecked.
 
 ## Building and testing
 
@@ -163,9 +180,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the Python tests, the testbench, mutants and coverage of the partition and of the top through the sign-off
 command (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through global placement
-with its floorplan, scan and constraint checks, the equivalence of the placed partition with its RTL, and `signoff
-run --early` at both levels. It passed in a fresh clone of `e84dcdf` with an empty HOME in 9 minutes on 15
-cores.
+with its floorplan, scan, spare and constraint checks, the equivalence of the placed partition with its RTL, and
+`signoff run --early` at both levels. It passed in a fresh clone of `e5f0fad` with an empty HOME in 10
+minutes on 15 cores.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
@@ -174,16 +191,21 @@ in `tools/README.rst`.
 Other targets:
 - `make signoff` rebuilds both levels to GDS, the top's hold ECO included, runs the whole sign-off of the
   partition and of the top (recording their figures in `runs/signoff.csv`), the shift-workload power and IR of
-  each, and the project's own checks (`make checks`, the hold counts included). It took 66 minutes from a
-  clean checkout (release run 6). The checks' own tests need the Python package `pytest` (`python3 -m pip install
-  pytest`); nothing else beyond the installed tools.
+  each, and the project's own checks (`make checks`, the hold counts and the spare count and reach included). It
+  took 77 minutes from a clean checkout (release run 8). The checks' own tests need the Python package
+  `pytest` (`python3 -m pip install pytest`); nothing else beyond the installed tools.
 - `make handoff`, after `make signoff`, writes and checks the top's LEF and Liberty views and collects in
   `build/handoff/` for the partition and the top: GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF
-  at each corner, the SDC of every mode, the chain and stagger-group tables, and the IR results of both workloads
-  with drop maps. Its `MANIFEST.tsv` lists each file with the run and commit that made it. In release run 6 it
-  took 6 minutes and collected 56 files.
-- `make top-lef-compare RELEASE_LEF=FILE` compares the top's abstract with another release's, for example
-  `build/goby_olu_r2/views/goby_olu.lef` of a `make r2-views` at tag `v1.1`.
+  at each corner, the SDC of every mode, the chain and stagger-group tables, the spare and island tables, and the
+  IR results of both workloads with drop maps. Its `MANIFEST.tsv` lists each file with the run and commit that
+  made it. In release run 8 it took 2 minutes and collected 60 files.
+- `make bank-lef-compare RELEASE_BANK_LEF=FILE` and `make top-lef-compare RELEASE_LEF=FILE` compare each level's
+  abstract with another release's, for example `build/olu_bank/views/olu_bank.lef` and
+  `build/goby_olu/views/goby_olu.lef` of `make bank-views top-views` at tag `v1.2`.
+- `make checks-spares-broken`, `make checks-spare-flop-removed` and `make top-views-check-broken` show the spare
+  check, the register readers and the views' check failing on broken copies of the final layouts.
+- `make spare-maps` draws each level's islands with their reach (`runs/olu_bank/spares.png`,
+  `runs/goby_olu/spares.png`); it needs the Python with the KLayout module (`$PYTHON_EXE`).
 - `make model` runs the Murphi ordering models (needs the Debian package `rumur`; not run in CI).
 - `make bank-final`, `make top-final` and the stages before them build each level; every stage reruns only when
   the content of its inputs changes. `make top-pins-release RELEASE_DEF=FILE` writes the table of released pin
@@ -195,16 +217,17 @@ mux (one commit), two refinements of the AXI port enable, and two for the units'
 RTL is locked. Revision 2's changes to `olu_csr` and to the testbench are in `rtl/` and `tb/` since release 1.2,
 and its patches are in git history at tag `v1.1`.
 
-### Rebuilding releases 1.0 and 1.1
+### Rebuilding earlier releases
 
 Each release is rebuilt from its tag in a clean clone, with an empty build folder:
 
-    git checkout v1.0    # or v1.1
+    git checkout v1.2    # or v1.1, v1.0
     make signoff
 
-On `v1.1`, `make signoff` rebuilds release 1.0 and then revision 2's ECO on its routed top, and runs the sign-off
-and the project's own checks of both tops and the cross-runs of both testbenches (141 minutes in release run 3).
-`make handoff` then collects that tag's hand-off.
+On `v1.2`, `make signoff` rebuilds release 1.2 and `make handoff` collects its hand-off (66 and 6 minutes in
+release run 6). On `v1.1`, `make signoff` rebuilds release 1.0 and then revision 2's ECO on its routed top, and
+runs the sign-off and the project's own checks of both tops and the cross-runs of both testbenches (141 minutes
+in release run 3). `make handoff` then collects that tag's hand-off.
 
 ## Layout of the repository
 
