@@ -456,7 +456,10 @@ Register map
 ============
 
 All registers are 32 bits at byte addresses. Bits not listed read 0 and
-ignore writes.
+ignore writes. Releases 1.1 to 1.3 carry revision 2 of the top, and release
+1.4 carries revision 3. Revision 3 differs from revision 2 in two places,
+the value of ``ID`` and the response to a write to a read-only register.
+Every other rule holds for both.
 
 .. list-table::
    :header-rows: 1
@@ -549,13 +552,12 @@ ignore writes.
      - ``ID``
      - RO
      - fixed value
-     - ``32'h4F4C_0002``
+     - ``32'h4F4C_0002``, ``32'h4F4C_0003`` in revision 3
 
 - Unmapped addresses (0x18, 0x1C and 0x44 to 0xFC) answer DECERR. A read
   returns 0 and a write changes nothing.
-- A write to a read-only register changes nothing and answers OKAY, except
-  that ``STATUS`` bit 1 is cleared by a write with ``wstrb[0]`` and
-  ``wdata[1]`` both 1.
+- A read of a mapped address answers OKAY.
+- Writes answer as the table under Write responses gives.
 - Counters are 32 bits and wrap. A counter read includes every event at
   least 16 core cycles before the AR handshake. Bank events
   (``CNT_CHAINED``, ``CNT_RETRIES``, ``CNT_DROPPED``) reach the counters a
@@ -575,6 +577,55 @@ ignore writes.
   ``ERROR``, with a write of 1 to ``STATUS`` bit 1 or with ``CLEAR``.
   ``ERROR_INFO`` and ``ERROR_KEY`` keep their values after the clear until
   the next capture.
+
+Write responses
+---------------
+
+A write that answers SLVERR or DECERR changes nothing. The response to a
+write depends only on its address, on the revision and, for ``SEED``, on
+``QUIESCENT``. The strobes never change it, so a write with ``wstrb`` 0
+answers as any other write to the same address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - address
+     - revision 2
+     - revision 3
+     - effect
+   * - ``CTRL`` (0x00), ``FLUSH_TIMEOUT`` (0x08)
+     - OKAY
+     - OKAY
+     - the enabled byte lanes are written
+   * - ``SEED`` (0x04), ``QUIESCENT`` 1
+     - OKAY
+     - OKAY
+     - the enabled byte lanes are written
+   * - ``SEED`` (0x04), ``QUIESCENT`` 0
+     - SLVERR
+     - SLVERR
+     - none
+   * - ``STATUS`` (0x0C)
+     - OKAY
+     - OKAY
+     - ``ERROR`` is cleared when ``wstrb[0]`` and ``wdata[1]`` are both 1,
+       and nothing else changes
+   * - ``ERROR_INFO`` (0x10), ``ERROR_KEY`` (0x14), the eight counters
+       (0x20 to 0x3C), ``ID`` (0x40)
+     - OKAY
+     - SLVERR
+     - none
+   * - unmapped (0x18, 0x1C, 0x44 to 0xFC)
+     - DECERR
+     - DECERR
+     - none
+
+Revision 3 answers SLVERR at the read-only registers because the chip's
+register conventions require an error response to a write that a register
+cannot take. A driver written for revision 2 that writes a read-only
+register sees the error in revision 3, and the register is unchanged in
+both.
 
 Clearing the counters
 ---------------------

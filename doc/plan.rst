@@ -37,6 +37,9 @@ bank). The cell counts in the table are the first estimates. Synthesis in
 the passing sign-off runs of the run table gave 10,541 cells per partition
 and 26,128 of the top's own, 110,456 in all.
 
+Release 1.4 is revision 3 of the top, a metal-only fix that changes two
+registers of the AXI slave with spare cells (section Revision 3).
+
 Data flow
 =========
 
@@ -740,12 +743,40 @@ No placed standard cell (taps, end caps, fill and spares aside) may lie
 more than 25 um, Manhattan, from the centre of its nearest island. A fix
 then adds at most about 50 um of wire to a path, out to the island and
 back. At SS on M2 and M3 (about 32 ohm/um and 0.17 fF/um) 50 um is 1.6 kohm
-and 8.7 fF. An ``INVx2`` with a 20 ps input slew drives that in about
-40 ps at SS, and the wire's own RC adds 7 ps, so a connection costs about
-47 ps. That is within the 45 to 50 ps of setup slack that the release
-keeps at the worst paths, and the gate sets it rather than the wire. At
-twice the reach the same connection costs about 95 ps, more than the worst
-paths can give.
+and 8.7 fF. We load each spare gate with the whole wire and the 0.51 fF
+data pin of an ``SDFHx1``, give it a 20 ps input slew and read its worst
+arc in the kit's slow-corner RVT tables. The wire's own RC adds about 8 ps.
+
+=============  ========  ===========  ==========
+spare          gate      output slew  connection
+=============  ========  ===========  ==========
+``INVx2``      40 ps     68 ps        47 ps
+``BUFx2``      56 ps     70 ps        64 ps
+``NOR2x1``     73 ps     134 ps       80 ps
+``NAND2x1``    75 ps     141 ps       83 ps
+``AOI22x1``    76 ps     143 ps       84 ps
+``OAI22x1``    76 ps     143 ps       84 ps
+``XOR2x1``     85 ps     137 ps       93 ps
+``AO22x1``     93 ps     136 ps       100 ps
+=============  ========  ===========  ==========
+
+Only the inverters fit in the 45 to 50 ps of setup slack that the release
+keeps at its worst paths. The buffer costs 64 ps, and every other gate of
+an island is x1 and costs 80 to 100 ps a connection. The gate sets that,
+not the wire. Two costs lie outside the table:
+
+- The slow edge of an x1 gate raises the setup time of the ``SDFHx1`` that
+  it feeds by 19 to 24 ps, from a 20 ps edge to a 140 ps one.
+- A source tapped for a fix gains 25 um of wire and a spare input, about
+  5.3 fF. An ``SDFHx1`` output that drove 1 to 4 fF then switches 31 to
+  42 ps later at SS (with a 30 ps clock edge), on every path that it
+  starts and not only on the fix's.
+
+A fix through the x1 spares therefore goes on paths with at least 100 ps
+of slack, or its paths are timed in every mode before its islands are
+chosen. At twice the reach an ``INVx2`` connection costs about 97 ps and
+an x1 gate 157 to 178 ps. The routed figures of revision 3 are in its run
+record.
 
 The islands are placed by a cover rule from the floorplan's regions, found
 by query, and the rule is checked before global placement: every point of
@@ -793,6 +824,143 @@ SRAM's clock pins has a kept-clear box on both sides of the macro's halo.
 At the top the trunk buffers and taps are checked against the islands when
 they are placed, and the stage stops if one lies within 0.5 um of an
 island.
+
+Revision 3
+==========
+
+Release 1.4 is revision 3 of the top, a metal-only fix on the routed top
+of release 1.3 made with its spare cells. The chip sees the same block.
+The partition, outline, pins, chains and every base layer are release
+1.3's, and so is every rule of this specification outside this section.
+
+Function
+--------
+
+Revision 3 changes two things that software sees, both in the AXI slave of
+``olu_csr``:
+
+- ``ID`` reads ``32'h4F4C_0003`` instead of ``32'h4F4C_0002``. Only bit 0
+  changes.
+- A write to a read-only register (``ERROR_INFO``, ``ERROR_KEY``, the eight
+  counters and ``ID``) answers SLVERR and changes nothing, whatever its
+  strobes. Revision 2 answers OKAY there. ``STATUS``, whose bit 1 is
+  write-1-to-clear, keeps OKAY. Unmapped addresses keep DECERR, and a
+  ``SEED`` write outside quiescence keeps SLVERR.
+
+The chip's register conventions require an error response to a write that
+a register cannot take, which revision 2 did not give. The interface
+specification states the rules of both revisions.
+
+Both changes are next-state changes of exactly two registers,
+``u_csr.s_axi_rdata[0]`` and ``u_csr.s_axi_bresp[1]``. Synthesis of the
+patched RTL must differ from the release's in these two registers and in no
+other. In a cycle without the AXI reset, the new D inputs are the old ones
+with one term added::
+
+  s_axi_rdata[0]  |= read_go  && read_word == ID
+  s_axi_bresp[1]  |= write_go && write_word in {ERROR_INFO, ERROR_KEY,
+                                                counters, ID}
+
+In revision 2 the old D input is 0 in the cycles where the term is 1,
+because ``ID`` bit 0 is 0 and a read-only write answers OKAY. ``bresp[0]``
+stays 0, so the response is SLVERR.
+
+Reset qualification
+-------------------
+
+Both registers are cleared by the synchronous AXI reset, so each new term
+must be 0 while ``s_axi_aresetn`` is low. Each term is ANDed with a net
+that already carries the reset behind the hold padding of the port path.
+Two kinds qualify:
+
+- the D inputs of ``read_data_valid`` and ``write_response_valid``. When
+  ``read_go`` is 1, the D input of ``read_data_valid`` equals the AXI
+  reset as the registers sample it, and the same holds for ``write_go``
+  and ``write_response_valid``, so these nets carry the reset in every
+  cycle in which a term can be 1;
+- any net whose every path from ``s_axi_aresetn`` passes a hold buffer of
+  the layout, such as the buffered copies of the reset that feed the AXI
+  registers' own reset logic, or a net that already ANDs such a copy with
+  ``write_go``.
+
+The fix takes the nearest such net whose hold and setup slack allow the new
+load (section Timing of the fix).
+
+The terms never take the ``s_axi_aresetn`` port net. That would open a new
+short path from an input port to both changed D pins, through two or three
+x1 spares. In the scan modes the tester may change the port at the mean
+clock arrival of ``scan_clk0``, and at FF such a path would need about 30
+to 40 ps of hold. Release 1.3 keeps 5.2 ps above the hold goal there, and
+no cell can be added to pad the path. Revision 2's tap on the same net
+cost 106 ps of setup to ``axi_ports_enable``.
+
+Metal-only rules
+----------------
+
+- Every cell of release 1.3's top keeps its master, orientation and place,
+  fill included. Nothing is added, removed, resized or moved, and fill is
+  neither removed nor inserted again.
+- Only the pins of the spares used and the D pins of the two registers
+  change nets. Inputs of a used gate that the fix does not need stay on
+  their tie net.
+- The spares and their tie nets carry ``dont_touch``. It is cleared on
+  exactly the cells and tie nets used, they are rewired, and it is set
+  again. No repair runs in between, and the cleared and set items are
+  counted afterwards.
+- The changed nets are routed with the wiring of every other net held. The
+  routing runs in a session of its own, read from the rewired DEF with
+  the held nets as special wires, and the changed nets' wires are spliced
+  back into that DEF. Only the changed nets are rerouted.
+- The ECO lists every spare pin that it rewires. The spare check accepts
+  those pins as connected and fails on any other connected spare pin.
+  The hand-off's spare table comes from revision 3's build, marks the
+  used spares and gives each island's free count.
+
+Timing of the fix
+-----------------
+
+Before the islands are chosen, every path through the two D pins and every
+net that gains a load is timed in every mode at both corners, with the
+costs under Reach. ``s_axi_rdata[0]`` has core-clock sources (``seed[0]``,
+``QUIESCENT``, bit 0 of ``ERROR_INFO`` and ``ERROR_KEY`` and bit 0 of every
+counter), which are timed at one core period, 1.111 ns, into the AXI
+clock. Those paths have the core's margins, not the AXI period's.
+
+The reach rule bounds the distance to the nearest island, not to the
+island that a fix uses. The run record therefore gives the length and the
+routed delay of every connection, and the longest one.
+
+Sign-off of revision 3
+----------------------
+
+Revision 3 has its own sign-off configuration, ``goby_olu_r3``, on the
+patched sources. Its frozen table starts from release 1.3's final DEF and
+keeps the ports, pins, pin order, outline, clock tree, placement and base
+layers. Its goals:
+
+====================================  ======================  =================================
+goal                                  bound                   reason
+====================================  ======================  =================================
+``cells_added``, ``cells_removed``,   at most 0               metal only, fill included
+``cells_resized``, ``cells_moved``
+``nets_rerouted``                     at most the number of   every other net keeps its wiring
+                                      changed nets
+``cell_area_um2``                     at most 6,900 um2       release 1.3's goal, the spares
+                                                              add no area
+``power_mw``, functional peak         at most 208.42 mW       the chip's power budget
+``setup_slack_ns``, every mode        at least +50 ps         release 1.3's goal
+``hold_slack_ns``, FF, every mode     at least +5 ps          release 1.3's goal, and no cell
+                                                              can be added to mend hold
+====================================  ======================  =================================
+
+The revision's RTL and testbench are copies of the release's with the
+revision's patches applied, and the release's files stay as they are. The
+revision's testbench expects SLVERR and the new ``ID`` where the release's
+expects OKAY and the old value. Cross-runs put each testbench on the other
+revision's RTL, and each must fail exactly the checks of the changed rules.
+Sign-off checks the routed netlist for equivalence with the synthesis of
+the patched RTL, and the project's flat timing covers hold in ``func``,
+``shift`` and ``capture`` at FF.
 
 Scan
 ====

@@ -20,6 +20,26 @@ RETRY_SLOTS = 8
 
 # REGISTERS
 FLUSH_TIMEOUT_RESET = 32
+REVISION = 2          # release 1.3, and 3 for release 1.4
+REVISIONS = (2, 3)
+ID_BASE = 0x4F4C_0000
+
+RESP_OKAY = 0b00
+RESP_SLVERR = 0b10
+RESP_DECERR = 0b11
+
+# Word addresses, byte address >> 2
+WORD_CTRL = 0x00
+WORD_SEED = 0x01
+WORD_FLUSH_TIMEOUT = 0x02
+WORD_STATUS = 0x03
+WORD_ERROR_INFO = 0x04
+WORD_ERROR_KEY = 0x05
+WORD_COUNTERS = tuple(range(0x08, 0x10))
+WORD_ID = 0x10
+WORDS = 64
+READ_ONLY_WORDS = (WORD_ERROR_INFO, WORD_ERROR_KEY) + WORD_COUNTERS + (WORD_ID,)
+MAPPED_WORDS = (WORD_CTRL, WORD_SEED, WORD_FLUSH_TIMEOUT, WORD_STATUS) + READ_ONLY_WORDS
 
 # FORMATS
 KEY_W = 24
@@ -416,6 +436,39 @@ def error_registers(events):
             if errors:
                 captured = errors[0]
     return counts, flag, captured
+
+
+# REGISTER RESPONSES
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}, expected one of {REVISIONS}")
+
+
+def id_value(revision=REVISION):
+    check_revision(revision)
+    return ID_BASE | revision
+
+
+def write_response(word, quiescent, revision=REVISION):
+    """Response to a write of a word address. The strobes never matter.
+    Revision 3 refuses writes to the read-only registers with SLVERR, where
+    revision 2 answers OKAY. Neither revision changes the register."""
+    check_revision(revision)
+    if not 0 <= word < WORDS:
+        raise ValueError(f"word address {word} out of range")
+    if word not in MAPPED_WORDS:
+        return RESP_DECERR
+    if word == WORD_SEED:
+        return RESP_OKAY if quiescent else RESP_SLVERR
+    if word in READ_ONLY_WORDS and revision >= 3:
+        return RESP_SLVERR
+    return RESP_OKAY
+
+
+def read_response(word):
+    if not 0 <= word < WORDS:
+        raise ValueError(f"word address {word} out of range")
+    return RESP_OKAY if word in MAPPED_WORDS else RESP_DECERR
 
 
 # CHECKS

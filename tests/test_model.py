@@ -267,3 +267,73 @@ def test_trace_file_round_trip():
     assert olu_ref.parse_trace(["// comment"] + lines) == trace
     with pytest.raises(ValueError):
         olu_ref.parse_trace(["0" * 20])
+
+
+# REGISTER RESPONSES BY REVISION
+READ_ONLY_ADDRESSES = [0x10, 0x14] + list(range(0x20, 0x40, 4)) + [0x40]
+UNMAPPED_ADDRESSES = [0x18, 0x1C] + list(range(0x44, 0x100, 4))
+
+
+def test_id_by_revision():
+    assert olu_ref.REVISION == 2
+    assert olu_ref.id_value() == olu_ref.id_value(2) == 0x4F4C_0002
+    assert olu_ref.id_value(3) == 0x4F4C_0003
+    assert olu_ref.id_value(2) ^ olu_ref.id_value(3) == 1
+    for revision in (1, 4, None):
+        with pytest.raises(ValueError):
+            olu_ref.id_value(revision)
+
+
+def test_id_matches_rtl_bench_and_revision_3_patch():
+    with open(os.path.join(ROOT, "rtl", "olu_csr.sv")) as handle:
+        rtl = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", handle.read())
+    with open(os.path.join(ROOT, "tb", "olu_tb_pkg.sv")) as handle:
+        bench = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", handle.read())
+    with open(os.path.join(ROOT, "eco", "revision3", "rtl.patch")) as handle:
+        patch = handle.read()
+    removed = re.search(r"^-.*ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", patch, re.M)
+    added = re.search(r"^\+.*ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", patch, re.M)
+    assert rtl and bench and removed and added
+    value = lambda match: int(match.group(1).replace("_", ""), 16)
+    assert value(rtl) == value(bench) == value(removed) == olu_ref.id_value(2)
+    assert value(added) == olu_ref.id_value(3)
+
+
+@pytest.mark.parametrize("quiescent", [True, False])
+@pytest.mark.parametrize("address", READ_ONLY_ADDRESSES)
+def test_read_only_write_answers_okay_in_revision_2_and_slverr_in_3(address, quiescent):
+    word = address >> 2
+    assert olu_ref.write_response(word, quiescent) == olu_ref.RESP_OKAY
+    assert olu_ref.write_response(word, quiescent, revision=2) == olu_ref.RESP_OKAY
+    assert olu_ref.write_response(word, quiescent, revision=3) == olu_ref.RESP_SLVERR
+    assert olu_ref.read_response(word) == olu_ref.RESP_OKAY
+
+
+@pytest.mark.parametrize("revision", olu_ref.REVISIONS)
+def test_writable_registers_keep_their_responses(revision):
+    for quiescent in (True, False):
+        for address in (0x00, 0x08, 0x0C):
+            assert olu_ref.write_response(address >> 2, quiescent, revision) == olu_ref.RESP_OKAY
+    assert olu_ref.write_response(0x04 >> 2, True, revision) == olu_ref.RESP_OKAY
+    assert olu_ref.write_response(0x04 >> 2, False, revision) == olu_ref.RESP_SLVERR
+
+
+@pytest.mark.parametrize("revision", olu_ref.REVISIONS)
+def test_unmapped_addresses_answer_decerr(revision):
+    assert len(UNMAPPED_ADDRESSES) == olu_ref.WORDS - len(olu_ref.MAPPED_WORDS) == 49
+    for address in UNMAPPED_ADDRESSES:
+        for quiescent in (True, False):
+            assert olu_ref.write_response(address >> 2, quiescent, revision) == olu_ref.RESP_DECERR
+        assert olu_ref.read_response(address >> 2) == olu_ref.RESP_DECERR
+    for word in (-1, olu_ref.WORDS):
+        with pytest.raises(ValueError):
+            olu_ref.write_response(word, True, revision)
+
+
+def test_revisions_differ_only_at_read_only_words():
+    changed = [word for word in range(olu_ref.WORDS) for quiescent in (True, False)
+               if olu_ref.write_response(word, quiescent, 2) != olu_ref.write_response(word, quiescent, 3)]
+    assert sorted(set(changed)) == [address >> 2 for address in READ_ONLY_ADDRESSES]
+    assert len(changed) == 2 * 11
+    with pytest.raises(ValueError):
+        olu_ref.write_response(olu_ref.WORD_ID, True, revision=4)
