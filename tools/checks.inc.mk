@@ -1,12 +1,14 @@
 # FOUR-STATE RESET SIMULATION
 # tools/reset_xcheck.py runs the RTL in poppy from all-X, with the kit's cell
 # models and the behavioural SRAM models.
-RESET_XCHECK_DIR := $(BUILD)/checks/reset
+RESET_XCHECK_DIR ?= $(BUILD)/checks/reset
+CHECK_DESIGN ?= design.json
+CHECK_ID_VALUE ?= 4F4C_0002
 
 .PHONY: checks-reset checks-reset-broken
 checks-reset:
 	@mkdir -p $(RESET_XCHECK_DIR)
-	set -o pipefail; python3 tools/reset_xcheck.py --work $(RESET_XCHECK_DIR) | tee $(RESET_XCHECK_DIR)/summary.log
+	set -o pipefail; python3 tools/reset_xcheck.py --design $(CHECK_DESIGN) --id $(CHECK_ID_VALUE) --work $(RESET_XCHECK_DIR) | tee $(RESET_XCHECK_DIR)/summary.log
 
 # RTL copies the check must fail on, each with its own miss: one whose AXI handshake outputs are not gated through
 # a core reset, and one whose AXI port enable loads on every edge.

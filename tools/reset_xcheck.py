@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--bench", default="checks/reset_xcheck_tb.sv")
     parser.add_argument("--models", nargs="*", default=["rtl/models/fakeram_256x64.sv", "rtl/models/fakeregfile_128x64.sv"])
     parser.add_argument("--work", required=True)
+    parser.add_argument("--id", help="ID value that the first read must return, in hex, where it is not the bench's own")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -37,9 +38,21 @@ def main():
         return 1
 
     os.makedirs(args.work, exist_ok=True)
+    bench = args.bench
+    if args.id:
+        text = open(bench).read()
+        expected, count = re.subn(r"(localparam logic \[31:0\] ID_VALUE = 32'h)[0-9A-Fa-f_]+;",
+                                  lambda match: match.group(1) + args.id + ";", text)
+        if count != 1:
+            print(f"miss: {bench} holds no single ID_VALUE to replace")
+            print("FAIL")
+            return 1
+        bench = os.path.join(args.work, os.path.basename(args.bench))
+        with open(bench, "w") as handle:
+            handle.write(expected)
     file_list = os.path.abspath(os.path.join(args.work, "reset_xcheck.f"))
     with open(file_list, "w") as handle:
-        for path in files + args.models + [args.bench]:
+        for path in files + args.models + [bench]:
             handle.write(os.path.abspath(path) + "\n")
         for path in kit_files:
             handle.write(f"-v {path}\n")
