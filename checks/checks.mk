@@ -6,11 +6,13 @@ CHECK_SRAM_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.
 
 # NETLISTS UNDER CHECK
 # The final netlists once routing has written them, else the latest scan-stitched layout.
+# The top's tables are written into its own build folder.
+CHECK_TOP_BUILD    ?= $(BUILD)/goby_olu
 CHECK_BANK_FINAL   ?= $(BUILD)/olu_bank/final/olu_bank.v
-CHECK_TOP_FINAL    ?= $(BUILD)/goby_olu/final/goby_olu.v
+CHECK_TOP_FINAL    ?= $(CHECK_TOP_BUILD)/final/goby_olu.v
 CHECK_BANK_PLACED  := $(BUILD)/olu_bank/olu_bank_placed.def
-CHECK_TOP_PLACED   := $(BUILD)/goby_olu/placed.def
-CHECK_TOP_DEF      ?= $(firstword $(wildcard $(BUILD)/goby_olu/final/goby_olu.def) $(CHECK_TOP_PLACED))
+CHECK_TOP_PLACED   := $(CHECK_TOP_BUILD)/placed.def
+CHECK_TOP_DEF      ?= $(firstword $(wildcard $(CHECK_TOP_BUILD)/final/goby_olu.def) $(CHECK_TOP_PLACED))
 CHECK_BANK_LEF     ?= $(firstword $(wildcard $(BUILD)/olu_bank/views/olu_bank.lef) $(BUILD)/olu_bank/olu_bank_floorplan.lef)
 CHECK_BANK_NETLIST ?= $(if $(wildcard $(CHECK_BANK_FINAL)),$(CHECK_BANK_FINAL),$(CHECKS_DIR)/olu_bank_placed.v)
 CHECK_TOP_NETLIST  ?= $(if $(wildcard $(CHECK_TOP_FINAL)),$(CHECK_TOP_FINAL),$(CHECKS_DIR)/goby_olu_placed.v)
@@ -38,7 +40,7 @@ checks-bank-chains: $(CHECK_BANK_NETLIST)
 checks-top-chains: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/scan_chains.py $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) --top goby_olu --chains 169 \
-	  --out $(BUILD)/goby_olu/chains.tsv --groups $(BUILD)/goby_olu/stagger_groups.tsv \
+	  --out $(CHECK_TOP_BUILD)/chains.tsv --groups $(CHECK_TOP_BUILD)/stagger_groups.tsv \
 	  | tee $(CHECKS_DIR)/top_chains.log
 
 # SHIFT SIMULATION
@@ -52,12 +54,12 @@ checks-bank-shift: checks-bank-chains
 
 checks-top-shift: checks-top-chains
 	set -o pipefail; python3 scripts/scan_shift.py $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) --top goby_olu \
-	  --chains $(BUILD)/goby_olu/chains.tsv --models $(CHECK_SRAM_MODELS) \
+	  --chains $(CHECK_TOP_BUILD)/chains.tsv --models $(CHECK_SRAM_MODELS) \
 	  --work $(CHECKS_DIR)/shift_top --threads $(CHECKS_JOBS) | tee $(CHECKS_DIR)/top_shift.log
 
 # FLAT TIMING AND CLOCKS
 # Both read only the final netlists and parasitics, and fail while any is missing.
-CHECK_TOP_SPEF  ?= $(BUILD)/goby_olu/final/goby_olu.spef
+CHECK_TOP_SPEF  ?= $(CHECK_TOP_BUILD)/final/goby_olu.spef
 CHECK_BANK_SPEF ?= $(BUILD)/olu_bank/final/olu_bank.spef
 CHECK_FLAT_VIEWS = --top-netlist $(CHECK_TOP_FINAL) --top-spef $(CHECK_TOP_SPEF) \
   --block-netlist $(CHECK_BANK_FINAL) --block-spef $(CHECK_BANK_SPEF) --jobs $(CHECKS_JOBS)
@@ -75,7 +77,7 @@ checks-clocks:
 .PHONY: checks-levels
 checks-levels: checks-top-chains
 	set -o pipefail; python3 scripts/level_checks.py --vt olu_bank=$(CHECK_BANK_NETLIST) --vt goby_olu=$(CHECK_TOP_NETLIST) \
-	  --chains $(BUILD)/goby_olu/chains.tsv --floorplan $(BUILD)/olu_bank/olu_bank_floorplan.def \
+	  --chains $(CHECK_TOP_BUILD)/chains.tsv --floorplan $(BUILD)/olu_bank/olu_bank_floorplan.def \
 	  --top-def $(CHECK_TOP_DEF) \
 	  --lef $(addprefix $(CHECK_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	    asap7sc7p5t_28_L_1x_220121a.lef) $(CHECK_SRAM_LEFS) $(CHECK_BANK_LEF) | tee $(CHECKS_DIR)/levels.log
@@ -123,3 +125,23 @@ checks-spare-flop-removed: $(CHECK_BANK_NETLIST)
 .PHONY: checks
 checks: checks-tests checks-chains checks-shift checks-reset checks-flat-timing checks-clocks checks-levels \
   checks-cells checks-spares checks-over-partition-wires checks-spare-flop-removed
+
+# REVISION 3
+# The whole set again, on the top that the metal-only ECO made from the release's routed
+# layout. Its final files are named rather than found, so that a missing one fails the
+# checks instead of falling back on a placed layout. The partition is the release's and
+# its checks run again as they are.
+CHECKS_R3_BUILD := $(BUILD)/goby_olu_r3
+CHECKS_R3_DIR   := $(BUILD)/checks_r3
+CHECKS_R3_VARIABLES = CHECK_TOP_BUILD=$(CHECKS_R3_BUILD) CHECKS_DIR=$(CHECKS_R3_DIR) \
+  CHECK_TOP_FINAL=$(CHECKS_R3_BUILD)/final/goby_olu.v CHECK_TOP_NETLIST=$(CHECKS_R3_BUILD)/final/goby_olu.v \
+  CHECK_TOP_DEF=$(CHECKS_R3_BUILD)/final/goby_olu.def CHECK_TOP_SPEF=$(CHECKS_R3_BUILD)/final/goby_olu.spef \
+  SPARE_REWIRED=$(CHECKS_R3_BUILD)/eco/rewired.tsv CHECK_DESIGN=$(CHECKS_R3_BUILD)/design.json \
+  RESET_XCHECK_DIR=$(CHECKS_R3_DIR)/reset CHECK_ID_VALUE=4F4C_0003
+
+# A part of the set can be run with, for example, CHECKS_R3_GOALS="checks-chains checks-spares".
+CHECKS_R3_GOALS ?= checks
+
+.PHONY: checks-revision3
+checks-revision3:
+	$(MAKE) --no-print-directory $(CHECKS_R3_GOALS) $(CHECKS_R3_VARIABLES)

@@ -149,6 +149,28 @@ def read_netlist(path, level):
     return modules
 
 
+def read_rewired(path):
+    """The ECO's rewired spare pins as (instance, pin) -> net, with the DEF's escapes taken out."""
+    rows = {}
+    try:
+        with open(path) as handle:
+            lines = [(number, line.rstrip("\n")) for number, line in enumerate(handle, 1)]
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReadError(f"cannot read {path}: {error}")
+    lines = [(number, line) for number, line in lines if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][1].split("\t") != ["instance", "pin", "net"]:
+        raise ReadError(f"{path}: the first line is not the header instance, pin, net")
+    for number, line in lines[1:]:
+        fields = [graph.def_unescape(field.strip()) for field in line.split("\t")]
+        if len(fields) != 3 or not all(fields):
+            raise ReadError(f"{path}:{number}: not a row of instance, pin and net: {line!r}")
+        instance, pin, net = fields
+        if (instance, pin) in rows:
+            raise ReadError(f"{path}:{number}: {instance} pin {pin} is listed twice")
+        rows[(instance, pin)] = net
+    return rows
+
+
 # SPARE SETS
 def sort_spares(names, is_block, outcome, where):
     """The level's spares as island -> slot -> name, and the count of spares inside partitions."""
@@ -202,8 +224,13 @@ def check_def_spares(outcome, components, islands):
                 outcome.miss(f"DEF: {name} is {status}, not FIXED")
 
 
-def check_netlist_spares(outcome, module, masters, islands):
+def check_netlist_spares(outcome, module, masters, islands, rewired=None):
+    """Ties and open outputs of every spare pin the ECO has not listed. Returns the used spares."""
     netlist = graph.Netlist(module, {}, masters)
+    listed = rewired or {}
+    unlisted = ", and is not in the rewired list" if rewired is not None else ""
+    used = {name for name, _ in listed}
+    check_listed_pins(outcome, module, masters, islands, netlist, listed)
     for island, slots in sorted(islands.items()):
         tie = netlist.find(lo_net(island))
         tied = set()
@@ -215,22 +242,28 @@ def check_netlist_spares(outcome, module, masters, islands):
             kind = "spare flop" if slot == "sdf" else "spare"
             for pin in inputs:
                 net = netlist.net(name, pin)
-                if net != tie:
-                    outcome.miss(f"netlist: {kind} {name} pin {pin} is on {net or 'no net'}, not {lo_net(island)}")
-                else:
+                if net == tie:
                     tied.add((name, pin))
+                elif (name, pin) not in listed:
+                    outcome.miss(f"netlist: {kind} {name} pin {pin} is on {net or 'no net'}, not {lo_net(island)}"
+                                 f"{unlisted}")
             for pin, direction in masters.get(master, {}).get("pins", {}).items():
                 if direction == "input" and pin not in inputs:
                     outcome.miss(f"netlist: {name} input {pin} is not in the island's list of tied pins")
-                if direction != "output" or pin not in pins:
+                if direction != "output" or pin not in pins or (name, pin) in listed:
                     continue
                 net = netlist.net(name, pin)
                 if slot == "tielo" and pin == TIE_PIN:
                     if net != tie:
                         outcome.miss(f"netlist: {name} drives {net}, not {lo_net(island)}")
                     continue
-                if netlist.loads.get(net) or netlist.port_of.get(net) or len(netlist.drivers.get(net, [])) > 1:
-                    outcome.miss(f"netlist: {name} output {pin} is connected (net {net}), it must be open")
+                if not (netlist.loads.get(net) or netlist.port_of.get(net) or len(netlist.drivers.get(net, [])) > 1):
+                    continue
+                if rewired is not None and slot == "tiehi":
+                    if check_tie_high(outcome, netlist, name, pin, net, listed):
+                        used.add(name)
+                    continue
+                outcome.miss(f"netlist: {name} output {pin} is connected (net {net}), it must be open")
         if "tielo" not in slots:
             continue
         drivers = netlist.drivers.get(tie, [])
@@ -241,6 +274,36 @@ def check_netlist_spares(outcome, module, masters, islands):
         if others or netlist.port_of.get(tie):
             reached = others + netlist.port_of.get(tie, [])
             outcome.miss(f"netlist: {lo_net(island)} also reaches {', '.join(sorted(reached)[:3])}")
+    return used
+
+
+def check_listed_pins(outcome, module, masters, islands, netlist, listed):
+    spares = {name for slots in islands.values() for name in slots.values()}
+    for (name, pin), net in listed.items():
+        if name not in module.instances:
+            outcome.miss(f"rewired: {name} is not in the netlist")
+        elif name not in spares:
+            outcome.miss(f"rewired: {name} is not a spare")
+        elif pin not in masters.get(module.instances[name][0], {}).get("pins", {}):
+            outcome.miss(f"rewired: {name} has no pin {pin}")
+        else:
+            found = netlist.net(name, pin)
+            if found is None or found != netlist.find(net):
+                outcome.miss(f"rewired: {name} pin {pin} is on {found or 'no net'}, not {net}")
+
+
+def check_tie_high(outcome, netlist, name, pin, net, listed):
+    """A tie-high cell may drive spare inputs that the list moves onto its net, and nothing else."""
+    loads = netlist.loads.get(net, [])
+    others = [f"{load}/{load_pin}" for load, load_pin in loads
+              if (load, load_pin) not in listed or netlist.find(listed[(load, load_pin)]) != net]
+    others += netlist.port_of.get(net, [])
+    others += [f"{driver}/{driver_pin}" for driver, driver_pin in netlist.drivers.get(net, []) if driver != name]
+    if others:
+        outcome.miss(f"netlist: {name} output {pin} (net {net}) reaches {', '.join(sorted(others)[:3])}, "
+                     f"which the rewired list does not move onto it")
+        return False
+    return True
 
 
 # PLACES
@@ -321,20 +384,30 @@ def print_counts(def_islands, net_islands, components, module):
 
 
 # TABLES
-def write_tables(path, islands_path, source, components, units, islands, centres, served, island_reach):
+def cell_kind(master):
+    return master.split("_ASAP7_", 1)[0]
+
+
+def write_tables(path, islands_path, source, components, units, islands, centres, served, island_reach, used):
     with open(path, "w") as handle:
         handle.write(f"# generated by scripts/spare_check.py from {source}\n")
-        handle.write("instance\tcell\tisland\tx_um\ty_um\n")
+        handle.write("instance\tcell\tisland\tx_um\ty_um\tused\n")
         for island, slots in sorted(islands.items()):
             for slot in SLOTS:
                 master, _, x, y, _ = components[slots[slot]]
-                handle.write(f"{slots[slot]}\t{master}\t{island}\t{x / units:.3f}\t{y / units:.3f}\n")
+                flag = "yes" if slots[slot] in used else "no"
+                handle.write(f"{slots[slot]}\t{master}\t{island}\t{x / units:.3f}\t{y / units:.3f}\t{flag}\n")
+
+    kinds = list(dict.fromkeys(cell_kind(master) for master, _ in SLOTS.values()))
     with open(islands_path, "w") as handle:
         handle.write(f"# generated by scripts/spare_check.py from {source}\n")
-        handle.write("island\tcentre_x_um\tcentre_y_um\tspares\tnearest_cells\treach_um\n")
+        handle.write("\t".join(["island", "centre_x_um", "centre_y_um", "spares", "nearest_cells", "reach_um"]
+                               + [f"free_{name}" for name in kinds]) + "\n")
         for island, (x, y) in sorted(centres.items()):
+            free = collections.Counter(cell_kind(components[name][0]) for name in islands[island].values()
+                                       if name not in used)
             handle.write(f"{island}\t{x:.3f}\t{y:.3f}\t{len(islands[island])}\t{served[island]}\t"
-                         f"{island_reach[island]:.3f}\n")
+                         f"{island_reach[island]:.3f}\t" + "\t".join(str(free[name]) for name in kinds) + "\n")
 
 
 def main():
@@ -347,6 +420,7 @@ def main():
     parser.add_argument("--limit", type=float, default=25.0, help="largest reach in um")
     parser.add_argument("--out", help="spare table, written only when the check passes")
     parser.add_argument("--islands-out", help="island table, written only when the check passes")
+    parser.add_argument("--rewired", help="TSV of the spare pins an ECO rewired (instance, pin, net)")
     args = parser.parse_args()
 
     for path in (args.out, args.islands_out):
@@ -356,6 +430,7 @@ def main():
         components, units = read_components(args.def_path)
         modules = read_netlist(args.netlist, args.level)
         masters = read_masters(args.lef)
+        rewired = read_rewired(args.rewired) if args.rewired else None
         unknown = sorted({master for master, *_ in components.values() if master not in masters})
         if unknown:
             raise ReadError(f"{args.def_path}: {len(unknown)} masters in no LEF, such as {unknown[0]}")
@@ -378,7 +453,7 @@ def main():
     net_islands, _ = sort_spares(module.instances, netlist_block, outcome, "netlist")
     check_sets(outcome, def_islands, net_islands, args.islands)
     check_def_spares(outcome, components, def_islands)
-    check_netlist_spares(outcome, module, masters, net_islands)
+    used = check_netlist_spares(outcome, module, masters, net_islands, rewired)
 
     centres = island_centres(components, masters, units, def_islands)
     farthest, cells, served, island_reach = measure_reach(outcome, components, masters, units, centres, args.limit)
@@ -399,6 +474,9 @@ def main():
         outcome.figure("spare_reach_um", f"{distance:.3f} cell {name} at ({left:.3f}, {bottom:.3f}) island {island}")
     else:
         outcome.figure("spare_reach_um", "none")
+    if rewired is not None:
+        outcome.figure("spare_rewired_pins", len(rewired))
+        outcome.figure("spare_used", len(used))
 
     for text in outcome.misses[:20]:
         print(f"miss: {text}")
@@ -409,9 +487,11 @@ def main():
         return 1
 
     source = f"{args.def_path} and {args.netlist}"
+    if args.rewired:
+        source += f" with {args.rewired}"
     if args.out and args.islands_out:
         write_tables(args.out, args.islands_out, source, components, units, def_islands, centres, served,
-                     island_reach)
+                     island_reach, used)
         print(f"tables {args.out} and {args.islands_out}")
     print("PASS")
     return 0
