@@ -171,8 +171,9 @@ def copy(source, destination):
     return destination
 
 
-def collect_level(level, build, signoff, out):
+def collect_level(level, build, signoff, out, run_name=None):
     """The level's files as (handed-off path, made by), and the runs' verdicts."""
+    run_name = run_name or level
     files = []
     final = stamp(build, level, "final")
     views = stamp(build, level, "views")
@@ -201,7 +202,7 @@ def collect_level(level, build, signoff, out):
 
     verdicts = []
     for workload, suffix in WORKLOADS:
-        run = os.path.join(signoff, level + suffix)
+        run = os.path.join(signoff, run_name + suffix)
         data = report(run)
         same_layout(run, data, layout)
         verdict = data["verdict"]
@@ -231,7 +232,14 @@ def main():
     parser.add_argument("--bank-build", required=True, help="the partition's build folder")
     parser.add_argument("--top-build", required=True, help="the top's build folder")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, LEVEL and LEVEL.shift")
+    parser.add_argument("--top-run", default="goby_olu", help="name of the top's sign-off runs")
+    parser.add_argument("--revision", action="append", default=[], metavar="LEVEL=TEXT",
+                        help="the design revision that a level's files carry")
     args = parser.parse_args()
+    revisions = dict(item.split("=", 1) for item in args.revision)
+    for level in revisions:
+        if level not in STAGES:
+            parser.error(f"--revision names no level: {level}")
 
     head, changed = tree_state()
     commit = head if not changed else f"{head}+modified"
@@ -239,9 +247,10 @@ def main():
         shutil.rmtree(args.out)
     rows, verdicts = [], []
     try:
-        for level, build in (("olu_bank", args.bank_build), ("goby_olu", args.top_build)):
-            files, level_verdicts = collect_level(level, build, args.signoff, os.path.join(args.out, level))
-            rows += files
+        for level, build, run_name in (("olu_bank", args.bank_build, "olu_bank"),
+                                       ("goby_olu", args.top_build, args.top_run)):
+            files, level_verdicts = collect_level(level, build, args.signoff, os.path.join(args.out, level), run_name)
+            rows += [(path, by, revisions.get(level, "")) for path, by in files]
             verdicts += level_verdicts
     except Missing as error:
         print(f"handoff: {error}")
@@ -258,9 +267,10 @@ def main():
         for verdict in verdicts:
             handle.write(f"# sign-off {verdict}\n")
         handle.write("# The SDC files source /opt/signoff/sdc.tcl, which comes with the sign-off command.\n")
-        handle.write("file\tbytes\tsha256\tmade_by\tcommit\n")
-        for path, by in rows:
-            handle.write(f"{os.path.relpath(path, args.out)}\t{os.path.getsize(path)}\t{sha256(path)}\t{by}\t{commit}\n")
+        handle.write("file\tbytes\tsha256\tmade_by\tcommit\trevision\n")
+        for path, by, revision in rows:
+            handle.write(f"{os.path.relpath(path, args.out)}\t{os.path.getsize(path)}\t{sha256(path)}\t{by}\t{commit}"
+                         f"\t{revision}\n")
     for verdict in verdicts:
         print(f"sign-off {verdict}")
     print(f"hand-off in {args.out}: {len(rows)} files, commit {commit}")
