@@ -13,9 +13,12 @@ of the change plan for release 1.2, a new layout of the top with the same
 function. That plan was read against the requirements, the plan and the
 released design before the work began. Rows 35 to 38 come from the same
 kind of review of the change plan for release 1.3, which adds spare cells,
-and row 39 from a reading of what release 1.2 landed. Every row changed the specification,
-the ECO or the plan as given, and names the testbench run (``+test=NAME``),
-model, check or run record that covers it.
+and row 39 from a reading of what release 1.2 landed. Rows 40 to 45 come from
+the review of the change plan for revision 3 (release 1.4), the metal-only fix
+with spare cells on the routed top of release 1.3, and rows 46 and 47 from a
+reading of what release 1.3 landed. Every row changed the specification, the
+ECO or the plan as given, or asked for a run record, and names the testbench
+run (``+test=NAME``), model, check or run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -401,4 +404,109 @@ model, check or run record that covers it.
        partitions as figures. No crosstalk checker of the project's own is
        written.
      - ``make checks-over-partition-wires`` on the final top
-
+   * - 40
+     - Taken from the ``s_axi_aresetn`` port net, the AXI reset of the new
+       terms opens a new short path from an input port to both changed D
+       pins, through two or three x1 spare gates of 10 to 23 ps each at FF.
+       In the scan modes the path needs about 30 to 40 ps of hold at FF,
+       where release 1.3 keeps 5.2 ps above the goal and no cell can be
+       added. Revision 2's tap on the same net cost 106 ps of setup to
+       ``axi_ports_enable``.
+     - high
+     - Fixed in the plan. The terms are ANDed with the D inputs of
+       ``read_data_valid`` and ``write_response_valid``, which equal the
+       synchronous AXI reset whenever ``read_go`` or ``write_go`` is 1.
+     - hold at FF in ``func``, ``shift`` and ``capture`` in revision 3's
+       sign-off (``signoff/goby_olu_r3.toml``), and the flat hold check on
+       revision 3
+   * - 41
+     - The project's spare check fails on every spare pin that the fix
+       uses, and the hand-off would ship release 1.3's spare table with the
+       used spares listed as free.
+     - medium
+     - Fixed. The ECO lists the spare pins that it rewires, and the check
+       accepts exactly those. The spare table gains a column for used
+       spares and each island's free count, and the hand-off's tables come
+       from revision 3's build.
+     - ``make checks-revision3``, and ``make checks-spares-broken``, which
+       fails on a copy with a rewire that is not listed
+   * - 42
+     - The spares and their tie nets carry ``dont_touch``, so the database
+       refuses the first reconnection.
+     - medium
+     - Fixed in the ECO. ``dont_touch`` is cleared on exactly the cells and
+       tie nets used, they are rewired, and it is set again. No repair runs
+       in between, and the items are counted afterwards.
+     - the ECO stage of revision 3 and its count, revision 3 run record
+   * - 43
+     - Routing the changed nets on a routed database, the router moves
+       neighbouring nets and clock trunk wires. The spine islands near
+       ``olu_csr`` lie under group 0's trunk, and the frozen ``clock_tree``
+       item compares cells, places and sinks, not wires, so a moved trunk
+       wire would pass it.
+     - high
+     - Fixed in the ECO. The wiring of every other net is held. The changed
+       nets are routed in a separate session read from the DEF, with the
+       held nets as special wires, and spliced back. ``nets_rerouted`` is
+       bounded at the number of changed nets.
+     - the ``nets_rerouted`` goal of ``signoff/goby_olu_r3.toml``, the flat
+       clock measurement (``make checks-clocks``) and the check of the
+       timing views on revision 3
+   * - 44
+     - The timing plan timed the wrong paths against a figure that does not
+       apply. ``s_axi_rdata[0]`` has core-clock sources (``seed[0]``,
+       ``QUIESCENT``, the error fields and bit 0 of every counter), timed at
+       one core period of 1.111 ns into the AXI clock. The spares that the
+       fix needs are x1 and cost about 80 to 100 ps a connection at SS, not
+       the 47 ps of an ``INVx2``, and a tapped flop's clock-to-output rises.
+     - high
+     - Fixed in the plan. Every path through the two D pins and every net
+       that gains a load is timed in every mode at both corners before the
+       islands are chosen, and the routed delays are recorded. The reach
+       derivation in the specification now covers the x1 gates, the slow
+       edge at the flop and the tapped source.
+     - setup of revision 3's sign-off in every mode at SS with its +50 ps
+       goal, and the table of connections in the revision 3 run record
+   * - 45
+     - Lesser points of the same review. The plan did not name the two D
+       pins as the only pins outside the spares that change nets, and
+       revision 2's procedure, which it followed, removed fill and inserted
+       it again. The reach rule bounds the distance to the nearest island,
+       not to the island a fix uses. The interface specification and the
+       testbench's OKAY checks change with the patch. The hold counts, the
+       ``signoff.csv`` rows and the hand-off must come from revision 3's
+       build.
+     - low
+     - Fixed. The specification names the two D pins and keeps fill as it
+       is, the run record gives the longest connection, the interface
+       specification gives the responses of both revisions, the testbench
+       patch changes its checks, and counts, rows and hand-off are taken
+       from revision 3's build.
+     - the ``cells_*`` goals and ``frozen`` check of
+       ``signoff/goby_olu_r3.toml``, ``make r3-bench-cross``, ``make
+       checks-revision3``, revision 3 run record
+   * - 46
+     - Flat setup in ``func`` fell 19 ps from release 1.2 to release 1.3
+       (+72.0 to +52.9 ps) with no recorded cause, on a path inside a
+       partition where the flat check reads about 14 ps less than the
+       partition alone.
+     - medium
+     - No change to the design. The path and its clocks are the same in
+       both runs, and the top adds nothing to it. The gap is extraction: the
+       flow's partition SPEF holds 11% more wire capacitance than sign-off's
+       own, which costs 13.6 ps on the data path. The partition's sign-off
+       figure holds for the chip on paths inside it, and the flat figure is a
+       pessimistic bound. The 19 ps between releases is the new partition
+       layout's tag path (a hold buffer and two RVT cells on it).
+     - the flat setup run record
+   * - 47
+     - The top's scan-enable tree grew from 439 cells in release 1.2 to 692
+       in release 1.3.
+     - low
+     - No change to the design. The repair after the clock tree rebuilt the
+       tree to meet its margin from a worse start (shift +18.5 ps at the
+       partitions' ``scan_en``, with a heavier pin in release 1.3's view), at
+       34 um2 and leakage only. The link to the spare islands fixed before
+       placement is reasoned, not measured.
+     - the scan-enable tree run record, and the cell count by class
+       (``make checks-cells``)
