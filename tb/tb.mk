@@ -1,0 +1,1 @@
+-include tb/r3_cross.mk
