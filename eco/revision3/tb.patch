@@ -1,6 +1,47 @@
 --- a/tb/goby_olu_tb.sv
 +++ b/tb/goby_olu_tb.sv
-@@ -2313,9 +2313,9 @@
+@@ -404,6 +404,7 @@
+   logic [4:0] handshake;
+   logic [4:0] handshake_before = '0;
+   logic [4:0] handshake_frozen = '0;
++  logic [4:0] handshake_back = '0;  // shown again from the third edge that samples rst_n high
+   logic axi_clock_before = 1'b0;
+   bit handshake_moved_before = 1'b0;
+   longint bvalid_edge = -1;       // last core edge that first sampled bvalid high
+@@ -432,22 +433,27 @@
+ 
+     if (!slave_known) return;
+     if (reset_low_edges == 5) handshake_frozen = handshake;
++
++    // With s_axi_aresetn low at the release, the first AXI edge resets the
++    // slave, so its frozen state never shows again.
++    if (rst_n && release_edges == 1) handshake_back = s_axi_aresetn ? handshake_frozen : '0;
++
+     if (moved && !axi_rose) begin
+       if (low_edges_before == 5 || low_edges_before == 6) begin
+         if (handshake != 0) fail($sformatf("AXI handshake outputs moved to %05b in a core reset", handshake));
+       end else if (rst_n && release_edges_before == 3) begin
+-        if (handshake != handshake_frozen)
++        if (handshake != handshake_back)
+           fail($sformatf("AXI handshake outputs came back as %05b after the core reset, not as %05b",
+-                         handshake, handshake_frozen));
++                         handshake, handshake_back));
+       end else begin
+         fail($sformatf("AXI handshake outputs moved from %05b to %05b with no rising edge of axi_clk_out (%0d edges into a core reset, %0d after it)",
+                        handshake_before, handshake, low_edges_before, release_edges_before));
+       end
+     end
+     if (rst_n && (release_edges == 4 || release_edges == 5) && last_reset_length >= 6
+-        && handshake != handshake_frozen)
+-      fail($sformatf("AXI handshake outputs %05b after the third edge that sampled rst_n high, expected the frozen %05b",
+-                     handshake, handshake_frozen));
++        && handshake != handshake_back)
++      fail($sformatf("AXI handshake outputs %05b after the third edge that sampled rst_n high, expected %05b",
++                     handshake, handshake_back));
+   endfunction
+ 
+   // CORE-SIDE MONITOR
+@@ -2313,9 +2319,9 @@
      write_reg(8'h1C, 32'hFFFF_FFFF, RESP_DECERR);
      write_reg(8'h44, 32'hFFFF_FFFF, RESP_DECERR);
      expect_reg(8'h42, ID_VALUE);
@@ -12,7 +53,7 @@
      write_reg(REG_FLUSH_TIMEOUT, 32'h0000_1234);
      begin
        logic [1:0] wresp;
-@@ -2342,6 +2342,7 @@
+@@ -2342,6 +2348,7 @@
  
      drain();
      check_counters();
@@ -20,7 +61,7 @@
  
      // counters clear through byte 1 alone, which leaves the enables
      begin
-@@ -2362,6 +2363,101 @@
+@@ -2362,6 +2369,101 @@
      clear_back_to_back(1'b0);
    endtask
  
@@ -122,7 +163,7 @@
    // CLEAR PASS
    // A CLEAR acts at the first core edge that samples its bvalid high, edge c.
    // A wrong-lane fragment handshake at c - 1 and a dropped release handshake
-@@ -2665,6 +2761,7 @@
+@@ -2665,6 +2767,7 @@
    // AXI RESET ALONE
    task automatic run_reset_axi();
      logic [31:0] value;
@@ -130,7 +171,7 @@
      logic [1:0] resp;
      longint stop_cycle;
      watchdog_limit = 40000;
-@@ -2678,6 +2775,7 @@
+@@ -2678,6 +2781,7 @@
      make_pool(40);
      random_traffic(1500, 2);
      wait_cycles(150);
@@ -138,7 +179,7 @@
  
      // reset in the middle of a polling read
      fork
-@@ -2691,8 +2789,12 @@
+@@ -2691,8 +2795,12 @@
          axi_reset();
        end
      join
@@ -152,7 +193,7 @@
      stop_cycle = cycle;
      expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
      expect_reg(REG_SEED, 32'h0F3, 32'h3FF);
-@@ -2758,6 +2860,8 @@
+@@ -2758,6 +2866,8 @@
      random_traffic(300, 2);
      wait_cycles(100);
      reset_both();
@@ -161,6 +202,44 @@
      write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
      expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
      drain();
+@@ -2804,6 +2914,37 @@
+         expect_reg(REG_CNT_FRAGMENTS, 0);
+       end
+ 
++    // The AXI reset is asserted inside a core reset, after the AXI clock has
++    // stopped with the slave idle. Its readies are frozen high, but the outputs
++    // must stay 0 through the release, since the first AXI edge resets the slave.
++    @(negedge clk);
++    if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b11100)
++      fail("the slave is not idle with its readies high before the core reset");
++    rst_n = 1'b0;
++    wait_cycles(8);
++    s_axi_aresetn = 1'b0;
++    ctrl_shadow = '0;
++    wait_cycles(RESET_CYCLES - 9);
++    @(negedge clk);
++    forget_core_state();
++    rst_n = 1'b1;
++    for (int edges = 0; !axi_clk_out; edges++) begin
++      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000)
++        fail($sformatf("AXI handshake outputs %05b %0d core cycles after rst_n rose with s_axi_aresetn low",
++                       {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}, edges));
++      if (edges == 8) begin
++        fail("axi_clk_out did not restart after a core reset with s_axi_aresetn low");
++        break;
++      end
++      @(negedge clk);
++    end
++    repeat (AXI_RESET_CYCLES) @(posedge axi_clk_out);
++    axi_edge();
++    s_axi_aresetn = 1'b1;
++    expect_reg(REG_CTRL, 32'h0, 32'h3);
++    expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
++    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
++
+     random_traffic(300, 2);
+     drain();
+     check_counters();
 --- a/tb/olu_tb_pkg.sv
 +++ b/tb/olu_tb_pkg.sv
 @@ -17,7 +17,7 @@
