@@ -66,7 +66,8 @@ handoff:
 # 1.3's top, and revision 3's top, which the metal-only ECO makes from release 1.3's routed top. The shift
 # workload's power and IR drop run apart at each level, and each top counts each partition at the power of the
 # partition's own shift run. The whole runs write their figures to runs/signoff.csv, which is committed after a
-# release run. The project's checks run on both tops. Every step runs, and the target fails if any of them failed.
+# release run. The project's checks run on both tops, and each revision's testbench on the other's RTL. Every step
+# runs, and the target fails if any of them failed.
 SHIFT_WORKLOAD := test=shift +period_ns=10
 BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu.block_power_shift.toml
 
@@ -90,4 +91,5 @@ signoff:
 	  --only power,ir --out $(BUILD)/signoff/goby_olu_r3.shift || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-revision3 || status=1; \
+	$(MAKE) --no-print-directory r3-bench-cross || status=1; \
 	exit $$status

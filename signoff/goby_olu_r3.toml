@@ -132,12 +132,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Every other net keeps release 1.3's wiring. The fix changes the pins of 19 nets, each of which is routed again:
-# the six new gate outputs and two tie-high nets, the seven tapped sources, the two old data nets and the two
-# islands' tie-low nets. The ECO stage stops when its count differs from this bound.
+# Every other net keeps release 1.3's wiring. The fix changes the pins of 18 nets, each of which is routed again:
+# the six new gate outputs, the eight tapped sources, the two old data nets and the two islands' tie-low nets.
+# The ECO stage stops when its count differs from this bound.
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 18
 
 # Release 1.3's goals of the top. The spares that the fix uses were already counted in its cell area, and they
 # switch only with the AXI writes and reads that reach them.

@@ -36,10 +36,10 @@
   "gates": [
     {"island": "ch2", "cell": "nand0", "pins": {"A": "read_go", "B": "axi_reset"}},
     {"island": "ch2", "cell": "inv0", "pins": {"A": "ch2.nand0"}},
-    {"island": "ch2", "cell": "ao22", "pins": {"A1": "rdata0.D", "A2": "high", "B1": "read_id", "B2": "ch2.inv0"}, "drives": "rdata0"},
+    {"island": "ch2", "cell": "ao22", "pins": {"A1": "rdata0.D", "A2": "axi_reset", "B1": "read_id", "B2": "ch2.inv0"}, "drives": "rdata0"},
     {"island": "ch0", "cell": "nor0", "pins": {"A": "write_word_3", "B": "write_word_2"}},
     {"island": "ch0", "cell": "nand0", "pins": {"A": "write_word_5_4_zero", "B": "ch0.nor0"}},
-    {"island": "ch0", "cell": "ao22", "pins": {"A1": "bresp1.D", "A2": "high", "B1": "ch0.nand0", "B2": "write_go_reset"}, "drives": "bresp1"}
+    {"island": "ch0", "cell": "ao22", "pins": {"A1": "bresp1.D", "A2": "axi_reset", "B1": "ch0.nand0", "B2": "write_go_reset"}, "drives": "bresp1"}
   ],
   "added_terms": {
     "rdata0": "read_go & rst & read_id",
