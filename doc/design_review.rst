@@ -413,9 +413,12 @@ run (``+test=NAME``), model, check or run record that covers it.
        added. Revision 2's tap on the same net cost 106 ps of setup to
        ``axi_ports_enable``.
      - high
-     - Fixed in the plan. The terms are ANDed with the D inputs of
+     - Fixed in the plan. The terms are ANDed with a net that already
+       carries the reset behind the port path's hold buffer: the D inputs of
        ``read_data_valid`` and ``write_response_valid``, which equal the
-       synchronous AXI reset whenever ``read_go`` or ``write_go`` is 1.
+       reset whenever ``read_go`` or ``write_go`` is 1, or a buffered copy
+       of the reset behind ``hold13444``, which the fix uses. The new hold
+       paths keep 35.8 and 41.7 ps at FF in the scan modes.
      - hold at FF in ``func``, ``shift`` and ``capture`` in revision 3's
        sign-off (``signoff/goby_olu_r3.toml``), and the flat hold check on
        revision 3

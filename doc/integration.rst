@@ -5,8 +5,34 @@ Integration notes
 Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
 chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
 reset rules are in the interface specification, and the architecture in the specification. Figures below come
-from release run 8, the run that the README names for release 1.3. Those that rest on the SRAMs' typical-only
-views are estimates, as the last section says.
+from release run 9, the run that the README names for release 1.4, which also rebuilt release 1.3 with the
+figures of release run 8. Those that rest on the SRAMs' typical-only views are estimates, as the last section
+says.
+
+Release 1.4
+===========
+
+Release 1.4 is revision 3 of the top, a fix made in metal only on release 1.3's routed top with its spare cells
+(specification, section Revision 3). For the chip:
+
+- Software sees two changes in the AXI slave. ``ID`` reads ``32'h4F4C_0003``, so a driver can tell revision 3
+  from revision 2 (``32'h4F4C_0002``, releases 1.1 to 1.3). A write to a read-only register (``ERROR_INFO``,
+  ``ERROR_KEY``, the eight counters, ``ID``) answers SLVERR and changes nothing, whatever its strobes; revision
+  2 answers OKAY there. ``STATUS`` write-1-to-clear keeps OKAY, unmapped addresses keep DECERR and a ``SEED``
+  write outside quiescence keeps SLVERR. The interface specification gives the responses of both revisions.
+- No pin, outline, layer use or base layer changes. Every cell of release 1.3 keeps its master, orientation and
+  place, fill included, and the abstract (``goby_olu.lef``) compares equal to release 1.3's. The partition is
+  release 1.3's, with its views unchanged. The chains, stagger groups and clock tree are release 1.3's, so the
+  chain table still holds.
+- The timing views are written again from revision 3's layout and pass their check at SS, TT and FF. Of the 11,396 arcs
+  of each view, 63 move by more than 0.5 ps at SS, 44 at TT and 28 at FF, all at AXI ports. The largest:
+  ``s_axi_aresetn``'s setup arcs grow by 10.5 and 7.7 ps at SS (to 36.5 and 48.5 ps), since the reset now also
+  reaches the two changed registers through the spares, and ``s_axi_rdata[4]``'s clock-to-output grows by 12.4
+  ps at SS (to 903.1 ps). Every other arc moves by 5 ps or less. The chip uses release 1.4's views.
+- Sign-off's setup and hold slack are release 1.3's (+117.3 ps, +10.2 ps at FF in every mode), since the fix's
+  paths keep more than 480 ps of setup. The functional peak draws 207.13 mW and the shift workload 36.9 mW, as in release 1.3.
+- The fix used six spares of the top's islands ``ch0`` and ``ch2``. The hand-off's spare tables mark them used
+  and give every island's free cells; the partition's spares are all free.
 
 Release 1.3
 ===========
@@ -98,7 +124,9 @@ matter most to a driver:
 - ``CTRL.CLEAR`` clears every counter and ``STATUS.ERROR``, and arms the first-error capture from the clear's next
   core cycle, so one write starts a clean profiling pass. ``ERROR_INFO`` and ``ERROR_KEY`` keep their values until
   the next capture.
-- ``ID`` reads ``32'h4F4C_0002``.
+- ``ID`` reads ``32'h4F4C_0003`` in release 1.4 (revision 3) and ``32'h4F4C_0002`` in releases 1.1 to 1.3.
+- In release 1.4 a write to a read-only register answers SLVERR and changes nothing; releases 1.1 to 1.3
+  answer OKAY and change nothing.
 
 Resets and power-up
 ===================
@@ -189,7 +217,9 @@ top east cap       11       ``ec0`` to ``ec10``, one column
 =================  =======  ==============================================================
 
 No standard cell of either level lies more than 25 um (Manhattan) from the centre of an island, so a fix's
-connection adds at most about 50 um of wire, about 47 ps at SS. The hand-off's spare tables give every spare's
+connection adds at most about 50 um of wire. Through an ``INVx2`` that costs about 47 ps at SS, and through the
+x1 gates 80 to 100 ps (specification, section Spare cells). Release 1.4's fix measured 16 to 76 ps a connection
+at SS on its routed layout, the longest with 58 um of new wire. The hand-off's spare tables give every spare's
 instance, cell, island and place, and every island's centre. A metal-only fix of the next release:
 
 - takes the nearest island's cells, disconnects the inputs it needs from the island's tie-low net and wires
@@ -203,12 +233,13 @@ instance, cell, island and place, and every island's centre. A metal-only fix of
 Hand-off
 ========
 
-``make handoff`` collects, for the top and for the partition: GDS, DEF, LEF, Liberty at SS, TT and FF, the final
-netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``, ``capture``), the chain table and the
-stagger-group definitions, the spare-cell tables (``spares.tsv`` with each spare's instance, cell, island and
-place, and ``spare_islands.tsv`` with each island's centre), and the IR results of both workloads (worst drop
-per rail and a drop map). The manifest lists each file with the run and commit that made it. Earlier releases
-are handed off from their tags.
+``make handoff`` collects release 1.4, revision 3's top with release 1.3's partition, and for each: GDS, DEF,
+LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``,
+``capture``), the chain table and the stagger-group definitions, the spare-cell tables (``spares.tsv`` with each
+spare's instance, cell, island, place and whether a fix uses it, and ``spare_islands.tsv`` with each island's
+centre and its free cells of each kind), and the IR results of both workloads (worst drop per rail and a drop
+map). The manifest lists each file with the run, commit and revision that made it. Earlier releases are handed
+off from their tags.
 
 What is estimated
 =================

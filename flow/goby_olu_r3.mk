@@ -217,3 +217,12 @@ r3-views-check:
 r3-lef-compare:
 	$(call lef-compare-recipe,r3-lef-compare,goby_olu,TOP_RELEASE_LEF,$(R3_BUILD)/views/goby_olu.lef,$(R3_BUILD)/lef_compare.log)
 TOP_RELEASE_LEF = $(TOP_VIEW_DIR)/goby_olu.lef
+
+# PICTURE OF THE FIX
+# The changed nets over the channel that holds the AXI slave, with the two islands used.
+.PHONY: r3-image
+r3-image: r3-final
+	mkdir -p runs/goby_olu_r3
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(abspath $(BANK_LEF)) \
+	  R3_DEF=$(abspath $(R3_BUILD)/final/goby_olu.def) R3_CHANGED_NETS=$(abspath $(R3_ECO_WORK)/changed_nets.txt) \
+	  R3_IMAGE=$(abspath runs/goby_olu_r3/fix.png) $(VIEW_TOOL) -gui -no_init flow/goby_olu_r3/image.tcl

@@ -42,6 +42,10 @@ olu_bank      release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +55.0
 goby_olu      release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
 olu_bank      release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
 goby_olu      release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+goby_olu_r3   revision 3, first sign-off: tie-high added        sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+olu_bank      release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
+goby_olu      release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+goby_olu_r3   release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)       0         0      6,080.3
 ============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -64,9 +68,13 @@ Records
   before and after), and ``goby_olu/views.rst`` for the views' check that stopped release run 7's hand-off. The
   report excerpts under ``goby_olu/signoff`` and ``olu_bank/signoff`` and the pictures ``spares.png`` of each
   level are from release run 8, the release.
+- Release 1.4, revision 3 of the top: ``goby_olu/eco_revision3.rst`` (the metal-only fix with the spares, its
+  timing before and after, each new connection and the sign-off figures) and the report excerpts under
+  ``goby_olu_r3/signoff``, from release run 9. The review of release 1.3 is answered in
+  ``goby_olu/flat_setup.rst`` and ``goby_olu/scan_enable_tree.rst``.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of
-  each level of main. Release 1.1's top was signed off under the configuration ``goby_olu_r2``, which main no longer has.
+  each configuration of main, revision 3's ``goby_olu_r3`` among them. Release 1.1's top was signed off under the configuration ``goby_olu_r2``, which main no longer has.
   Its rows were taken out. They stay in ``signoff.csv`` at commit ``1fc6b18``, which recorded release 1.1's figures, and
   the excerpts stay under ``goby_olu_r2/signoff``.

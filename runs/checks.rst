@@ -101,3 +101,47 @@ shift simulation, four-state reset    pass, 0 misses                  pass, 0 mi
 
 The clock tree's cells and places are those of release 1.0. The router rerouted some clock wires near the patch,
 which moved insertion and skew by 2 to 3 ps.
+
+Revision 3
+----------
+
+``make checks-revision3`` runs the whole set of ``make checks`` again as a sub-make on revision 3's top. It reads
+the top's final netlist, DEF and SPEF from ``build/goby_olu_r3/final``, writes the top's chain, stagger-group and
+spare tables into ``build/goby_olu_r3`` and the logs into ``build/checks_r3``, with the release's recipes and
+limits. The final files are named rather than found, so a missing one fails the run instead of falling back on a
+placed layout. The partition is the release's and its checks run again unchanged. The four-state check
+simulates revision 3's patched RTL, named by the revision's design description, and expects its ``ID``; with
+the release's ``ID`` it reported ``MISS ID read gave 4f4c0003``.
+
+The revision rewires spare cells, so the top's spare check reads the ECO's list of rewired spare pins
+(``build/goby_olu_r3/eco/rewired.tsv``, one row of instance, pin and net per pin). Every listed pin must be a pin
+of a spare and lie on its listed net. Every other spare input must still be on its island's tie-low net and
+every other output must be open, so a rewire that the list leaves out fails the check. Islands, cells and reach
+are counted as for the release, because a used spare stays where it was placed. ``spares.tsv`` gains a ``used``
+column and ``spare_islands.tsv`` the count of free cells of each kind (``free_INVx2`` to ``free_TIEHIx1``).
+
+The spare check was seen to fail on a copy of the top's final netlist with input A of ``spare_sp01_nand1`` moved
+onto ``launch_ready``. With an empty list and with a list that names only input B it reports::
+
+  miss: netlist: spare spare_sp01_nand1 pin A is on launch_ready, not spare_sp01_lo, and is not in the rewired list
+
+With pin A listed, the same copy passes (``make checks-spares-broken``). In release run 9 every check passed on
+both tops:
+
+====================================  ==============================  ==============================
+check                                 release 1.3                     revision 3
+====================================  ==============================  ==============================
+flat setup, func and shift, SS        +52.9 ps, +119.2 ps             +52.9 ps, +119.2 ps
+flat hold, FF                         +10.6 ps (shift)                +10.6 ps (shift)
+insertion delay, SS and FF            488.3 ps, 315.7 ps              488.3 ps, 315.7 ps
+core skew, SS and FF                  41.8 ps, 39.1 ps                41.8 ps, 39.1 ps
+closest group edges, SS and FF        1,150.5 ps, 1,180.1 ps          1,150.5 ps, 1,180.1 ps
+SLVT share                            7.0%                            7.0%
+chains, shift simulation              169, 233 to 234 flops, pass     169, 233 to 234 flops, pass
+hold buffers, on scan links           3,816, 83                       3,816, 83
+spare reach, rewired pins             23.60 um, none                  23.60 um, 21 pins listed
+four-state reset                      pass, 0 misses                  pass, 0 misses
+====================================  ==============================  ==============================
+
+Every clock figure is release 1.3's, because the routing of the fix held every other net's wiring, the clock
+trunks among them.

@@ -32,3 +32,7 @@ olu_bank,release run 7 (dd482f5; SIGNOFF PASS),spare_cells.rst,signoff,+55.0,0,+
 goby_olu,release run 7 (dd482f5; SIGNOFF PASS; hand-off stopped at the views' check),goby_olu/views.rst,signoff,+117.3,0,+10.2 (FF),,0,6080.3
 olu_bank,release run 8 (e5f0fad; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+55.0,0,+12.2 (FF),3 edges,0,2481.9
 goby_olu,release run 8 (e5f0fad; SIGNOFF PASS; hand-off collected),goby_olu/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),,0,6080.3
+goby_olu_r3,revision 3 first sign-off (tie-high cells counted as added),goby_olu/eco_revision3.rst,signoff,+117.3,0,+10.2 (FF),,0,6080.3
+olu_bank,release run 9 (6ef94eb; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+55.0,0,+12.2 (FF),3 edges,0,2481.9
+goby_olu,release run 9 (6ef94eb; release 1.3 rebuilt; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),,0,6080.3
+goby_olu_r3,release run 9 (6ef94eb; SIGNOFF PASS; hand-off collected),goby_olu_r3/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),0,0,6080.3

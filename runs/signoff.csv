@@ -22,6 +22,29 @@ goby_olu,synth_cells,26111
 goby_olu,timed_endpoints,77464
 goby_olu,warp_cycles_times_width,32
 goby_olu,wire_length_um,497006
+goby_olu_r3,bench_cycles,3640
+goby_olu_r3,bench_intake_per_cycle,4
+goby_olu_r3,bench_merge_width,4
+goby_olu_r3,bench_overdraw_end_ns,2054.2
+goby_olu_r3,bench_overdraw_start_ns,1483.2
+goby_olu_r3,bench_release_latency_cycles,9
+goby_olu_r3,bench_shift_end_ns,4051.5
+goby_olu_r3,bench_shift_start_ns,1551.5
+goby_olu_r3,bench_warp_interval_cycles,8
+goby_olu_r3,cell_area_um2,6080.31
+goby_olu_r3,core_area_um2,81543
+goby_olu_r3,die_area_um2,81543
+goby_olu_r3,excepted_endpoints,12
+goby_olu_r3,exceptions,12
+goby_olu_r3,hold_slack_ns,0.010162
+goby_olu_r3,multicycles,3
+goby_olu_r3,period_ns,1.111
+goby_olu_r3,power_mw,207.133
+goby_olu_r3,setup_slack_ns,0.117301
+goby_olu_r3,synth_cells,26158
+goby_olu_r3,timed_endpoints,77464
+goby_olu_r3,warp_cycles_times_width,32
+goby_olu_r3,wire_length_um,497202
 olu_bank,bench_cycles,3640
 olu_bank,bench_intake_per_cycle,4
 olu_bank,bench_merge_width,4

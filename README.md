@@ -15,17 +15,22 @@ design review table and the integration notes are in `doc/`.
 
 ## Releases
 
-Release 1.3 is commit `e5f0fad`, tagged `v1.3`. It is a new layout of both levels with release 1.2's function,
-RTL, testbench, pins, outlines and macro places, and with islands of spare cells for fixes in metal only: 11 in
-the partition and 60 in the top, each with the same 14 kit cells, so that no standard cell lies more than 25 um
-from an island. The specification gives the spare group, the reach rule and the island plan, the integration
-notes how a fix uses the spares, and the run record is `runs/spare_cells.rst`. Release 1.3's figures come from
-one `make signoff` and one `make handoff` from a clean checkout of `e5f0fad` with an empty build folder and the
-specification's locked files beside it (release run 8, 77 and 2 minutes). Release run 7,
-on `dd482f5`, gave the same layouts and sign-off figures, but its hand-off stopped at the check of the top's
-timing views, which compared the views' insertion delay, carried without derates, with the flat top's derated
-one (`runs/goby_olu/views.rst`). `e5f0fad` corrects the check. Later commits change only documents, run
-records and CI.
+Release 1.4 is commit `6ef94eb`, tagged `v1.4`. It is revision 3 of the top, a fix made in metal only on
+release 1.3's routed top with its spare cells: `ID` reads `32'h4F4C_0003`, and a write to a read-only register
+answers SLVERR and changes nothing. Six spares of two islands next to the AXI slave were rewired and the 18
+changed nets routed with every other net's wiring held, so every cell, the fill, the pins, the outline and the
+partition are release 1.3's. The specification's section Revision 3 gives the rules, the interface
+specification the responses of both revisions, and the run record is `runs/goby_olu/eco_revision3.rst`.
+Release 1.4's figures come from one `make signoff` and one `make handoff` from a clean checkout of
+`6ef94eb` with an empty build folder and the specification's locked files beside it (release run 9,
+142 and 3 minutes). `make signoff` rebuilds release 1.3 at both levels, signs it off,
+and then makes and signs off revision 3 on its routed top. Later commits change only documents, run records, the
+picture script of the fix (`make r3-image`) and CI.
+
+Release 1.3 (commit `e5f0fad`, tag `v1.3`) is a new layout of both levels with release 1.2's function and islands
+of spare cells for fixes in metal only: 11 in the partition and 60 in the top, each with the same 14 kit cells, so
+that no standard cell lies more than 25 um from an island (`runs/spare_cells.rst`). Its figures come from release
+run 8 (77 minutes) and are repeated by release run 9, which rebuilds it.
 
 Release 1.2 (commit `e84dcdf`, tag `v1.2`) is a new layout of the top with release 1.1's function, partition,
 pins and outline, and with the hold and repair load of release 1.1's top taken out at its causes
@@ -40,31 +45,31 @@ The outlines follow the floorplan rules: the partition at 53% utilization and 1.
 (6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap, a 10 um west
 strip and 9.72 um channels, to 336.69 x 242.19 um (81,543 um2). Both are within the specification's outline
 goals. Figures that rest on the SRAMs' typical-only timing views are estimates. "Sign-off" is the sign-off
-command's run, "flat" the project's own check across the hierarchy. Release 1.3 comes from release run 8 and
-release 1.2 from release run 6.
+command's run, "flat" the project's own check across the hierarchy. Release 1.4 and release 1.3 both come from
+release run 9; release 1.3's figures equal release run 8's. The partition is the same in both releases.
 
-| target | limit | partition, release 1.3 | top, release 1.3 | top, release 1.2 |
+| target | limit | partition | top, release 1.4 (revision 3) | top, release 1.3 |
 |---|---|---|---|---|
 | clock | 900 MHz (1.111 ns) | 1.111 ns | 1.111 ns | 1.111 ns |
-| setup, every mode, SS, 5% OCV | >= 0 | +55.0 ps (sign-off, shift) | +117.3 ps (sign-off, shift); flat +52.9 ps func, +119.2 ps shift | +84.7 ps (sign-off, func); flat +72.0 ps func, +97.1 ps shift |
-| hold, every mode, SS and FF | >= 0 | +12.2 ps (sign-off, FF) | +10.2 ps (sign-off, FF, every mode); flat +10.6 ps (FF, shift) | +9.7 ps (sign-off, FF, every mode); flat +13.8 ps (FF) |
-| insertion delay, flat | <= 595 ps | 169 ps inside the partition (SS, its timing view) | 488.3 ps at SS, 315.7 ps at FF | 507.7 ps at SS, 329.5 ps at FF |
-| core skew, flat | <= 100 ps | in the top's figure | 41.8 ps at SS, 39.1 ps at FF | 33.4 ps at SS, 38.2 ps at FF |
-| skew in each shift group, flat | <= 100 ps | | group 0: 41.8 ps SS, 39.1 ps FF; groups 1 to 3: 15.2 ps SS, 15.7 ps FF | group 0: 33.5 ps SS, 36.3 ps FF; groups 1 to 3: 17.5 ps SS, 11.7 ps FF |
-| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,180.1 ps at FF | 1,156.9 ps at SS, 1,193.2 ps at FF |
-| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% (24.5 mW) | 1.24% (207.1 mW) | 1.24% (207.3 mW) |
-| static IR drop, shift | the same | 0.046% (4.00 mW) | 0.20% (36.9 mW, each partition at its own shift power) | 0.20% (36.9 mW) |
-| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 13.3% | LVT 0, SLVT 7.0% | LVT 0, SLVT 12.2% |
-| scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all (41 the top's own), 233-234 flops, spread 0.43% | the same 169 chains, spread 0.43% |
-| spare cells, reach | <= 25 um | 11 islands, 23.76 um | 60 islands, 23.60 um | none |
-| outline (goal) | 6,871 / 81,544 um2 | 6,870.7 um2 | 81,543 um2, release 1.2's | 81,543 um2 |
+| setup, every mode, SS, 5% OCV | >= 0 | +55.0 ps (sign-off, shift) | +117.3 ps (sign-off, shift); flat +52.9 ps func, +119.2 ps shift | +117.3 ps (sign-off, shift); flat +52.9 ps func, +119.2 ps shift |
+| hold, every mode, SS and FF | >= 0 | +12.2 ps (sign-off, FF) | +10.2 ps (sign-off, FF, every mode); flat +10.6 ps (FF, shift) | +10.2 ps (sign-off, FF, every mode); flat +10.6 ps (FF, shift) |
+| insertion delay, flat | <= 595 ps | 169 ps inside the partition (SS, its timing view) | 488.3 ps at SS, 315.7 ps at FF | 488.3 ps at SS, 315.7 ps at FF |
+| core skew, flat | <= 100 ps | in the top's figure | 41.8 ps at SS, 39.1 ps at FF | 41.8 ps at SS, 39.1 ps at FF |
+| skew in each shift group, flat | <= 100 ps | | group 0: 41.8 ps SS, 39.1 ps FF; groups 1 to 3: 15.2 ps SS, 15.7 ps FF | the same |
+| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,180.1 ps at FF | 1,150.5 ps at SS, 1,180.1 ps at FF |
+| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% (24.5 mW) | 1.24% (207.1 mW) | 1.24% (207.1 mW) |
+| static IR drop, shift | the same | 0.046% (4.00 mW) | 0.20% (36.9 mW, each partition at its own shift power) | 0.20% (36.9 mW, each partition at its own shift power) |
+| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 13.3% | LVT 0, SLVT 7.0% | LVT 0, SLVT 7.0% |
+| scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all (41 the top's own), 233-234 flops, spread 0.43% | the same 169 chains |
+| spare cells, reach | <= 25 um | 11 islands, 23.76 um | 60 islands, 23.60 um; 6 cells used, 21 pins rewired | 60 islands, 23.60 um |
+| outline (goal) | 6,871 / 81,544 um2 | 6,870.7 um2 | 81,543 um2, release 1.3's | 81,543 um2 |
 | intake | 4 fragments per cycle | 4.000 (workload window) | | |
 | warp interval x width | <= 32 | 8.000 x 4 = 32 | | |
 | release latency | <= 10 cycles | 9 cycles | | |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (revision 3's testbench) | 29 of 30 / 20 of 20 |
 | coverage, lines and branches | | 100% / 100% | 100% / 100% | 100% / 100% |
-| synthesized cells | estimate 24,000 / 16,000 | 10,541 | 26,111 (110,439 in all, against 208,000) | 26,156 (110,484 in all) |
-| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (29 checks) |
+| synthesized cells | estimate 24,000 / 16,000 | 10,541 | 26,158 in the patched RTL's synthesis, the equivalence reference; the layout keeps release 1.3's cells | 26,111 (110,439 in all, against 208,000) |
+| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks, frozen included) | PASS (29 checks) |
 
 The partition's 28 checks include the lock check, which compares the project with the specification's locked
 files when that folder lies beside the checkout. Without it the lock check is not applicable and the partition
@@ -76,28 +81,35 @@ behind it line up with the core's; the flat core skew leaves the divider out as 
 most four fragments per cycle, so the planned cell count was corrected instead: the design synthesizes to about
 half of the 208,000-cell estimate. Nothing was added to reach the estimate.
 
-### Goals of release 1.3
+### Goals of release 1.4
 
-The goals stand in the sign-off configurations (`signoff/olu_bank.toml`, `signoff/goby_olu.toml`) with their
-reasons, and the hold counts and the spare count and reach in `make checks`; the specification's limits do not
-change. The top keeps release 1.2's goals.
+The goals stand in the sign-off configurations (`signoff/olu_bank.toml`, `signoff/goby_olu.toml`,
+`signoff/goby_olu_r3.toml`) with their reasons, and the hold counts and the spare count and reach in `make checks`
+and `make checks-revision3`; the specification's limits do not change. Revision 3 keeps release 1.3's goals of
+the top and adds those of a fix in metal only, measured by sign-off's frozen check against release 1.3's final
+DEF, which keeps ports, pins, pin order, outline, clock tree, placement and base layers.
 
-| goal | bound | release 1.3 | release 1.2 |
+| goal | bound | release 1.4 (revision 3) | release 1.3 |
 |---|---|---|---|
-| partition `setup_slack_ns` | >= +45 ps | +55.0 ps | +49.0 ps |
-| partition `hold_slack_ns`, FF | >= +10 ps | +12.2 ps | +12.9 ps |
-| partition `cell_area_um2` | <= 2,510 um2 | 2,481.9 um2 | 2,454.8 um2 |
-| top `cell_area_um2` | <= 6,900 um2 | 6,080.3 um2 | 5,911.3 um2 |
-| functional peak `power_mw` | <= 208.42 mW | 207.13 mW | 207.33 mW |
-| top `setup_slack_ns` | >= +50 ps | +117.3 ps | +84.7 ps |
-| top `hold_slack_ns`, FF, every mode | >= +5 ps | +10.2 ps | +9.7 ps |
-| hold buffers in all | <= 5,000 | 3,816 | 3,809 |
-| hold buffers on scan links | <= 1,000 | 83 | 95 |
-| spare count and reach, each level | one group an island, <= 25 um | 11 and 60 islands, 23.76 and 23.60 um | |
-| outline, ports, pin places, pin order | release 1.2's | equal at both levels (abstracts compared) | |
+| partition `setup_slack_ns` | >= +45 ps | +55.0 ps (the same partition) | +55.0 ps |
+| partition `hold_slack_ns`, FF | >= +10 ps | +12.2 ps | +12.2 ps |
+| partition `cell_area_um2` | <= 2,510 um2 | 2,481.9 um2 | 2,481.9 um2 |
+| `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` | 0 | 0, 0, 0, 0 | |
+| `nets_rerouted` | <= 18, the nets whose pins the fix changed | 18 | |
+| top `cell_area_um2` | <= 6,900 um2 | 6,080.3 um2 | 6,080.3 um2 |
+| functional peak `power_mw` | <= 208.42 mW | 207.13 mW | 207.13 mW |
+| top `setup_slack_ns` | >= +50 ps | +117.3 ps | +117.3 ps |
+| top `hold_slack_ns`, FF, every mode | >= +5 ps | +10.2 ps | +10.2 ps |
+| hold buffers in all | <= 5,000 | 3,816 | 3,816 |
+| hold buffers on scan links | <= 1,000 | 83 | 83 |
+| spare count and reach, each level | one group an island, <= 25 um | 11 and 60 islands, 23.76 and 23.60 um, rewired pins as listed | 11 and 60 islands, 23.76 and 23.60 um |
+| outline, ports, pin places, pin order | release 1.3's | equal (abstracts compared) | equal to release 1.2's |
 
 The top's cells by class, from `scripts/cell_count.py` on the final netlists. Spares are a class of their own,
-and neither the synthesized count nor the size estimate holds them.
+and neither the synthesized count nor the size estimate holds them. Revision 3 has exactly release 1.3's cells;
+six of its spares carry the fix. Release 1.2's scan-enable figure leaves out 10 repair cells behind the
+synthesized select inverters of the group shift muxes; counted alike it is 449 (`runs/goby_olu/scan_enable_tree.rst`
+traces the growth).
 
 | class | release 1.2 | release 1.3 |
 |---|---|---|
@@ -112,6 +124,30 @@ and neither the synthesized count nor the size estimate holds them.
 | top cells in all | 39,542 | 40,327 |
 
 ## What is closed and what is open
+
+Closed in release 1.4:
+- Release 1.3 and revision 3 both sign off in release run 9: SIGNOFF PASS for `olu_bank`, for release 1.3's
+  `goby_olu` and for revision 3's `goby_olu_r3` (frozen, equiv and rtl on the patched sources included), with no
+  pending row, and every goal of both configurations is met.
+- The fix is in metal only: sign-off's frozen check reads 0 cells added, removed, resized or moved and 0 changes
+  of ports, pins, pin order, outline, clock tree, placement and base layers, and exactly the 18 changed nets
+  rerouted. The ECO stopped on any other pin change and counted 780 `dont_touch` spares before and after.
+- The fix's connections are routed figures now, in place of the specification's calculation: 16 to 76 ps at SS
+  each, the x1 gate's delay making up almost all of it; the longest connection (58 um of new wire) costs 76 ps.
+  The specification's reach derivation is corrected for the x1 spares (`runs/goby_olu/eco_revision3.rst`).
+- No source of the fix is the `s_axi_aresetn` port net or its input buffer. The new hold paths keep 35.8 and
+  41.7 ps at FF in the scan modes, and sign-off's hold figures equal release 1.3's in every mode and corner.
+- The project's checks pass on both tops (`make checks`, `make checks-revision3`): shift simulation through all
+  169 chains, the four-state reset check on each revision's RTL, flat timing, clocks, levels, hold counts, and
+  the spare count and reach, which on revision 3 accepts exactly the 21 rewired spare pins that the ECO listed.
+  The spare check failed as it should on a copy with one unlisted rewire (`make checks-spares-broken`).
+- The revision 3 testbench fails on release 1.3's RTL and synthesis netlist in exactly the 41 checks of the two
+  changed rules, and the released testbench fails on revision 3's RTL in exactly the 18 of them
+  (`make r3-bench-cross`).
+- The top's abstract of release 1.4 compares equal to release 1.3's, and its timing views pass their check.
+- The release 1.3 review's findings are traced: the flat setup gap to the partition's own figure is the flow's
+  partition SPEF (`runs/goby_olu/flat_setup.rst`), and the scan-enable tree grew in the repair after the clock
+  tree (`runs/goby_olu/scan_enable_tree.rst`).
 
 Closed in release 1.3:
 - Both levels sign off: SIGNOFF PASS in whole runs of `olu_bank` (28 checks) and then of `goby_olu` (29 checks,
@@ -145,14 +181,18 @@ Open:
   (the longest 0.04 um, pin access), and M7, which may cross the partitions, carries none of it there. Coupling
   between neighbouring wires inside each level, 497 mm of signal wire at the top, is unchecked
   (`make checks-over-partition-wires`).
-- No fix has been made with the spares, so the delay of a fix's connection (about 47 ps at SS for 50 um of
-  wire) is a calculation in the specification, not a routed measurement.
+- Release 1.4's fix used 6 of the 840 spares of the top and none of the partition's. The islands' reach is a
+  bound to the nearest island, not to the one that a fix uses; the next fix near the AXI slave finds 22 free
+  cells in the two islands used, the tie-high cells among them.
 - A mutant of the core-side copy of `FLUSH_TIMEOUT`'s reset value survives, since that value never reaches the
   flush timer and no port can show it. It was made by hand for revision 2 and is not rerun by the sign-off
   command (`runs/mutants.rst`).
 - Two drawn mutants survive, each with its reason in `runs/mutants.rst`: top mutant 14 (a link row written on the
   falling edge, which a zero-delay simulation cannot tell apart) and partition mutant 22 (a reset that only a
-  one-cycle reset would show, below the specification's reset length).
+  one-cycle reset would show, below the specification's reset length). On revision 3's testbench top mutant
+  16 (`axi_ports_enable` loading 1) had first survived, because the random start that had caught it drew other
+  values; revision 3's testbench now catches it in a fixed case (a core reset with the AXI reset raised inside
+  it), which the released testbench's monitor did not allow.
 - The scan modes have no Liberty views. The chip times scan from the block's shift and capture constraints, as
   the integration notes say.
 - The top's views are pessimistic on the AXI ports by the common clock path credit that a Liberty view cannot
@@ -170,7 +210,10 @@ reading, and nothing fails under it. The timing model of the layout tool leaves 
 keeps only one launch clock's early arcs at an output that two clocks drive; the view script closes both gaps.
 By default the layout tool's hold repair also pads ends that meet the margin narrowly (about 2,400 buffers on
 this top), and its repair buffers nets over hardened blocks against crosstalk; `tools/` turns both off, and the
-open list above says what that leaves unchecked.
+open list above says what that leaves unchecked. In a first sign-off of revision 3, whose AO22s then took a
+constant one from their islands' tie-high cells, the frozen check counted those two cells as added
+(`cells_added` 2), since their outputs had no net in release 1.3, while it read no change of placement or base
+layers. The fix now takes that input from the reset instead, which is exact, so no goal rests on the count.
 
 ## Building and testing
 
@@ -179,31 +222,36 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs the Python tests, the testbench, mutants and coverage of the partition and of the top through the sign-off
-command (`signoff run --only lock,design,bench,mutants,coverage`), the partition's flow through global placement
-with its floorplan, scan, spare and constraint checks, the equivalence of the placed partition with its RTL, and
-`signoff run --early` at both levels. It passed in a fresh clone of `e5f0fad` with an empty HOME in 10
-minutes on 15 cores.
+command (`signoff run --only lock,design,bench,mutants,coverage`), revision 3's testbench on its patched copies
+(`--only lock,design,bench`), the partition's flow through global placement with its floorplan, scan, spare and
+constraint checks, the equivalence of the placed partition with its RTL, and `signoff run --early` at both
+levels. It passed in a fresh clone of `CI_COMMIT` with an empty HOME in CI_MIN minutes on 15 cores.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
 in `tools/README.rst`.
 
 Other targets:
-- `make signoff` rebuilds both levels to GDS, the top's hold ECO included, runs the whole sign-off of the
-  partition and of the top (recording their figures in `runs/signoff.csv`), the shift-workload power and IR of
-  each, and the project's own checks (`make checks`, the hold counts and the spare count and reach included). It
-  took 77 minutes from a clean checkout (release run 8). The checks' own tests need the Python package
+- `make signoff` rebuilds release 1.3 at both levels to GDS, the top's hold ECO included, then revision 3's
+  metal-only ECO on its routed top (`make r3-final`, with `r3-report` for the fix's timing and connections). It
+  runs the whole sign-off of the partition, of release 1.3's top and of revision 3's top (recording their figures
+  in `runs/signoff.csv`), the shift-workload power and IR of each, the project's own checks on both tops
+  (`make checks`, `make checks-revision3`) and the testbench cross-runs (`make r3-bench-cross`). It took
+  142 minutes from a clean checkout (release run 9). The checks' own tests need the Python package
   `pytest` (`python3 -m pip install pytest`); nothing else beyond the installed tools.
-- `make handoff`, after `make signoff`, writes and checks the top's LEF and Liberty views and collects in
-  `build/handoff/` for the partition and the top: GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF
-  at each corner, the SDC of every mode, the chain and stagger-group tables, the spare and island tables, and the
-  IR results of both workloads with drop maps. Its `MANIFEST.tsv` lists each file with the run and commit that
-  made it. In release run 8 it took 2 minutes and collected 60 files.
+- `make handoff`, after `make signoff`, collects release 1.4 in `build/handoff/`: revision 3's top with release
+  1.3's partition, each with GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the
+  SDC of every mode, the chain and stagger-group tables, the spare and island tables (with the used spares and the
+  free cells of each island), and the IR results of both workloads with drop maps. It first writes and checks
+  revision 3's views and compares its abstract with release 1.3's. Its `MANIFEST.tsv` lists each file with the
+  run, commit and revision that made it. In release run 9 it took 3 minutes and collected
+  60 files.
 - `make bank-lef-compare RELEASE_BANK_LEF=FILE` and `make top-lef-compare RELEASE_LEF=FILE` compare each level's
   abstract with another release's, for example `build/olu_bank/views/olu_bank.lef` and
   `build/goby_olu/views/goby_olu.lef` of `make bank-views top-views` at tag `v1.2`.
 - `make checks-spares-broken`, `make checks-spare-flop-removed` and `make top-views-check-broken` show the spare
-  check, the register readers and the views' check failing on broken copies of the final layouts.
+  check (an unlisted rewire among its cases), the register readers and the views' check failing on broken copies
+  of the final layouts.
 - `make spare-maps` draws each level's islands with their reach (`runs/olu_bank/spares.png`,
   `runs/goby_olu/spares.png`); it needs the Python with the KLayout module (`$PYTHON_EXE`).
 - `make model` runs the Murphi ordering models (needs the Debian package `rumur`; not run in CI).
@@ -215,16 +263,18 @@ RTL freeze was declared at commit `2f07918`. Five later commits change the RTL, 
 finding that called for it: the AXI handshake outputs through a core reset together with the divider's own clock
 mux (one commit), two refinements of the AXI port enable, and two for the units' checks after a scan shift. The
 RTL is locked. Revision 2's changes to `olu_csr` and to the testbench are in `rtl/` and `tb/` since release 1.2,
-and its patches are in git history at tag `v1.1`.
+and its patches are in git history at tag `v1.1`. Revision 3's are patches in `eco/revision3/`, applied to copies
+in `build/goby_olu_r3/src` (`make r3-src`), so `rtl/` and `tb/` stay release 1.3's.
 
 ### Rebuilding earlier releases
 
 Each release is rebuilt from its tag in a clean clone, with an empty build folder:
 
-    git checkout v1.2    # or v1.1, v1.0
+    git checkout v1.3    # or v1.2, v1.1, v1.0
     make signoff
 
-On `v1.2`, `make signoff` rebuilds release 1.2 and `make handoff` collects its hand-off (66 and 6 minutes in
+On `v1.3`, `make signoff` rebuilds release 1.3 and `make handoff` collects its hand-off (77 and 2 minutes in
+release run 8). On `v1.2`, `make signoff` rebuilds release 1.2 and `make handoff` collects its hand-off (66 and 6 minutes in
 release run 6). On `v1.1`, `make signoff` rebuilds release 1.0 and then revision 2's ECO on its routed top, and
 runs the sign-off and the project's own checks of both tops and the cross-runs of both testbenches (141 minutes
 in release run 3). `make handoff` then collects that tag's hand-off.
@@ -237,8 +287,9 @@ in release run 3). `make handoff` then collects that tag's hand-off.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi ordering models |
 | `tests/` | pytest cases; `tests/cases/` holds the inputs that the project generates |
+| `eco/` | revision 3's RTL and testbench patches, its fix as gates of two islands, and the cross-runs' expected failures |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts of each level |
+| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts of each level, and revision 3's metal-only ECO |
 | `checks/`, `scripts/` | the project's own checks, the cell count, the abstract comparison and the hand-off manifest |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, design review table, integration notes |
