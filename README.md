@@ -140,7 +140,8 @@ Closed in release 1.4:
 - The project's checks pass on both tops (`make checks`, `make checks-revision3`): shift simulation through all
   169 chains, the four-state reset check on each revision's RTL, flat timing, clocks, levels, hold counts, and
   the spare count and reach, which on revision 3 accepts exactly the 21 rewired spare pins that the ECO listed.
-  The spare check failed as it should on a copy with one unlisted rewire (`make checks-spares-broken`).
+  The spare check failed as it should on a copy with one unlisted rewire (`make checks-spares-broken`, run
+  on the development build of the same layouts).
 - The revision 3 testbench fails on release 1.3's RTL and synthesis netlist in exactly the 41 checks of the two
   changed rules, and the released testbench fails on revision 3's RTL in exactly the 18 of them
   (`make r3-bench-cross`).
@@ -225,7 +226,7 @@ It runs the Python tests, the testbench, mutants and coverage of the partition a
 command (`signoff run --only lock,design,bench,mutants,coverage`), revision 3's testbench on its patched copies
 (`--only lock,design,bench`), the partition's flow through global placement with its floorplan, scan, spare and
 constraint checks, the equivalence of the placed partition with its RTL, and `signoff run --early` at both
-levels. It passed in a fresh clone of `CI_COMMIT` with an empty HOME in CI_MIN minutes on 15 cores.
+levels. It passed in a fresh clone of `0651887` with an empty HOME in 10 minutes on 15 cores.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
