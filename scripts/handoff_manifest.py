@@ -171,9 +171,10 @@ def copy(source, destination):
     return destination
 
 
-def collect_level(level, build, signoff, out, run_name=None):
+def collect_level(level, build, signoff, out, run_name=None, constraints=None):
     """The level's files as (handed-off path, made by), and the runs' verdicts."""
     run_name = run_name or level
+    constraints = constraints or [f"constraints/{level}", "constraints/common"]
     files = []
     final = stamp(build, level, "final")
     views = stamp(build, level, "views")
@@ -194,7 +195,7 @@ def collect_level(level, build, signoff, out, run_name=None):
     for name in ("spares.tsv", "spare_islands.tsv"):
         files.append((copy(os.path.join(build, name), os.path.join(out, name)), "make checks-spares"))
 
-    for folder in (f"constraints/{level}", "constraints/common"):
+    for folder in constraints:
         for name in sorted(os.listdir(folder)):
             if name.endswith(".sdc"):
                 source = os.path.join(folder, name)
@@ -232,7 +233,11 @@ def main():
     parser.add_argument("--bank-build", required=True, help="the partition's build folder")
     parser.add_argument("--top-build", required=True, help="the top's build folder")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, LEVEL and LEVEL.shift")
+    parser.add_argument("--bank-run", default="olu_bank", help="name of the partition's sign-off runs")
     parser.add_argument("--top-run", default="goby_olu", help="name of the top's sign-off runs")
+    parser.add_argument("--grade", default="900 MHz", help="the speed grade that the files carry")
+    parser.add_argument("--constraints", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="a folder of SDC files handed off with a level, in place of the released ones")
     parser.add_argument("--revision", action="append", default=[], metavar="LEVEL=TEXT",
                         help="the design revision that a level's files carry")
     args = parser.parse_args()
@@ -240,6 +245,12 @@ def main():
     for level in revisions:
         if level not in STAGES:
             parser.error(f"--revision names no level: {level}")
+    folders = {}
+    for item in args.constraints:
+        level, _, folder = item.partition("=")
+        if level not in STAGES or not os.path.isdir(folder):
+            parser.error(f"--constraints: no level or folder in {item}")
+        folders.setdefault(level, []).append(folder)
 
     head, changed = tree_state()
     commit = head if not changed else f"{head}+modified"
@@ -247,9 +258,10 @@ def main():
         shutil.rmtree(args.out)
     rows, verdicts = [], []
     try:
-        for level, build, run_name in (("olu_bank", args.bank_build, "olu_bank"),
+        for level, build, run_name in (("olu_bank", args.bank_build, args.bank_run),
                                        ("goby_olu", args.top_build, args.top_run)):
-            files, level_verdicts = collect_level(level, build, args.signoff, os.path.join(args.out, level), run_name)
+            files, level_verdicts = collect_level(level, build, args.signoff, os.path.join(args.out, level), run_name,
+                                                  folders.get(level))
             rows += [(path, by, revisions.get(level, "")) for path, by in files]
             verdicts += level_verdicts
     except Missing as error:
@@ -267,10 +279,10 @@ def main():
         for verdict in verdicts:
             handle.write(f"# sign-off {verdict}\n")
         handle.write("# The SDC files source /opt/signoff/sdc.tcl, which comes with the sign-off command.\n")
-        handle.write("file\tbytes\tsha256\tmade_by\tcommit\trevision\n")
+        handle.write("file\tbytes\tsha256\tmade_by\tcommit\tgrade\trevision\n")
         for path, by, revision in rows:
             handle.write(f"{os.path.relpath(path, args.out)}\t{os.path.getsize(path)}\t{sha256(path)}\t{by}\t{commit}"
-                         f"\t{revision}\n")
+                         f"\t{args.grade}\t{revision}\n")
     for verdict in verdicts:
         print(f"sign-off {verdict}")
     print(f"hand-off in {args.out}: {len(rows)} files, commit {commit}")
