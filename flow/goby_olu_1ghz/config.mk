@@ -1,2 +1,4 @@
+GRADE_TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
 # The released top's settings, with the grade's below them.
-include $(dir $(lastword $(MAKEFILE_LIST)))../goby_olu/config.mk
+include $(GRADE_TOP_FLOW_DIR)/../goby_olu/config.mk
