@@ -58,11 +58,20 @@ checks-top-shift: checks-top-chains
 	  --work $(CHECKS_DIR)/shift_top --threads $(CHECKS_JOBS) | tee $(CHECKS_DIR)/top_shift.log
 
 # FLAT TIMING AND CLOCKS
-# Both read only the final netlists and parasitics, and fail while any is missing.
+# Both read only the final netlists and the parasitics that each level's sign-off run
+# extracted from the same layout, SS.spef at the slow corner and FF.spef at the fast one.
+# They fail while any of these is missing or a run's report names another layout. Both
+# also read the layout flow's own SPEF, whose figures are shown beside and take no part
+# in the verdict.
+CHECK_BANK_SIGNOFF ?= $(BUILD)/signoff/olu_bank
+CHECK_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(notdir $(CHECK_TOP_BUILD))
+CHECK_BANK_DEF     ?= $(BUILD)/olu_bank/final/olu_bank.def
 CHECK_TOP_SPEF  ?= $(CHECK_TOP_BUILD)/final/goby_olu.spef
 CHECK_BANK_SPEF ?= $(BUILD)/olu_bank/final/olu_bank.spef
-CHECK_FLAT_VIEWS = --top-netlist $(CHECK_TOP_FINAL) --top-spef $(CHECK_TOP_SPEF) \
-  --block-netlist $(CHECK_BANK_FINAL) --block-spef $(CHECK_BANK_SPEF) --jobs $(CHECKS_JOBS)
+CHECK_SDC_DIR   ?= constraints/goby_olu
+CHECK_FLAT_VIEWS = --top-netlist $(CHECK_TOP_FINAL) --top-def $(CHECK_TOP_DEF) --top-signoff $(CHECK_TOP_SIGNOFF) \
+  --block-netlist $(CHECK_BANK_FINAL) --block-def $(CHECK_BANK_DEF) --block-signoff $(CHECK_BANK_SIGNOFF) \
+  --flow-top-spef $(CHECK_TOP_SPEF) --flow-block-spef $(CHECK_BANK_SPEF) --sdc-dir $(CHECK_SDC_DIR) --jobs $(CHECKS_JOBS)
 
 .PHONY: checks-flat-timing checks-clocks
 checks-flat-timing:
@@ -136,6 +145,7 @@ CHECKS_R3_DIR   := $(BUILD)/checks_r3
 CHECKS_R3_VARIABLES = CHECK_TOP_BUILD=$(CHECKS_R3_BUILD) CHECKS_DIR=$(CHECKS_R3_DIR) \
   CHECK_TOP_FINAL=$(CHECKS_R3_BUILD)/final/goby_olu.v CHECK_TOP_NETLIST=$(CHECKS_R3_BUILD)/final/goby_olu.v \
   CHECK_TOP_DEF=$(CHECKS_R3_BUILD)/final/goby_olu.def CHECK_TOP_SPEF=$(CHECKS_R3_BUILD)/final/goby_olu.spef \
+  CHECK_TOP_SIGNOFF=$(BUILD)/signoff/goby_olu_r3 \
   SPARE_REWIRED=$(CHECKS_R3_BUILD)/eco/rewired.tsv CHECK_DESIGN=$(CHECKS_R3_BUILD)/design.json \
   RESET_XCHECK_DIR=$(CHECKS_R3_DIR)/reset CHECK_ID_VALUE=4F4C_0003
 

@@ -165,10 +165,11 @@ def main():
         return 1
 
     started = time.time()
-    runs = [(mode, corner) for mode in ("func", "shift") for corner in args.corners]
+    runs = [(mode, corner, extraction) for extraction in flat_views.extractions(args)
+            for mode in ("func", "shift") for corner in args.corners]
     results = flat_views.run_all(args, runs, "clocks")
     misses = []
-    for name, mode, output, log in flat_views.completed(results, runs, misses):
+    for name, mode, corner, extraction, output, log in flat_views.completed(results, runs, misses):
         try:
             offsets, pins = read_arrivals(output)
             spares = read_spares(output)
@@ -177,9 +178,12 @@ def main():
             continue
 
         figures, found = judge(name, mode, offsets, pins, args.core_clock, spares)
+        annotation, faults = flat_views.parasitic_misses(name, output)
+        figures += [(f"clock_{label}", value) for label, value in annotation]
         for label, value in figures:
             print(f"FIGURE {label} {value}")
-        misses += found
+        # The flow's SPEF is measured for comparison only.
+        misses += (found if extraction == "signoff" else []) + faults
 
     print(f"FIGURE clock_measure_s {time.time() - started:.0f}")
     if args.no_parasitics:

@@ -27,6 +27,8 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 foreach instance $::env(FLAT_BLOCK_INSTANCES) {
   read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
+puts "FLAT extraction $::env(FLAT_EXTRACTION) top $::env(FLAT_TOP_SPEF) partition $::env(FLAT_BLOCK_SPEF)"
+report_parasitic_annotation
 
 # CONSTRAINTS
 # The constraints count port budgets from the built tree's mean arrival, which
@@ -68,6 +70,20 @@ if {$task eq "timing"} {
     }
     puts "registers slack $delay $worst"
     puts "registers worst $delay $where"
+  }
+
+  # Worst path over all groups
+  foreach delay {max min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst ne ""} {
+      puts "worst path $delay [get_full_name [get_property $worst startpoint]]\
+        [get_full_name [get_property $worst endpoint]]"
+    }
   }
 
   report_checks -path_delay max -group_path_count 1 -format end
