@@ -16,9 +16,12 @@ kind of review of the change plan for release 1.3, which adds spare cells,
 and row 39 from a reading of what release 1.2 landed. Rows 40 to 45 come from
 the review of the change plan for revision 3 (release 1.4), the metal-only fix
 with spare cells on the routed top of release 1.3, and rows 46 and 47 from a
-reading of what release 1.3 landed. Every row changed the specification, the
-ECO or the plan as given, or asked for a run record, and names the testbench
-run (``+test=NAME``), model, check or run record that covers it.
+reading of what release 1.3 landed. Rows 49 to 53 come from the review of the
+change plan for release 1.5, which adds a 1 GHz speed grade of both levels,
+and rows 48, 54 and 55 from a reading of what release 1.4 landed. Every row
+changed the specification, the ECO or the plan as given, or asked for a run
+record, and names the testbench run (``+test=NAME``), model, check or run
+record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +516,115 @@ run (``+test=NAME``), model, check or run record that covers it.
        placement is reasoned, not measured.
      - the scan-enable tree run record, and the cell count by class
        (``make checks-cells``)
+   * - 48
+     - The flat timing and clock checks timed both levels with the layout
+       flow's SPEF. The layout tool's extractor reads 11% more wire
+       capacitance than sign-off's on the partition and 8.7% more on the
+       top, from the same layout and rules, so the flat ``func`` setup at SS
+       read +52.9 ps where the partition's own sign-off reads +67.1 ps.
+     - medium
+     - Fixed in the checks. They read each level's sign-off SPEF at each
+       corner, fail when it is missing or was extracted from another
+       layout, and print the flow's figure beside it. No option of the
+       layout tool's extractor correlates net by net, so the 1 GHz grade's
+       flow takes none. Release 1.4's flat figures are now +67.1 ps of
+       ``func`` setup at SS and +10.2 ps of hold at FF.
+     - ``make checks-flat-timing``, ``make checks-clocks`` and the
+       extraction gap run record
+   * - 49
+     - The grade's flow runs the released stages. A change to any file
+       that the 900 MHz flow reads would move release 1.4's databases, and
+       every sign-off would still pass, since each run reads the rebuild
+       itself.
+     - high
+     - Fixed. Every file that the 900 MHz flow reads stays as released, and
+       the grade's settings are configurations that include the released
+       ones. ``flow/release14.sha256`` holds release run 9's SHA-256
+       digests of the final DEF and netlist of ``olu_bank``, ``goby_olu``
+       and ``goby_olu_r3``, and ``make signoff`` compares the rebuild with
+       them.
+     - ``make release14-digests`` in ``make signoff``, and the digest run
+       record with its failing run on a copy whose hold buffer
+       ``hold11768`` was moved by one site
+   * - 50
+     - Release 1.4 at 1.000 ns was estimated to miss setup by 40.7 ps on
+       the partition's tag write path and by 26.4 ps at ``t2_base``. A
+       register moved to close them would land in the tag pipeline whose
+       bypass and admission rules the pipeline model settled, and would
+       change the chain lengths.
+     - high
+     - No change needed. The grade closed in layout with revision 3's RTL
+       as patched, so no register moves and no patch of the grade exists,
+       and the pipeline model and collision cases are not called for. The
+       rule stands for any later patch: the pipeline model first, the
+       collision cases in a grade testbench patch, and the chain lengths
+       stated.
+     - the ``rtl`` and ``equiv`` checks of the grade's sign-off against
+       revision 3's RTL, and the grade's testbench runs
+   * - 51
+     - The released power configurations run the workload at the
+       testbench's 900 MHz clock with the SRAMs at 3 mW, so the grade's
+       power and IR drop would be measured at 900 MHz.
+     - high
+     - Fixed. The grade's power configurations
+       (``signoff/olu_bank_1ghz.power_peak.toml``,
+       ``signoff/goby_olu_1ghz.power_peak.toml``) run the workload with
+       ``+period_ns=1.0``, and the SRAMs take 3.33 mW each, the 900 MHz
+       energy per cycle. The bench log carries the period.
+     - the grade's power and IR checks, with the power check's
+       ``period/clk`` item, which reports that the workload runs ``clk`` at
+       1 ns
+   * - 52
+     - The 25 um reach bounds a spare connection's wire, not its delay. On
+       release 1.4's routed fix a connection cost 16 to 76 ps at SS, so
+       near the grade's worst paths a fix through a spare may find no
+       slack.
+     - medium
+     - No change to the islands. A metal-only fix on the grade needs about
+       60 ps of setup slack through an ``INVx2`` and 100 ps through the x1
+       gates, and the grade's spare record states the share of endpoints
+       that keep it. The partition's power recovery works only on paths
+       with more than 100 ps of setup slack.
+     - the run record Spare slack of the 1 GHz grade
+   * - 53
+     - At 1.000 ns the AXI ports lose 215.6 ps, 222.2 ps of AXI period less
+       6.6 ps of uncertainty, and the path from ``s_axi_aresetn`` to
+       ``axi_ports_enable`` falls to about 72 ps. Sign-off's port-skew
+       bound, a share of the period, tightens to 50 ps. Two more levels
+       lengthen CI.
+     - medium
+     - No change to the budgets. The AXI master runs on ``axi_clk_out`` at
+       500 MHz with the released 1,100 ps, and the grade's sign-off times
+       the AXI paths and the port skew at the grade's period. CI runs the
+       grade's levels through the lock, design and bench checks and the
+       early check only.
+     - the slack and port-skew items of the grade's sign-off
+       (``signoff/goby_olu_1ghz.toml``), and CI
+       (``--only lock,design,bench`` and ``--early`` on both grade levels)
+   * - 54
+     - On the synthesis netlist from a random start, revision 3's
+       testbench fails three reset checks in the simulator on six of eight
+       seeds and passes in Verilator. The testbench raises ``clk`` in its
+       first time step, where IEEE 1800 leaves the order of processes
+       open, so whether the testbench and the netlist count that edge
+       depends on the tool.
+     - medium
+     - Open. The fix is a first rise of ``clk`` after the low half period,
+       in the clock process of both testbenches, and copies with it passed
+       in both simulators. The testbench files are locked, so the change
+       is listed as open, and the netlist runs stay in Verilator, whose
+       pass checks the first reset one edge loosely on part of the seeds.
+     - the run record Netlist runs in two simulators
+   * - 55
+     - Revision 3 moves 63 arcs of the slow timing view by more than
+       0.5 ps, all at AXI ports. The integration notes gave a cause for the
+       reset's arcs only, not for the 12.4 ps of ``s_axi_rdata[4]`` or the
+       rest.
+     - low
+     - No change. All but one trace to eight of the 18 rerouted nets,
+       whose new wires couple to nets that kept theirs, and to two reset
+       copies that carry more load. The one changed cell on an arc's path
+       is the new AO22 on the reset's way into ``s_axi_rdata[0]``. The
+       0.04 fF drop on ``s_axi_rresp[1]``'s net was not traced to a
+       cause.
+     - the run record Timing-view arcs of revision 3

@@ -44,12 +44,12 @@ the port's clock, in and out alike.
      - 1
      -
      -
-     - core clock, 900 MHz, southwest corner
+     - core clock, 900 MHz or 1 GHz by grade, southwest corner
    * - ``rst_n``
      - in
      - 1
      - ``clk``
-     - 500 ps
+     - by grade
      - core reset, active low, southwest corner
    * - ``frag_valid``
      - in
@@ -196,6 +196,22 @@ channels by chain number modulo 4, so chain c of the top is on the south
 edge when c mod 4 is 0 or 1 (21 chains) and on the north edge otherwise
 (20 chains). ``scan_out`` is 0 in RTL and is stitched in layout.
 
+Speed grades
+------------
+
+The unit comes in two speed grades with the same ports, pins, function and
+cycle counts. In both the AXI clock is ``clk`` divided by two, and the
+AXI4-Lite master runs on ``axi_clk_out``. The fragment, release and launch
+budgets are the same in both grades. The scan ports keep their 2 ns in the
+scan modes and are timed at a fifth of the core period in ``func``.
+
+=========  ========  =================  ===================  =========  ==================
+grade      ``clk``   ``axi_clk_out``    ``s_axi_*`` budget   ``rst_n``  scan ports, ``func``
+=========  ========  =================  ===================  =========  ==================
+900 MHz    1.111 ns  2.222 ns, 450 MHz  1,100 ps             555 ps     222.2 ps
+1 GHz      1.000 ns  2.000 ns, 500 MHz  1,100 ps             500 ps     200 ps
+=========  ========  =================  ===================  =========  ==================
+
 Partition ports
 ===============
 
@@ -204,13 +220,14 @@ inside the partition and on the top's side. Each budget gives 65% of the
 period to the outside and 35% to the inside. All pins are on the
 partition's north edge.
 
-=========  =========  ==============  ==============
-mode       period     input delay     output delay
-=========  =========  ==============  ==============
-func       1.111 ns   0.722 ns        0.722 ns
-shift      10 ns      6.5 ns          6.5 ns
-capture    10 ns      6.5 ns          6.5 ns
-=========  =========  ==============  ==============
+================  =========  ==============  ==============
+mode              period     input delay     output delay
+================  =========  ==============  ==============
+func, 900 MHz     1.111 ns   0.722 ns        0.722 ns
+func, 1 GHz       1.000 ns   0.650 ns        0.650 ns
+shift             10 ns      6.5 ns          6.5 ns
+capture           10 ns      6.5 ns          6.5 ns
+================  =========  ==============  ==============
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,9 @@ the passing sign-off runs of the run table gave 10,541 cells per partition
 and 26,128 of the top's own, 110,456 in all.
 
 Release 1.4 is revision 3 of the top, a metal-only fix that changes two
-registers of the AXI slave with spare cells (section Revision 3).
+registers of the AXI slave with spare cells (section Revision 3). Release
+1.5 adds a 1 GHz speed grade of both levels with release 1.4's function
+(section Release 1.5: a 1 GHz speed grade).
 
 Data flow
 =========
@@ -1152,3 +1154,140 @@ four-state simulation in which no control output is unknown after reset
 and the handshake outputs are 0 through each core reset,
 flat timing across the hierarchy, core skew and insertion delay, stagger
 edge spacing, Vt mix, utilization and chain balance.
+
+Release 1.5: a 1 GHz speed grade
+================================
+
+The GPU's faster bin runs its core at 1 GHz. Release 1.5 is release 1.4 plus
+a second speed grade at a core period of 1.000 ns, with release 1.4's
+function (revision 3, ``ID`` ``32'h4F4C_0003``, SLVERR on writes to
+read-only registers), laid out anew at both levels. The 900 MHz grade is
+release 1.4 as released, and the rest of this specification holds for both.
+
+The grade keeps release 1.4's outlines, ports, pin places and order, scan
+ports, 169 chains (16 per partition) and stagger groups, and both abstracts
+must equal release 1.4's. Chain lengths follow the grade's netlist within
+the limits of section Scan. Configurations and build folders are
+``olu_bank_1ghz`` and ``goby_olu_1ghz``, and modules, instances, clocks,
+modes and ports keep their names.
+
+The released outline was sized from the partition's netlist at 53%
+utilization, flops counted as scan flops. The grade's netlist gave 68.094 um
+of width that way and moved every pin, so the grade draws release 1.4's core
+of 1,220 sites by 366 rows (65.880 x 98.820 um), which its cells and macros
+fill to 48.9% before the scan swap (the grade's floorplan run). The rest of
+the floorplan follows as released.
+
+Clocks and budgets
+------------------
+
+The grade's values are set once, in ``constraints/grade_1ghz/budgets.sdc``,
+and its scan modes and top ports source the released files.
+
+==================================  =============  ========  ======================
+item                                900 MHz        1 GHz     rule
+==================================  =============  ========  ======================
+``clk``                             1,111 ps       1,000 ps  the grade
+``clk`` uncertainty, setup, hold    33.3, 8 ps     30, 8 ps  setup 3% of the period
+``axi_clk``, ``axi_clk_out``        2,222 ps       2,000 ps  ``clk`` / 2
+AXI setup uncertainty               66.6 ps        60 ps     3% of the period
+scan clocks, 1,250 ps apart         10 ns          10 ns     the tester's
+``frag_``, ``rel_``, ``launch_``    500, 610, 445  the same  wires outside, in ps
+``s_axi_``, from ``axi_clk_out``    1,100 ps       1,100 ps  the chip's AXI master
+``rst_n``                           555 ps         500 ps    half the period
+scan ports in ``func``              222.2 ps       200 ps    a fifth of the period
+``scan_en`` in the flow, top        377.7 ps       270 ps    700 ps left inside
+``scan_en`` in the flow, partition  727.7 ps       620 ps    350 ps left inside
+partition ports, outside            722 ps         650 ps    65% of the period
+sign-off's port-skew bound          55.6 ps        50.0 ps   5% of the period
+==================================  =============  ========  ======================
+
+The top's external delays stay in ps, because the wires to the rasterizer,
+the shader arrays and the launch consumer do not shorten with the clock, so
+the cut in the period falls inside the block. A release input keeps
+1,000 - 610 - 30 = 360 ps inside, against 467.7 ps at 900 MHz. The AXI
+ports lose 215.6 ps, 222.2 ps of AXI period less 6.6 ps of uncertainty,
+and the chip's AXI master runs at 500 MHz.
+
+Release 1.4 does not move
+-------------------------
+
+Every file that the 900 MHz flow reads stays byte for byte as released.
+The grade's configurations include the released ones, and the released
+stages run with the grade's folders, configurations and constraints
+(``flow/grade_1ghz.mk``). Sign-off reads the rebuild itself, so
+``make signoff`` also compares it with release run 9's SHA-256 digests
+of the final DEF and netlist of ``olu_bank``, ``goby_olu`` and
+``goby_olu_r3``. A copy with one hold buffer of release 1.3's top moved by
+one site failed the comparison, and a second machine read the same digests.
+
+Closure
+-------
+
+With the released settings at the grade's clock, synthesis included, both
+levels met setup and hold at the first layout. Development sign-off timing
+gave +31.2 ps of setup at SS and +12.3 ps of hold at FF in the partition,
+and +73.6 and +12.0 ps at the top. The change plan had only estimated
+release 1.4 at 1.000 ns, at -40.7 ps on the partition's tag write path,
+-26.4 ps at ``t2_base`` and +26.0 ps at the top. The run record Release
+1.4 at the 1 GHz grade's constraints measures that layout.
+
+No RTL change was needed, so the grade uses revision 3's RTL as patched and
+no register moves. A later change for timing would land in the tag pipeline,
+so the pipeline model runs on it first, its collision cases go into a grade
+testbench patch and its chain lengths are stated.
+
+Two settings differ from the release. After the partition's tree repair,
+power is recovered on paths with more than the 100 ps of setup slack that
+a fix through an x1 spare needs (``GRADE_RECOVER_MARGIN``). In development
+sign-off at 1.000 ns the partition's peak read 27.204 mW on the first
+layout, over its goal, and 27.193 mW with the recovery and the released
+outline, the two not measured apart. The top's repairs aim at +25 ps
+(``SETUP_SLACK_MARGIN``), not at the released top's own goal of +50 ps,
+because the flow reads setup 10 to 20 ps worse than sign-off.
+
+The layout tool's extractor reads 11% more wire capacitance than sign-off's
+in the partition and 8.7% more at the top, and no option of it correlates
+net by net. The grade's flow has no extraction setting, and the flat and
+clock checks read each level's sign-off SPEF at each corner. On release
+1.4 they read +67.1 ps of ``func`` setup at SS, +52.9 ps on the flow's
+SPEF, and +10.2 ps of hold at FF (run record Extraction gap between the
+layout flow and sign-off).
+
+Power, IR drop and spares
+-------------------------
+
+Each level's functional peak may rise at most with the clock, so that the
+speed is not bought with leakage or buffers. Its power configurations run
+the testbench with ``+period_ns=1.0``, and sign-off's power check reports
+that the workload runs ``clk`` at 1 ns. An SRAM takes 3.33 mW when accessed
+each cycle and 0.22 mW idle, the 900 MHz figures at the same energy per
+cycle, and the peak workload takes every SRAM as accessed. The shift
+workload runs on the scan clock as released, with SRAMs idle at 0.2 mW, so
+0.22 mW enters no grade workload. Scaled with the power, release 1.4's drops
+of 1.24% at the top and 0.28% in the partition become about 1.4% and 0.31%,
+within the 2.0% and 0.4% shares. The grade's first partition layout measured
+0.30% on VDD and 0.32% on VSS in development sign-off.
+
+The islands keep the released cover rule. On release 1.4's routed fix a
+connection through a spare cost 16 to 76 ps at SS, so a metal-only fix on
+the grade needs about 60 ps of setup slack through an ``INVx2`` and 100 ps
+through the x1 gates. The run record Spare slack of the 1 GHz grade gives
+the share of endpoints that keep it.
+
+Goals
+-----
+
+==============================  =========  =========  ======================================
+goal                            partition  top        reason
+==============================  =========  =========  ======================================
+setup, every mode, SS and flat  +10 ps     +10 ps     a margin over 0
+hold, every mode at FF          +5 ps      +5 ps      as released
+functional peak power           27.2 mW    230.1 mW   release 1.3's 24.50, 207.13 mW x 1.111
+cell area                       2,730 um2  6,690 um2  release 1.3's within 10%
+==============================  =========  =========  ======================================
+
+The released limits of the project's own checks hold: at most 5,000 hold
+buffers in the top and 1,000 on its scan links, SLVT at most 25% at each level,
+insertion at most 595 ps, core and group skews at most 100 ps, group spacing
+at least 1 ns and spare reach at most 25 um.
