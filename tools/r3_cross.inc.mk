@@ -7,10 +7,11 @@ R3_CROSS_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 R3_CROSS_SIM = $(SIM_TOOL) verilate $(R3_CROSS_OPTIONS) --build-jobs $(R3_CROSS_JOBS)
 R3_CROSS_SIM_MAKE =
 
-# Poppy fails the release's synthesis netlist from a random start. It counts one more clk edge from time zero than
-# Verilator does, and the bench then sees frag_ready, rel_ready and launch_valid high at its second edge of the
-# core reset. The same netlist passes in Verilator, and from a zero start in Poppy, so Verilator runs the netlist.
-# Its C++ is compiled without optimization, which builds the bench in two minutes.
+# The testbench raises clk in the first time step. From a random start a netlist clock net that draws 1 sees
+# no edge there. Poppy's testbench counts that rise and Verilator's drops it, so Poppy fails the first reset's
+# checks on most seeds, and Verilator passes with that reset checked one edge loosely. Verilator runs the
+# netlist until the testbench's clock first rises after its low half period. Its C++ is compiled without
+# optimization, which builds the bench in two minutes.
 R3_CROSS_NETLIST_SIM = verilator $(R3_CROSS_OPTIONS)
 R3_CROSS_NETLIST_SIM_MAKE = OPT_FAST=-O0 OPT_GLOBAL=-O0
 
