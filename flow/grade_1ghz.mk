@@ -104,3 +104,14 @@ grade-lef-compare: grade-links
 	$(MAKE) --no-print-directory bank-lef-compare top-lef-compare BUILD=$(GRADE_LINKS) $(GRADE_LINKS_GUARD) \
 	  RELEASE_BANK_LEF=$(abspath $(BUILD)/olu_bank/views/olu_bank.lef) \
 	  RELEASE_LEF=$(abspath $(BUILD)/goby_olu_r3/views/goby_olu.lef)
+
+# PICTURES
+# The routed layout of each grade level, for the run records.
+.PHONY: grade-pictures
+grade-pictures:
+	+$(GRADE_BANK_MAKE) bank-picture BANK_PICTURE=runs/olu_bank_1ghz/routed.png
+	mkdir -p runs/goby_olu_1ghz
+	$(TOP_IMAGE_ENV) BANK_LEF=$(abspath $(GRADE_BANK_VIEWS)/olu_bank.lef) TOP_IMAGE_VIEW=routed \
+	  TOP_DEF=$(abspath $(GRADE_TOP_DIR)/final/goby_olu.def) TOP_IMAGE=$(abspath runs/goby_olu_1ghz/routed.png) \
+	  $(VIEW_TOOL) -no_init -exit $(TOP_FLOW)/image.tcl > $(GRADE_TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(GRADE_TOP_DIR)/picture.log; exit 1; }
