@@ -7,3 +7,11 @@ include $(GRADE_TOP_FLOW_DIR)/../goby_olu/config.mk
 # The released top aims its repairs at +50 ps, its own goal then. The grade's goal is +10 ps, and the flow read
 # setup 10 to 20 ps worse than sign-off, so the repairs aim at +25 ps and add no buffers for slack beyond it.
 export SETUP_SLACK_MARGIN = 25
+
+# CLOCK TREE
+# The released leaf trees, with BUFx6f driving every sink cluster. Left to choose, the tree builder gave the trees
+# behind the grade top's clock gates 159 BUFx12f leaf drivers against release 1.4's 105, and the top's own
+# functional peak rose 0.2 mW over its release 1.3 figure scaled with the clock.
+export TOP_LEAF_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 20 -apply_ndr none \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_SL
