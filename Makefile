@@ -95,6 +95,8 @@ handoff:
 SHIFT_WORKLOAD := test=shift +period_ns=10
 BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu.block_power_shift.toml
 GRADE_BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu_1ghz.block_power_shift.toml
+# The 900 MHz tops' checks and cross-runs write no sign-off figures, so they run beside the grade's sign-off.
+RELEASE14_CHECKS := $(BUILD)/checks_release14
 
 # RELEASE 1.4 DIGESTS
 # Revision 3's fix is valid only on release 1.3's base layers as made, and revision 3's frozen check and the top's
@@ -124,9 +126,11 @@ signoff:
 	signoff run signoff/goby_olu_r3.toml -j 8 --record --out $(BUILD)/signoff/goby_olu_r3 || status=1; \
 	signoff run signoff/goby_olu_r3.toml -j 8 -D workload=shift -D block_power=$(BLOCK_SHIFT_POWER) \
 	  --only power,ir --out $(BUILD)/signoff/goby_olu_r3.shift || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-revision3 || status=1; \
-	$(MAKE) --no-print-directory r3-bench-cross || status=1; \
+	{ status=0; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory checks-revision3 || status=1; \
+	  $(MAKE) --no-print-directory r3-bench-cross || status=1; \
+	  echo $$status > $(RELEASE14_CHECKS).status; } > $(RELEASE14_CHECKS).log 2>&1 & \
 	signoff run signoff/olu_bank_1ghz.toml -j 8 --record --out $(BUILD)/signoff/olu_bank_1ghz || status=1; \
 	signoff run signoff/olu_bank_1ghz.toml -j 8 -D power=signoff/olu_bank.power_shift.toml --only power,ir \
 	  --out $(BUILD)/signoff/olu_bank_1ghz.shift || status=1; \
@@ -136,4 +140,6 @@ signoff:
 	signoff run signoff/goby_olu_1ghz.toml -j 8 -D power=signoff/goby_olu.power_shift.toml \
 	  -D block_power=$(GRADE_BLOCK_SHIFT_POWER) --only power,ir --out $(BUILD)/signoff/goby_olu_1ghz.shift || status=1; \
 	$(MAKE) --no-print-directory checks-grade || status=1; \
+	wait; cat $(RELEASE14_CHECKS).log; \
+	test "$$(cat $(RELEASE14_CHECKS).status 2>/dev/null)" = 0 || status=1; \
 	exit $$status

@@ -22,6 +22,29 @@ goby_olu,synth_cells,26111
 goby_olu,timed_endpoints,77464
 goby_olu,warp_cycles_times_width,32
 goby_olu,wire_length_um,497006
+goby_olu_1ghz,bench_cycles,3640
+goby_olu_1ghz,bench_intake_per_cycle,4
+goby_olu_1ghz,bench_merge_width,4
+goby_olu_1ghz,bench_overdraw_end_ns,1849
+goby_olu_1ghz,bench_overdraw_start_ns,1335
+goby_olu_1ghz,bench_release_latency_cycles,9
+goby_olu_1ghz,bench_shift_end_ns,3897.5
+goby_olu_1ghz,bench_shift_start_ns,1397.5
+goby_olu_1ghz,bench_warp_interval_cycles,8
+goby_olu_1ghz,cell_area_um2,6148.04
+goby_olu_1ghz,core_area_um2,81543
+goby_olu_1ghz,die_area_um2,81543
+goby_olu_1ghz,excepted_endpoints,12
+goby_olu_1ghz,exceptions,12
+goby_olu_1ghz,hold_slack_ns,0.010101
+goby_olu_1ghz,multicycles,3
+goby_olu_1ghz,period_ns,1
+goby_olu_1ghz,power_mw,229.96
+goby_olu_1ghz,setup_slack_ns,0.058281
+goby_olu_1ghz,synth_cells,26277
+goby_olu_1ghz,timed_endpoints,77464
+goby_olu_1ghz,warp_cycles_times_width,32
+goby_olu_1ghz,wire_length_um,498141
 goby_olu_r3,bench_cycles,3640
 goby_olu_r3,bench_intake_per_cycle,4
 goby_olu_r3,bench_merge_width,4
@@ -66,3 +89,24 @@ olu_bank,setup_slack_ns,0.054974
 olu_bank,synth_cells,10541
 olu_bank,timed_endpoints,28733
 olu_bank,wire_length_um,86665.9
+olu_bank_1ghz,bench_cycles,3640
+olu_bank_1ghz,bench_intake_per_cycle,4
+olu_bank_1ghz,bench_merge_width,4
+olu_bank_1ghz,bench_overdraw_end_ns,1849
+olu_bank_1ghz,bench_overdraw_start_ns,1335
+olu_bank_1ghz,bench_release_latency_cycles,9
+olu_bank_1ghz,bench_shift_end_ns,3897.5
+olu_bank_1ghz,bench_shift_start_ns,1397.5
+olu_bank_1ghz,bench_warp_interval_cycles,8
+olu_bank_1ghz,cell_area_um2,2482.32
+olu_bank_1ghz,core_area_um2,6510.26
+olu_bank_1ghz,die_area_um2,6870.68
+olu_bank_1ghz,excepted_endpoints,0
+olu_bank_1ghz,exceptions,2
+olu_bank_1ghz,hold_slack_ns,0.013214
+olu_bank_1ghz,period_ns,1
+olu_bank_1ghz,power_mw,27.1933
+olu_bank_1ghz,setup_slack_ns,0.030226
+olu_bank_1ghz,synth_cells,10539
+olu_bank_1ghz,timed_endpoints,28733
+olu_bank_1ghz,wire_length_um,85297.6
