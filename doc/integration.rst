@@ -4,10 +4,42 @@ Integration notes
 
 Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
 chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
-reset rules are in the interface specification, and the architecture in the specification. Figures below come
-from release run 9, the run that the README names for release 1.4, which also rebuilt release 1.3 with the
-figures of release run 8. Those that rest on the SRAMs' typical-only views are estimates, as the last section
-says.
+reset rules are in the interface specification, and the architecture in the specification. Release 1.5 comes in
+two speed grades of one abstract: the 900 MHz grade, which is release 1.4, and the 1 GHz grade of the GPU's
+faster bin. The sections after the grade's own describe the 900 MHz grade, and the grade's section says what
+differs. Figures come from the release run that the README names for each release. Those that rest on the
+SRAMs' typical-only views are estimates, as the last section says.
+
+Release 1.5: the 1 GHz grade
+============================
+
+The 1 GHz grade is release 1.4's function (revision 3) laid out again at both levels for a 1.000 ns core
+period (specification, section Release 1.5). For the chip:
+
+- It is a drop-in. The outline, every pin with its layer, shape and order, the scan ports, the 169 chains and
+  the four stagger groups are release 1.4's, and both abstracts compare equal to release 1.4's. Software sees
+  release 1.4's registers, ``ID`` ``32'h4F4C_0003`` included.
+- ``clk`` runs at 1 GHz, and ``axi_clk_out`` at 500 MHz, so the chip's AXI master for this grade runs at 500
+  MHz. The AXI ports keep their 1,100 ps budgets at the pin, and the other ports their external delays in ps.
+  Paths from ``axi_clk_out`` take 60 ps of setup uncertainty.
+- The grade has its own timing views (``goby_olu_slow.lib`` and the rest in the grade's hand-off folder), which
+  pass their check at SS, TT and FF. They carry the insertion delay without derates: 471.1 ps (rise) and
+  484.9 ps (fall) at SS, 301.6 and 314.7 ps at FF. With the block's 5% derate the flat top reads 507.3 ps at SS
+  and 328.2 ps at FF, and the core skew 46.5 ps at SS. The chip balances to the views' figures as for release
+  1.4.
+- Sign-off's setup slack is +58.3 ps at the top and +30.2 ps in the partition, and hold +10.1 and +13.2 ps at
+  FF. Flat across the hierarchy with sign-off's extraction, ``func`` setup at SS is +71.7 ps and hold at FF is
+  +5.6 ps in ``capture``.
+- The functional peak draws 229.96 mW (each partition 27.19 mW) with a static IR drop of 1.38%, and the shift
+  workload 37.0 mW with 0.21%. The grade's power bound is release 1.3's scaled with the clock, 230.1 mW.
+- The chain table is the grade's own. It has release 1.4's 169 chains and groups, with 233 or 234 flops in
+  each, but the flops in each chain follow the grade's netlist, so a tester program for release 1.4 does not run
+  on the grade.
+- Spare islands keep the cover rule (reach 23.76 um in the partition, 23.11 um at the top). A metal-only fix on
+  the grade needs about 60 ps of setup slack at its endpoint through an ``INVx2`` and 100 ps through an x1 gate.
+  In ``func`` at SS 99.55% of the partition's endpoints and 99.70% of the top's keep 100 ps. Four clock-gate
+  enables in the partition, fed from ``lookup_valid``, keep neither (run record Spare slack of the 1 GHz
+  grade).
 
 Release 1.4
 ===========
@@ -24,11 +56,18 @@ Release 1.4 is revision 3 of the top, a fix made in metal only on release 1.3's 
   place, fill included, and the abstract (``goby_olu.lef``) compares equal to release 1.3's. The partition is
   release 1.3's, with its views unchanged. The chains, stagger groups and clock tree are release 1.3's, so the
   chain table still holds.
-- The timing views are written again from revision 3's layout and pass their check at SS, TT and FF. Of the 11,396 arcs
-  of each view, 63 move by more than 0.5 ps at SS, 44 at TT and 28 at FF, all at AXI ports. The largest:
-  ``s_axi_aresetn``'s setup arcs grow by 10.5 and 7.7 ps at SS (to 36.5 and 48.5 ps), since the reset now also
-  reaches the two changed registers through the spares, and ``s_axi_rdata[4]``'s clock-to-output grows by 12.4
-  ps at SS (to 903.1 ps). Every other arc moves by 5 ps or less. The chip uses release 1.4's views.
+- The timing views are written again from revision 3's layout and pass their check at SS, TT and FF. Of the
+  11,396 arcs of each view, 63 move by more than 0.5 ps at SS, 45 at TT and 30 at FF, all at AXI ports. No cell
+  or wire on these paths changed, apart from the new AO22 on the reset's path into ``s_axi_rdata[0]``. The arcs
+  move because the fix's rerouted wires add capacitance to their neighbouring nets or take it away, and because
+  the spares load two reset copies. The largest change is ``s_axi_rdata[4]``'s clock-to-output, which grows by
+  12.4 ps at SS (to 903.1 ps), 7.8 ps at TT and 5.2 ps at FF. The rerouted ``read_go`` wire now runs on M5
+  beside the net behind that port's output buffer for 27 um and adds 1.8 fF. ``s_axi_aresetn``'s setup arcs
+  grow by 10.5 and 7.7 ps at SS (to 36.5 and 48.5 ps). A spare loads the reset copy on the reset's longest
+  path, and the new path through the ``ch2`` AO22 into ``s_axi_rdata[0]`` now sets the falling arc. Every other
+  arc moves by 6 ps or less, and some become earlier, such as the early arcs of ``s_axi_rdata[19]``, by up to
+  3.9 ps at SS. The run record Timing-view arcs of revision 3 traces each arc. The chip uses release 1.4's
+  views.
 - Sign-off's setup and hold slack are release 1.3's (+117.3 ps, +10.2 ps at FF in every mode), since the fix's
   paths keep more than 480 ps of setup. The functional peak draws 207.13 mW and the shift workload 36.9 mW, as in release 1.3.
 - The fix used six spares of the top's islands ``ch0`` and ``ch2``. The hand-off's spare tables mark them used
@@ -89,8 +128,11 @@ Clocks
 - ``clk`` (900 MHz) enters at the southwest corner from the GPU spine. A padded trunk brings every register to
   the same arrival. The insertion delay from the ``clk`` pin to the registers, measured flat on the routed
   block with the late derate, is 507.5 ps at SS and 330.0 ps at FF (latest register, falling edge), and the
-  core skew is 41.8 ps at SS. The Liberty views carry the insertion without derates (482.9 and 314.2 ps) as
-  ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` for the chip's tree balancing.
+  core skew is 41.8 ps at SS. These figures time the layout flow's extraction. With sign-off's extraction, which
+  the flat checks now read, the latest rising edge arrives at 494.5 ps at SS and 323.3 ps at FF, and the core
+  skew is 48.5 ps at SS (run record Extraction gap between the layout flow and sign-off). The Liberty views
+  carry the insertion without derates (482.9 and 314.2 ps) as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on ``clk`` for the chip's tree balancing.
 - ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the block and forwarded at the south edge.
   The AXI4-Lite master must run on it, and the control port's 1,100 ps budgets refer to the clock at that pin.
   It stops low while the core is in reset. The chip defines it as a clock generated from ``clk``, divided by
@@ -233,13 +275,16 @@ instance, cell, island and place, and every island's centre. A metal-only fix of
 Hand-off
 ========
 
-``make handoff`` collects release 1.4, revision 3's top with release 1.3's partition, and for each: GDS, DEF,
+``make handoff`` collects both grades of release 1.5 in folders of their own: ``release_1_4``, the 900 MHz
+grade (revision 3's top with release 1.3's partition), and ``grade_1ghz``, both levels of the 1 GHz grade. For
+each level it collects GDS, DEF,
 LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``,
 ``capture``), the chain table and the stagger-group definitions, the spare-cell tables (``spares.tsv`` with each
 spare's instance, cell, island, place and whether a fix uses it, and ``spare_islands.tsv`` with each island's
 centre and its free cells of each kind), and the IR results of both workloads (worst drop per rail and a drop
-map). The manifest lists each file with the run, commit and revision that made it. Earlier releases are handed
-off from their tags.
+map). Each manifest lists every file with the run, commit, grade and revision that made it. The grade's folder
+holds its own SDC files and the grade's budget file beside the released ones that they source. Earlier releases
+are handed off from their tags.
 
 What is estimated
 =================
@@ -252,7 +297,7 @@ estimate.
 What is not analysed
 ====================
 
-Crosstalk and noise are not analysed, neither by the sign-off command nor by the project, and the layout tool's
+Crosstalk and noise are not analysed, neither by the sign-off command nor by the project, in either grade, and the layout tool's
 repairs against switching neighbours are off. The chip should not count on a noise margin inside the block. On
 the final layout no top-level net runs over a partition: 2,120 top nets reach partition pins with 44.7 um of M5
 inside the partition outlines in all (the longest 0.04 um, pin access), and M7, which the top may route over the

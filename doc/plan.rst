@@ -1237,14 +1237,20 @@ no register moves. A later change for timing would land in the tag pipeline,
 so the pipeline model runs on it first, its collision cases go into a grade
 testbench patch and its chain lengths are stated.
 
-Two settings differ from the release. After the partition's tree repair,
+Three settings differ from the release. After the partition's tree repair,
 power is recovered on paths with more than the 100 ps of setup slack that
 a fix through an x1 spare needs (``GRADE_RECOVER_MARGIN``). In development
 sign-off at 1.000 ns the partition's peak read 27.204 mW on the first
 layout, over its goal, and 27.193 mW with the recovery and the released
 outline, the two not measured apart. The top's repairs aim at +25 ps
 (``SETUP_SLACK_MARGIN``), not at the released top's own goal of +50 ps,
-because the flow reads setup 10 to 20 ps worse than sign-off.
+because the flow reads setup 10 to 20 ps worse than sign-off. The top's leaf
+trees drive every sink cluster with a ``BUFx6f`` (``TOP_LEAF_CTS_ARGS``):
+left to choose, the tree builder put 159 ``BUFx12f`` behind the top's clock
+gates against release 1.4's 105, and the top with its partitions read about
+230.12 mW, over the 230.1 mW goal. With the smaller leaf drivers it reads
+229.96 mW (run records Closure of the 1 GHz partition and Closure of the
+1 GHz top).
 
 The layout tool's extractor reads 11% more wire capacitance than sign-off's
 in the partition and 8.7% more at the top, and no option of it correlates
@@ -1266,8 +1272,8 @@ cycle, and the peak workload takes every SRAM as accessed. The shift
 workload runs on the scan clock as released, with SRAMs idle at 0.2 mW, so
 0.22 mW enters no grade workload. Scaled with the power, release 1.4's drops
 of 1.24% at the top and 0.28% in the partition become about 1.4% and 0.31%,
-within the 2.0% and 0.4% shares. The grade's first partition layout measured
-0.30% on VDD and 0.32% on VSS in development sign-off.
+within the 2.0% and 0.4% shares. The grade's layouts measure 0.32% in the
+partition and 1.38% at the top (sign-off, worst rail).
 
 The islands keep the released cover rule. On release 1.4's routed fix a
 connection through a spare cost 16 to 76 ps at SS, so a metal-only fix on

@@ -72,6 +72,13 @@ Records
   timing before and after, each new connection and the sign-off figures) and the report excerpts under
   ``goby_olu_r3/signoff``, from release run 9. The review of release 1.3 is answered in
   ``goby_olu/flat_setup.rst`` and ``goby_olu/scan_enable_tree.rst``.
+- Release 1.5, the 1 GHz grade: ``olu_bank_1ghz/closure.rst`` and ``goby_olu_1ghz/closure.rst`` (the grade's
+  layouts, their power and the settings that they took), ``goby_olu_1ghz/release14_at_1ghz.rst`` (release 1.4
+  timed at the grade's constraints), ``goby_olu_1ghz/spare_slack.rst`` (the slack a metal-only fix needs and the
+  share of endpoints that keep it), ``goby_olu_1ghz/digests.rst`` (the 900 MHz digests and their failing case),
+  the pictures ``routed.png`` of both grade levels, and the report excerpts under ``olu_bank_1ghz/signoff`` and
+  ``goby_olu_1ghz/signoff``, from release run 10. The review of release 1.4 is answered in
+  ``goby_olu/extraction_gap.rst``, ``goby_olu/netlist_simulators.rst`` and ``goby_olu_r3/view_arcs.rst``.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of

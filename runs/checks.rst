@@ -145,3 +145,36 @@ four-state reset                      pass, 0 misses                  pass, 0 mi
 
 Every clock figure is release 1.3's, because the routing of the fix held every other net's wiring, the clock
 trunks among them.
+
+The flat setup, hold and clock figures of this table time the layout flow's SPEF. The flat and clock checks now
+read each level's sign-off extraction and print the flow's figures beside (run record Extraction gap between
+the layout flow and sign-off). On release 1.3's and revision 3's tops they read ``func`` setup +67.1 ps at SS
+and hold +10.2 ps at FF, insertion 494.5 ps at SS and 323.3 ps at FF, core skew 48.5 ps at SS, and closest group
+edges 1,143.3 ps at SS.
+
+1 GHz grade
+-----------
+
+``make checks-grade`` runs the whole set of ``make checks`` as a sub-make on the grade's two levels. The checks
+name their files under the build folder by level, so the sub-make runs in ``build/grade_1ghz_links``, a folder of
+links that gives the grade's builds and sign-off runs the released names, and writes its logs into
+``build/checks_1ghz``. The released stages' commands are set to ``false`` in that sub-make, so a missing file
+fails the run instead of starting the released flow on the grade's folders. The flat and clock checks read the
+grade's constraints (``CHECK_SDC_DIR``), and the four-state check simulates revision 3's RTL with its ``ID``.
+In the development build of commit ``d14ba5f`` every check passed:
+
+====================================  ==============================
+check                                 1 GHz grade
+====================================  ==============================
+flat setup, func and shift, SS        +71.7 ps, +102.2 ps (flow SPEF +59.0, +101.0)
+flat hold, FF                         +5.6 ps (capture), +6.5 ps (shift), +8.0 ps (func)
+insertion delay, SS and FF            507.3 ps, 328.2 ps
+core skew, SS and FF                  46.5 ps, 39.8 ps
+skew in groups 1 to 3, SS             16.3 ps
+closest group edges, SS and FF        1,133.3 ps, 1,171.8 ps
+SLVT share, partition and top         11.9%, 7.4%
+chains, shift simulation              169, 233 to 234 flops, pass
+hold buffers, on scan links           4,096, 89
+spare reach, partition and top        23.76 um, 23.11 um
+four-state reset                      pass, 0 misses
+====================================  ==============================

@@ -36,3 +36,10 @@ goby_olu_r3,revision 3 first sign-off (tie-high cells counted as added),goby_olu
 olu_bank,release run 9 (6ef94eb; SIGNOFF PASS),olu_bank/signoff/summary.txt,signoff,+55.0,0,+12.2 (FF),3 edges,0,2481.9
 goby_olu,release run 9 (6ef94eb; release 1.3 rebuilt; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),,0,6080.3
 goby_olu_r3,release run 9 (6ef94eb; SIGNOFF PASS; hand-off collected),goby_olu_r3/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),0,0,6080.3
+olu_bank_1ghz,p1 first grade layout (released settings at 1.000 ns; die and power goals failed),olu_bank_1ghz/closure.rst,signoff,+31.2,0,+12.3 (FF),,0,2484.3
+olu_bank_1ghz,p2 release 1.4's outline and power recovery above 100 ps (SIGNOFF PASS),olu_bank_1ghz/closure.rst,signoff,+30.2,0,+13.2 (FF),,0,2482.3
+olu_bank_1ghz,p3 power recovery above 60 ps (not kept),olu_bank_1ghz/closure.rst,signoff,+51.6,,+13.5 (FF),,,
+goby_olu_1ghz,t1 first grade layout (slack only),goby_olu_1ghz/closure.rst,signoff,+73.6,0,+12.0 (FF),,,
+goby_olu_1ghz,t2 on partition p2 (peak about 230.12 mW),goby_olu_1ghz/closure.rst,signoff,+61.5,0,+8.9 (FF),,,
+goby_olu_1ghz,t3 repairs aimed at +25 ps (peak about 230.12 mW),goby_olu_1ghz/closure.rst,signoff,+28.5,0,+7.7 (FF),,,
+goby_olu_1ghz,t4 BUFx6f leaf drivers (SIGNOFF PASS; 229.96 mW),goby_olu_1ghz/closure.rst,signoff,+58.3,0,+10.1 (FF),,0,6148.0

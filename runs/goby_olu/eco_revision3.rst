@@ -294,8 +294,9 @@ What failed or was not checked
   was not timed for the connections.
 - The top's timing views change in a few arcs (integration notes, release
   1.4). The largest, ``s_axi_rdata[4]``'s clock-to-output at SS (+12.4 ps),
-  was not traced. Its path holds no changed cell, so the likeliest cause is
-  the coupling of its wire to a new wire of the fix in the extraction.
+  was traced later to the coupling of the rerouted ``read_go`` wire to the net
+  behind that port's output buffer (run record Timing-view arcs of revision
+  3).
 - The first cross-run of the revision's testbench on release 1.3's synthesis
   netlist in the simulator failed every test at the reset's second core edge
   from a random start, while Verilator passed it; Verilator runs that
