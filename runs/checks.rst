@@ -161,7 +161,7 @@ links that gives the grade's builds and sign-off runs the released names, and wr
 ``build/checks_1ghz``. The released stages' commands are set to ``false`` in that sub-make, so a missing file
 fails the run instead of starting the released flow on the grade's folders. The flat and clock checks read the
 grade's constraints (``CHECK_SDC_DIR``), and the four-state check simulates revision 3's RTL with its ``ID``.
-In the development build of commit ``d14ba5f`` every check passed:
+In release run 10 (``d14ba5f``) every check passed, with the development build's figures to the last digit:
 
 ====================================  ==============================
 check                                 1 GHz grade

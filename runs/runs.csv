@@ -43,3 +43,8 @@ goby_olu_1ghz,t1 first grade layout (slack only),goby_olu_1ghz/closure.rst,signo
 goby_olu_1ghz,t2 on partition p2 (peak about 230.12 mW),goby_olu_1ghz/closure.rst,signoff,+61.5,0,+8.9 (FF),,,
 goby_olu_1ghz,t3 repairs aimed at +25 ps (peak about 230.12 mW),goby_olu_1ghz/closure.rst,signoff,+28.5,0,+7.7 (FF),,,
 goby_olu_1ghz,t4 BUFx6f leaf drivers (SIGNOFF PASS; 229.96 mW),goby_olu_1ghz/closure.rst,signoff,+58.3,0,+10.1 (FF),,0,6148.0
+olu_bank,release run 10 (d14ba5f; SIGNOFF PASS; release run 9's digests),olu_bank/signoff/summary.txt,signoff,+55.0,0,+12.2 (FF),3 edges,0,2481.9
+goby_olu,release run 10 (d14ba5f; release 1.3 rebuilt; SIGNOFF PASS),goby_olu/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),,0,6080.3
+goby_olu_r3,release run 10 (d14ba5f; SIGNOFF PASS; hand-off collected),goby_olu_r3/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),0,0,6080.3
+olu_bank_1ghz,release run 10 (d14ba5f; SIGNOFF PASS; hand-off collected),olu_bank_1ghz/signoff/summary.txt,signoff,+30.2,0,+13.2 (FF),,0,2482.3
+goby_olu_1ghz,release run 10 (d14ba5f; SIGNOFF PASS; hand-off collected),goby_olu_1ghz/signoff/summary.txt,signoff,+58.3,0,+10.1 (FF),,0,6148.0

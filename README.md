@@ -3,10 +3,11 @@
 Goby-OLU is a GPU raster-order pixel ordering and warp repack unit. It takes four 64-bit fragments per cycle
 from the rasterizer, keeps the fragments of each pixel in arrival order behind a per-pixel busy bit and chain,
 and packs the fragments that are free to run into 32-lane warps on a valid/ready launch port. Shader releases
-arrive at two per cycle and wake the next fragment of a pixel. The unit is built in ASAP7 at 900 MHz as a top
-level (`goby_olu`) and eight hardened pending-table partitions (`olu_bank`), each with two 128x64 two-port tag
-SRAMs and one 256x64 held-fragment SRAM. Control is an AXI4-Lite slave at 450 MHz, divided from the core clock
-and forwarded on `axi_clk_out`. The specification, the interface specification (ports and registers), the
+arrive at two per cycle and wake the next fragment of a pixel. The unit is built in ASAP7 as a top level
+(`goby_olu`) and eight hardened pending-table partitions (`olu_bank`), each with two 128x64 two-port tag SRAMs and
+one 256x64 held-fragment SRAM, in two speed grades of one abstract: 900 MHz and, for the GPU's faster bin, 1 GHz.
+Control is an AXI4-Lite slave at half the core clock (450 or 500 MHz), divided from the core clock and forwarded
+on `axi_clk_out`. The specification, the interface specification (ports and registers), the
 design review table and the integration notes are in `doc/`.
 
 ![Routed top: two rows of four partitions on either side of the spine, east cap on the right](runs/goby_olu/routed.png)
@@ -14,6 +15,19 @@ design review table and the integration notes are in `doc/`.
 ![Spare islands of the top (red) with their 25 um reach (green) over the partitions (blue)](runs/goby_olu/spares.png)
 
 ## Releases
+
+Release 1.5 is release 1.4 and a 1 GHz speed grade of both levels with release 1.4's function, laid out anew
+for a 1.000 ns core period (`olu_bank_1ghz`, `goby_olu_1ghz`; specification, section Release 1.5). The grade is a
+drop-in: outlines, pins, scan ports, chains and stagger groups are release 1.4's, and both abstracts compare
+equal to release 1.4's. It closed by layout alone, with no RTL change, and its figures below come from one
+`make signoff` and one `make handoff` from a clean checkout of `d14ba5f`, tagged `v1.5`, with an empty
+build folder and the specification's locked files beside it (release run 10, 174 and 4.5
+minutes). That run also rebuilt and signed off release 1.3 and revision 3 with release run
+9's figures, and their final DEFs and netlists equal release run 9's SHA-256 digests (`flow/release14.sha256`),
+which `make signoff` checks. Release 1.4 at 900 MHz stays as released: no file that its flow reads changed. Later
+commits change only documents, run records, the run tables and the report excerpts.
+
+![Routed top of the 1 GHz grade](runs/goby_olu_1ghz/routed.png)
 
 Release 1.4 is commit `6ef94eb`, tagged `v1.4`. It is revision 3 of the top, a fix made in metal only on
 release 1.3's routed top with its spare cells: `ID` reads `32'h4F4C_0003`, and a write to a read-only register
@@ -45,18 +59,20 @@ The outlines follow the floorplan rules: the partition at 53% utilization and 1.
 (6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap, a 10 um west
 strip and 9.72 um channels, to 336.69 x 242.19 um (81,543 um2). Both are within the specification's outline
 goals. Figures that rest on the SRAMs' typical-only timing views are estimates. "Sign-off" is the sign-off
-command's run, "flat" the project's own check across the hierarchy. Release 1.4 and release 1.3 both come from
-release run 9; release 1.3's figures equal release run 8's. The partition is the same in both releases.
+command's run, "flat" the project's own check across the hierarchy, which now times each level's sign-off
+extraction and prints the layout flow's beside. Release 1.4 and release 1.3 both come from release run 10, which
+repeated release run 9's sign-off figures; release 1.3's figures equal release run 8's. The partition is the
+same in both releases.
 
 | target | limit | partition | top, release 1.4 (revision 3) | top, release 1.3 |
 |---|---|---|---|---|
 | clock | 900 MHz (1.111 ns) | 1.111 ns | 1.111 ns | 1.111 ns |
-| setup, every mode, SS, 5% OCV | >= 0 | +55.0 ps (sign-off, shift) | +117.3 ps (sign-off, shift); flat +52.9 ps func, +119.2 ps shift | +117.3 ps (sign-off, shift); flat +52.9 ps func, +119.2 ps shift |
-| hold, every mode, SS and FF | >= 0 | +12.2 ps (sign-off, FF) | +10.2 ps (sign-off, FF, every mode); flat +10.6 ps (FF, shift) | +10.2 ps (sign-off, FF, every mode); flat +10.6 ps (FF, shift) |
-| insertion delay, flat | <= 595 ps | 169 ps inside the partition (SS, its timing view) | 488.3 ps at SS, 315.7 ps at FF | 488.3 ps at SS, 315.7 ps at FF |
-| core skew, flat | <= 100 ps | in the top's figure | 41.8 ps at SS, 39.1 ps at FF | 41.8 ps at SS, 39.1 ps at FF |
-| skew in each shift group, flat | <= 100 ps | | group 0: 41.8 ps SS, 39.1 ps FF; groups 1 to 3: 15.2 ps SS, 15.7 ps FF | the same |
-| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,180.1 ps at FF | 1,150.5 ps at SS, 1,180.1 ps at FF |
+| setup, every mode, SS, 5% OCV | >= 0 | +55.0 ps (sign-off, shift) | +117.3 ps (sign-off, shift); flat +67.1 ps func, +113.3 ps shift (flow SPEF +52.9, +119.2) | +117.3 ps (sign-off, shift); flat +67.1 ps func, +113.3 ps shift (flow SPEF +52.9, +119.2) |
+| hold, every mode, SS and FF | >= 0 | +12.2 ps (sign-off, FF) | +10.2 ps (sign-off, FF, every mode); flat +10.2 ps (FF, every mode) | +10.2 ps (sign-off, FF, every mode); flat +10.2 ps (FF, every mode) |
+| insertion delay, flat | <= 595 ps | 169 ps inside the partition (SS, its timing view) | 494.5 ps at SS, 323.3 ps at FF | 494.5 ps at SS, 323.3 ps at FF |
+| core skew, flat | <= 100 ps | in the top's figure | 48.5 ps at SS, 45.7 ps at FF | 48.5 ps at SS, 45.7 ps at FF |
+| skew in each shift group, flat | <= 100 ps | | group 0: 48.5 ps SS, 45.7 ps FF; groups 1 to 3: 15.8 ps SS, 15.8 ps FF | the same |
+| shift group edge spacing, flat | >= 1 ns | | 1,143.3 ps at SS, 1,173.9 ps at FF | 1,143.3 ps at SS, 1,173.9 ps at FF |
 | static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% (24.5 mW) | 1.24% (207.1 mW) | 1.24% (207.1 mW) |
 | static IR drop, shift | the same | 0.046% (4.00 mW) | 0.20% (36.9 mW, each partition at its own shift power) | 0.20% (36.9 mW, each partition at its own shift power) |
 | Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 13.3% | LVT 0, SLVT 7.0% | LVT 0, SLVT 7.0% |
@@ -80,6 +96,39 @@ behind it line up with the core's; the flat core skew leaves the divider out as 
 `MERGE_WIDTH` is fixed at 4. A width of 5 or 6 cannot meet interval x width <= 32, because intake carries at
 most four fragments per cycle, so the planned cell count was corrected instead: the design synthesizes to about
 half of the 208,000-cell estimate. Nothing was added to reach the estimate.
+
+### The 1 GHz grade
+
+The grade's targets are the specification's at a 1.000 ns core period, with its locked limits
+(`signoff/olu_bank_1ghz.limits.toml`, `signoff/goby_olu_1ghz.limits.toml`). Figures from release run 10.
+
+| target | limit | partition | top |
+|---|---|---|---|
+| clock | 1 GHz (1.000 ns), AXI 2.000 ns | 1.000 ns | 1.000 ns, `axi_clk_out` 2.000 ns |
+| setup, every mode, SS, 5% OCV | >= +10 ps (goal) | +30.2 ps (sign-off, shift); func +55.1 ps | +58.3 ps (sign-off, func); flat +71.7 ps func, +102.2 ps shift |
+| hold, every mode, FF | >= +5 ps (goal) | +13.2 ps (sign-off) | +10.1 ps (sign-off, every mode); flat +5.6 ps (capture) |
+| insertion delay, flat | <= 595 ps | 167 ps inside the partition (sign-off) | 507.3 ps at SS, 328.2 ps at FF |
+| core skew, flat | <= 100 ps | | 46.5 ps at SS, 39.8 ps at FF |
+| skew in each shift group, flat | <= 100 ps | | group 0: 41.7 ps SS; groups 1 to 3: 16.3 ps SS |
+| shift group edge spacing, flat | >= 1 ns | | 1,133.3 ps at SS, 1,171.8 ps at FF |
+| port skew (sign-off) | <= 50.0 ps | 9.2 ps | 21.9 ps |
+| functional peak power | <= 27.2 / 230.1 mW (goal) | 27.193 mW | 229.96 mW |
+| static IR drop, functional peak | 0.4% / 2.0% | 0.32% | 1.38% |
+| static IR drop, shift | 0.4% / 2.0% | 0.045% (4.01 mW) | 0.21% (37.0 mW) |
+| cell area | <= 2,730 / 6,690 um2 (goal) | 2,482.3 um2 | 6,148.0 um2 |
+| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 11.9% | LVT 0, SLVT 7.4% |
+| hold buffers, in all and on scan links | <= 5,000 / 1,000 | | 4,096, 89 |
+| scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains, 233-234 flops |
+| spare cells, reach | <= 25 um | 11 islands, 23.76 um | 60 islands, 23.11 um |
+| spare slack in func, SS, share of endpoints | 60 ps (INVx2) / 100 ps (x1 gates) | 99.95% / 99.55% | 100% / 99.70% |
+| outline | release 1.4's | 6,870.7 um2, abstract equal | 81,543 um2, abstract equal |
+| intake, warp interval x width, release latency | 4, <= 32, <= 10 cycles | | 4.000, 32, 9 cycles |
+| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks, levels on the grade's partition) |
+
+The power goals are release 1.3's figures scaled with the clock (24.50 and 207.13 mW times 1.111), so that the
+speed is not bought with leakage or buffers. The grade meets them narrowly, by 7 uW in the partition and 0.14 mW
+at the top (`runs/olu_bank_1ghz/closure.rst`, `runs/goby_olu_1ghz/closure.rst`). The spare slack comes from the
+development build's sign-off timing of the same layouts (`runs/goby_olu_1ghz/spare_slack.rst`).
 
 ### Goals of release 1.4
 
@@ -124,6 +173,29 @@ traces the growth).
 | top cells in all | 39,542 | 40,327 |
 
 ## What is closed and what is open
+
+Closed in release 1.5:
+- Five configurations sign off in release run 10: SIGNOFF PASS for `olu_bank`, release 1.3's `goby_olu`,
+  `goby_olu_r3`, `olu_bank_1ghz` and `goby_olu_1ghz`, with no pending row. The grade's top's levels check reads
+  the grade's partition run.
+- The 900 MHz rebuild equals release run 9: its final DEFs and netlists match the digests in
+  `flow/release14.sha256`, which the release check of release 1.4 also read on another machine. The comparison
+  failed as it should on a copy with one hold buffer moved by a site (`runs/goby_olu_1ghz/digests.rst`).
+- Every goal of the grade is met at both levels, every project check passes on the grade's top
+  (`make checks-grade`), and both abstracts compare equal to release 1.4's. No RTL change was needed.
+- The grade's power runs the testbench at 1.000 ns, and sign-off's power check reports that the workload runs
+  `clk` at 1 ns.
+- The extraction gap is traced: the layout tool's own extractor reads 11% more wire capacitance than sign-off's
+  from the same layout and rules, and no option of it correlates. The flat and clock checks now time sign-off's
+  extraction and print the flow's beside (`runs/goby_olu/extraction_gap.rst`). Release 1.4's flat figures read
+  +67.1 ps of func setup at SS and +10.2 ps of hold at FF.
+- Release 1.4 timed at the grade's constraints misses by 40.6 ps in the partition, as the plan estimated
+  (`runs/goby_olu_1ghz/release14_at_1ghz.rst`); the grade's new synthesis and layout close it.
+- The view arcs that revision 3 moves are traced: the fix's rerouted wires add capacitance to neighbouring nets,
+  and the spares load two reset copies (`runs/goby_olu_r3/view_arcs.rst`).
+- The netlist result that differed between the simulator and Verilator is traced to the testbench, which raises
+  `clk` in its first time step, where IEEE 1800 leaves the order of processes open
+  (`runs/goby_olu/netlist_simulators.rst`).
 
 Closed in release 1.4:
 - Release 1.3 and revision 3 both sign off in release run 9: SIGNOFF PASS for `olu_bank`, for release 1.3's
@@ -176,6 +248,18 @@ resets from a random start state, the bank's admission and wake timing, the top'
 partitions' shift power, and the top's LEF and Liberty views with their check.
 
 Open:
+- The locked testbench raises `clk` in its first time step. From a random start, a netlist's clock net that
+  draws 1 gets no edge there, the simulator's testbench counts one edge more than the netlist, and the netlist
+  fails the first reset's checks on 6 of 8 seeds. Verilator, which runs the netlists and the sign-off bench,
+  passes because its testbench drops that edge, so the first reset is checked one edge loosely on some seeds.
+  The same race makes the released testbench fail `reset_core` and `reset_both` in the simulator on RTL on 5 of
+  8 seeds. A clock that first rises after its low half period passed every run made in both simulators; the
+  testbench is locked, so that change is still to be made.
+- The grade meets its power goals by 7 uW in the partition and 0.14 mW at the top, and its flat hold at FF by
+  0.6 ps in capture. Either would fail on a small change of the layout.
+- The timing views of both levels are still written from the layout flow's SPEF, which reads 11% more wire
+  capacitance than sign-off's extraction; their check against the flat block passes, and the gap was not
+  measured in the views' arcs.
 - Crosstalk and noise are not analysed. The sign-off command has no such analysis and the project writes none.
   Since release 1.2 the layout tool's repairs against switching neighbours are off. On the final layout no top
   net runs over a partition: 2,120 top nets reach partition pins with 44.7 um of M5 inside the outlines in all
@@ -224,9 +308,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the Python tests, the testbench, mutants and coverage of the partition and of the top through the sign-off
 command (`signoff run --only lock,design,bench,mutants,coverage`), revision 3's testbench on its patched copies
-(`--only lock,design,bench`), the partition's flow through global placement with its floorplan, scan, spare and
-constraint checks, the equivalence of the placed partition with its RTL, and `signoff run --early` at both
-levels. It passed in a fresh clone of `0651887` with an empty HOME in 10 minutes on 15 cores.
+and the 1 GHz grade's configurations (`--only lock,design,bench`), the partition's flow through global placement
+with its floorplan, scan, spare and constraint checks, the equivalence of the placed partition with its RTL, and
+`signoff run --early` at both levels of both grades (the grade's partition placed, the grade's top synthesized
+on the grade partition's views). It passed in a fresh clone of `282fd75` with an empty HOME in 12.5 minutes on
+15 cores.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
@@ -234,19 +320,23 @@ in `tools/README.rst`.
 
 Other targets:
 - `make signoff` rebuilds release 1.3 at both levels to GDS, the top's hold ECO included, then revision 3's
-  metal-only ECO on its routed top (`make r3-final`, with `r3-report` for the fix's timing and connections). It
-  runs the whole sign-off of the partition, of release 1.3's top and of revision 3's top (recording their figures
-  in `runs/signoff.csv`), the shift-workload power and IR of each, the project's own checks on both tops
-  (`make checks`, `make checks-revision3`) and the testbench cross-runs (`make r3-bench-cross`). It took
-  142 minutes from a clean checkout (release run 9). The checks' own tests need the Python package
+  metal-only ECO on its routed top (`make r3-final`, with `r3-report` for the fix's timing and connections), and
+  both levels of the 1 GHz grade (`make grade-bank-views grade-top-views`). It compares the 900 MHz rebuild with
+  release run 9's digests (`make release14-digests`), then runs the whole sign-off of the partition, of release
+  1.3's top, of revision 3's top and of the grade's partition and top (recording their figures in
+  `runs/signoff.csv`), the shift-workload power and IR of each, the project's own checks on every top
+  (`make checks`, `make checks-revision3`, `make checks-grade`) and the testbench cross-runs
+  (`make r3-bench-cross`). The 900 MHz checks run beside the grade's sign-off. It took 174
+  minutes from a clean checkout (release run 10). The checks' own tests need the Python package
   `pytest` (`python3 -m pip install pytest`); nothing else beyond the installed tools.
-- `make handoff`, after `make signoff`, collects release 1.4 in `build/handoff/`: revision 3's top with release
-  1.3's partition, each with GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the
-  SDC of every mode, the chain and stagger-group tables, the spare and island tables (with the used spares and the
-  free cells of each island), and the IR results of both workloads with drop maps. It first writes and checks
-  revision 3's views and compares its abstract with release 1.3's. Its `MANIFEST.tsv` lists each file with the
-  run, commit and revision that made it. In release run 9 it took 3 minutes and collected
-  60 files.
+- `make handoff`, after `make signoff`, collects both grades: release 1.4 in `build/handoff/release_1_4/`
+  (revision 3's top with release 1.3's partition) and the 1 GHz grade in `build/handoff/grade_1ghz/`, each level
+  with GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of every mode, the
+  chain and stagger-group tables, the spare and island tables (with the used spares and the free cells of each
+  island), and the IR results of both workloads with drop maps. It first writes and checks both grades' views and
+  compares their abstracts with release 1.3's and release 1.4's (`make grade-views-check grade-lef-compare`).
+  Each `MANIFEST.tsv` lists every file with the run, commit, grade and revision that made it. In release run 10 it
+  took 4.5 minutes and collected 60 and 75 files.
 - `make bank-lef-compare RELEASE_BANK_LEF=FILE` and `make top-lef-compare RELEASE_LEF=FILE` compare each level's
   abstract with another release's, for example `build/olu_bank/views/olu_bank.lef` and
   `build/goby_olu/views/goby_olu.lef` of `make bank-views top-views` at tag `v1.2`.
@@ -271,10 +361,11 @@ in `build/goby_olu_r3/src` (`make r3-src`), so `rtl/` and `tb/` stay release 1.3
 
 Each release is rebuilt from its tag in a clean clone, with an empty build folder:
 
-    git checkout v1.3    # or v1.2, v1.1, v1.0
+    git checkout v1.4    # or v1.3, v1.2, v1.1, v1.0
     make signoff
 
-On `v1.3`, `make signoff` rebuilds release 1.3 and `make handoff` collects its hand-off (77 and 2 minutes in
+On `v1.4`, `make signoff` rebuilds release 1.3 and revision 3 and `make handoff` collects release 1.4's
+hand-off (142 and 3 minutes in release run 9). On `v1.3`, `make signoff` rebuilds release 1.3 and `make handoff` collects its hand-off (77 and 2 minutes in
 release run 8). On `v1.2`, `make signoff` rebuilds release 1.2 and `make handoff` collects its hand-off (66 and 6 minutes in
 release run 6). On `v1.1`, `make signoff` rebuilds release 1.0 and then revision 2's ECO on its routed top, and
 runs the sign-off and the project's own checks of both tops and the cross-runs of both testbenches (141 minutes
@@ -289,8 +380,8 @@ in release run 3). `make handoff` then collects that tag's hand-off.
 | `model/` | the Python reference model and the Murphi ordering models |
 | `tests/` | pytest cases; `tests/cases/` holds the inputs that the project generates |
 | `eco/` | revision 3's RTL and testbench patches, its fix as gates of two islands, and the cross-runs' expected failures |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts of each level, and revision 3's metal-only ECO |
+| `constraints/` | SDC by level and mode, and the 1 GHz grade's budgets and mode files |
+| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts of each level, revision 3's metal-only ECO, the 1 GHz grade's configurations, and release 1.4's digests |
 | `checks/`, `scripts/` | the project's own checks, the cell count, the abstract comparison and the hand-off manifest |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, design review table, integration notes |
