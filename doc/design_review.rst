@@ -543,8 +543,8 @@ record that covers it.
        digests of the final DEF and netlist of ``olu_bank``, ``goby_olu``
        and ``goby_olu_r3``, and ``make signoff`` compares the rebuild with
        them.
-     - ``make release14-digests`` in ``make signoff``, and the digest run
-       record with its failing run on a copy whose hold buffer
+     - ``make release14-digests`` in ``make signoff``, and the run record 900 MHz digests
+       with its failing run on a copy whose hold buffer
        ``hold11768`` was moved by one site
    * - 50
      - Release 1.4 at 1.000 ns was estimated to miss setup by 40.7 ps on
@@ -585,7 +585,7 @@ record that covers it.
        gates, and the grade's spare record states the share of endpoints
        that keep it. The partition's power recovery works only on paths
        with more than 100 ps of setup slack.
-     - the run record Spare slack of the 1 GHz grade
+     - the run record Setup slack for metal-only fixes on the 1 GHz grade
    * - 53
      - At 1.000 ns the AXI ports lose 215.6 ps, 222.2 ps of AXI period less
        6.6 ps of uncertainty, and the path from ``s_axi_aresetn`` to

@@ -38,8 +38,8 @@ period (specification, section Release 1.5). For the chip:
 - Spare islands keep the cover rule (reach 23.76 um in the partition, 23.11 um at the top). A metal-only fix on
   the grade needs about 60 ps of setup slack at its endpoint through an ``INVx2`` and 100 ps through an x1 gate.
   In ``func`` at SS 99.55% of the partition's endpoints and 99.70% of the top's keep 100 ps. Four clock-gate
-  enables in the partition, fed from ``lookup_valid``, keep neither (run record Spare slack of the 1 GHz
-  grade).
+  enables in the partition, fed from ``lookup_valid``, keep neither (run record Setup slack for metal-only fixes
+  on the 1 GHz grade).
 
 Release 1.4
 ===========

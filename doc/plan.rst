@@ -1278,8 +1278,8 @@ partition and 1.38% at the top (sign-off, worst rail).
 The islands keep the released cover rule. On release 1.4's routed fix a
 connection through a spare cost 16 to 76 ps at SS, so a metal-only fix on
 the grade needs about 60 ps of setup slack through an ``INVx2`` and 100 ps
-through the x1 gates. The run record Spare slack of the 1 GHz grade gives
-the share of endpoints that keep it.
+through the x1 gates. The run record Setup slack for metal-only fixes on the
+1 GHz grade gives the share of endpoints that keep it.
 
 Goals
 -----
