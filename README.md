@@ -311,7 +311,7 @@ command (`signoff run --only lock,design,bench,mutants,coverage`), revision 3's 
 and the 1 GHz grade's configurations (`--only lock,design,bench`), the partition's flow through global placement
 with its floorplan, scan, spare and constraint checks, the equivalence of the placed partition with its RTL, and
 `signoff run --early` at both levels of both grades (the grade's partition placed, the grade's top synthesized
-on the grade partition's views). It passed in a fresh clone of `282fd75` with an empty HOME in 12.5 minutes on
+on the grade partition's views). It passed in a fresh clone of `8807345` with an empty HOME in 17.5 minutes on
 15 cores.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
