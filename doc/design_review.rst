@@ -199,10 +199,12 @@ record that covers it.
        AXI edge could see the slave's power-up state.
      - high
      - Fixed in the RTL. A core-clock register, the AXI port enable, holds
-       the five outputs at 0 from the sixth edge that samples ``rst_n`` low.
-       It loads only on edges that no AXI rising edge follows one core
-       cycle later, and with ``s_axi_aresetn`` low it rises at the first
-       AXI edge. The constraints give its multicycle path that argument.
+       the five outputs at 0 from the second ``clk`` edge after the last
+       rising edge of ``axi_clk_out`` (the fifth or sixth edge that samples
+       ``rst_n`` low). It loads only on edges that no AXI rising edge
+       follows one core cycle later, and with ``s_axi_aresetn`` low it
+       rises at the first AXI edge. The constraints give its multicycle
+       path that argument.
      - the port checks of every testbench run (``+test=reset_core``,
        ``+test=reset_both``, ``+test=shift``), four-state reset simulation
        (``make checks-reset``) with its assertion on the enable

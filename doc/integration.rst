@@ -179,10 +179,11 @@ Resets and power-up
 - ``rst_n`` is synchronous to ``clk``. A core reset alone lasts at least 160 edges. It stops ``axi_clk_out``
   within 5 core cycles and restarts it within 6 after ``rst_n`` is first sampled high. The fragment, release
   and launch handshakes are 0 after the first edge that samples ``rst_n`` low. The AXI handshake outputs
-  (``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``) are 0 from the sixth such edge, also at
-  power-up, when they are unknown before it. They show the slave's state again two core cycles before the first
-  rising edge of ``axi_clk_out``, or at that edge when ``s_axi_aresetn`` is low, so the master never sees a
-  handshake change without a clock edge.
+  (``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``) are 0 from the second ``clk`` edge after the
+  last rising edge of ``axi_clk_out``, the fifth or sixth such edge by the divider's phase. At power-up, when
+  they are unknown before it, they are 0 by the sixth. They show the slave's state again two core cycles before
+  the first rising edge of ``axi_clk_out``, or at that edge when ``s_axi_aresetn`` is low, so the master never
+  sees a handshake change without a clock edge.
 - ``s_axi_aresetn`` alone is sampled low on at least 4 rising edges of ``axi_clk_out`` with ``rst_n`` high. It
   returns ``CTRL`` and ``FLUSH_TIMEOUT`` to their reset values and leaves the fragment, release and launch
   ports working.

@@ -16,8 +16,9 @@ Conventions
   rising edge after it.
 - Ready outputs are driven from registers and never depend on the valid
   input of the same cycle.
-- The unit does not require an input valid to stay high until its
-  handshake. The launch port keeps ``launch_valid``, ``launch_mask`` and
+- On the fragment and release ports the unit does not require an input
+  valid to stay high until its handshake. The AXI port follows the AXI
+  rules. The launch port keeps ``launch_valid``, ``launch_mask`` and
   ``launch_data`` stable from the edge that raises ``launch_valid`` until
   its handshake.
 - Formats of the fragment, the release and the pixel key, and the hash,
@@ -372,9 +373,10 @@ Lane i takes fragments whose pixel has quad position ``{y[0], x[0]}`` = i.
 The four lanes are independent, and each has its own valid and ready.
 
 ``frag_ready[i]`` is 0 during a core reset, while ``CTRL.INTAKE_EN`` is 0,
-and while lane i cannot take more. It falls no later than 4 core cycles
-after the write that clears ``INTAKE_EN`` is performed. Fragments accepted
-before that are processed normally.
+and while lane i cannot take more. No fragment is taken after edge c + 3
+of the write that clears ``INTAKE_EN``, where c is the first ``clk`` edge
+that samples the write's ``bvalid`` high. Fragments accepted up to then
+are processed normally.
 
 Every accepted fragment is launched exactly once, with its 64 bits
 unchanged, unless a core reset discards it first.
@@ -387,11 +389,19 @@ release that carries its key. The source field is kept only for error
 capture. The unit cannot tell two fragments of one pixel apart, so a
 release frees whichever fragment of its pixel was launched.
 
-``rel_ready[j]`` is 0 during a core reset. Outside reset it is 0 only
-after a bank conflict in the router that involves port j, for at most one
-cycle per conflict and within three cycles of that port's handshake.
-Releases are taken while ``INTAKE_EN`` is 0 and while the launch port is
-stalled.
+The router passes one release per bank per cycle. When two releases meet
+on one bank, port 0's goes first unless port 1's lost a conflict in the
+cycle before. The loser of a conflict waits one cycle and goes ahead of the
+next cycle's releases to its bank. While it waits, the next release of its
+port waits one cycle behind it, whatever its bank, and without that
+priority. A release therefore waits at most two cycles in the router. Each
+cycle of waiting adds one to its latency and to the time at which its drop
+reaches the counters and the capture.
+
+``rel_ready[j]`` is 0 during a core reset. Outside reset it is 0 only for
+the cycle after an edge at which port j takes a release while the release
+ahead of it on port j loses its bank. Releases are taken while
+``INTAKE_EN`` is 0 and while the launch port is stalled.
 
 Warp launch
 ===========
@@ -408,6 +418,11 @@ written before e restarts the count, and a lane written at e starts the
 next warp. With ``FLUSH_EN`` = 0 a partial warp waits until it fills. A
 full warp moves at the first such edge after its 32nd lane is written.
 ``launch_valid`` is high from the move edge on.
+
+``FLUSH_EN`` acts from edge c + 2 and ``FLUSH_TIMEOUT`` from edge c + 4 of
+the write that changes it (edge c as under Clearing the counters). The
+timeout is compared as it stands and is not latched per warp, so a waiting
+warp whose new timeout has already passed moves then.
 
 The gather takes at most one wake of each bank in a cycle. Wakes that
 leave one bank on consecutive cycles, while no other bank wakes and no
@@ -465,7 +480,9 @@ independently. AW and W may arrive in either order or together.
   takes its data at the edge that raises ``rvalid``. When the last
   handshake of a write and the AR handshake of a read come at the same
   edge, the read's ``rvalid`` rises no earlier than the write's
-  ``bvalid``, so the read returns the written value.
+  ``bvalid``, so the read returns the written value. A read that meets a
+  write in this way returns every register as it is after the write has
+  acted, so every counter reads 0 after ``CLEAR``.
 - Responses are OKAY (``2'b00``), SLVERR (``2'b10``) and DECERR
   (``2'b11``).
 
@@ -576,7 +593,8 @@ Every other rule holds for both.
 - A read of a mapped address answers OKAY.
 - Writes answer as the table under Write responses gives.
 - Counters are 32 bits and wrap. A counter read includes every event at
-  least 16 core cycles before the AR handshake. Bank events
+  least 16 core cycles before the AR handshake. For ``CNT_DROPPED`` the
+  event is the release handshake. Bank events
   (``CNT_CHAINED``, ``CNT_RETRIES``, ``CNT_DROPPED``) reach the counters a
   few cycles after the bank acts, so exact comparisons are made when the
   unit is quiescent.
@@ -588,7 +606,15 @@ Every other rule holds for both.
   router, every bank, the gather and the repacker (assembly buffer and
   launch register) have been empty for at least 16 consecutive core
   cycles. A bank is empty only when no pixel is busy. The count restarts
-  at 0 after a core reset.
+  at 0 after a core reset. ``QUIESCENT`` is 1 from 32 core cycles after
+  the later of the last release handshake and edge c of the write that
+  cleared ``INTAKE_EN`` (as under Clearing the counters), once every
+  accepted fragment has been launched and released.
+- ``STATUS`` bit 8 + b is 0 while a pixel of ``u_bank{b}`` is launched and
+  not released. It is 1 from 12 core cycles after the release handshake
+  that frees the bank's last busy pixel, when nothing else for the bank is
+  inside. After a core reset the bank idle bits read 1 from the eighth
+  edge after the first edge that samples ``rst_n`` high.
 - Capture holds the first error while ``ERROR`` is 0 and sets ``ERROR``.
   Later errors are counted but not captured until software clears
   ``ERROR``, with a write of 1 to ``STATUS`` bit 1 or with ``CLEAR``.
@@ -667,16 +693,19 @@ handshakes.
    * - release (``CNT_RELEASES``)
      - c - 1
      - c
+   * - launch (``CNT_WARPS``, ``CNT_LANES``)
+     - c - 1
+     - c
    * - release dropped by its bank (``CNT_DROPPED``)
      - c - 8
      - c - 7
 
 A dropped release reaches the counters and the capture 7 cycles later
 than a fragment, because it passes the router and the bank's tag pipeline
-first. A port 1 release that waits a cycle in the router behind port 0's
-release to the same bank is one cycle later still. A release taken from
-c - 7 to c - 1 and dropped is therefore counted in ``CNT_DROPPED`` but not
-in ``CNT_RELEASES``.
+first. A release that waits in the router (at most two cycles, under
+Releases) arrives one cycle later for each cycle it waits. A release taken
+from c - 7 to c - 1 and dropped is therefore counted in ``CNT_DROPPED``
+but not in ``CNT_RELEASES``.
 
 ``CLEAR`` also sets ``ERROR`` to 0 and arms the capture from the clear's
 next cycle, so one write starts a clean profiling pass. The error of the
@@ -686,6 +715,11 @@ of the first one counted is both. An earlier error may have been captured
 before the clear acted. ``ERROR`` then reads 0, and ``ERROR_INFO`` and
 ``ERROR_KEY`` keep that error until the next capture, as after the
 write-1-to-clear of ``ERROR``.
+
+The write-1-to-clear of ``ERROR`` acts at edge c of its own write, as
+``CLEAR`` does, but re-arms the capture in that cycle. The errors that
+``CLEAR`` leaves out last (a wrong lane at c - 1, a dropped release at
+c - 8) are therefore captured.
 
 Resets at the ports
 ===================
@@ -700,10 +734,10 @@ Resets at the ports
    * - ``rst_n`` alone
      - 160 ``clk`` edges sampling it low
      - ``frag_ready``, ``rel_ready`` and ``launch_valid`` are 0 from the
-       cycle after the first edge that samples ``rst_n`` low. They stay 0
-       at least until the fourth edge after the first edge that samples
-       ``rst_n`` high, and ``rel_ready`` (and ``frag_ready`` when
-       ``INTAKE_EN`` is 1) is 1 by the eighth.
+       cycle after the first edge that samples ``rst_n`` low. They are
+       sampled 0 at every edge up to the fourth after the first edge that
+       samples ``rst_n`` high, and ``rel_ready`` (and ``frag_ready`` when
+       ``INTAKE_EN`` is 1) is sampled 1 at the eighth.
        Every fragment, release and warp inside the unit is discarded, and
        the seed, counters, ``STATUS`` and error capture return to 0.
        ``axi_clk_out`` stops within 5 core cycles and restarts within 6
@@ -711,10 +745,12 @@ Resets at the ports
        ``FLUSH_TIMEOUT`` and the AXI slave keep their state, and a
        transfer in flight completes after the clock returns.
        ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are
-       0 from the sixth edge that samples ``rst_n`` low until the third
-       edge that samples it high, two core cycles before the first rising
-       edge of ``axi_clk_out``. They then show the slave's state again, so
-       the master sees no change at any of its clock edges.
+       0 from the second ``clk`` edge after the last rising edge of
+       ``axi_clk_out`` (the fifth or sixth edge that samples ``rst_n`` low,
+       by the divider's phase) until the third edge that samples it high,
+       two core cycles before the first rising edge of ``axi_clk_out``.
+       They then show the slave's state again, so the master sees no
+       change at any of its clock edges.
    * - ``s_axi_aresetn`` alone
      - 4 rising edges of ``axi_clk_out`` sampling it low, with ``rst_n``
        high
@@ -725,8 +761,9 @@ Resets at the ports
        risen. ``CTRL`` returns to 0, so intake stops, and
        ``FLUSH_TIMEOUT`` to 32. The seed, counters, ``STATUS`` and error
        capture are unchanged. The fragment, release and launch ports keep
-       working. The slave accepts again from the second AXI edge after the
-       first edge that samples ``s_axi_aresetn`` high.
+       working. The slave's readies are 1, and it takes a transfer, from
+       the first AXI edge after the first edge that samples
+       ``s_axi_aresetn`` high.
    * - both
      - ``rst_n`` 160 edges, ``s_axi_aresetn`` released at least 4 AXI
        edges after ``rst_n``
@@ -739,7 +776,7 @@ At power-up the system asserts ``rst_n`` and ``s_axi_aresetn`` together,
 with ``clk`` running, and keeps both low for at least 160 ``clk`` edges.
 Every register is unknown until the reset has reached it. The fragment,
 release and launch handshake outputs are 0 after the first edge that
-samples ``rst_n`` low, and the AXI handshake outputs after the sixth. The
+samples ``rst_n`` low, and the AXI handshake outputs by the sixth. The
 system then releases ``rst_n``, and releases ``s_axi_aresetn`` after at
 least 4 rising edges of ``axi_clk_out``. The AXI master, clocked by
 ``axi_clk_out``, sees no edge until the core reset ends, and only 0 on the
@@ -772,8 +809,10 @@ Requests that meet
        other lane waits and its ``frag_ready`` may fall. Order between the
        two lanes is free.
    * - two releases on one bank in one cycle
-     - port 0's release goes first, and port 1's waits one cycle and goes
-       ahead of the next cycle's releases to that bank.
+     - port 0's release goes first unless port 1's lost a conflict in the
+       cycle before. The loser waits one cycle and goes ahead of the next
+       cycle's releases to that bank. The next release of its port waits
+       one cycle behind it without that priority, as under Releases.
    * - lookups of more than four pixels on one set
      - four busy pixels fill the four ways. A lookup of a fifth pixel goes
        to the bank's retry queue and enters after a release frees a way
@@ -833,8 +872,11 @@ Requests that meet
    * - ``launch_ready`` low
      - the offered warp stays unchanged, releases are still taken, and
        intake stops once the held buffers are full.
-   * - a full warp and the flush timer in one cycle
-     - the full warp moves, the timer restarts with the next warp.
+   * - a full warp (its 32nd lane written before e) and the flush timer
+       in one cycle
+     - the full warp moves, the timer restarts with the next warp. A 32nd
+       lane written at e, the flush edge under Warp launch, starts the next
+       warp, and the 31 lanes move at e.
    * - a transfer at the edge that first samples a reset low
      - a fragment or release taken at that edge is discarded by the core
        reset, and an AXI handshake at that edge is discarded by the AXI

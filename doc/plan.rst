@@ -136,10 +136,16 @@ each bank gets a lookup every second cycle, so with four credits the loop
 from sending a lookup to counting its returned credit must be at most 8
 cycles, and likewise for wake credits.
 
-When both releases of one cycle map to the same bank, port 0's release
-goes first and port 1's waits one cycle in the router. A waiting release
-goes ahead of the next cycle's releases to its bank, so no release waits
-more than one cycle.
+When two releases meet on one bank, port 0's release goes first unless
+port 1's lost a conflict in the cycle before. The loser of a conflict
+waits one cycle in the router and then goes ahead of the next cycle's
+releases to its bank. While it waits, the next release of its port waits
+one cycle behind it in the port register, whatever its bank, and without
+that priority. A release therefore waits at most two cycles, and each
+cycle adds one to its latency and to the time at which its drop reaches
+the counters and the capture. ``rel_ready[j]`` is 0 for the cycle after
+an edge at which port j takes a release while the release ahead of it on
+port j loses its bank.
 
 The hash seed may only change while the unit is quiescent. A write at any
 other time answers SLVERR and changes nothing, because a new seed would
@@ -416,8 +422,9 @@ cycle  stage
 At the ports the launch register adds one cycle, so with ``FLUSH_EN`` = 1
 and ``FLUSH_TIMEOUT`` = 0 a lone woken lane is seen on ``launch_valid`` 11
 cycles after the release handshake. The latency run prints
-``FIGURE release_latency_cycles`` as that count minus one. A release that
-loses a bank conflict in the router adds one cycle.
+``FIGURE release_latency_cycles`` as that count minus one. A release
+waits at most two cycles in the router when releases meet on a bank
+(section Top units), and each cycle it waits adds one.
 
 Floorplan
 =========
@@ -1072,10 +1079,13 @@ interface rules. Test inputs that the project writes are kept in
 ``tests/cases/``.
 
 Some checks run in every run. The AXI handshake outputs are checked at
-every core edge through each core reset: 0 from the sixth edge that
-samples ``rst_n`` low to the third that samples it high, from any start
-state, and otherwise changing only at a rising edge of ``axi_clk_out`` or
-at those reset edges. No change may come one core cycle before a rising
+every core edge through each core reset. From any start state they must
+be 0 by the sixth edge that samples ``rst_n`` low and stay 0 until the
+third that samples it high. With a known slave they may fall only at the
+fifth or sixth of those edges (the second ``clk`` edge after the last
+rising edge of ``axi_clk_out``, by the divider's phase), and otherwise
+change only at a rising edge of ``axi_clk_out`` or at the third edge that
+samples ``rst_n`` high. No change may come one core cycle before a rising
 edge of ``axi_clk_out``, which is the multicycle path from the AXI port
 enable seen at the ports. After both resets the master must see only 0
 until ``s_axi_aresetn`` rises. Each run prints the simulator's seed,
