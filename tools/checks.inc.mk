@@ -3,7 +3,7 @@
 # models and the behavioural SRAM models.
 RESET_XCHECK_DIR ?= $(BUILD)/checks/reset
 CHECK_DESIGN ?= design.json
-CHECK_ID_VALUE ?= 4F4C_0002
+CHECK_ID_VALUE ?= 4F4C_0003
 
 .PHONY: checks-reset checks-reset-broken
 checks-reset:
