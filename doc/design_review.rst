@@ -18,7 +18,10 @@ the review of the change plan for revision 3 (release 1.4), the metal-only fix
 with spare cells on the routed top of release 1.3, and rows 46 and 47 from a
 reading of what release 1.3 landed. Rows 49 to 53 come from the review of the
 change plan for release 1.5, which adds a 1 GHz speed grade of both levels,
-and rows 48, 54 and 55 from a reading of what release 1.4 landed. Every row
+and rows 48, 54 and 55 from a reading of what release 1.4 landed. Rows 56
+to 58 are faults found by testing release 1.5 at its ports, which changed
+the RTL, and rows 59 to 64 come from the review of the plan's changes for
+them. Every row
 changed the specification, the ECO or the plan as given, or asked for a run
 record, and names the testbench run (``+test=NAME``), model, check or run
 record that covers it.
@@ -539,15 +542,14 @@ record that covers it.
        every sign-off would still pass, since each run reads the rebuild
        itself.
      - high
-     - Fixed. Every file that the 900 MHz flow reads stays as released, and
-       the grade's settings are configurations that include the released
-       ones. ``flow/release14.sha256`` holds release run 9's SHA-256
-       digests of the final DEF and netlist of ``olu_bank``, ``goby_olu``
-       and ``goby_olu_r3``, and ``make signoff`` compares the rebuild with
-       them.
-     - ``make release14-digests`` in ``make signoff``, and the run record 900 MHz digests
-       with its failing run on a copy whose hold buffer
-       ``hold11768`` was moved by one site
+     - Fixed for release 1.5, whose ``make signoff`` compared the 900 MHz
+       rebuild with release run 9's SHA-256 digests of the final DEF and
+       netlist of ``olu_bank``, ``goby_olu`` and ``goby_olu_r3``. The port
+       mends of rows 56 to 58 change the RTL of both levels, so both grades
+       are laid out again from one RTL and the comparison is no longer
+       made. It runs at ``d14ba5f``.
+     - the run record 900 MHz digests, with its failing run on a copy whose
+       hold buffer ``hold11768`` was moved by one site (at ``d14ba5f``)
    * - 50
      - Release 1.4 at 1.000 ns was estimated to miss setup by 40.7 ps on
        the partition's tag write path and by 26.4 ps at ``t2_base``. A
@@ -630,3 +632,107 @@ record that covers it.
        0.04 fF drop on ``s_axi_rresp[1]``'s net was not traced to a
        cause.
      - the run record Timing-view arcs of revision 3
+   * - 56
+     - Whole quads walking tile column 1 and then 2 of tile row 0 take 513
+       cycles for 2,048 fragments, and the window reads 3.996 fragments per
+       cycle where it holds such a boundary. At a boundary from an odd tile
+       column to the next, consecutive quads map to the same four banks,
+       whose lookups then come on consecutive cycles. The credit loop of
+       column 3 is 6 cycles, a release entering first lengthens it, and 4
+       credits run out.
+     - high
+     - Fixed. Seven lookup credits and a seven-entry lookup input queue, so
+       that a bank of column 3 takes a lookup in every cycle with one
+       release entering in the run. The specification derives the figure
+       and why an eighth would push the bank's chains over 250 flops.
+     - ``+test=overlap``: the two-tile walks across tile columns 1 to 2 and
+       3 to 4 at every row phase, the window started at tile column 61,
+       and a run of consecutive lookups to ``u_bank6`` with one release
+       entering
+   * - 57
+     - With ``FLUSH_EN`` 0, four lanes each sending 300 fragments of one
+       pixel of a quad stop the unit for good after 1,056 fragments. The
+       partial warp holds the four first fragments, every later one is
+       chained until the held buffers fill, and nothing reaches the
+       assembly buffer until the partial warp's own fragments are
+       released.
+     - high
+     - Fixed. A bank that cannot take the oldest lookup of its input
+       queue, for want of a held entry or retry queue room, raises
+       ``stat_full``, and the repacker then moves a partial warp with
+       either value of ``FLUSH_EN``. The interface specification states
+       the rule under Warp launch.
+     - ``+test=flush``: the FLUSH_EN 0 stream
+   * - 58
+     - A read of ``CNT_RELEASES`` while releases arrive at two per cycle
+       returns the count after the core edge that raises the AXI edge (25)
+       where the hardware returns the count before it (23). In a
+       simulation without delays the divided AXI clock clocks the AXI
+       registers after the core registers of the same edge have changed.
+     - medium
+     - Fixed. Every core value that the AXI side samples comes from a core
+       register that loads at every core edge that does not raise the AXI
+       clock and holds across the one that does. The interface
+       specification states the edge and the counters' k - 3.
+     - ``+test=seed``: counter reads while they change every cycle, and
+       ``SEED`` writes and ``STATUS`` reads at each edge around the rise of
+       ``QUIESCENT`` after a release (r + 24) and after the ``INTAKE_EN``
+       clear (c + 17)
+   * - 59
+     - The rule "the read's rvalid rises no earlier than the write's
+       bvalid" allows both at one AXI edge, where the read would take the
+       values from before the write has acted.
+     - low
+     - Stated as the RTL does it: the read's ``rvalid`` rises at least one
+       AXI edge after the write's ``bvalid``, and a ``SEED`` write changes
+       the seed at edge c, as ``CLEAR`` acts.
+     - no test of its own. The ``errors`` run's reads after ``CLEAR`` and
+       the ``seed`` run's read-back take the same path
+   * - 60
+     - The plan did not say what the sample registers of row 58 load in a
+       core reset. If they held, a ``SEED`` write frozen by the reset would
+       be decided on the quiescence from before it.
+     - medium
+     - No RTL change. No core edge of a core reset raises the AXI clock,
+       so the samples load at every edge of the reset and hold the reset
+       values. The specification says so.
+     - ``+test=reset_core`` and ``+test=reset_both``, which reset in each
+       cycle of a transfer
+   * - 61
+     - The partial warp's move of row 57 follows the bank's wait as a
+       level. If the wait ends before the launch register frees, the warp
+       stays, and since the interface gives no time at which held entries
+       free, the warp cuts while a bank waits cannot be predicted at the
+       ports.
+     - medium
+     - The interface specification states the move as a level, a lane
+       written at the move edge starting the next warp, and leaves the cuts
+       unspecified while a bank waits. Conservation and the ordering rules
+       hold.
+     - ``+test=flush`` and ``+test=full_tables``, which check conservation
+       and order with full held buffers and retry queues
+   * - 62
+     - The response of a ``SEED`` write near a fall of ``QUIESCENT`` could
+       not be worked out from the interface specification, which gave only
+       its rise.
+     - medium
+     - The interface specification gives the fall: 0 from edge h + 2 after
+       a release handshake at edge h.
+     - none yet. The fall is taken from the RTL and is not tested
+   * - 63
+     - The scan section still gave the first synthesis's 3,734 flops per
+       bank and chains of 233 or 234, against which an eighth queue slot
+       would have fitted.
+     - medium
+     - The section gives the flops and chain lengths of the seven-slot
+       layouts, 3,961 per bank in chains of 247 or 248 and 9,614 in the top
+       in chains of 234 or 235, and the 39 flops a bank has left.
+     - the stitch reports of both levels' flows and ``make checks-chains``
+   * - 64
+     - The wake credits were sized for a wake every second cycle, but at a
+       tile-column boundary a bank's misses also come on consecutive
+       cycles.
+     - low
+     - The specification says that a miss without a wake credit goes
+       through the held buffer, which costs it latency and not intake.
+     - ``+test=overlap``: the two-tile walks take 512 cycles

@@ -262,7 +262,7 @@ capture           10 ns      6.5 ns          6.5 ns
    * - ``lookup_credit``
      - out
      - 1
-     - one-cycle pulse each time a slot of the 4-entry lookup input queue
+     - one-cycle pulse each time a slot of the 7-entry lookup input queue
        frees
    * - ``release_valid``
      - in
@@ -294,6 +294,11 @@ capture           10 ns      6.5 ns          6.5 ns
      - out
      - 1
      - no busy pixel, no held or queued fragment, pipeline and queues empty
+   * - ``stat_full``
+     - out
+     - 1
+     - the oldest lookup of the input queue waits because no held entry is
+       free or the retry queue is full
    * - ``stat_lookup``
      - out
      - 1
@@ -328,8 +333,8 @@ capture           10 ns      6.5 ns          6.5 ns
      - chain outputs, 0 in RTL
 
 The top keeps a lookup credit counter per bank and the bank keeps a wake
-credit counter. Both are 4 after reset, fall by one for each transfer and
-rise by one for each credit pulse. A transfer is sent only when the
+credit counter. They are 7 and 4 after reset, fall by one for each
+transfer and rise by one for each credit pulse. A transfer is sent only when the
 counter is above 0. The partition has no configuration port, because the
 hash is computed at the top and nothing in the bank is programmable.
 
@@ -419,6 +424,18 @@ next warp. With ``FLUSH_EN`` = 0 a partial warp waits until it fills. A
 full warp moves at the first such edge after its 32nd lane is written.
 ``launch_valid`` is high from the move edge on.
 
+With either value of ``FLUSH_EN``, a partial warp also moves while a bank
+holds a lookup that it cannot take because its held buffer has no free
+entry or its retry queue is full (``stat_full``). Such a lookup may be
+waiting for the releases of the partial warp's own fragments, so the warp
+does not wait for more lanes. The repacker sees the wait three cycles
+late, from the fourth edge after its first cycle, and moves the partial
+warp at the first edge at which it sees the wait and the launch register
+is empty or handing over its warp. A lane written at that edge starts the
+next warp, as under the flush rule. Because held entries free with the
+bank's releases and reads, where warps are cut is not specified while a
+bank waits so. Conservation and the ordering rules hold.
+
 ``FLUSH_EN`` acts from edge c + 2 and ``FLUSH_TIMEOUT`` from edge c + 4 of
 the write that changes it (edge c as under Clearing the counters). The
 timeout is compared as it stands and is not latched per warp, so a waiting
@@ -479,10 +496,19 @@ independently. AW and W may arrive in either order or together.
 - A write is performed at the edge that raises ``bvalid``, and a read
   takes its data at the edge that raises ``rvalid``. When the last
   handshake of a write and the AR handshake of a read come at the same
-  edge, the read's ``rvalid`` rises no earlier than the write's
-  ``bvalid``, so the read returns the written value. A read that meets a
-  write in this way returns every register as it is after the write has
-  acted, so every counter reads 0 after ``CLEAR``.
+  edge, the read's ``rvalid`` rises at least one AXI edge after the
+  write's ``bvalid``, so the read returns the written value. A read that
+  meets a write in this way returns every register as it is after the
+  write has acted, so every counter reads 0 after ``CLEAR``.
+- Each rising edge of ``axi_clk_out`` comes just after the rising edge of
+  ``clk`` that raises it, edge k. At that AXI edge the slave takes every
+  core value as it stood before edge k: the read data of ``SEED``,
+  ``STATUS``, ``ERROR_INFO``, ``ERROR_KEY`` and the counters, the
+  ``QUIESCENT`` value that decides a ``SEED`` write, and the seed bytes
+  that a ``SEED`` write with a partial strobe keeps. A counter read whose
+  ``rvalid`` rises at that edge counts the handshakes up to edge k - 3.
+  A ``SEED`` write performed at the AXI edge after edge c - 1 changes the
+  seed at edge c, as ``CLEAR`` acts (Clearing the counters).
 - Responses are OKAY (``2'b00``), SLVERR (``2'b10``) and DECERR
   (``2'b11``).
 
@@ -514,8 +540,9 @@ Every other rule holds for both.
      - ``SEED``
      - RW, core side
      - [9:0] ``SEED``, the hash seed. A write is performed (OKAY) only
-       when ``STATUS.QUIESCENT`` is 1 in the core cycle in which it is
-       performed, and otherwise answers SLVERR and changes nothing.
+       when ``STATUS.QUIESCENT`` is 1 as the AXI edge that performs it
+       samples it (AXI4-Lite port), and otherwise answers SLVERR and
+       changes nothing.
      - 0 (``rst_n``)
    * - 0x08
      - ``FLUSH_TIMEOUT``
@@ -609,7 +636,11 @@ Every other rule holds for both.
   at 0 after a core reset. ``QUIESCENT`` is 1 from 32 core cycles after
   the later of the last release handshake and edge c of the write that
   cleared ``INTAKE_EN`` (as under Clearing the counters), once every
-  accepted fragment has been launched and released.
+  accepted fragment has been launched and released. It is 1 from edge
+  r + 24 when the last event is a release handshake at edge r that meets
+  no other release in the router, and from edge c + 17 when the write
+  that cleared ``INTAKE_EN`` comes last. A release handshake at edge h
+  makes it 0 from edge h + 2.
 - ``STATUS`` bit 8 + b is 0 while a pixel of ``u_bank{b}`` is launched and
   not released. It is 1 from 12 core cycles after the release handshake
   that frees the bank's last busy pixel, when nothing else for the bank is
@@ -832,10 +863,11 @@ Requests that meet
      - the release enters first, and the lookup enters a later cycle.
    * - retry queue full (8 entries)
      - new lookups wait in the bank's input queue, its credits stop, and
-       the lanes that target it stall.
+       the lanes that target it stall. A partial warp moves (Warp launch).
    * - held buffer full
      - lookups wait in the input queue and the crossbar, and releases keep
-       entering and freeing entries. No deadlock.
+       entering and freeing entries. A partial warp moves (Warp launch),
+       with either value of ``FLUSH_EN``. No deadlock.
    * - ``SEED`` write while any pixel is busy
      - SLVERR, seed unchanged.
    * - ``SEED`` write after clearing ``INTAKE_EN`` while fragments are

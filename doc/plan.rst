@@ -114,27 +114,60 @@ unit                  place                 function
                                             divider with a clock mux of its own, AXI clock
                                             scan mux, AXI port enable, reset pipeline
 ``olu_intake``        west end of spine     four lane skid buffers, lane check, hash, bank
-                                            decode, lookup credit counters
-``olu_xbar``          along the spine       per bank, round-robin pick among the lanes that
-                                            target it, register stage at each column
+                                            decode
+``olu_xbar``          along the spine       lookup credit counters, per bank round-robin pick
+                                            among the lanes that target it, register stage at
+                                            each column
 ``olu_router``        spine centre          two releases per cycle, hash, one release per
                                             bank per cycle
 ``olu_gather``        along the spine       4-entry queue per bank, picks up to
                                             ``MERGE_WIDTH`` per cycle, round robin over banks
 ``olu_repacker``      east cap              ``MERGE_WIDTH`` lanes per cycle into a 32-lane
-                                            assembly buffer, launch register, flush timer
+                                            assembly buffer, launch register, flush timer,
+                                            move on a stopped bank
 ``olu_csr``           south side of spine   AXI4-Lite slave, control, seed, status, error
                                             capture, counters
 ====================  ====================  =================================================
 
-The intake keeps a credit counter per bank (4 after reset), and the
-crossbar sends a lookup to a bank only with a credit. A bank returns a
-credit each time a slot of its 4-entry lookup input queue frees. The
-gather gives each bank 4 wake credits in the same way. The router needs no
-credits because a bank always accepts a release. In the throughput window
-each bank gets a lookup every second cycle, so with four credits the loop
-from sending a lookup to counting its returned credit must be at most 8
-cycles, and likewise for wake credits.
+The crossbar keeps a credit counter per bank (7 after reset) and sends a
+lookup to a bank only with a credit. A bank returns a credit each time a
+slot of its 7-entry lookup input queue frees. The gather gives each bank 4
+wake credits in the same way. The router needs no credits because a bank
+always accepts a release.
+
+A bank gets a lookup every second cycle on average, but in every cycle
+wherever consecutive quads map to the same four banks. A raster walk does
+that at each boundary from an odd tile column to the next, where x[1] and
+x[6] both change and bank bit 1 (x[1] ^ x[6] ^ y[9] ^ seed[1]) keeps its
+value. The lookup credits are therefore sized for a lookup in every
+cycle. The loop from sending a lookup to counting its returned credit is
+max(k, 1) + 3 cycles in column k (the pick and spine stages, the lookup
+register, the queue slot and the credit register), 6 cycles in column 3.
+A bank there needs 6 credits to take a lookup in every cycle, and each
+release that enters T0 ahead of the lookups lengthens the loop by a cycle.
+Seven credits let column 3 take a run of lookups on consecutive cycles
+with one release entering during the run, and each further release costs
+the lanes a cycle. An eighth would hold 71 more flops per bank, 4,033 in
+all, and push its 16 scan chains over 250 flops (section Scan). No number
+of credits lets a bank take a lookup in every cycle for long while releases
+also enter it, because a bank takes one operation per cycle, so the
+throughput rule holds for workloads such as the window's, whose runs of
+consecutive lookups to a bank are short. In the throughput window a bank
+wakes a fragment every second cycle on average. Its 4 wake credits cover a
+loop of up to 8 cycles at that rate, and a miss that finds no wake credit
+goes through the held buffer (section Ready list and wake port), which
+costs it latency and not intake.
+
+A partial warp waits for more lanes only while more can come. A bank that
+cannot take the oldest lookup of its input queue, because no held entry is
+free or its retry queue is full, raises ``stat_full``. That lookup and
+every lane behind it may be waiting for the releases of fragments that sit
+in the partial warp, which are launched only when it moves. The repacker
+therefore moves a partial warp while any bank's ``stat_full`` is high,
+whatever ``FLUSH_EN`` says, three cycles after the bank raised it (the
+partition's port register, the top's register of each bank's pin and one
+of their OR). With ``FLUSH_EN`` = 0 and no such bank a partial warp still
+waits until it fills.
 
 When two releases meet on one bank, port 0's release goes first unless
 port 1's lost a conflict in the cycle before. The loser of a conflict
@@ -584,6 +617,20 @@ clock at that pin. The divider flop and the control registers sit on
 group 0 chains, so they shift and capture on ``scan_clk0`` with the rest
 of group 0.
 
+In silicon each AXI edge comes just after the core edge that raises it,
+and hold is closed on the paths from the core registers to the AXI ones,
+so an AXI register takes a core value from before that edge. A
+simulation without delays clocks the AXI registers after the core
+registers of the same edge have changed, which would take the value after
+it. Every core value that the AXI side samples (the read data of core
+registers, ``QUIESCENT`` for the ``SEED`` decision and the seed for a
+partial ``SEED`` write) therefore comes from a core register of
+``olu_csr`` that loads, at every core edge that does not raise the AXI
+clock (every edge of a core reset among them), the value that its source
+takes at that edge, and holds it across the edge that does. Both then read the value from before the AXI edge's
+core edge, and a counter read includes the handshakes up to three edges
+before it. The divider gives the load its enable (``axi_edge_next``).
+
 Clock tree
 ----------
 
@@ -984,7 +1031,9 @@ insertion must cross groups, the crossing gets a lockup latch.
 - There are 16 chains per bank and 41 for the top, 169 in all
   (``SCAN_CHAINS``). The counts follow from the first scan-inserted flop
   counts (3,734 flops per bank and about 9,570 in the top), which put every
-  chain at 233 or 234 flops.
+  chain at 233 or 234 flops. The seven-entry lookup queue brings a bank to
+  3,961 flops in chains of 247 or 248, and the top to 9,614 in chains of
+  234 or 235, 6% apart. A bank can take 39 more flops within 250 per chain.
 - Group 0 therefore has 73 chains (41 top, 16 each for ``u_bank0`` and
   ``u_bank1``), and groups 1 to 3 have 32 each.
 - ``scan_in[16 b + c]`` and ``scan_out[16 b + c]`` serve chain c of
@@ -1099,7 +1148,12 @@ run                  what it does
 ``latency``          lone releases on an idle unit, ``FLUSH_TIMEOUT`` 0,
                      prints ``FIGURE release_latency_cycles``
 ``overlap``          same-pixel lookups and releases at every spacing from
-                     one to four cycles, and two lanes on one bank
+                     one to four cycles, two lanes on one bank, 40 lookups
+                     to ``u_bank6`` on consecutive cycles with one release
+                     entering, the two-tile walks across each tile-column
+                     boundary that sends consecutive quads to banks of
+                     column 3 (512 cycles each), and the window from tile
+                     column 61
 ``full_tables``      fills one set past four ways, one bank's held buffer
                      and one retry queue, with same-pixel fragments queued,
                      and checks the bank timing against the model through
@@ -1109,7 +1163,9 @@ run                  what it does
 ``flush``            partial warps with ``FLUSH_EN`` 0 and 1 and several
                      timeouts, and with ``FLUSH_TIMEOUT`` at its reset
                      value after both resets and after ``s_axi_aresetn``
-                     alone
+                     alone, then two ``FLUSH_EN`` 0 streams that fill
+                     ``u_bank6``'s retry queue and its held buffer and must
+                     be taken whole
 ``errors``           wrong lanes and releases of pixels that are not busy,
                      capture and W1C clear, unmapped addresses, ``CLEAR``
                      against a wrong lane and a dropped release at each
@@ -1117,7 +1173,10 @@ run                  what it does
                      ``CLEAR`` back to back with the W1C clear in both
                      orders
 ``seed``             seed writes while busy, while fragments are travelling
-                     and when quiescent, then traffic with the new seed
+                     and when quiescent, then traffic with the new seed,
+                     counter reads while the counters move, and ``STATUS``
+                     reads and ``SEED`` writes at each edge around the rise
+                     of ``QUIESCENT`` (r + 24 and c + 17)
 ``reset_core``       ``rst_n`` alone at minimum length from a random start
                      of every register, then in mid-traffic with an AXI
                      write frozen by it, with an access in the first cycle

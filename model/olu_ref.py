@@ -14,13 +14,13 @@ MERGE_WIDTH = 4
 SETS = 128
 WAYS = 4
 HELD_DEPTH = 256
-LOOKUP_CREDITS = 4
+LOOKUP_CREDITS = 7
 WAKE_CREDITS = 4
 RETRY_SLOTS = 8
 
 # REGISTERS
 FLUSH_TIMEOUT_RESET = 32
-REVISION = 2          # release 1.3, and 3 for release 1.4
+REVISION = 3          # the RTL's; revision 2 answers OKAY to writes of read-only registers
 REVISIONS = (2, 3)
 ID_BASE = 0x4F4C_0000
 
@@ -183,7 +183,8 @@ def run(trace, seed=0, round_trip=64, flush_timeout=FLUSH_TIMEOUT_RESET, tables=
     indicative. Every launched fragment is released round_trip cycles after
     its warp launches, at most two releases per cycle, and a partial warp
     launches flush_timeout cycles after its last lane was written (None
-    waits for 32 lanes).
+    waits for 32 lanes), or in a cycle in which a bank stalls, since the
+    stalled lookup may wait for the partial warp's own releases.
     """
     lanes = [deque() for _ in range(NUM_LANES)]
     seen = set()
@@ -237,6 +238,7 @@ def run(trace, seed=0, round_trip=64, flush_timeout=FLUSH_TIMEOUT_RESET, tables=
                 del pixels[key]
 
         # one lookup per bank in a cycle without a release
+        stalled = False
         for bank in range(NUM_BANKS):
             if bank in released or not inputs[bank]:
                 continue
@@ -247,6 +249,7 @@ def run(trace, seed=0, round_trip=64, flush_timeout=FLUSH_TIMEOUT_RESET, tables=
             if pixel is not None:
                 if tables and held_count[bank] >= HELD_DEPTH:
                     result.stalls += 1
+                    stalled = True
                     continue
                 held_count[bank] += 1
                 pixel.chain.append((lane, fragment))
@@ -254,6 +257,7 @@ def run(trace, seed=0, round_trip=64, flush_timeout=FLUSH_TIMEOUT_RESET, tables=
             else:
                 if tables and way_count[(bank, set_index)] >= WAYS:
                     result.stalls += 1
+                    stalled = True
                     continue
                 way_count[(bank, set_index)] += 1
                 pixel = Pixel(bank, set_index)
@@ -284,10 +288,10 @@ def run(trace, seed=0, round_trip=64, flush_timeout=FLUSH_TIMEOUT_RESET, tables=
             assembly.append(wake.popleft())
             last_write = cycle
 
-        # launch a full warp, or a partial one after the flush time
+        # launch a full warp, or a partial one after the flush time or a stall
         full = len(assembly) == WARP_LANES
-        flushed = (assembly and flush_timeout is not None
-                   and cycle - last_write >= flush_timeout)
+        timed_out = flush_timeout is not None and cycle - last_write >= flush_timeout
+        flushed = assembly and (timed_out or stalled)
         if full or flushed:
             warp = len(result.warps)
             result.warps.append((cycle, [fragment for _, fragment in assembly]))

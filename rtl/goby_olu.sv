@@ -62,6 +62,7 @@ module goby_olu
   logic                                 core_rst_n;
   logic                                 axi_clk;
   logic                                 axi_ports_enable;
+  logic                                 axi_edge_next;
 
   // CONFIGURATION
   logic [SEED_W-1:0]                    seed;
@@ -89,6 +90,7 @@ module goby_olu
   logic [NUM_BANKS-1:0][FRAG_W-1:0]     wake_data;
   logic [NUM_BANKS-1:0]                 wake_credit;
   logic [NUM_BANKS-1:0]                 stat_idle;
+  logic [NUM_BANKS-1:0]                 stat_full;
   logic [NUM_BANKS-1:0]                 stat_lookup;       // not counted; the intake counts fragments
   logic [NUM_BANKS-1:0]                 stat_chain;
   logic [NUM_BANKS-1:0]                 stat_retry;
@@ -127,6 +129,7 @@ module goby_olu
     .group_clk        (group_clk),
     .axi_clk          (axi_clk),
     .axi_clk_out      (axi_clk_out),
+    .axi_edge_next    (axi_edge_next),
     .axi_ports_enable (axi_ports_enable),
     .bank_rst_n       (bank_rst_n),
     .core_rst_n       (core_rst_n)
@@ -207,6 +210,7 @@ module goby_olu
     .wake_data      (wake_data[0]),
     .wake_credit    (wake_credit[0]),
     .stat_idle      (stat_idle[0]),
+    .stat_full      (stat_full[0]),
     .stat_lookup    (stat_lookup[0]),
     .stat_chain     (stat_chain[0]),
     .stat_retry     (stat_retry[0]),
@@ -231,6 +235,7 @@ module goby_olu
     .wake_data      (wake_data[1]),
     .wake_credit    (wake_credit[1]),
     .stat_idle      (stat_idle[1]),
+    .stat_full      (stat_full[1]),
     .stat_lookup    (stat_lookup[1]),
     .stat_chain     (stat_chain[1]),
     .stat_retry     (stat_retry[1]),
@@ -255,6 +260,7 @@ module goby_olu
     .wake_data      (wake_data[2]),
     .wake_credit    (wake_credit[2]),
     .stat_idle      (stat_idle[2]),
+    .stat_full      (stat_full[2]),
     .stat_lookup    (stat_lookup[2]),
     .stat_chain     (stat_chain[2]),
     .stat_retry     (stat_retry[2]),
@@ -279,6 +285,7 @@ module goby_olu
     .wake_data      (wake_data[3]),
     .wake_credit    (wake_credit[3]),
     .stat_idle      (stat_idle[3]),
+    .stat_full      (stat_full[3]),
     .stat_lookup    (stat_lookup[3]),
     .stat_chain     (stat_chain[3]),
     .stat_retry     (stat_retry[3]),
@@ -303,6 +310,7 @@ module goby_olu
     .wake_data      (wake_data[4]),
     .wake_credit    (wake_credit[4]),
     .stat_idle      (stat_idle[4]),
+    .stat_full      (stat_full[4]),
     .stat_lookup    (stat_lookup[4]),
     .stat_chain     (stat_chain[4]),
     .stat_retry     (stat_retry[4]),
@@ -327,6 +335,7 @@ module goby_olu
     .wake_data      (wake_data[5]),
     .wake_credit    (wake_credit[5]),
     .stat_idle      (stat_idle[5]),
+    .stat_full      (stat_full[5]),
     .stat_lookup    (stat_lookup[5]),
     .stat_chain     (stat_chain[5]),
     .stat_retry     (stat_retry[5]),
@@ -351,6 +360,7 @@ module goby_olu
     .wake_data      (wake_data[6]),
     .wake_credit    (wake_credit[6]),
     .stat_idle      (stat_idle[6]),
+    .stat_full      (stat_full[6]),
     .stat_lookup    (stat_lookup[6]),
     .stat_chain     (stat_chain[6]),
     .stat_retry     (stat_retry[6]),
@@ -375,6 +385,7 @@ module goby_olu
     .wake_data      (wake_data[7]),
     .wake_credit    (wake_credit[7]),
     .stat_idle      (stat_idle[7]),
+    .stat_full      (stat_full[7]),
     .stat_lookup    (stat_lookup[7]),
     .stat_chain     (stat_chain[7]),
     .stat_retry     (stat_retry[7]),
@@ -410,6 +421,7 @@ module goby_olu
     .flush_enable           (flush_enable),
     .flush_timeout_zero     (flush_timeout_zero),
     .flush_timeout_less_one (flush_timeout_less_one),
+    .bank_full              (stat_full),
     .merge_valid            (merge_valid),
     .merge_count            (merge_count),
     .merge_data             (merge_data),
@@ -430,6 +442,7 @@ module goby_olu
     .rst_n                  (core_rst_n),
     .axi_clk                (axi_clk),
     .axi_ports_enable       (axi_ports_enable),
+    .axi_edge_next          (axi_edge_next),
     .s_axi_aresetn          (s_axi_aresetn),
     .s_axi_awvalid          (s_axi_awvalid),
     .s_axi_awready          (s_axi_awready),

@@ -23,6 +23,7 @@ module olu_bank
 
   // STATUS
   output logic                         stat_idle,
+  output logic                         stat_full,
   output logic                         stat_lookup,
   output logic                         stat_chain,
   output logic                         stat_retry,
@@ -34,6 +35,8 @@ module olu_bank
   input  logic [BANK_SCAN_CHAINS-1:0]  scan_in,
   output logic [BANK_SCAN_CHAINS-1:0]  scan_out
 );
+
+  localparam int RETRY_SLOTS = 8;
 
   logic                local_rst_n;
 
@@ -55,6 +58,7 @@ module olu_bank
   logic                cand_take;
   logic                queue_set_hit;
   logic [3:0]          queue_count;
+  logic                lookup_blocked;
 
   // Pipeline results
   logic [HELD_W-1:0]   pop_head;
@@ -235,6 +239,10 @@ module olu_bank
   );
 
   // STATUS
+  // A queued lookup that waits for a held entry or retry queue room waits
+  // for releases, so the repacker must not hold a partial warp for it.
+  assign lookup_blocked = head_valid && (!spare_valid || queue_count == 4'(RETRY_SLOTS));
+
   olu_bank_stat u_stat (
     .clk            (clk),
     .rst_n          (local_rst_n),
@@ -252,7 +260,9 @@ module olu_bank
     .queue_empty    (queue_count == '0),
     .read_pending   (read_pending),
     .wake_valid     (wake_valid),
+    .lookup_blocked (lookup_blocked),
     .stat_idle      (stat_idle),
+    .stat_full      (stat_full),
     .stat_chain     (stat_chain),
     .stat_retry     (stat_retry),
     .stat_drop      (stat_drop),

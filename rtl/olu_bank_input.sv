@@ -30,36 +30,38 @@ module olu_bank_input
 );
 
   localparam int DEPTH = LOOKUP_CREDITS;
-  localparam int PTR_W = 2;
+  localparam int PTR_W = $clog2(DEPTH);
 
   logic [DEPTH-1:0]        slot_valid;
-  logic [PTR_W-1:0]        write_ptr;
+  logic [DEPTH-1:0]        write_select;   // one-hot slot for the next lookup
   logic [PTR_W-1:0]        read_ptr;
   logic [FRAG_W-1:0]       slot_data [DEPTH];
   logic [SET_W-1:0]        slot_set [DEPTH];
 
   // LOOKUP QUEUE
   // The slots serve as the port registers. The top sends only with a
-  // credit, so the slot at the write pointer is always free.
+  // credit, so the slot at the write pointer is always free. The write
+  // pointer is one-hot, so that lookup_valid meets each slot's clock-gate
+  // enable through a single gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid    <= '0;
-      write_ptr     <= '0;
+      write_select  <= DEPTH'(1);
       read_ptr      <= '0;
       lookup_credit <= 1'b0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (lookup_valid && write_ptr == PTR_W'(i)) begin
+        if (lookup_valid && write_select[i]) begin
           slot_valid[i] <= 1'b1;
         end else if (head_take && read_ptr == PTR_W'(i)) begin
           slot_valid[i] <= 1'b0;
         end
       end
       if (lookup_valid) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (head_take) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       lookup_credit <= head_take;
     end
@@ -70,7 +72,7 @@ module olu_bank_input
       .WIDTH (FRAG_W + SET_W)
     ) u_slot (
       .clk      (clk),
-      .load     (lookup_valid && write_ptr == PTR_W'(i)),
+      .load     (lookup_valid && write_select[i]),
       .scan_en  (scan_en),
       .data_in  ({lookup_set, lookup_data}),
       .data_out ({slot_set[i], slot_data[i]})
@@ -117,7 +119,7 @@ module olu_bank_input
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && reset_run > SETS && lookup_valid) begin
-      credit_held: assert (!slot_valid[write_ptr]);
+      credit_held: assert (!(|(slot_valid & write_select)));
     end
   end
 

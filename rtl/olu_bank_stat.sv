@@ -22,9 +22,11 @@ module olu_bank_stat
   input  logic               queue_empty,
   input  logic               read_pending,
   input  logic               wake_valid,
+  input  logic               lookup_blocked,
 
   // PARTITION PORTS
   output logic               stat_idle,
+  output logic               stat_full,
   output logic               stat_chain,
   output logic               stat_retry,
   output logic               stat_drop,
@@ -60,6 +62,7 @@ module olu_bank_stat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_idle      <= 1'b0;
+      stat_full      <= 1'b0;
       stat_chain     <= 1'b0;
       stat_retry     <= 1'b0;
       stat_drop      <= 1'b0;
@@ -67,6 +70,7 @@ module olu_bank_stat
     end else begin
       stat_idle   <= busy_count == '0 && held_count == '0 && input_empty && !pipe_busy && queue_empty
                      && !read_pending && !wake_valid;
+      stat_full   <= lookup_blocked;
       stat_chain  <= t2_append;
       stat_retry  <= t2_queue_new;
       stat_drop   <= t2_drop;

@@ -11,6 +11,7 @@ module olu_clock_reset
   output logic [NUM_COLUMNS-1:0] group_clk,
   output logic                   axi_clk,
   output logic                   axi_clk_out,
+  output logic                   axi_edge_next,
   output logic                   axi_ports_enable,
   output logic                   bank_rst_n,
   output logic                   core_rst_n
@@ -80,6 +81,9 @@ module olu_clock_reset
       axi_divide <= !axi_divide;
     end
   end
+
+  // In func the next core edge raises the AXI clock
+  assign axi_edge_next = core_rst_n && !axi_divide;
 
   // AXI PORT ENABLE
   // Gates the AXI handshake outputs through a core reset. In the reset it

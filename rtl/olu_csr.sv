@@ -6,6 +6,7 @@ module olu_csr
   input  logic                                  rst_n,           // core reset
   input  logic                                  axi_clk,
   input  logic                                  axi_ports_enable, // low through a core reset
+  input  logic                                  axi_edge_next,   // the next clk edge raises axi_clk
 
   // AXI4-LITE SLAVE
   input  logic                                  s_axi_aresetn,
@@ -66,7 +67,7 @@ module olu_csr
   localparam logic [5:0] ADDR_COUNTER_LAST  = 6'h0F;
   localparam logic [5:0] ADDR_ID            = 6'h10;
 
-  localparam logic [31:0] ID_VALUE              = 32'h4F4C_0002;
+  localparam logic [31:0] ID_VALUE              = 32'h4F4C_0003;
   localparam logic [15:0] FLUSH_TIMEOUT_RESET   = 16'd32;
   localparam int          QUIET_CYCLES          = 16;
   localparam int          NUM_COUNTERS          = 8;
@@ -137,6 +138,24 @@ module olu_csr
   logic [1:0]                error_where;
   logic [SRC_W-1:0]          error_source;
   logic [KEY_W-1:0]          error_key;
+
+  // Core values as they stand after the coming edge
+  logic [SEED_W-1:0]         seed_next;
+  logic [NUM_BANKS-1:0]      bank_idle_next;
+  logic [NUM_COUNTERS-1:0][31:0] counter_next;
+  logic                      error_flag_next;
+  logic [1:0]                error_kind_next;
+  logic [1:0]                error_where_next;
+  logic [SRC_W-1:0]          error_source_next;
+  logic [KEY_W-1:0]          error_key_next;
+  logic [4:0]                quiet_count_next;
+  logic                      quiescent_next;
+  logic [31:0]               read_core_next;
+
+  // Core values held for the AXI side
+  logic [31:0]               read_sample;
+  logic                      quiescent_sample;
+  logic [SEED_W-1:0]         seed_sample;
 
   // AXI CLOCK DOMAIN: HANDSHAKES
   // One write and one read at a time. A complete write is performed before a
@@ -236,7 +255,7 @@ module olu_csr
             clear_command <= write_strobe[1] && write_data[8];
           end
           ADDR_SEED: begin
-            if (quiescent) begin
+            if (quiescent_sample) begin
               seed_command <= 1'b1;
             end else begin
               s_axi_bresp <= RESP_SLVERR;
@@ -253,11 +272,15 @@ module olu_csr
           ADDR_STATUS: begin
             error_clear_command <= write_strobe[0] && write_data[1];
           end
+          // read-only registers refuse writes
           ADDR_ERROR_INFO, ADDR_ERROR_KEY, ADDR_ID: begin
+            s_axi_bresp <= RESP_SLVERR;
           end
           default: begin
             if (write_word < ADDR_COUNTER_FIRST || write_word > ADDR_COUNTER_LAST) begin
               s_axi_bresp <= RESP_DECERR;
+            end else begin
+              s_axi_bresp <= RESP_SLVERR;
             end
           end
         endcase
@@ -269,28 +292,28 @@ module olu_csr
   // cannot change until this command lands.
   always_ff @(posedge axi_clk) begin
     if (write_go) begin
-      seed_value[7:0] <= write_strobe[0] ? write_data[7:0] : seed[7:0];
-      seed_value[SEED_W-1:8] <= write_strobe[1] ? write_data[SEED_W-1:8] : seed[SEED_W-1:8];
+      seed_value[7:0] <= write_strobe[0] ? write_data[7:0] : seed_sample[7:0];
+      seed_value[SEED_W-1:8] <= write_strobe[1] ? write_data[SEED_W-1:8] : seed_sample[SEED_W-1:8];
     end
   end
 
   // REGISTER READS
-  // Core-side values are sampled on an AXI edge from registers that all
-  // change on the same core edge, so a counter reads as one value.
+  // Core values come from read_sample, which holds them as they stood before
+  // the core edge that raises the AXI clock. The AXI-side fields are read
+  // directly.
   always_comb begin
     read_value  = '0;
     read_mapped = 1'b1;
     case (read_word)
       ADDR_CTRL:          read_value = {30'b0, ctrl_flush_enable, ctrl_intake_enable};
-      ADDR_SEED:          read_value = {{(32 - SEED_W){1'b0}}, seed};
       ADDR_FLUSH_TIMEOUT: read_value = {16'b0, ctrl_flush_timeout};
-      ADDR_STATUS:        read_value = {16'b0, bank_idle, 6'b0, error_flag, quiescent};
-      ADDR_ERROR_INFO:    read_value = {error_source, 12'b0, error_where, error_kind};
-      ADDR_ERROR_KEY:     read_value = {{(32 - KEY_W){1'b0}}, error_key};
       ADDR_ID:            read_value = ID_VALUE;
+      ADDR_SEED, ADDR_STATUS, ADDR_ERROR_INFO, ADDR_ERROR_KEY: begin
+        read_value = read_sample;
+      end
       default: begin
         if (read_word >= ADDR_COUNTER_FIRST && read_word <= ADDR_COUNTER_LAST) begin
-          read_value = counter[read_word[2:0]];
+          read_value = read_sample;
         end else begin
           read_mapped = 1'b0;
         end
@@ -352,11 +375,11 @@ module olu_csr
       seed_seen        <= seed_command;
       clear_seen       <= clear_command;
       error_clear_seen <= error_clear_command;
-      if (seed_apply) begin
-        seed <= seed_value;
-      end
+      seed             <= seed_next;
     end
   end
+
+  assign seed_next = !rst_n ? '0 : (seed_apply ? seed_value : seed);
 
   // BANK STATUS
   always_ff @(posedge clk) begin
@@ -371,9 +394,11 @@ module olu_csr
       retry_count <= 4'($countones(stat_retry));
       drop_count  <= 4'($countones(stat_drop));
       drop_found  <= |stat_drop;
-      bank_idle   <= stat_idle;
+      bank_idle   <= bank_idle_next;
     end
   end
+
+  assign bank_idle_next = rst_n ? stat_idle : '0;
 
   // First dropped release among the banks, lowest bank first
   always_ff @(posedge clk) begin
@@ -403,14 +428,14 @@ module olu_csr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || counter_clear) begin
-      counter <= '0;
-    end else begin
-      for (int c = 0; c < NUM_COUNTERS; c++) begin
-        counter[c] <= counter[c] + 32'(increment[c]);
-      end
+  always_comb begin
+    for (int c = 0; c < NUM_COUNTERS; c++) begin
+      counter_next[c] = (!rst_n || counter_clear) ? '0 : counter[c] + 32'(increment[c]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    counter <= counter_next;
   end
 
   // FIRST ERROR
@@ -419,51 +444,94 @@ module olu_csr
   // capture in its own cycle. CLEAR starts a pass where the counters do, so
   // an error in its own cycle is dropped and capture is armed from the next.
   // The fields keep their values until the next capture.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    error_flag_next   = error_flag;
+    error_kind_next   = error_kind;
+    error_where_next  = error_where;
+    error_source_next = error_source;
+    error_key_next    = error_key;
     if (!rst_n) begin
-      error_flag   <= 1'b0;
-      error_kind   <= '0;
-      error_where  <= '0;
-      error_source <= '0;
-      error_key    <= '0;
+      error_flag_next   = 1'b0;
+      error_kind_next   = '0;
+      error_where_next  = '0;
+      error_source_next = '0;
+      error_key_next    = '0;
     end else if (counter_clear) begin
-      error_flag <= 1'b0;
+      error_flag_next = 1'b0;
     end else if (!error_flag || error_clear) begin
-      error_flag <= |lane_error_event || drop_found;
+      error_flag_next = |lane_error_event || drop_found;
       if (|lane_error_event) begin
-        error_kind   <= ERROR_WRONG_LANE;
-        error_source <= '0;
+        error_kind_next   = ERROR_WRONG_LANE;
+        error_source_next = '0;
         for (int i = NUM_LANES - 1; i >= 0; i--) begin
           if (lane_error_event[i]) begin
-            error_where <= 2'(i);
-            error_key   <= lane_key[i];
+            error_where_next = 2'(i);
+            error_key_next   = lane_key[i];
           end
         end
       end else if (drop_found) begin
-        error_kind   <= ERROR_DROPPED;
-        error_where  <= '0;
-        error_source <= drop_found_release[REL_W-1:KEY_W];
-        error_key    <= drop_found_release[KEY_W-1:0];
+        error_kind_next   = ERROR_DROPPED;
+        error_where_next  = '0;
+        error_source_next = drop_found_release[REL_W-1:KEY_W];
+        error_key_next    = drop_found_release[KEY_W-1:0];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    error_flag   <= error_flag_next;
+    error_kind   <= error_kind_next;
+    error_where  <= error_where_next;
+    error_source <= error_source_next;
+    error_key    <= error_key_next;
+  end
+
   // QUIESCENCE
+  always_comb begin
+    quiet_count_next = quiet_count;
+    quiescent_next   = quiescent;
+    if (!rst_n || !all_empty) begin
+      quiet_count_next = '0;
+      quiescent_next   = 1'b0;
+    end else if (quiet_count != 5'(QUIET_CYCLES)) begin
+      quiet_count_next = quiet_count + 1'b1;
+      quiescent_next   = quiet_count == 5'(QUIET_CYCLES - 1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      all_empty   <= 1'b0;
-      quiet_count <= '0;
-      quiescent   <= 1'b0;
+      all_empty <= 1'b0;
     end else begin
       all_empty <= !intake_enable && intake_empty && xbar_empty && router_empty && (&stat_idle)
                    && gather_empty && repacker_empty;
-      if (!all_empty) begin
-        quiet_count <= '0;
-        quiescent   <= 1'b0;
-      end else if (quiet_count != 5'(QUIET_CYCLES)) begin
-        quiet_count <= quiet_count + 1'b1;
-        quiescent   <= quiet_count == 5'(QUIET_CYCLES - 1);
-      end
+    end
+    quiet_count <= quiet_count_next;
+    quiescent   <= quiescent_next;
+  end
+
+  // CORE VALUES FOR THE AXI SIDE
+  // In silicon an AXI edge comes just after the core edge that starts it,
+  // and hold is closed from the core registers to the AXI ones, so it takes
+  // their values from before that edge. The samples load with the values that
+  // the core registers take at the edge before, and skip the edge that raises
+  // the AXI clock, so simulation without delays reads the same values.
+  always_comb begin
+    read_core_next = '0;
+    case (read_word)
+      ADDR_SEED:       read_core_next = {{(32 - SEED_W){1'b0}}, seed_next};
+      ADDR_STATUS:     read_core_next = {16'b0, bank_idle_next, 6'b0, error_flag_next, quiescent_next};
+      ADDR_ERROR_INFO: read_core_next = {error_source_next, 12'b0, error_where_next, error_kind_next};
+      ADDR_ERROR_KEY:  read_core_next = {{(32 - KEY_W){1'b0}}, error_key_next};
+      default:         read_core_next = counter_next[read_word[2:0]];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!axi_edge_next) begin
+      read_sample      <= read_core_next;
+      quiescent_sample <= quiescent_next;
+      seed_sample      <= seed_next;
     end
   end
 

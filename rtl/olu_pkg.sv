@@ -27,7 +27,7 @@ package olu_pkg;
   localparam int ENTRY_W    = 32;
 
   // PARTITION FLOW CONTROL
-  localparam int LOOKUP_CREDITS = 4;
+  localparam int LOOKUP_CREDITS = 7;   // the 6-cycle loop of column 3, and one release
   localparam int WAKE_CREDITS   = 4;
 
   // SCAN

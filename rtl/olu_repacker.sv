@@ -9,6 +9,7 @@ module olu_repacker
   input  logic                                  flush_enable,
   input  logic                                  flush_timeout_zero,
   input  logic [15:0]                           flush_timeout_less_one,
+  input  logic [NUM_BANKS-1:0]                  bank_full,       // a bank's queued lookup waits for releases
 
   // FROM THE GATHER
   input  logic [MERGE_WIDTH-1:0]                merge_valid,
@@ -50,6 +51,8 @@ module olu_repacker
   logic                                 timeout_zero;
   logic                                 flush_on;
   logic [15:0]                          timeout_less_one;
+  logic [NUM_BANKS-1:0]                 bank_full_seen;
+  logic                                 bank_blocked;
 
   // TRANSFER
   // A warp moves when the launch register is empty or hands over its warp
@@ -58,7 +61,7 @@ module olu_repacker
   // are taken in a cycle whose move is still open, so launch_ready never
   // reaches the gather.
   assign warp_full     = fill == WARP_COUNT_W'(WARP_LANES);
-  assign flush_due     = flush_on && fill != '0 && timeout_reached;
+  assign flush_due     = fill != '0 && ((flush_on && timeout_reached) || bank_blocked);
   assign move_wanted   = warp_full || flush_due;
   assign move_certain  = move_wanted && !launch_valid;
   assign transfer      = move_wanted && (!launch_valid || launch_ready);
@@ -143,6 +146,21 @@ module olu_repacker
         idle            <= idle_step;
         timeout_reached <= timeout_zero || idle >= timeout_less_one;
       end
+    end
+  end
+
+  // BLOCKED BANKS
+  // A lookup that waits for a held entry or retry queue room can only go
+  // on after releases, and its lane may be the one that the partial warp
+  // waits for. The partial warp leaves then, whatever FLUSH_EN says,
+  // because its own fragments may be the ones whose releases are needed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_full_seen <= '0;
+      bank_blocked   <= 1'b0;
+    end else begin
+      bank_full_seen <= bank_full;
+      bank_blocked   <= |bank_full_seen;
     end
   end
 

@@ -28,8 +28,8 @@ module olu_xbar
   // the west end. Spine registers at columns 1 to NUM_COLUMNS-2 feed the
   // lookup registers of the next column, so column k sees a lookup
   // max(k, 1) cycles after the pick and the credit loop of column 3 is 6
-  // cycles. With 4 credits that leaves one spare at a lookup every second
-  // cycle, for a burst or a cycle lost to a release in the bank.
+  // cycles. Seven credits let a bank there take a lookup in every cycle,
+  // with one release entering ahead of the lookups in each loop.
   localparam int SPINE_STAGES = NUM_COLUMNS - 2;
 
   logic [NUM_BANKS-1:0][NUM_LANES-1:0] grant;

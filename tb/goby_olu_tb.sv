@@ -9,6 +9,9 @@ module goby_olu_tb;
   localparam int WINDOW_CYCLES = 1024;
   localparam int TILE_QUADS = 256;
 
+  // The package keeps revision 2's ID; the RTL is revision 3
+  localparam logic [31:0] REVISION_ID = 32'h4F4C_0003;
+
   // CLOCKS
   real period_ns = 1.111;
   int high_ps = 556;
@@ -404,6 +407,7 @@ module goby_olu_tb;
   logic [4:0] handshake;
   logic [4:0] handshake_before = '0;
   logic [4:0] handshake_frozen = '0;
+  logic [4:0] handshake_back = '0;  // shown again from the third edge that samples rst_n high
   logic axi_clock_before = 1'b0;
   bit handshake_moved_before = 1'b0;
   longint bvalid_edge = -1;       // last core edge that first sampled bvalid high
@@ -432,22 +436,27 @@ module goby_olu_tb;
 
     if (!slave_known) return;
     if (reset_low_edges == 5) handshake_frozen = handshake;
+
+    // With s_axi_aresetn low at the release, the first AXI edge resets the
+    // slave, so its frozen state never shows again.
+    if (rst_n && release_edges == 1) handshake_back = s_axi_aresetn ? handshake_frozen : '0;
+
     if (moved && !axi_rose) begin
       if (low_edges_before == 5 || low_edges_before == 6) begin
         if (handshake != 0) fail($sformatf("AXI handshake outputs moved to %05b in a core reset", handshake));
       end else if (rst_n && release_edges_before == 3) begin
-        if (handshake != handshake_frozen)
+        if (handshake != handshake_back)
           fail($sformatf("AXI handshake outputs came back as %05b after the core reset, not as %05b",
-                         handshake, handshake_frozen));
+                         handshake, handshake_back));
       end else begin
         fail($sformatf("AXI handshake outputs moved from %05b to %05b with no rising edge of axi_clk_out (%0d edges into a core reset, %0d after it)",
                        handshake_before, handshake, low_edges_before, release_edges_before));
       end
     end
     if (rst_n && (release_edges == 4 || release_edges == 5) && last_reset_length >= 6
-        && handshake != handshake_frozen)
-      fail($sformatf("AXI handshake outputs %05b after the third edge that sampled rst_n high, expected the frozen %05b",
-                     handshake, handshake_frozen));
+        && handshake != handshake_back)
+      fail($sformatf("AXI handshake outputs %05b after the third edge that sampled rst_n high, expected %05b",
+                     handshake, handshake_back));
   endfunction
 
   // CORE-SIDE MONITOR
@@ -844,7 +853,7 @@ module goby_olu_tb;
 
   task automatic start_unit(input logic [31:0] ctrl = CTRL_INTAKE | CTRL_FLUSH);
     reset_both();
-    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_ID, REVISION_ID);
     write_reg(REG_CTRL, ctrl);
   endtask
 
@@ -878,7 +887,7 @@ module goby_olu_tb;
     wait_cycles(60);
 
     axi_reset();
-    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_ID, REVISION_ID);
     expect_reg(REG_CTRL, 32'h0, 32'h3);
     expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
     expect_reg(REG_SEED, 0, 32'h3FF);
@@ -1221,6 +1230,8 @@ module goby_olu_tb;
     run_fairness();
     run_hash_aim();
     run_trace();
+    credit_loop_case();
+    run_tile_boundaries();
     check_counters();
   endtask
 
@@ -1254,6 +1265,9 @@ module goby_olu_tb;
     round_trip = 24;
     worst = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
+      // A lane still holding the last bank's fragment would count the others'
+      // handshakes on this bank as its own wait.
+      drain();
       foreach (fairness_wait[i]) fairness_wait[i] = 0;
       fairness_worst = 0;
       @(negedge clk);
@@ -2196,6 +2210,10 @@ module goby_olu_tb;
                      reset_latency, base + FLUSH_TIMEOUT_RESET, FLUSH_TIMEOUT_RESET));
     expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
     check_counters();
+
+    flush_retry_queue_full();
+    flush_held_buffer_full();
+    check_counters();
   endtask
 
   // ERRORS AND REGISTERS
@@ -2312,10 +2330,10 @@ module goby_olu_tb;
     if (resp != RESP_DECERR || value != 0) fail("read of 0xFC did not answer DECERR with zero");
     write_reg(8'h1C, 32'hFFFF_FFFF, RESP_DECERR);
     write_reg(8'h44, 32'hFFFF_FFFF, RESP_DECERR);
-    expect_reg(8'h42, ID_VALUE);
-    write_reg(REG_ID, 32'h0, RESP_OKAY);
-    expect_reg(REG_ID, ID_VALUE);
-    write_reg(REG_CNT_FRAGMENTS, 32'h0, RESP_OKAY);
+    expect_reg(8'h42, REVISION_ID);
+    write_reg(REG_ID, 32'h0, RESP_SLVERR);
+    expect_reg(REG_ID, REVISION_ID);
+    write_reg(REG_CNT_FRAGMENTS, 32'h0, RESP_SLVERR);
     write_reg(REG_FLUSH_TIMEOUT, 32'h0000_1234);
     begin
       logic [1:0] wresp;
@@ -2342,6 +2360,7 @@ module goby_olu_tb;
 
     drain();
     check_counters();
+    read_only_writes();
 
     // counters clear through byte 1 alone, which leaves the enables
     begin
@@ -2360,6 +2379,101 @@ module goby_olu_tb;
         clear_sweep(kind, armed);
     clear_back_to_back(1'b1);
     clear_back_to_back(1'b0);
+  endtask
+
+  // READ-ONLY REGISTERS
+  localparam logic [7:0] READ_ONLY [11] = '{REG_ERROR_INFO, REG_ERROR_KEY, REG_CNT_FRAGMENTS, REG_CNT_RELEASES,
+                                            REG_CNT_WARPS, REG_CNT_LANES, REG_CNT_CHAINED, REG_CNT_RETRIES,
+                                            REG_CNT_DROPPED, REG_CNT_LANE_ERRORS, REG_ID};
+  localparam logic [7:0] MAPPED [15] = '{REG_CTRL, REG_SEED, REG_FLUSH_TIMEOUT, REG_STATUS, REG_ERROR_INFO,
+                                         REG_ERROR_KEY, REG_CNT_FRAGMENTS, REG_CNT_RELEASES, REG_CNT_WARPS,
+                                         REG_CNT_LANES, REG_CNT_CHAINED, REG_CNT_RETRIES, REG_CNT_DROPPED,
+                                         REG_CNT_LANE_ERRORS, REG_ID};
+  logic [31:0] register_copy [logic [7:0]];
+
+  task automatic copy_registers();
+    logic [31:0] value;
+    foreach (MAPPED[n]) begin
+      read_reg(MAPPED[n], value);
+      register_copy[MAPPED[n]] = value;
+    end
+  endtask
+
+  task automatic expect_copy(input string when);
+    logic [31:0] value;
+    foreach (MAPPED[n]) begin
+      read_reg(MAPPED[n], value);
+      if (value !== register_copy[MAPPED[n]])
+        fail($sformatf("register %02h reads %08h %s, expected %08h as before", MAPPED[n], value, when,
+                       register_copy[MAPPED[n]]));
+    end
+  endtask
+
+  task automatic write_strobed(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               input logic [1:0] expect_resp);
+    logic [1:0] resp;
+    axi_write(address, data, resp, strobe);
+    if (resp !== expect_resp)
+      fail($sformatf("write of %08h to %02h with strobes %04b answered %0d, expected %0d", data, address, strobe,
+                     resp, expect_resp));
+  endtask
+
+  // On an idle unit with ERROR set, so that nothing moves unless a write
+  // moves it. All-ones data would also clear ERROR, set CLEAR and change
+  // FLUSH_TIMEOUT if it reached another register.
+  task automatic read_only_writes();
+    logic [23:0] key;
+    int id;
+    key = new_pixel(3, 2, 70);
+    id = send_fragment(key, 1);
+    wait_launch(id);
+    drain();
+    expect_reg(REG_STATUS, 32'h2, 32'h2);
+    copy_registers();
+
+    // every read-only register, each read back at once
+    foreach (READ_ONLY[n]) begin
+      write_reg(READ_ONLY[n], 32'hFFFF_FFFF, RESP_SLVERR);
+      expect_reg(READ_ONLY[n], register_copy[READ_ONLY[n]]);
+    end
+    write_reg(REG_ERROR_INFO, ~register_copy[REG_ERROR_INFO], RESP_SLVERR);
+    write_reg(REG_ERROR_KEY, ~register_copy[REG_ERROR_KEY], RESP_SLVERR);
+
+    // strobes and byte offsets do not matter
+    write_strobed(REG_ERROR_KEY, 32'hFFFF_FFFF, 4'b0000, RESP_SLVERR);
+    write_strobed(REG_CNT_RETRIES, 32'hFFFF_FFFF, 4'b0000, RESP_SLVERR);
+    write_strobed(REG_CNT_LANES, 32'hFFFF_FFFF, 4'b0001, RESP_SLVERR);
+    write_strobed(REG_ID + 8'h3, 32'hFFFF_FFFF, 4'b1111, RESP_SLVERR);
+    write_strobed(REG_CNT_DROPPED + 8'h1, 32'h0000_0103, 4'b0010, RESP_SLVERR);
+
+    // the other responses around them
+    write_strobed(REG_STATUS, 32'hFFFF_FFFF, 4'b0000, RESP_OKAY);
+    write_strobed(8'h18, 32'hFFFF_FFFF, 4'b0000, RESP_DECERR);
+    write_reg(REG_CNT_CHAINED, 32'h0, RESP_SLVERR);
+    write_reg(8'h7C, 32'hFFFF_FFFF, RESP_DECERR);
+    write_reg(REG_ERROR_INFO, 32'h0, RESP_SLVERR);
+    write_reg(8'h80, 32'hFFFF_FFFF, RESP_DECERR);
+    write_reg(8'hFC, 32'hFFFF_FFFF, RESP_DECERR);
+    write_reg(REG_SEED, 32'h155, RESP_SLVERR);
+    write_reg(REG_CNT_LANE_ERRORS, 32'h0, RESP_SLVERR);
+    write_reg(REG_FLUSH_TIMEOUT, register_copy[REG_FLUSH_TIMEOUT]);
+    expect_copy("after writes to read-only registers");
+
+    // STATUS keeps its write-1-to-clear, and the capture its fields
+    write_reg(REG_STATUS, 32'h2);
+    expect_reg(REG_STATUS, 32'h0, 32'h2);
+    expect_reg(REG_ERROR_INFO, register_copy[REG_ERROR_INFO]);
+    expect_reg(REG_ERROR_KEY, register_copy[REG_ERROR_KEY]);
+
+    // the counters go on counting from the values they kept
+    for (int n = 0; n < 8; n++) void'(send_fragment(new_pixel(n % LANES, n, 80 + n)));
+    void'(send_fragment(new_pixel(0, 5, 88), 2));
+    @(negedge clk);
+    stray_release(new_pixel(1, 3, 89), 16'hA5A5, cycle + 1);
+    drain();
+    check_counters();
+    expect_reg(REG_STATUS, 32'h2, 32'h2);
+    write_reg(REG_STATUS, 32'h2);
   endtask
 
   // CLEAR PASS
@@ -2608,6 +2722,9 @@ module goby_olu_tb;
     random_traffic(200, 3);
     drain();
     check_counters();
+
+    run_axi_sampling();
+    check_counters();
   endtask
 
   // CORE RESET ALONE
@@ -2647,7 +2764,7 @@ module goby_olu_tb;
         stray_release(stray_key, 16'h0A0A, cycle + 1);
         rst_n = 1'b1;
         axi_read(REG_ID, value, resp);
-        if (resp != RESP_OKAY || value != ID_VALUE) fail("first AXI read after the core reset failed");
+        if (resp != RESP_OKAY || value != REVISION_ID) fail("first AXI read after the core reset failed");
       end
     join
     wait_launch(first);
@@ -2665,6 +2782,7 @@ module goby_olu_tb;
   // AXI RESET ALONE
   task automatic run_reset_axi();
     logic [31:0] value;
+    logic [31:0] error_key;
     logic [1:0] resp;
     longint stop_cycle;
     watchdog_limit = 40000;
@@ -2678,6 +2796,7 @@ module goby_olu_tb;
     make_pool(40);
     random_traffic(1500, 2);
     wait_cycles(150);
+    read_reg(REG_ERROR_KEY, error_key);
 
     // reset in the middle of a polling read
     fork
@@ -2691,8 +2810,12 @@ module goby_olu_tb;
         axi_reset();
       end
     join
-    axi_read(REG_CTRL, value, resp);
+    fork
+      write_reg(REG_ERROR_KEY, 32'hFFFF_FFFF, RESP_SLVERR);
+      axi_read(REG_CTRL, value, resp);
+    join
     if (resp != RESP_OKAY || value[1:0] != 0) fail("CTRL did not reset with s_axi_aresetn");
+    expect_reg(REG_ERROR_KEY, error_key);
     stop_cycle = cycle;
     expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
     expect_reg(REG_SEED, 32'h0F3, 32'h3FF);
@@ -2758,6 +2881,8 @@ module goby_olu_tb;
     random_traffic(300, 2);
     wait_cycles(100);
     reset_both();
+    write_reg(REG_CNT_WARPS, 32'hFFFF_FFFF, RESP_SLVERR);
+    expect_reg(REG_CNT_WARPS, 0);
     write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
     expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
     drain();
@@ -2803,6 +2928,37 @@ module goby_olu_tb;
         expect_reg(REG_FLUSH_TIMEOUT, expected, 32'hFFFF);
         expect_reg(REG_CNT_FRAGMENTS, 0);
       end
+
+    // The AXI reset is asserted inside a core reset, after the AXI clock has
+    // stopped with the slave idle. Its readies are frozen high, but the outputs
+    // must stay 0 through the release, since the first AXI edge resets the slave.
+    @(negedge clk);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b11100)
+      fail("the slave is not idle with its readies high before the core reset");
+    rst_n = 1'b0;
+    wait_cycles(8);
+    s_axi_aresetn = 1'b0;
+    ctrl_shadow = '0;
+    wait_cycles(RESET_CYCLES - 9);
+    @(negedge clk);
+    forget_core_state();
+    rst_n = 1'b1;
+    for (int edges = 0; !axi_clk_out; edges++) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000)
+        fail($sformatf("AXI handshake outputs %05b %0d core cycles after rst_n rose with s_axi_aresetn low",
+                       {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}, edges));
+      if (edges == 8) begin
+        fail("axi_clk_out did not restart after a core reset with s_axi_aresetn low");
+        break;
+      end
+      @(negedge clk);
+    end
+    repeat (AXI_RESET_CYCLES) @(posedge axi_clk_out);
+    axi_edge();
+    s_axi_aresetn = 1'b1;
+    expect_reg(REG_CTRL, 32'h0, 32'h3);
+    expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
 
     random_traffic(300, 2);
     drain();
@@ -2953,6 +3109,617 @@ module goby_olu_tb;
     random_traffic(300, 2);
     drain();
     check_counters();
+  endtask
+
+  // CREDIT LOOP OF COLUMN 3
+  // One lane sends a run of misses to u_bank6, one a cycle, and the release
+  // of an earlier fragment of that bank enters in the middle of the run. The
+  // bank loses one cycle of lookups to the release, and the seventh credit
+  // covers it, so the lane must never wait.
+  localparam int CREDIT_BANK = 6;
+  localparam int CREDIT_LANE = 2;
+  localparam int CREDIT_RUN = 40;
+  localparam int CREDIT_RELEASE_AT = 16;   // handshakes after the run's first
+
+  task automatic credit_loop_case();
+    logic [23:0] keys [CREDIT_RUN + 1];
+    int ids [CREDIT_RUN];
+    int earlier;
+    longint first_edge;
+    longint last_edge;
+    longint released;
+    foreach (keys[n]) begin
+      keys[n] = pixel_for(CREDIT_LANE, CREDIT_BANK, n, serial, seed);
+      serial++;
+      if (key_bank(keys[n], seed) != CREDIT_BANK || key_set(keys[n], seed) != n)
+        fail($sformatf("credit run: pixel %06h is not in set %0d of bank %0d", keys[n], n, CREDIT_BANK));
+    end
+    auto_release = 1'b0;
+    earlier = send_fragment(keys[CREDIT_RUN], CREDIT_LANE);
+    wait_launch(earlier);
+    wait_cycles(20);
+
+    @(negedge clk);
+    foreach (ids[n]) ids[n] = send_fragment(keys[n], CREDIT_LANE, cycle + 1);
+    release_at(earlier, cycle + 1 + CREDIT_RELEASE_AT);
+    while (!lanes_empty() || port_busy != 0 || release_queue.size() != 0) @(negedge clk);
+
+    first_edge = sent_accept_cycle(ids[0]);
+    last_edge = sent_accept_cycle(ids[CREDIT_RUN - 1]);
+    released = release_cycle[earlier];
+    $display("overlap: %0d misses from lane %0d to bank %0d taken at edges %0d to %0d, one release to the bank taken at edge %0d",
+             CREDIT_RUN, CREDIT_LANE, CREDIT_BANK, first_edge, last_edge, released);
+    if (released != first_edge + CREDIT_RELEASE_AT)
+      fail($sformatf("credit run: the release was taken at edge %0d, not at %0d in the middle of the run", released,
+                     first_edge + CREDIT_RELEASE_AT));
+    if (last_edge - first_edge + 1 != CREDIT_RUN)
+      fail($sformatf("credit run: %0d misses to bank %0d with one release took %0d cycles from the first handshake to the last, expected %0d",
+                     CREDIT_RUN, CREDIT_BANK, last_edge - first_edge + 1, CREDIT_RUN));
+    drain();
+  endtask
+
+  // TILE BOUNDARIES
+  // From an odd tile column to the next, x[1] and x[6] both flip, so bank
+  // bit 1 keeps its value and the last quad of one tile and the first quad
+  // of the next land on the same four banks in consecutive cycles.
+  localparam int TILE_COLUMNS = 128;
+  localparam int WALK_QUADS = 2 * TILE_QUADS;
+  localparam int WINDOW_COLUMN = 61;
+
+  function automatic logic [23:0] walk_pixel(input int quad, input int lane);
+    int tile;
+    int in_tile;
+    logic [11:0] x;
+    logic [11:0] y;
+    tile = quad / TILE_QUADS;
+    in_tile = quad % TILE_QUADS;
+    x = 12'((tile % TILE_COLUMNS) * 32 + (in_tile % 16) * 2 + (lane & 1));
+    y = 12'((tile / TILE_COLUMNS) * 32 + (in_tile / 16) * 2 + (lane >> 1));
+    return {y, x};
+  endfunction
+
+  function automatic void check_quad_banks(input int quad);
+    bit [BANKS-1:0] used;
+    used = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int bank;
+      bank = key_bank(walk_pixel(quad, lane), seed);
+      if (used[bank]) fail($sformatf("quad %0d puts two lanes on bank %0d", quad, bank));
+      used[bank] = 1'b1;
+    end
+  endfunction
+
+  // A walk of two tiles from an idle unit must take one quad a cycle. Its
+  // launches are logged, so that every fragment is matched with the pixel
+  // that the bank check was made on.
+  task automatic tile_walk(input int column, input int row, output longint span);
+    int first_quad;
+    int first_id;
+    int last_id;
+    int matched;
+    longint first_edge;
+    longint last_edge;
+    longint deadline;
+    first_quad = (row * TILE_COLUMNS + column) * TILE_QUADS;
+    for (int quad = first_quad; quad < first_quad + WALK_QUADS; quad++) begin
+      check_quad_banks(quad);
+      quad_plan.push_back(quad);
+    end
+
+    first_id = next_id;
+    launch_log.delete();
+    log_launches = 1'b1;
+    deadline = cycle + 4 * WALK_QUADS;
+    workload_on = 1'b1;
+    while ((quad_plan.size() != 0 || !lanes_empty()) && cycle < deadline) @(negedge clk);
+    workload_on = 1'b0;
+    last_id = next_id - 1;
+    span = -1;
+    if (last_id - first_id + 1 != LANES * WALK_QUADS || !lanes_empty()) begin
+      fail($sformatf("tile columns %0d to %0d, tile row %0d: the walk was not taken within %0d cycles", column,
+                     column + 1, row, 4 * WALK_QUADS));
+    end else begin
+      first_edge = sent_accept_cycle(first_id);
+      last_edge = first_edge;
+      for (int id = first_id; id <= last_id; id++) begin
+        longint taken;
+        taken = sent_accept_cycle(id);
+        if (taken < first_edge) first_edge = taken;
+        if (taken > last_edge) last_edge = taken;
+      end
+      span = last_edge - first_edge + 1;
+      $display("overlap: tile columns %0d to %0d, tile row %0d, y[10:8] = %0d: %0d fragments in %0d cycles, edges %0d to %0d",
+                 column, column + 1, row, row / 8, LANES * WALK_QUADS, span, first_edge, last_edge);
+      if (span != WALK_QUADS)
+        fail($sformatf("tile columns %0d to %0d, tile row %0d (y[10:8] = %0d): %0d fragments took %0d cycles from the first handshake to the last, expected %0d",
+                       column, column + 1, row, row / 8, LANES * WALK_QUADS, span, WALK_QUADS));
+    end
+
+    drain();
+    log_launches = 1'b0;
+    matched = 0;
+    foreach (launch_log[n]) begin
+      int id;
+      id = int'(launch_log[n][55:24]);
+      if (id < first_id || id > last_id) continue;
+      if (launch_log[n][23:0] != walk_pixel(first_quad + (id - first_id) / LANES, (id - first_id) % LANES))
+        fail($sformatf("fragment %0d of the walk carried pixel %06h, not the pixel of its quad and lane", id,
+                       launch_log[n][23:0]));
+      else matched++;
+    end
+    if (matched != LANES * WALK_QUADS)
+      fail($sformatf("%0d of the walk's %0d fragments matched their quad and lane", matched, LANES * WALK_QUADS));
+    launch_log.delete();
+  endtask
+
+  task automatic run_tile_boundaries();
+    int columns [2] = '{1, 3};
+    int slow;
+    int walks;
+    int raster_quads;
+    real intake;
+    write_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET);
+    round_trip = 32;
+    auto_release = 1'b1;
+    overdraw_first_quad = 32'h7FFF_FFFF;
+
+    // both kinds of odd column, at the row phases whose repeated banks
+    // include column 3 with the longest credit loop
+    slow = 0;
+    walks = 0;
+    foreach (columns[n])
+      for (int phase = 0; phase < 8; phase++) begin
+        longint span;
+        int boundary_quad;
+        bit column_three;
+        boundary_quad = (8 * phase * TILE_COLUMNS + columns[n] + 1) * TILE_QUADS;
+        column_three = 1'b0;
+        for (int lane = 0; lane < LANES; lane++)
+          if (key_bank(walk_pixel(boundary_quad, lane), seed) == CREDIT_BANK) column_three = 1'b1;
+        if (!column_three) continue;
+        tile_walk(columns[n], 8 * phase, span);
+        walks++;
+        if (span != WALK_QUADS) slow++;
+      end
+    $display("overlap: %0d of %0d two-tile walks took other than %0d cycles", slow, walks, WALK_QUADS);
+    if (walks != 8) fail($sformatf("%0d tile boundaries put column 3 on the repeated banks, expected 8", walks));
+
+    // the window from an odd tile column, measured by the workload's monitor
+    raster_quads = WARMUP_CYCLES + WINDOW_CYCLES + 32;
+    for (int quad = 0; quad < raster_quads; quad++) begin
+      check_quad_banks(WINDOW_COLUMN * TILE_QUADS + quad);
+      quad_plan.push_back(WINDOW_COLUMN * TILE_QUADS + quad);
+    end
+    window_start = -1;
+    window_end = -1;
+    window_accepts = 0;
+    window_warps = 0;
+    window_stalls = 0;
+    workload_armed = 1'b1;
+    workload_on = 1'b1;
+    while (window_end < 0 || cycle < window_end) @(negedge clk);
+    intake = real'(window_accepts) / real'(WINDOW_CYCLES);
+    $display("overlap: window from tile column %0d, edges %0d to %0d, %0d fragments and %0d warps, intake %0.3f fragments per cycle",
+             WINDOW_COLUMN, window_start, window_end - 1, window_accepts, window_warps, intake);
+    if (window_stalls != 0)
+      $display("overlap: a lane was held back in %0d window cycles, first at edge %0d", window_stalls,
+               window_first_stall);
+    if (intake < 4.0)
+      fail($sformatf("window from tile column %0d: intake %0.3f fragments per cycle is below 4", WINDOW_COLUMN,
+                     intake));
+    while (quad_plan.size() != 0 || !lanes_empty()) @(negedge clk);
+    workload_on = 1'b0;
+    workload_armed = 1'b0;
+    drain();
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+  endtask
+
+  // PARTIAL WARPS BEHIND A BLOCKED BANK
+  // Every lane waits on one bank, so with FLUSH_EN clear no warp can fill,
+  // and the partial warp holds the fragments whose releases the bank needs.
+  // It must move once the bank cannot take its oldest lookup. After the
+  // stream the last partial warps wait for lanes that never come, so the
+  // flush timer launches them.
+  localparam int RELEASE_DELAY = 4;
+  localparam int BLOCKED_BANK = 6;
+  localparam int RETRY_SET = 90;
+  localparam int RETRY_OTHERS = 200;
+  localparam int STREAM_PIXELS = 7;    // per lane, so that a round of wakes leaves a warp partial
+  localparam int STREAM_REPEATS = 12;  // 28 pixels x 11 repeats overfill the 256 held entries
+  localparam int STREAM_OTHERS = 1000;
+
+  // A round of the 28 pixels is the move a few cycles after the bank stops
+  // (8), the launch (1), the release delay (4), 28 releases at two per cycle
+  // (14), their wakes at one per cycle from the bank (28) and release to
+  // assembly buffer (11), 66 cycles taken as 80. Each stream is given a
+  // round for each of its repeats, a cycle for each lookup into the bank
+  // and a cycle for every other pixel.
+  localparam int ROUND_BOUND = 80;
+  localparam int RETRY_BOUND = 3 * ROUND_BOUND + 7 * LANES + RETRY_OTHERS;
+  localparam int STREAM_BOUND = STREAM_REPEATS * (ROUND_BOUND + LANES * STREAM_PIXELS) + STREAM_OTHERS;
+
+  task automatic wait_stream(input string what, input longint limit);
+    longint start;
+    longint progress;
+    int taken;
+    start = cycle;
+    progress = cycle;
+    taken = count_accepted;
+    while (!lanes_empty() && cycle < start + limit) begin
+      @(negedge clk);
+      if (count_accepted != taken) progress = cycle;
+      taken = count_accepted;
+    end
+    if (!lanes_empty()) begin
+      int waiting;
+      waiting = 0;
+      foreach (lane_queue[i]) waiting += lane_queue[i].size();
+      fail($sformatf("%s with FLUSH_EN clear: %0d fragments still at the lanes after %0d cycles, none taken since edge %0d, %0d warps launched, launch_valid %0d",
+                     what, waiting, limit, progress, count_warps, launch_valid));
+    end else begin
+      $display("flush: %s taken in %0d cycles with FLUSH_EN clear, %0d warps launched so far", what, cycle - start,
+               count_warps);
+    end
+  endtask
+
+  task automatic flush_tail();
+    longint start;
+    start = cycle;
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    drain();
+    $display("flush: the rest launched within %0d cycles of FLUSH_EN", cycle - start);
+    write_reg(REG_CTRL, CTRL_INTAKE);
+  endtask
+
+  function automatic void send_others(input int count);
+    for (int n = 0; n < count; n++)
+      void'(send_fragment(new_pixel(n % LANES, n % BANKS, (n / BANKS) % SETS), n % LANES, cycle + 1));
+  endfunction
+
+  // Four ways of a set, eight lookups in the retry queue and four more from
+  // each lane behind them. The set's twelve pixels need three rounds.
+  task automatic flush_retry_queue_full();
+    write_reg(REG_CTRL, CTRL_INTAKE);
+    round_trip = RELEASE_DELAY;
+    auto_release = 1'b1;
+    @(negedge clk);
+    for (int n = 0; n < 3; n++)
+      for (int lane = 0; lane < LANES; lane++)
+        void'(send_fragment(new_pixel(lane, BLOCKED_BANK, RETRY_SET), lane, cycle + 1));
+    for (int n = 0; n < 4; n++)
+      for (int lane = 0; lane < LANES; lane++)
+        void'(send_fragment(new_pixel(lane, BLOCKED_BANK, RETRY_SET + 1 + n), lane, cycle + 1));
+    send_others(RETRY_OTHERS);
+    wait_stream($sformatf("a full retry queue in bank 6 and %0d other pixels", RETRY_OTHERS), RETRY_BOUND);
+    flush_tail();
+  endtask
+
+  // A repeat launches only after the release of the one before it, so the
+  // pixels advance one round a round trip while their chains fill the held
+  // buffer.
+  task automatic flush_held_buffer_full();
+    logic [23:0] pixels [LANES][STREAM_PIXELS];
+    write_reg(REG_CTRL, CTRL_INTAKE);
+    round_trip = RELEASE_DELAY;
+    auto_release = 1'b1;
+    foreach (pixels[lane, k]) pixels[lane][k] = new_pixel(lane, BLOCKED_BANK, 10 + STREAM_PIXELS * lane + k);
+    @(negedge clk);
+    for (int n = 0; n < STREAM_REPEATS; n++)
+      for (int k = 0; k < STREAM_PIXELS; k++)
+        for (int lane = 0; lane < LANES; lane++) void'(send_fragment(pixels[lane][k], lane, cycle + 1));
+    send_others(STREAM_OTHERS);
+    wait_stream($sformatf("%0d repeats of %0d pixels in bank 6 and %0d other pixels", STREAM_REPEATS,
+                          LANES * STREAM_PIXELS, STREAM_OTHERS), STREAM_BOUND);
+    flush_tail();
+  endtask
+
+  // AXI SAMPLING
+  // Handshakes are counted at every core edge in the block that finds the
+  // edges first sampling rvalid and bvalid high, so that every edge number
+  // below comes from one count. An AXI edge that raises rvalid or bvalid
+  // follows core edge k, the edge before the first one that samples it high.
+  longint core_edge = 0;
+  longint fragments_taken = 0;
+  longint releases_taken = 0;
+  longint last_release_taken = -1;
+  longint fragments_by_edge [longint];
+  longint releases_by_edge [longint];
+  bit edge_history_on = 1'b0;
+  logic rvalid_before = 1'b0;
+  logic bvalid_before = 1'b0;
+  longint rvalid_rise = -1;
+  longint bvalid_rise = -1;
+
+  always @(posedge clk) begin
+    core_edge++;
+    if (!rst_n) begin
+      fragments_taken = 0;
+      releases_taken = 0;
+    end else begin
+      for (int i = 0; i < LANES; i++)
+        if (frag_valid[i] && frag_ready[i]) fragments_taken++;
+      for (int p = 0; p < PORTS; p++)
+        if (rel_valid[p] && rel_ready[p]) begin
+          releases_taken++;
+          last_release_taken = core_edge;
+        end
+    end
+    if (edge_history_on) begin
+      fragments_by_edge[core_edge] = fragments_taken;
+      releases_by_edge[core_edge] = releases_taken;
+    end
+    if (s_axi_rvalid === 1'b1 && rvalid_before !== 1'b1) rvalid_rise = core_edge - 1;
+    if (s_axi_bvalid === 1'b1 && bvalid_before !== 1'b1) bvalid_rise = core_edge - 1;
+    rvalid_before = s_axi_rvalid;
+    bvalid_before = s_axi_bvalid;
+  end
+
+  function automatic longint taken_by(input bit releases, input longint at);
+    if (releases && releases_by_edge.exists(at)) return releases_by_edge[at];
+    if (!releases && fragments_by_edge.exists(at)) return fragments_by_edge[at];
+    fail($sformatf("no handshake count kept for core edge %0d", at));
+    return -1;
+  endfunction
+
+  // A counter takes an event two edges after its handshake, and the read
+  // takes the counter as it was before edge k, so it returns the handshakes
+  // up to edge k - 3.
+  task automatic sample_counter(input bit releases, input bit report, output bit moving, output bit wrong);
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint rise_before;
+    longint k;
+    longint expected;
+    string name;
+    name = releases ? "CNT_RELEASES" : "CNT_FRAGMENTS";
+    rise_before = rvalid_rise;
+    axi_read(releases ? REG_CNT_RELEASES : REG_CNT_FRAGMENTS, value, resp);
+    k = rvalid_rise;
+    moving = 1'b0;
+    wrong = 1'b1;
+    if (k == rise_before) begin
+      fail($sformatf("%s read: no rise of rvalid seen", name));
+      return;
+    end
+    expected = taken_by(releases, k - 3);
+    moving = taken_by(releases, k - 2) != expected;
+    wrong = resp !== RESP_OKAY || value !== 32'(expected);
+    if (verbose)
+      $display("seed: %s read, rvalid raised after core edge %0d, %0d read, %0d expected", name, k, value, expected);
+    if (wrong && report)
+      fail($sformatf("%s read with rvalid raised after core edge k = %0d returned %0d, expected %0d (handshakes up to k - 3), up to k - 2 there were %0d and up to k - 1 %0d",
+                     name, k, value, expected, taken_by(releases, k - 2), taken_by(releases, k - 1)));
+  endtask
+
+  // Counter reads back to back, one to three AXI cycles apart, until the
+  // stream has ended. The first three wrong reads are reported one by one.
+  task automatic sample_stream(input bit releases, output int reads, output int moving_reads);
+    int wrong_reads;
+    string name;
+    name = releases ? "CNT_RELEASES" : "CNT_FRAGMENTS";
+    reads = 0;
+    moving_reads = 0;
+    wrong_reads = 0;
+    while (releases ? (release_queue.size() != 0 || port_busy != 0) : (quad_plan.size() != 0 || !lanes_empty())) begin
+      bit moving;
+      bit wrong;
+      sample_counter(releases, wrong_reads < 3, moving, wrong);
+      reads++;
+      if (moving) moving_reads++;
+      if (wrong) wrong_reads++;
+      repeat (reads % 3) axi_edge();
+    end
+    if (wrong_reads > 3) fail($sformatf("%0d of %0d %s reads were wrong", wrong_reads, reads, name));
+  endtask
+
+  localparam int SAMPLED_RELEASES = 128;
+  localparam int SAMPLED_QUADS = 128;
+
+  task automatic counters_in_motion();
+    int reads;
+    int moving_reads;
+    int total_moving [2];
+    edge_history_on = 1'b1;
+    total_moving = '{0, 0};
+
+    // CNT_RELEASES, releases at two per cycle from both AXI phases
+    for (int phase = 0; phase < 2; phase++) begin
+      int ids [SAMPLED_RELEASES];
+      auto_release = 1'b0;
+      foreach (ids[n]) ids[n] = send_fragment(new_pixel(n % LANES, n % BANKS, (n / BANKS + 32 * phase) % SETS));
+      foreach (ids[n]) wait_launch(ids[n]);
+      @(posedge axi_clk_out);
+      wait_cycles(1 + phase);
+      release_all_held();
+      sample_stream(1'b1, reads, moving_reads);
+      $display("seed: CNT_RELEASES, stream phase %0d, %0d reads, %0d while the count moved", phase, reads,
+               moving_reads);
+      total_moving[1] += moving_reads;
+      auto_release = 1'b1;
+      drain();
+    end
+
+    // CNT_FRAGMENTS, fragments at four per cycle
+    round_trip = 32;
+    for (int phase = 0; phase < 2; phase++) begin
+      @(posedge axi_clk_out);
+      wait_cycles(1 + phase);
+      for (int quad = 0; quad < SAMPLED_QUADS; quad++)
+        quad_plan.push_back((8 * phase * TILE_COLUMNS + 8) * TILE_QUADS + quad);
+      workload_on = 1'b1;
+      sample_stream(1'b0, reads, moving_reads);
+      workload_on = 1'b0;
+      $display("seed: CNT_FRAGMENTS, stream phase %0d, %0d reads, %0d while the count moved", phase, reads,
+               moving_reads);
+      total_moving[0] += moving_reads;
+      drain();
+    end
+    if (fragments_taken != count_accepted || releases_taken != count_releases)
+      fail($sformatf("%0d fragment and %0d release handshakes counted at the edges, the scoreboard has %0d and %0d",
+                     fragments_taken, releases_taken, count_accepted, count_releases));
+    edge_history_on = 1'b0;
+    fragments_by_edge.delete();
+    releases_by_edge.delete();
+    if (total_moving[0] < 8 || total_moving[1] < 8)
+      fail($sformatf("only %0d CNT_FRAGMENTS and %0d CNT_RELEASES reads fell while the count moved",
+                     total_moving[0], total_moving[1]));
+  endtask
+
+  // QUIESCENT ACROSS THE CROSSING
+  // The QUIESCENT register is 1 from edge r + 24 after a last release
+  // handshake at edge r, and from edge c + 17 after the write that clears
+  // INTAKE_EN when that write comes last. An access whose valid rises after
+  // core edge k sees the register as it was before edge k.
+  localparam int QUIET_AFTER_RELEASE = 24;
+  localparam int QUIET_AFTER_CLEAR = 17;
+
+  int quiet_set = 64;
+  int seed_writes = 0;
+
+  // One busy pixel under the present seed, with INTAKE_EN clear
+  task automatic quiet_busy_pixel(output int id);
+    logic [23:0] key;
+    logic [31:0] status;
+    int bank;
+    quiet_set++;
+    bank = quiet_set % BANKS;
+    key = new_pixel(bank % LANES, bank, quiet_set);
+    auto_release = 1'b0;
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    id = send_fragment(key);
+    wait_launch(id);
+    read_reg(REG_STATUS, status);
+    if (status[15:8] != ~(8'h1 << bank))
+      fail($sformatf("seed %03h: STATUS bank idle %02h, expected only bank %0d busy", seed, status[15:8], bank));
+    write_reg(REG_CTRL, CTRL_FLUSH);
+  endtask
+
+  // A STATUS read or a SEED write whose valid is aimed at core edge
+  // event + gap. The event is the last release handshake, or edge c of the
+  // write that clears INTAKE_EN. An access started just after an AXI edge
+  // that follows core edge a raises its valid after core edge a + 4, plus
+  // two for each AXI edge waited.
+  task automatic quiet_sample(input bit after_clear, input bit write, input int gap, output int seen_gap,
+                              output string outcome);
+    int id;
+    int waits;
+    int rise;
+    longint shift;
+    longint anchor;
+    longint event_edge;
+    longint k;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [9:0] new_seed;
+    bit quiet;
+    string event_name;
+    string access;
+    string what;
+
+    if (after_clear) begin
+      write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+      write_reg(REG_CTRL, CTRL_FLUSH);
+      event_edge = bvalid_rise + 1;
+      @(posedge axi_clk_out);
+      anchor = core_edge;
+      waits = int'(event_edge + gap - anchor - 4) / 2;
+    end else begin
+      quiet_busy_pixel(id);
+      wait_cycles(8);
+      @(negedge clk);
+      shift = cycle - core_edge;
+      @(posedge axi_clk_out);
+      anchor = core_edge;
+      waits = gap / 2;
+      release_at(id, anchor + 2 * waits + 4 - gap + shift);
+    end
+    repeat (waits) @(posedge axi_clk_out);
+
+    new_seed = seed ^ {7'(37 * seed_writes), 3'(seed_writes % 7 + 1)};
+    if (write) axi_write(REG_SEED, {22'b0, new_seed}, resp);
+    else axi_read(REG_STATUS, value, resp);
+    wait_cycles(4);
+    if (!after_clear) event_edge = last_release_taken;
+    k = write ? bvalid_rise : rvalid_rise;
+    seen_gap = int'(k - event_edge);
+    rise = after_clear ? QUIET_AFTER_CLEAR : QUIET_AFTER_RELEASE;
+    quiet = k - 1 >= event_edge + rise;
+    event_name = after_clear ? "c" : "r";
+    access = write ? "SEED write with bvalid" : "STATUS read with rvalid";
+    what = $sformatf("%s raised after core edge k = %s + %0d", access, event_name, seen_gap);
+    if (!write) outcome = $sformatf("%0d", value[0]);
+    else if (resp === RESP_OKAY) outcome = "OKAY";
+    else if (resp === RESP_SLVERR) outcome = "SLVERR";
+    else outcome = $sformatf("resp %0d", resp);
+
+    if (write) begin
+      seed_writes++;
+      read_reg(REG_SEED, value);
+      if (resp !== (quiet ? RESP_OKAY : RESP_SLVERR))
+        fail($sformatf("%s answered %0d, expected %0d, since QUIESCENT is 1 from edge %s + %0d and is taken as it was before edge k",
+                       what, resp, quiet ? RESP_OKAY : RESP_SLVERR, event_name, rise));
+      if (value[9:0] != (quiet ? new_seed : seed))
+        fail($sformatf("%s: SEED reads %03h, expected %03h", what, value[9:0], quiet ? new_seed : seed));
+      seed = value[9:0];
+    end else begin
+      if (resp !== RESP_OKAY) fail($sformatf("%s answered %0d", what, resp));
+      if (value[0] !== quiet)
+        fail($sformatf("%s returned QUIESCENT %0d, expected %0d, since the register is 1 from edge %s + %0d and is read as it was before edge k",
+                       what, value[0], quiet, event_name, rise));
+      if (value[15:8] !== 8'hFF) fail($sformatf("%s returned bank idle %02h", what, value[15:8]));
+    end
+  endtask
+
+  // Every core edge from two before to two after the boundary, read and
+  // written. After c only every second edge can raise a valid, because c
+  // itself comes from a bvalid.
+  task automatic quiet_sweep(input bit after_clear);
+    int first;
+    int last;
+    int step;
+    bit seen [2][int];
+    string event_name;
+    string outcomes [2];
+    first = after_clear ? QUIET_AFTER_CLEAR - 2 : QUIET_AFTER_RELEASE - 1;
+    last = after_clear ? QUIET_AFTER_CLEAR + 4 : QUIET_AFTER_RELEASE + 3;
+    step = after_clear ? 2 : 1;
+    event_name = after_clear ? "c" : "r";
+    for (int gap = first; gap <= last; gap += step)
+      for (int write = 0; write < 2; write++) begin
+        int seen_gap;
+        string outcome;
+        quiet_sample(after_clear, write, gap, seen_gap, outcome);
+        seen[write][seen_gap] = 1'b1;
+        outcomes[write] = {outcomes[write], $sformatf(" %s+%0d:%s", event_name, seen_gap, outcome)};
+      end
+    for (int gap = first; gap <= last; gap += step) begin
+      if (!seen[0][gap]) fail($sformatf("no STATUS read raised rvalid after core edge %s + %0d", event_name, gap));
+      if (!seen[1][gap]) fail($sformatf("no SEED write raised bvalid after core edge %s + %0d", event_name, gap));
+    end
+    $display("seed: QUIESCENT read by STATUS after core edge k =%s", outcomes[0]);
+    $display("seed: SEED writes answered after core edge k =%s", outcomes[1]);
+  endtask
+
+  task automatic run_axi_sampling();
+    logic [31:0] status;
+    int id;
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+    overdraw_first_quad = 32'h7FFF_FFFF;
+    counters_in_motion();
+    quiet_sweep(1'b0);
+    wait_cycles(40);
+    quiet_sweep(1'b1);
+
+    // the last seed in the hash
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    auto_release = 1'b0;
+    id = send_fragment(new_pixel(3, 6, 90));
+    wait_launch(id);
+    read_reg(REG_STATUS, status);
+    if (status[15:8] != ~8'h40)
+      fail($sformatf("seed %03h: STATUS bank idle %02h, expected only bank 6 busy", seed, status[15:8]));
+    drain();
   endtask
 
   // MAIN

@@ -275,8 +275,9 @@ UNMAPPED_ADDRESSES = [0x18, 0x1C] + list(range(0x44, 0x100, 4))
 
 
 def test_id_by_revision():
-    assert olu_ref.REVISION == 2
-    assert olu_ref.id_value() == olu_ref.id_value(2) == 0x4F4C_0002
+    assert olu_ref.REVISION == 3
+    assert olu_ref.id_value(2) == 0x4F4C_0002
+    assert olu_ref.id_value() == olu_ref.id_value(3) == 0x4F4C_0003
     assert olu_ref.id_value(3) == 0x4F4C_0003
     assert olu_ref.id_value(2) ^ olu_ref.id_value(3) == 1
     for revision in (1, 4, None):
@@ -288,22 +289,24 @@ def test_id_matches_rtl_bench_and_revision_3_patch():
     with open(os.path.join(ROOT, "rtl", "olu_csr.sv")) as handle:
         rtl = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", handle.read())
     with open(os.path.join(ROOT, "tb", "olu_tb_pkg.sv")) as handle:
-        bench = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", handle.read())
+        package = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", handle.read())
+    with open(os.path.join(ROOT, "tb", "goby_olu_tb.sv")) as handle:
+        bench = re.search(r"REVISION_ID\s*=\s*32'h([0-9A-Fa-f_]+);", handle.read())
     with open(os.path.join(ROOT, "eco", "revision3", "rtl.patch")) as handle:
         patch = handle.read()
     removed = re.search(r"^-.*ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", patch, re.M)
     added = re.search(r"^\+.*ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+);", patch, re.M)
-    assert rtl and bench and removed and added
+    assert rtl and package and bench and removed and added
     value = lambda match: int(match.group(1).replace("_", ""), 16)
-    assert value(rtl) == value(bench) == value(removed) == olu_ref.id_value(2)
-    assert value(added) == olu_ref.id_value(3)
+    assert value(package) == value(removed) == olu_ref.id_value(2)
+    assert value(rtl) == value(bench) == value(added) == olu_ref.id_value(3)
 
 
 @pytest.mark.parametrize("quiescent", [True, False])
 @pytest.mark.parametrize("address", READ_ONLY_ADDRESSES)
 def test_read_only_write_answers_okay_in_revision_2_and_slverr_in_3(address, quiescent):
     word = address >> 2
-    assert olu_ref.write_response(word, quiescent) == olu_ref.RESP_OKAY
+    assert olu_ref.write_response(word, quiescent) == olu_ref.RESP_SLVERR
     assert olu_ref.write_response(word, quiescent, revision=2) == olu_ref.RESP_OKAY
     assert olu_ref.write_response(word, quiescent, revision=3) == olu_ref.RESP_SLVERR
     assert olu_ref.read_response(word) == olu_ref.RESP_OKAY

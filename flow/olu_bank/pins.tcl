@@ -9,7 +9,7 @@ set pin_order {
   release_valid release_set release_data
   scan_en clk
   wake_credit wake_valid wake_data
-  stat_idle stat_lookup stat_chain stat_retry stat_drop stat_drop_data
+  stat_idle stat_full stat_lookup stat_chain stat_retry stat_drop stat_drop_data
   scan_out
 }
 set pin_layer_name $::env(BANK_PIN_LAYER)
