@@ -5,12 +5,10 @@ BUILD := build
 
 include tools/tools.mk
 -include model/model.mk
--include tb/tb.mk
 -include flow/olu_bank.mk
 -include flow/goby_olu.mk
 -include flow/goby_olu_views.mk
 -include flow/goby_olu_lef_compare.mk
--include flow/goby_olu_r3.mk
 -include flow/grade_1ghz.mk
 -include checks/checks.mk
 -include checks/cells.mk
@@ -31,12 +29,10 @@ check: check-tests check-function check-flow check-early
 check-tests:
 	python3 -m pytest -q tests
 
-# Revision 3's testbench runs on its patched copies of the RTL and testbench.
-# The 1 GHz grade's configurations run revision 3's bench on the same copies.
-check-function: r3-src grade-design
+# The 1 GHz grade's configurations run the same bench at the grade's clock.
+check-function: grade-design
 	signoff run signoff/olu_bank.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/olu_bank.function
 	signoff run signoff/goby_olu.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/goby_olu.function
-	signoff run signoff/goby_olu_r3.toml --only lock,design,bench --out $(BUILD)/ci/goby_olu_r3.function
 	signoff run signoff/olu_bank_1ghz.toml --only lock,design,bench --out $(BUILD)/ci/olu_bank_1ghz.function
 	signoff run signoff/goby_olu_1ghz.toml --only lock,design,bench --out $(BUILD)/ci/goby_olu_1ghz.function
 
@@ -55,10 +51,9 @@ check-early: bank-place top-synth grade-design
 # HAND-OFF
 # For both levels: GDS, DEF, LEF, Liberty at each corner, the final netlist, the sign-off run's SPEF at each corner,
 # the SDC of every mode, the chain, stagger-group and spare tables, and the worst drop per rail with a map for both
-# IR workloads. Release 1.5 hands off two grades, each in a folder of its own. The 900 MHz grade is release 1.4:
-# revision 3's top with release 1.3's partition. The 1 GHz grade is both levels laid out again with revision 3's
-# function. The stages are brought up to date, each grade's views checked and its abstracts compared with release
-# 1.4's first. Each manifest lists every file with the run that made it, the commit, the grade and the revision,
+# IR workloads. Two grades are handed off, each in a folder of its own, both laid out from the same RTL. The stages
+# are brought up to date, each grade's views checked and the 1 GHz grade's abstracts compared with the 900 MHz
+# grade's first. Each manifest lists every file with the run that made it, the commit, the grade and the revision,
 # and the collection fails when an input is missing or a sign-off run read another layout than the one handed off.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -68,42 +63,32 @@ GRADE_HANDOFF_CONSTRAINTS = $(foreach level,olu_bank goby_olu,$(foreach folder,$
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory bank-final bank-views
-	$(MAKE) --no-print-directory top-final top-views r3-src r3-final r3-views checks-bank-chains checks-bank-spares
-	$(MAKE) --no-print-directory checks-top-chains checks-top-spares $(CHECKS_R3_VARIABLES)
-	$(MAKE) --no-print-directory r3-views-check r3-lef-compare
+	$(MAKE) --no-print-directory top-final top-views checks-bank-chains checks-bank-spares
+	$(MAKE) --no-print-directory checks-top-chains checks-top-spares
+	$(MAKE) --no-print-directory top-views-check
 	$(MAKE) --no-print-directory grade-design grade-bank-views
 	$(MAKE) --no-print-directory grade-top-views
 	$(MAKE) --no-print-directory checks-grade CHECKS_GRADE_GOALS="checks-chains checks-spares"
 	$(MAKE) --no-print-directory grade-views-check grade-lef-compare
 	rm -rf $(HANDOFF)
-	python3 scripts/handoff_manifest.py --out $(HANDOFF)/release_1_4 --bank-build $(BUILD)/olu_bank \
-	  --top-build $(BUILD)/goby_olu_r3 --signoff $(HANDOFF_SIGNOFF) --top-run goby_olu_r3 --grade "900 MHz" \
-	  --revision "olu_bank=revision 2, release 1.3's partition" --revision "goby_olu=revision 3"
+	python3 scripts/handoff_manifest.py --out $(HANDOFF)/grade_900mhz --bank-build $(BUILD)/olu_bank \
+	  --top-build $(BUILD)/goby_olu --signoff $(HANDOFF_SIGNOFF) --bank-run olu_bank --top-run goby_olu \
+	  --grade "900 MHz" --revision "olu_bank=revision 3" --revision "goby_olu=revision 3"
 	python3 scripts/handoff_manifest.py --out $(HANDOFF)/grade_1ghz --bank-build $(GRADE_BANK_DIR) \
 	  --top-build $(GRADE_TOP_DIR) --signoff $(HANDOFF_SIGNOFF) --bank-run olu_bank_1ghz --top-run goby_olu_1ghz \
 	  --grade "1 GHz" $(GRADE_HANDOFF_CONSTRAINTS) \
-	  --revision "olu_bank=revision 2, laid out for the grade" --revision "goby_olu=revision 3, laid out for the grade"
+	  --revision "olu_bank=revision 3, laid out for the grade" --revision "goby_olu=revision 3, laid out for the grade"
 
 # SIGN-OFF OF EVERY LEVEL
-# The partition first, since the top's levels check needs its passing run on the same GDS and RTL. Then release
-# 1.3's top, and revision 3's top, which the metal-only ECO makes from release 1.3's routed top. The 900 MHz
-# rebuild must equal release run 9. The 1 GHz grade follows, partition and top. The shift workload's power and IR
-# drop run apart at each level, and each top counts each partition at the power of the partition's own shift run.
-# The whole runs write their figures to runs/signoff.csv, which is committed after a release run. The project's
-# checks run on every top, and each revision's testbench on the other's RTL. Every step runs, and the target fails
-# if any of them failed.
+# The partition first, since the top's levels check needs its passing run on the same GDS and RTL, then the top,
+# and the 1 GHz grade, partition and top. The shift workload's power and IR drop run apart at each level, and each
+# top counts each partition at the power of the partition's own shift run. The whole runs write their figures to
+# runs/signoff.csv, which is committed after a release run. The project's checks run on both tops, the 900 MHz
+# top's beside the grade's sign-off. Every step runs, and the target fails if any of them failed.
 SHIFT_WORKLOAD := test=shift +period_ns=10
 BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu.block_power_shift.toml
 GRADE_BLOCK_SHIFT_POWER := $(BUILD)/signoff/goby_olu_1ghz.block_power_shift.toml
-# The 900 MHz tops' checks and cross-runs write no sign-off figures, so they run beside the grade's sign-off.
-RELEASE14_CHECKS := $(BUILD)/checks_release14
-
-# RELEASE 1.4 DIGESTS
-# Revision 3's fix is valid only on release 1.3's base layers as made, and revision 3's frozen check and the top's
-# levels check read the rebuild itself. A rebuild of the 900 MHz levels must therefore equal release run 9.
-.PHONY: release14-digests
-release14-digests:
-	cd $(BUILD) && sha256sum --check --strict $(abspath flow/release14.sha256)
+TOP_CHECKS := $(BUILD)/checks_900mhz
 
 # The top's flow reads the partition's views only where they exist when make starts, so the partition is built
 # by a make of its own first.
@@ -111,11 +96,9 @@ release14-digests:
 signoff:
 	$(MAKE) --no-print-directory bank-final bank-views
 	$(MAKE) --no-print-directory top-final signoff/goby_olu.power.toml
-	$(MAKE) --no-print-directory r3-src r3-final r3-report
 	$(MAKE) --no-print-directory grade-design grade-bank-views
 	$(MAKE) --no-print-directory grade-top-views
 	status=0; \
-	$(MAKE) --no-print-directory release14-digests || status=1; \
 	signoff run signoff/olu_bank.toml -j 8 --record --out $(BUILD)/signoff/olu_bank || status=1; \
 	signoff run signoff/olu_bank.toml -j 8 -D workload=shift --only power,ir --out $(BUILD)/signoff/olu_bank.shift || status=1; \
 	signoff run signoff/goby_olu.toml -j 8 --record --out $(BUILD)/signoff/goby_olu || status=1; \
@@ -123,14 +106,9 @@ signoff:
 	  --block olu_bank --workload "$(SHIFT_WORKLOAD)" || status=1; \
 	signoff run signoff/goby_olu.toml -j 8 -D workload=shift -D block_power=$(BLOCK_SHIFT_POWER) \
 	  --only power,ir --out $(BUILD)/signoff/goby_olu.shift || status=1; \
-	signoff run signoff/goby_olu_r3.toml -j 8 --record --out $(BUILD)/signoff/goby_olu_r3 || status=1; \
-	signoff run signoff/goby_olu_r3.toml -j 8 -D workload=shift -D block_power=$(BLOCK_SHIFT_POWER) \
-	  --only power,ir --out $(BUILD)/signoff/goby_olu_r3.shift || status=1; \
 	{ status=0; \
 	  $(MAKE) --no-print-directory checks || status=1; \
-	  $(MAKE) --no-print-directory checks-revision3 || status=1; \
-	  $(MAKE) --no-print-directory r3-bench-cross || status=1; \
-	  echo $$status > $(RELEASE14_CHECKS).status; } > $(RELEASE14_CHECKS).log 2>&1 & \
+	  echo $$status > $(TOP_CHECKS).status; } > $(TOP_CHECKS).log 2>&1 & \
 	signoff run signoff/olu_bank_1ghz.toml -j 8 --record --out $(BUILD)/signoff/olu_bank_1ghz || status=1; \
 	signoff run signoff/olu_bank_1ghz.toml -j 8 -D power=signoff/olu_bank.power_shift.toml --only power,ir \
 	  --out $(BUILD)/signoff/olu_bank_1ghz.shift || status=1; \
@@ -140,6 +118,6 @@ signoff:
 	signoff run signoff/goby_olu_1ghz.toml -j 8 -D power=signoff/goby_olu.power_shift.toml \
 	  -D block_power=$(GRADE_BLOCK_SHIFT_POWER) --only power,ir --out $(BUILD)/signoff/goby_olu_1ghz.shift || status=1; \
 	$(MAKE) --no-print-directory checks-grade || status=1; \
-	wait; cat $(RELEASE14_CHECKS).log; \
-	test "$$(cat $(RELEASE14_CHECKS).status 2>/dev/null)" = 0 || status=1; \
+	wait; cat $(TOP_CHECKS).log; \
+	test "$$(cat $(TOP_CHECKS).status 2>/dev/null)" = 0 || status=1; \
 	exit $$status

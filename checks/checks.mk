@@ -134,24 +134,3 @@ checks-spare-flop-removed: $(CHECK_BANK_NETLIST)
 .PHONY: checks
 checks: checks-tests checks-chains checks-shift checks-reset checks-flat-timing checks-clocks checks-levels \
   checks-cells checks-spares checks-over-partition-wires checks-spare-flop-removed
-
-# REVISION 3
-# The whole set again, on the top that the metal-only ECO made from the release's routed
-# layout. Its final files are named rather than found, so that a missing one fails the
-# checks instead of falling back on a placed layout. The partition is the release's and
-# its checks run again as they are.
-CHECKS_R3_BUILD := $(BUILD)/goby_olu_r3
-CHECKS_R3_DIR   := $(BUILD)/checks_r3
-CHECKS_R3_VARIABLES = CHECK_TOP_BUILD=$(CHECKS_R3_BUILD) CHECKS_DIR=$(CHECKS_R3_DIR) \
-  CHECK_TOP_FINAL=$(CHECKS_R3_BUILD)/final/goby_olu.v CHECK_TOP_NETLIST=$(CHECKS_R3_BUILD)/final/goby_olu.v \
-  CHECK_TOP_DEF=$(CHECKS_R3_BUILD)/final/goby_olu.def CHECK_TOP_SPEF=$(CHECKS_R3_BUILD)/final/goby_olu.spef \
-  CHECK_TOP_SIGNOFF=$(BUILD)/signoff/goby_olu_r3 \
-  SPARE_REWIRED=$(CHECKS_R3_BUILD)/eco/rewired.tsv CHECK_DESIGN=$(CHECKS_R3_BUILD)/design.json \
-  RESET_XCHECK_DIR=$(CHECKS_R3_DIR)/reset CHECK_ID_VALUE=4F4C_0003
-
-# A part of the set can be run with, for example, CHECKS_R3_GOALS="checks-chains checks-spares".
-CHECKS_R3_GOALS ?= checks
-
-.PHONY: checks-revision3
-checks-revision3:
-	$(MAKE) --no-print-directory $(CHECKS_R3_GOALS) $(CHECKS_R3_VARIABLES)

@@ -1,7 +1,7 @@
 # 1 GHZ GRADE
-# Both levels are laid out again at a 1.000 ns core period with revision 3's function. The released stages run
-# in a make of their own with the grade's build folders, configurations and constraints, so that no file that the
-# 900 MHz flow reads changes. Each grade configuration includes the released one and sets only what differs.
+# Both levels are laid out again at a 1.000 ns core period from the same RTL. The 900 MHz stages run in a make of
+# their own with the grade's build folders, configurations and constraints. Each grade configuration includes the
+# 900 MHz one and sets only what differs.
 GRADE_BANK_DIR := $(BUILD)/olu_bank_1ghz
 GRADE_TOP_DIR  := $(BUILD)/goby_olu_1ghz
 GRADE_BANK_VIEWS := $(GRADE_BANK_DIR)/views
@@ -14,7 +14,7 @@ GRADE_TOP_SDC_FILES := $(GRADE_BUDGETS) $(wildcard constraints/goby_olu_1ghz/*.s
 GRADE_BANK_FILES = $(wildcard flow/olu_bank_1ghz/*) $(GRADE_BANK_SDC_FILES) flow/grade_1ghz.mk
 GRADE_TOP_FILES = $(wildcard flow/goby_olu_1ghz/*) $(GRADE_TOP_SDC_FILES) flow/grade_1ghz.mk
 
-# grade_paths LIST: a released stage list with the grade's build folders
+# grade_paths LIST: a 900 MHz stage list with the grade's build folders
 grade_paths = $(subst $(BUILD)/goby_olu/,$(GRADE_TOP_DIR)/,$(subst $(BUILD)/olu_bank/,$(GRADE_BANK_DIR)/,$(1)))
 
 # grade_quote TEXT: text for a single-quoted shell word, its make references left for the inner make
@@ -44,14 +44,13 @@ grade-bank-equiv:
 	+$(GRADE_BANK_MAKE) bank-equiv
 
 # TOP
-# The grade's top is built from revision 3's patched RTL on the grade's partition views. Synthesis and floorplan
-# also hash the grade's files, and the later stages follow the floorplan's stamp. The clock tree, routing and ECO
-# stages read the grade's mode constraints.
+# The grade's top is built on the grade's partition views. Synthesis and floorplan also hash the grade's files,
+# and the later stages follow the floorplan's stamp. The clock tree, routing and ECO stages read the grade's mode
+# constraints.
 GRADE_TOP_MAKE = $(MAKE) --no-print-directory \
   TOP_BUILD=$(GRADE_TOP_DIR) \
   TOP_SDC=constraints/goby_olu_1ghz/flow.sdc \
   TOP_VIEW_SDC=constraints/goby_olu_1ghz/view.sdc \
-  TOP_RTL="$(R3_RTL)" \
   TOP_PERIOD_PS=1000 \
   BANK_VIEWS=$(GRADE_BANK_VIEWS) \
   BANK_LEF=$(GRADE_BANK_VIEWS)/olu_bank.lef \
@@ -66,26 +65,26 @@ GRADE_TOP_MAKE = $(MAKE) --no-print-directory \
 
 GRADE_TOP_TARGETS := synth floorplan place cts grt route eco final views
 .PHONY: $(addprefix grade-top-,$(GRADE_TOP_TARGETS))
-$(addprefix grade-top-,$(GRADE_TOP_TARGETS)): grade-top-%: r3-src grade-bank-views
+$(addprefix grade-top-,$(GRADE_TOP_TARGETS)): grade-top-%: grade-bank-views
 	+$(GRADE_TOP_MAKE) top-$*
-	@git diff --quiet -- flow/goby_olu/bumps.tsv || { echo "grade top: the released bump table changed"; exit 1; }
+	@git diff --quiet -- flow/goby_olu/bumps.tsv || { echo "grade top: the 900 MHz bump table changed"; exit 1; }
 
 # DESIGN DESCRIPTIONS
-# Revision 3's patched copies at the grade's clock, with the grade's flow configuration.
+# The design descriptions at the grade's clock, with the grade's flow configuration.
 .PHONY: grade-design
-grade-design: r3-src
+grade-design:
 	@mkdir -p $(GRADE_BANK_DIR) $(GRADE_TOP_DIR)
-	python3 scripts/eco_design.py designs/olu_bank.json $(GRADE_BANK_DIR)/design.json --source $(R3_SRC) \
+	python3 scripts/eco_design.py designs/olu_bank.json $(GRADE_BANK_DIR)/design.json --source . \
 	  --clock clk=1.0 --flow flow/olu_bank_1ghz/config.mk constraints/olu_bank_1ghz/func.sdc
-	python3 scripts/eco_design.py design.json $(GRADE_TOP_DIR)/design.json --source $(R3_SRC) \
+	python3 scripts/eco_design.py design.json $(GRADE_TOP_DIR)/design.json --source . \
 	  --clock clk=1.0 --flow flow/goby_olu_1ghz/config.mk constraints/goby_olu_1ghz/func.sdc
 
 # VIEWS AND ABSTRACTS
-# The grade's top views are checked as the released ones are. The checks and the abstract comparison name their
+# The grade's top views are checked as the 900 MHz ones are. The checks and the abstract comparison name their
 # files under the build folder by level, so they run in a folder of links that gives the grade's builds and
-# sign-off runs the released names. Both abstracts must equal release 1.4's.
+# sign-off runs the 900 MHz names. Both abstracts must equal the 900 MHz grade's.
 GRADE_LINKS := $(BUILD)/grade_1ghz_links
-# The released stages would run with the released settings into the grade's folders if a file that they make were
+# The 900 MHz stages would run with the 900 MHz settings into the grade's folders if a file that they make were
 # missing there, so their commands fail in a make on the links.
 GRADE_LINKS_GUARD := BANK_ORFS=false TOP_ORFS=false SYNTH_TOOL=false
 
@@ -103,7 +102,7 @@ grade-views-check:
 grade-lef-compare: grade-links
 	$(MAKE) --no-print-directory bank-lef-compare top-lef-compare BUILD=$(GRADE_LINKS) $(GRADE_LINKS_GUARD) \
 	  RELEASE_BANK_LEF=$(abspath $(BUILD)/olu_bank/views/olu_bank.lef) \
-	  RELEASE_LEF=$(abspath $(BUILD)/goby_olu_r3/views/goby_olu.lef)
+	  RELEASE_LEF=$(abspath $(BUILD)/goby_olu/views/goby_olu.lef)
 
 # PICTURES
 # The routed layout of each grade level, for the run records.

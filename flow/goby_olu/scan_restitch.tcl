@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common spare_names.tcl]
 # CELL KINDS
 # Repairs put buffers and pairs of inverters on scan links, and both count here.
 proc is_buffer { inst } {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc is_scan_flop { inst } {

@@ -32,6 +32,10 @@ export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN       = 1.08
 export FOOTPRINT_TCL     = $(BANK_FLOW_DIR)/outline.tcl
+# The core of releases 1.0 to 1.5, 1,220 sites by 366 rows (65.880 x 98.820 um), which the
+# cells and macros fill to 54.5% with seven lookup queue slots.
+export BANK_CORE_SITES   = 1220
+export BANK_CORE_ROWS    = 366
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
 export BANK_PIN_LAYER    = M5
 

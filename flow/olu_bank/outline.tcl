@@ -34,6 +34,14 @@ set width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set sites [expr {round($width / $site_width)}]
 set rows [expr {2 * round($core_area / ($sites * $site_width) / $row_height / 2)}]
 
+# A core given in rows and sites is kept whatever the netlist holds, so that the
+# outline, and with it the top's outline and pins, stay as they are. The floorplan
+# check holds its utilization to the band around CORE_UTILIZATION.
+if {[info exists ::env(BANK_CORE_ROWS)] && [info exists ::env(BANK_CORE_SITES)]} {
+  set rows $::env(BANK_CORE_ROWS)
+  set sites $::env(BANK_CORE_SITES)
+}
+
 initialize_floorplan -rows $rows -sites $sites -core_space $::env(CORE_MARGIN) -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
