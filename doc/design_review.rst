@@ -694,8 +694,8 @@ record that covers it.
        be decided on the quiescence from before it.
      - medium
      - No RTL change. No core edge of a core reset raises the AXI clock,
-       so the samples load at every edge of the reset and hold the reset
-       values. The specification says so.
+       so while a transfer waits the samples load at every edge of the
+       reset and hold the reset values. The specification says so.
      - ``+test=reset_core`` and ``+test=reset_both``, which reset in each
        cycle of a transfer
    * - 61

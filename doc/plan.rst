@@ -486,8 +486,10 @@ The average cell area of 0.18 um2 is our estimate for a flop-heavy mix of
 first floorplan run set the outline from the synthesized area instead: a
 core of 65.88 x 98.82 um at 53% utilization, in an outline of
 68.04 x 100.98 um. The long side runs across the spine, so the pin edge
-faces it. The bank has 267 signal pins, on M5 along the north edge, one
-every four tracks.
+faces it. The bank has 268 signal pins, on M5 along the north edge, one
+every four tracks. With the seven-entry lookup queue the cells and macros
+fill the same core to 54.5%, which keeps the outline, and with it the top's
+outline and pins, as they are.
 
 The three macros sit against the core edge nearest the spine with halos,
 their pin edges facing the pipeline logic. Macro orientations use
@@ -627,7 +629,9 @@ registers, ``QUIESCENT`` for the ``SEED`` decision and the seed for a
 partial ``SEED`` write) therefore comes from a core register of
 ``olu_csr`` that loads, at every core edge that does not raise the AXI
 clock (every edge of a core reset among them), the value that its source
-takes at that edge, and holds it across the edge that does. Both then read the value from before the AXI edge's
+takes at that edge, and holds it across the edge that does. The registers
+load only while a read waits for its data or a write for its response,
+which is all that reads them, so they draw no clock power otherwise. Both then read the value from before the AXI edge's
 core edge, and a counter read includes the handshakes up to three edges
 before it. The divider gives the load its enable (``axi_edge_next``).
 

@@ -443,6 +443,7 @@ module goby_olu
     .axi_clk                (axi_clk),
     .axi_ports_enable       (axi_ports_enable),
     .axi_edge_next          (axi_edge_next),
+    .scan_en                (scan_en),
     .s_axi_aresetn          (s_axi_aresetn),
     .s_axi_awvalid          (s_axi_awvalid),
     .s_axi_awready          (s_axi_awready),

@@ -7,6 +7,7 @@ module olu_csr
   input  logic                                  axi_clk,
   input  logic                                  axi_ports_enable, // low through a core reset
   input  logic                                  axi_edge_next,   // the next clk edge raises axi_clk
+  input  logic                                  scan_en,
 
   // AXI4-LITE SLAVE
   input  logic                                  s_axi_aresetn,
@@ -527,12 +528,26 @@ module olu_csr
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!axi_edge_next) begin
-      read_sample      <= read_core_next;
-      quiescent_sample <= quiescent_next;
-      seed_sample      <= seed_next;
-    end
-  end
+  // They load only while a read waits for its data, or a write for its
+  // response, which is all that reads them.
+  olu_gated_register #(
+    .WIDTH (32)
+  ) u_read_sample (
+    .clk      (clk),
+    .load     (!axi_edge_next && read_address_full && !read_data_valid),
+    .scan_en  (scan_en),
+    .data_in  (read_core_next),
+    .data_out (read_sample)
+  );
+
+  olu_gated_register #(
+    .WIDTH (SEED_W + 1)
+  ) u_write_sample (
+    .clk      (clk),
+    .load     (!axi_edge_next && write_address_full && write_data_full && !write_response_valid),
+    .scan_en  (scan_en),
+    .data_in  ({quiescent_next, seed_next}),
+    .data_out ({quiescent_sample, seed_sample})
+  );
 
 endmodule
