@@ -15,3 +15,9 @@ export SETUP_SLACK_MARGIN = 25
 export TOP_LEAF_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 20 -apply_ndr none \
   -sink_clustering_buffer BUFx6f_ASAP7_75t_SL
+
+# POWER RECOVERY
+# After the tree's repair, drive strength is given back on paths with over 100 ps of setup slack, as in the
+# grade's partition.
+export POST_CTS_TCL         = $(GRADE_TOP_FLOW_DIR)/post_cts.tcl
+export GRADE_RECOVER_MARGIN = 100
