@@ -4,17 +4,45 @@ Integration notes
 
 Goby-OLU is a hard block of 336.69 x 242.19 um with eight hardened ``olu_bank`` partitions inside it, and the
 chip places it as one macro. The GPU carries six instances, one behind each raster engine. Ports, registers and
-reset rules are in the interface specification, and the architecture in the specification. Release 1.5 comes in
-two speed grades of one abstract: the 900 MHz grade, which is release 1.4, and the 1 GHz grade of the GPU's
-faster bin. The sections after the grade's own describe the 900 MHz grade, and the grade's section says what
-differs. Figures come from the release run that the README names for each release. Those that rest on the
-SRAMs' typical-only views are estimates, as the last section says.
+reset rules are in the interface specification, and the architecture in the specification. The block comes in
+two speed grades of one abstract, 900 MHz and the 1 GHz grade of the GPU's faster bin, both laid out from one
+RTL: revision 3 of the register interface with three mends at the ports. The sections after the next describe
+the 900 MHz grade, and the 1 GHz grade's section says what differs. Figures come from the sign-off runs that the
+README names. Those that rest on the SRAMs' typical-only views are estimates, as the last section says.
 
-Release 1.5: the 1 GHz grade
-============================
+Revision 3 with the port mends
+==============================
 
-The 1 GHz grade is release 1.4's function (revision 3) laid out again at both levels for a 1.000 ns core
-period (specification, section Release 1.5). For the chip:
+Release 1.5 showed three faults at its ports, which the RTL now mends (specification, sections Top units and
+AXI clock; interface specification, Partition ports, Warp launch and AXI4-Lite port). Both grades are laid out
+again. For the chip:
+
+- Intake keeps 4 fragments per cycle where a raster walk crosses from an odd tile column to the next. Each
+  bank now has 7 lookup credits and a 7-entry lookup input queue (4 before), and its partition one more output,
+  ``stat_full``.
+- A partial warp also moves while a bank's oldest queued lookup waits for a held entry or retry queue room,
+  with either value of ``FLUSH_EN``. With ``FLUSH_EN`` 0, release 1.5 stopped for good on a stream whose
+  repeated pixels filled a bank's held buffer or retry queue; now every accepted fragment launches. Where warps
+  are cut while a bank waits so is not specified.
+- The AXI side takes every core value as it stood before the core edge that raises the AXI edge, in simulation
+  as in silicon. The silicon of release 1.5 did the same, but its RTL simulated one core cycle newer, so a
+  chip-level test written against release 1.5's RTL that reads a moving counter or decides a ``SEED`` write at
+  the rise of ``QUIESCENT`` sees the value one core cycle older now.
+- Software sees release 1.4's registers: ``ID`` reads ``32'h4F4C_0003``, and a write to a read-only register
+  answers SLVERR.
+- The outline, every top-level pin with its layer, shape and order, the scan ports, the 169 chains and the four
+  stagger groups are release 1.5's, and the top's abstract compares equal in both grades. The partition keeps
+  its outline and gains the ``stat_full`` pin. The chain table is new: the partitions' chains hold 247 or 248
+  flops and the top's 234 or 235, so a tester program of release 1.5 does not run.
+- The timing views, the chain tables and the spare tables are new for both grades, and release 1.4's
+  metal-only fix is no longer made: the RTL carries revision 3 itself.
+
+The 1 GHz grade
+===============
+
+The 1 GHz grade is the same RTL laid out at both levels for a 1.000 ns core period (specification, section
+Release 1.5: a 1 GHz speed grade). The figures in this section are release 1.5's, whose layouts the RTL's mends
+replaced; the README gives the current ones. For the chip:
 
 - It is a drop-in. The outline, every pin with its layer, shape and order, the scan ports, the 169 chains and
   the four stagger groups are release 1.4's, and both abstracts compare equal to release 1.4's. Software sees

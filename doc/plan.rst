@@ -889,9 +889,11 @@ Revision 3
 ==========
 
 Release 1.4 is revision 3 of the top, a metal-only fix on the routed top
-of release 1.3 made with its spare cells. The chip sees the same block.
-The partition, outline, pins, chains and every base layer are release
-1.3's, and so is every rule of this specification outside this section.
+of release 1.3 made with its spare cells, and release 1.5's 900 MHz grade
+is release 1.4. The RTL and testbench now carry revision 3 themselves, and
+both grades are laid out from them, so the fix described below is no
+longer made. Its scripts, patches and configuration stay in the tree as
+they ran at ``d14ba5f`` (tag ``v1.5``), outside the build and CI.
 
 Function
 --------
@@ -1013,10 +1015,10 @@ goal                                  bound                   reason
                                                               can be added to mend hold
 ====================================  ======================  =================================
 
-The revision's RTL and testbench are copies of the release's with the
-revision's patches applied, and the release's files stay as they are. The
-revision's testbench expects SLVERR and the new ``ID`` where the release's
-expects OKAY and the old value. Cross-runs put each testbench on the other
+For the fix, the revision's RTL and testbench were copies of the release's
+with the revision's patches applied. The revision's testbench expects
+SLVERR and the new ``ID`` where the release's expects OKAY and the old
+value. Cross-runs put each testbench on the other
 revision's RTL, and each must fail exactly the checks of the changed rules.
 Sign-off checks the routed netlist for equivalence with the synthesis of
 the patched RTL, and the project's flat timing covers hold in ``func``,
@@ -1282,17 +1284,15 @@ the cut in the period falls inside the block. A release input keeps
 ports lose 215.6 ps, 222.2 ps of AXI period less 6.6 ps of uncertainty,
 and the chip's AXI master runs at 500 MHz.
 
-Release 1.4 does not move
--------------------------
+One RTL for both grades
+-----------------------
 
-Every file that the 900 MHz flow reads stays byte for byte as released.
-The grade's configurations include the released ones, and the released
-stages run with the grade's folders, configurations and constraints
-(``flow/grade_1ghz.mk``). Sign-off reads the rebuild itself, so
-``make signoff`` also compares it with release run 9's SHA-256 digests
-of the final DEF and netlist of ``olu_bank``, ``goby_olu`` and
-``goby_olu_r3``. A copy with one hold buffer of release 1.3's top moved by
-one site failed the comparison, and a second machine read the same digests.
+Release 1.5's 900 MHz grade was release 1.4 as released, and its
+``make signoff`` compared that rebuild with release run 9's SHA-256
+digests. The port mends (section Top units) change the RTL of both levels,
+so both grades are now laid out from one RTL with release 1.5's outlines
+and pins, and the comparison is no longer made. The grade's configurations
+still include the 900 MHz ones and set only what differs.
 
 Closure
 -------

@@ -71,7 +71,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # GOALS
 # Release 1.2's figures with room for the new placement around the spare islands: setup +49.0 ps less 4 ps,
-# hold +12.9 ps less 3 ps, and 2,454.8 um2 of cells with about 17 um2 of spares and 1.5% more.
+# hold +12.9 ps less 3 ps, and 2,454.8 um2 of cells with about 17 um2 of spares and 1.5% more. The seven-entry
+# lookup queue and its one-hot write pointer add 223 flops and 81.9 um2 at synthesis, 98.2 um2 with the flops
+# counted as scan flops, so the area goal takes 98.2 um2 and 1.5% more.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.045
@@ -82,4 +84,4 @@ min = 0.010
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2510
+max = 2610

@@ -4,9 +4,10 @@ GRADE_TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST
 include $(GRADE_TOP_FLOW_DIR)/../goby_olu/config.mk
 
 # SETUP MARGIN
-# The released top aims its repairs at +50 ps, its own goal then. The grade's goal is +10 ps, and the flow read
-# setup 10 to 20 ps worse than sign-off, so the repairs aim at +25 ps and add no buffers for slack beyond it.
-export SETUP_SLACK_MARGIN = 25
+# The 900 MHz top aims its repairs at +50 ps, its own goal. The grade's goal is +10 ps, and on the seven-slot
+# layouts the flow reads setup about 7 ps better than sign-off (+23.8 against +17.0 ps), so the repairs aim at
+# +20 ps and add no buffers for slack beyond it.
+export SETUP_SLACK_MARGIN = 20
 
 # CLOCK TREE
 # The released leaf trees, with BUFx6f driving every sink cluster. Left to choose, the tree builder gave the trees
