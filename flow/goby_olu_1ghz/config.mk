@@ -18,7 +18,8 @@ export TOP_LEAF_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUF
   -sink_clustering_buffer BUFx6f_ASAP7_75t_SL
 
 # POWER RECOVERY
-# After the tree's repair, drive strength is given back on paths with over 100 ps of setup slack, as in the
-# grade's partition.
+# After the tree's repair, drive strength and Vt are given back on paths with over 60 ps of setup slack. Above
+# 100 ps, as in the grade's partition, it resized 19 cells and gave 0.12 mW; above 60 ps it resizes 2,336 and
+# gives 0.04 mW more. Above 40 ps the post-route hold ECO needed 752 cells and moved routed cells.
 export POST_CTS_TCL         = $(GRADE_TOP_FLOW_DIR)/post_cts.tcl
-export GRADE_RECOVER_MARGIN = 100
+export GRADE_RECOVER_MARGIN = 60
