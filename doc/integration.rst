@@ -194,9 +194,12 @@ matter most to a driver:
 - ``CTRL.CLEAR`` clears every counter and ``STATUS.ERROR``, and arms the first-error capture from the clear's next
   core cycle, so one write starts a clean profiling pass. ``ERROR_INFO`` and ``ERROR_KEY`` keep their values until
   the next capture.
-- ``ID`` reads ``32'h4F4C_0003`` in release 1.4 (revision 3) and ``32'h4F4C_0002`` in releases 1.1 to 1.3.
-- In release 1.4 a write to a read-only register answers SLVERR and changes nothing; releases 1.1 to 1.3
-  answer OKAY and change nothing.
+- ``ID`` reads ``32'h4F4C_0003`` (revision 3, from release 1.4 on) and ``32'h4F4C_0002`` in releases 1.1 to
+  1.3.
+- A write to a read-only register answers SLVERR and changes nothing; releases 1.1 to 1.3 answer OKAY and
+  change nothing.
+- With ``FLUSH_EN`` 0 a partial warp waits for 32 lanes only while every bank can take its lookups. A driver
+  that needs full warps only cannot have them once a bank's held buffer or retry queue fills.
 
 Resets and power-up
 ===================
@@ -223,8 +226,8 @@ Resets and power-up
 Scan
 ====
 
-The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition and 41 in the
-top's own logic, of 233 or 234 flops each. Shift uses four stagger groups with rising edges at 0, 1.25, 2.5
+The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition, of 247 or 248
+flops, and 41 in the top's own logic, of 234 or 235. Shift uses four stagger groups with rising edges at 0, 1.25, 2.5
 and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,156.9 ps apart at SS on the routed
 block.
 
@@ -304,15 +307,14 @@ instance, cell, island and place, and every island's centre. A metal-only fix of
 Hand-off
 ========
 
-``make handoff`` collects both grades of release 1.5 in folders of their own: ``release_1_4``, the 900 MHz
-grade (revision 3's top with release 1.3's partition), and ``grade_1ghz``, both levels of the 1 GHz grade. For
-each level it collects GDS, DEF,
+``make handoff`` collects both grades in folders of their own, ``grade_900mhz`` and ``grade_1ghz``. For each
+level it collects GDS, DEF,
 LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of each mode (``func``, ``shift``,
 ``capture``), the chain table and the stagger-group definitions, the spare-cell tables (``spares.tsv`` with each
 spare's instance, cell, island, place and whether a fix uses it, and ``spare_islands.tsv`` with each island's
 centre and its free cells of each kind), and the IR results of both workloads (worst drop per rail and a drop
 map). Each manifest lists every file with the run, commit, grade and revision that made it. The grade's folder
-holds its own SDC files and the grade's budget file beside the released ones that they source. Earlier releases
+holds its own SDC files and the grade's budget file beside the 900 MHz ones that they source. Earlier releases
 are handed off from their tags.
 
 What is estimated

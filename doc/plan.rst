@@ -1305,25 +1305,23 @@ release 1.4 at 1.000 ns, at -40.7 ps on the partition's tag write path,
 -26.4 ps at ``t2_base`` and +26.0 ps at the top. The run record Release
 1.4 at the 1 GHz grade's constraints measures that layout.
 
-No RTL change was needed, so the grade uses revision 3's RTL as patched and
-no register moves. A later change for timing would land in the tag pipeline,
+The grade needs no RTL change of its own and is laid out from the 900 MHz
+grade's RTL. A later change for timing would land in the tag pipeline,
 so the pipeline model runs on it first, its collision cases go into a grade
 testbench patch and its chain lengths are stated.
 
-Three settings differ from the release. After the partition's tree repair,
-power is recovered on paths with more than the 100 ps of setup slack that
-a fix through an x1 spare needs (``GRADE_RECOVER_MARGIN``). In development
-sign-off at 1.000 ns the partition's peak read 27.204 mW on the first
-layout, over its goal, and 27.193 mW with the recovery and the released
-outline, the two not measured apart. The top's repairs aim at +25 ps
-(``SETUP_SLACK_MARGIN``), not at the released top's own goal of +50 ps,
-because the flow reads setup 10 to 20 ps worse than sign-off. The top's leaf
-trees drive every sink cluster with a ``BUFx6f`` (``TOP_LEAF_CTS_ARGS``):
-left to choose, the tree builder put 159 ``BUFx12f`` behind the top's clock
-gates against release 1.4's 105, and the top with its partitions read about
-230.12 mW, over the 230.1 mW goal. With the smaller leaf drivers it reads
-229.96 mW (run records Closure of the 1 GHz partition and Closure of the
-1 GHz top).
+Four settings differ from the 900 MHz grade. After the partition's tree
+repair, power is recovered on paths with more than the 100 ps of setup
+slack that a fix through an x1 spare needs, and at the top on paths with
+more than 60 ps (``GRADE_RECOVER_MARGIN``); at 40 ps the top's post-route
+hold repair no longer fitted. The top's repairs aim at +20 ps
+(``SETUP_SLACK_MARGIN``), not at the 900 MHz top's own goal of +50 ps,
+because the grade's goal is +10 ps and the flow reads setup about 7 ps
+better than sign-off. The top's leaf trees drive every sink cluster with a
+``BUFx6f`` (``TOP_LEAF_CTS_ARGS``): left to choose, the tree builder put
+159 ``BUFx12f`` behind the top's clock gates against release 1.4's 105. The
+run records Closure of the 1 GHz partition, Closure of the 1 GHz top and
+Three port faults mended give the figures of each step.
 
 The layout tool's extractor reads 11% more wire capacitance than sign-off's
 in the partition and 8.7% more at the top, and no option of it correlates
@@ -1357,14 +1355,14 @@ through the x1 gates. The run record Setup slack for metal-only fixes on the
 Goals
 -----
 
-==============================  =========  =========  ======================================
-goal                            partition  top        reason
-==============================  =========  =========  ======================================
-setup, every mode, SS and flat  +10 ps     +10 ps     a margin over 0
-hold, every mode at FF          +5 ps      +5 ps      as released
-functional peak power           27.2 mW    230.1 mW   release 1.3's 24.50, 207.13 mW x 1.111
-cell area                       2,730 um2  6,690 um2  release 1.3's within 10%
-==============================  =========  =========  ======================================
+==============================  =========  ==========  ===============================================
+goal                            partition  top         reason
+==============================  =========  ==========  ===============================================
+setup, every mode, SS and flat  +10 ps     +10 ps      a margin over 0
+hold, every mode at FF          +5 ps      +5 ps       as released
+functional peak power           27.313 mW  230.728 mW  the 900 MHz grade's 24.584, 207.676 mW x 1.111
+cell area                       2,730 um2  6,690 um2   release 1.3's within 10%
+==============================  =========  ==========  ===============================================
 
 The released limits of the project's own checks hold: at most 5,000 hold
 buffers in the top and 1,000 on its scan links, SLVT at most 25% at each level,

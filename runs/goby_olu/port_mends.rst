@@ -72,10 +72,30 @@ Goals
 
 The seven-entry queue and its one-hot write select add 223 flops and 81.9 um2 at synthesis (10,541 to 10,987
 cells), 98.2 um2 with the flops counted as scan flops. The 900 MHz partition's area goal takes that with its
-1.5%, 2,510 to 2,610 um2, since the layout read 2,590.6 um2. The grade partition's power goal is the 900 MHz
-partition's functional peak scaled with the clock, as before. The 900 MHz partition of the mended RTL draws
-24.584 mW, 84 uW over release 1.3's 24.50, so the goal moves from 27.2 to 27.316 mW. The grade partition draws
-27.312 mW.
+1.5%, 2,510 to 2,610 um2, since the layout read 2,590.6 um2. The grade's power goals stay the 900 MHz figures
+scaled with the clock, now of the same RTL: the 900 MHz partition draws 24.584 mW (84 uW over release 1.3's
+24.50) and the top 207.676 mW, so the goals are 27.313 and 230.728 mW. The grade partition draws 27.312 mW.
+
+The grade top was over its goal in every layout tried (development runs, power and slack only):
+
+===========================================================  ==========  ==========  ========
+grade top                                                    power       setup, SS   hold, FF
+===========================================================  ==========  ==========  ========
+first layout of the mended RTL                               230.98 mW
+recovery above 100 ps of slack after the tree (19 cells)     230.86 mW
+core samples of ``olu_csr`` behind clock gates               230.78 mW   +17.0 ps    +8.2 ps
+repairs aimed at +20 ps instead of +25 ps                    230.77 mW   +24.0 ps    +9.5 ps
+recovery above 60 ps (2,336 cells resized, 706 in Vt)        230.730 mW  +31.0 ps    +8.6 ps
+recovery above 40 ps                                         stopped
+===========================================================  ==========  ==========  ========
+
+Above 40 ps the post-route hold ECO needed 752 cells and the legaliser moved 55 routed ones, so the flow
+stopped.
+
+The sample registers of ``olu_csr`` had loaded at every other core edge. Behind clock gates that open only
+while a transfer waits they save 53 uW at 1 GHz (``read_sample`` 39.8 uW, ``seed_sample`` 12.2 uW).
+The 60 ps setting is kept. The partitions stay 1 uW each under their own scaled figure, and the top's own cells
+draw 11 uW more than the clock scales them, so the goal is missed by 2 uW and stands in ``signoff/pending``.
 
 Not checked
 -----------
