@@ -41,33 +41,26 @@ The 1 GHz grade
 ===============
 
 The 1 GHz grade is the same RTL laid out at both levels for a 1.000 ns core period (specification, section
-Release 1.5: a 1 GHz speed grade). The figures in this section are release 1.5's, whose layouts the RTL's mends
-replaced; the README gives the current ones. For the chip:
+Release 1.5: a 1 GHz speed grade). For the chip:
 
-- It is a drop-in. The outline, every pin with its layer, shape and order, the scan ports, the 169 chains and
-  the four stagger groups are release 1.4's, and both abstracts compare equal to release 1.4's. Software sees
-  release 1.4's registers, ``ID`` ``32'h4F4C_0003`` included.
+- It is a drop-in for the 900 MHz grade. The outline, every top-level pin with its layer, shape and order, the
+  scan ports, the 169 chains and the four stagger groups are the same, and software sees the same registers.
 - ``clk`` runs at 1 GHz, and ``axi_clk_out`` at 500 MHz, so the chip's AXI master for this grade runs at 500
   MHz. The AXI ports keep their 1,100 ps budgets at the pin, and the other ports their external delays in ps.
   Paths from ``axi_clk_out`` take 60 ps of setup uncertainty.
-- The grade has its own timing views (``goby_olu_slow.lib`` and the rest in the grade's hand-off folder), which
-  pass their check at SS, TT and FF. They carry the insertion delay without derates: 471.1 ps (rise) and
-  484.9 ps (fall) at SS, 301.6 and 314.7 ps at FF. With the block's 5% derate the flat top reads 507.3 ps at SS
-  and 328.2 ps at FF, and the core skew 46.5 ps at SS. The chip balances to the views' figures as for release
-  1.4.
-- Sign-off's setup slack is +58.3 ps at the top and +30.2 ps in the partition, and hold +10.1 and +13.2 ps at
-  FF. Flat across the hierarchy with sign-off's extraction, ``func`` setup at SS is +71.7 ps and hold at FF is
-  +5.6 ps in ``capture``.
-- The functional peak draws 229.96 mW (each partition 27.19 mW) with a static IR drop of 1.38%, and the shift
-  workload 37.0 mW with 0.21%. The grade's power bound is release 1.3's scaled with the clock, 230.1 mW.
-- The chain table is the grade's own. It has release 1.4's 169 chains and groups, with 233 or 234 flops in
-  each, but the flops in each chain follow the grade's netlist, so a tester program for release 1.4 does not run
-  on the grade.
-- Spare islands keep the cover rule (reach 23.76 um in the partition, 23.11 um at the top). A metal-only fix on
-  the grade needs about 60 ps of setup slack at its endpoint through an ``INVx2`` and 100 ps through an x1 gate.
-  In ``func`` at SS 99.55% of the partition's endpoints and 99.70% of the top's keep 100 ps. Four clock-gate
-  enables in the partition, fed from ``lookup_valid``, keep neither (run record Setup slack for metal-only fixes
-  on the 1 GHz grade).
+- The grade has its own timing views (``goby_olu_slow.lib`` and the rest in the grade's hand-off folder). Its
+  flat insertion delay and core skew on these layouts are in the project's checks (``make checks-grade``) and
+  are not yet written here.
+- Sign-off's setup slack is +31.0 ps at the top and +28.2 ps in the partition, and hold +8.6 and +13.2 ps at FF.
+- The functional peak draws 230.73 mW (each partition 27.31 mW) with a static IR drop of 1.38%, and the shift
+  workload 37.6 mW with 0.21%. The grade's power goal is the 900 MHz top's scaled with the clock, 230.728 mW, which it
+  misses by 2 uW.
+- The chain table is the grade's own, with the same chains and groups, but the flops in each chain follow the
+  grade's netlist, so a tester program for the 900 MHz grade does not run on it.
+- Spare islands keep the cover rule at both levels. A metal-only fix on the grade needs about 60 ps of setup
+  slack at its endpoint through an ``INVx2`` and 100 ps through an x1 gate; the share of endpoints that keep it
+  was measured on release 1.5's layouts (run record Setup slack for metal-only fixes on the 1 GHz grade) and not
+  again.
 
 Release 1.4
 ===========
@@ -155,12 +148,10 @@ Clocks
 
 - ``clk`` (900 MHz) enters at the southwest corner from the GPU spine. A padded trunk brings every register to
   the same arrival. The insertion delay from the ``clk`` pin to the registers, measured flat on the routed
-  block with the late derate, is 507.5 ps at SS and 330.0 ps at FF (latest register, falling edge), and the
-  core skew is 41.8 ps at SS. These figures time the layout flow's extraction. With sign-off's extraction, which
-  the flat checks now read, the latest rising edge arrives at 494.5 ps at SS and 323.3 ps at FF, and the core
-  skew is 48.5 ps at SS (run record Extraction gap between the layout flow and sign-off). The Liberty views
-  carry the insertion without derates (482.9 and 314.2 ps) as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on ``clk`` for the chip's tree balancing.
+  block with sign-off's extraction and the late derate, is 502.1 ps at SS and 326.6 ps at FF (latest
+  register), 468.2 and 305.5 ps without the derate, and the core skew is 46.9 ps at SS and 41.9 ps at FF. The
+  Liberty views carry the insertion without derates as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+  ``clk`` for the chip's tree balancing.
 - ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the block and forwarded at the south edge.
   The AXI4-Lite master must run on it, and the control port's 1,100 ps budgets refer to the clock at that pin.
   It stops low while the core is in reset. The chip defines it as a clock generated from ``clk``, divided by
@@ -228,7 +219,7 @@ Scan
 
 The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition, of 247 or 248
 flops, and 41 in the top's own logic, of 234 or 235. Shift uses four stagger groups with rising edges at 0, 1.25, 2.5
-and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,156.9 ps apart at SS on the routed
+and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,150.5 ps apart at SS on the routed
 block.
 
 =====  ===============================  ===================================
@@ -261,8 +252,8 @@ and 17 VSS. Each bump feeds the M9 straps of its net under its 16 um pad, at the
 ==================  =========  ==============  ===========================
 workload            power      static IR drop  limit at workload power
 ==================  =========  ==============  ===========================
-functional peak     207.13 mW  1.24%           2.0% top, 0.4% partition
-shift               36.9 mW    0.20%           2.0% top, 0.4% partition
+functional peak     207.68 mW  1.25%           2.0% top, 0.4% partition
+shift               37.7 mW    0.21%           2.0% top, 0.4% partition
 ==================  =========  ==============  ===========================
 
 The limit is 3% per rail at 1.25 times each workload's power, 2.4% at the workload's own power, split as 2.0%

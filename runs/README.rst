@@ -6,47 +6,59 @@ cell is a figure that the run did not measure. Overflow counts global-route edge
 that still had free tracks; the detailed router closed them. DRC is the router's violation count after detailed
 route, and area the standard-cell area. ``runs.csv`` holds the same table.
 
-============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
-level         run                                               stage      WNS (ps)          TNS (ps)     hold (ps)        overflow  DRC    area um2
-============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
-olu_bank      first synthesis and placement                     place      +4.8              0                                              1,914.6
-olu_bank      first sign-off, rst_n unregistered                sign-off   -15.0                                           0         0
-olu_bank      second sign-off, 65/35 scan_en split              sign-off   -35.6 (shift)     -4,230       +13.0 (FF)       1 edge    0
-olu_bank      third sign-off: SIGNOFF PASS                      sign-off   +49.0             0            +12.9 (FF)       5 edges   0      2,454.8
-goby_olu      first placement                                   place      +25.8             0                                              4,116
-goby_olu      routed, padded clock trunk                        route      +100 (func)       0            -339 (shift)     9 edges   0
-goby_olu      first sign-off                                    sign-off   +100 (func)       0            -47.8 (shift)    9 edges   0
-goby_olu      shift-hold ECO on the routed database             ECO        +76.3 (shift)     0            +2.9             9 edges   0
-goby_olu      second sign-off: SIGNOFF PASS                     sign-off   +76.3 (shift)     0            +2.9             9 edges   0      7,303.9
-goby_olu      divider clock mux, RTL mux alone (run r1)         ECO        +44.5 (shift)     0            +8.9 (shift)     0         0
-goby_olu      SLVT clock muxes, all-mode hold repair (r4)       sign-off   +59.2             0            +10.6            0         0      7,265.6
-olu_bank      release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu      release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
-olu_bank      release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu      release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
-goby_olu_r2   revision 2 ECO, patch straight to the leaves      ECO        -17.5             0            +1.7 (FF)        0         0
-olu_bank      release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu      release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
-goby_olu_r2   release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.2             0            +10.5 (FF)       0         0      7,336.0
-goby_olu      b0: release 1.1's flow on revision 2's RTL        slack      +59.7 (shift)     0            +4.95 (FF)       9 edges
-goby_olu      r1: restitch, shared padding, derived margins     sign-off   +57.3             0            +11.3 (FF)       3 edges   0      5,968.0
-olu_bank      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu      release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +68.8             0            +10.6 (FF)       3 edges   0      5,982.6
-olu_bank      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu      release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
-olu_bank      release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
-goby_olu      release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
-olu_bank      spare islands, first plan (cover 28.3 um)         place
-goby_olu      spare islands, 55 (cover 27.4 um)                 place
-olu_bank      release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
-goby_olu      release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
-olu_bank      release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
-goby_olu      release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
-goby_olu_r3   revision 3, first sign-off: tie-high added        sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
-olu_bank      release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
-goby_olu      release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
-goby_olu_r3   release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)       0         0      6,080.3
-============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+=============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+level          run                                               stage      WNS (ps)          TNS (ps)     hold (ps)        overflow  DRC    area um2
+=============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
+olu_bank       first synthesis and placement                     place      +4.8              0                                              1,914.6
+olu_bank       first sign-off, rst_n unregistered                sign-off   -15.0                                           0         0
+olu_bank       second sign-off, 65/35 scan_en split              sign-off   -35.6 (shift)     -4,230       +13.0 (FF)       1 edge    0
+olu_bank       third sign-off: SIGNOFF PASS                      sign-off   +49.0             0            +12.9 (FF)       5 edges   0      2,454.8
+goby_olu       first placement                                   place      +25.8             0                                              4,116
+goby_olu       routed, padded clock trunk                        route      +100 (func)       0            -339 (shift)     9 edges   0
+goby_olu       first sign-off                                    sign-off   +100 (func)       0            -47.8 (shift)    9 edges   0
+goby_olu       shift-hold ECO on the routed database             ECO        +76.3 (shift)     0            +2.9             9 edges   0
+goby_olu       second sign-off: SIGNOFF PASS                     sign-off   +76.3 (shift)     0            +2.9             9 edges   0      7,303.9
+goby_olu       divider clock mux, RTL mux alone (run r1)         ECO        +44.5 (shift)     0            +8.9 (shift)     0         0
+goby_olu       SLVT clock muxes, all-mode hold repair (r4)       sign-off   +59.2             0            +10.6            0         0      7,265.6
+olu_bank       release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu       release run 1 (``5874e9a``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
+olu_bank       release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu       release run 2 (``dc23bb5``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
+goby_olu_r2    revision 2 ECO, patch straight to the leaves      ECO        -17.5             0            +1.7 (FF)        0         0
+olu_bank       release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu       release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.6             0            +10.8 (FF)       0         0      7,340.1
+goby_olu_r2    release run 3 (``c2fc24c``): SIGNOFF PASS         sign-off   +85.2             0            +10.5 (FF)       0         0      7,336.0
+goby_olu       b0: release 1.1's flow on revision 2's RTL        slack      +59.7 (shift)     0            +4.95 (FF)       9 edges
+goby_olu       r1: restitch, shared padding, derived margins     sign-off   +57.3             0            +11.3 (FF)       3 edges   0      5,968.0
+olu_bank       release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu       release run 4 (``a309e1b``): SIGNOFF PASS         sign-off   +68.8             0            +10.6 (FF)       3 edges   0      5,982.6
+olu_bank       release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu       release run 5 (``38f83e0``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
+olu_bank       release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +49.0             0            +12.9 (FF)       0         0      2,454.8
+goby_olu       release run 6 (``e84dcdf``): SIGNOFF PASS         sign-off   +84.7             0            +9.7 (FF)                  0      5,911.3
+olu_bank       spare islands, first plan (cover 28.3 um)         place
+goby_olu       spare islands, 55 (cover 27.4 um)                 place
+olu_bank       release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
+goby_olu       release run 7 (``dd482f5``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+olu_bank       release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
+goby_olu       release run 8 (``e5f0fad``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+goby_olu_r3    revision 3, first sign-off: tie-high added        sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+olu_bank       release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +55.0             0            +12.2 (FF)       3 edges   0      2,481.9
+goby_olu       release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)                 0      6,080.3
+goby_olu_r3    release run 9 (``6ef94eb``): SIGNOFF PASS         sign-off   +117.3            0            +10.2 (FF)       0         0      6,080.3
+olu_bank       port mends: eight lookup credits                  place
+goby_olu       port mends: partition at 53%, 44 pins shut in     grt
+olu_bank       port mends: seven credits, binary pointer         slack      +36.4 (func)      0            +13.2 (FF)
+olu_bank       port mends: one-hot write select (goal: area)     sign-off   +45.3 (shift)     0            +13.3 (FF)                 0      2,590.6
+olu_bank_1ghz  port mends: first sign-off (goal: power)          sign-off   +28.2 (func)      0            +13.2 (FF)                 0      2,607.3
+goby_olu_1ghz  port mends: restitch stops at CKINVDCx20          cts
+goby_olu_1ghz  port mends: recovery over 60 ps, 230.730 mW       slack      +31.0             0            +8.6 (FF)
+goby_olu_1ghz  port mends: recovery over 40 ps, hold ECO         eco
+olu_bank       make signoff (6ae2033): SIGNOFF PASS              sign-off   +45.3             0            +13.3 (FF)                 0      2,590.6
+goby_olu       make signoff (6ae2033): SIGNOFF PASS              sign-off   +94.5             0            +11.5 (FF)                 0      6,166.1
+olu_bank_1ghz  make signoff (6ae2033): SIGNOFF PASS              sign-off   +28.2             0            +13.2 (FF)                 0      2,607.3
+goby_olu_1ghz  make signoff (6ae2033): OPEN, power 2 uW          sign-off   +31.0             0            +8.6 (FF)                  0      6,099.2
+=============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
 -------

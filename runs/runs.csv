@@ -48,3 +48,15 @@ goby_olu,release run 10 (d14ba5f; release 1.3 rebuilt; SIGNOFF PASS),goby_olu/si
 goby_olu_r3,release run 10 (d14ba5f; SIGNOFF PASS; hand-off collected),goby_olu_r3/signoff/summary.txt,signoff,+117.3,0,+10.2 (FF),0,0,6080.3
 olu_bank_1ghz,release run 10 (d14ba5f; SIGNOFF PASS; hand-off collected),olu_bank_1ghz/signoff/summary.txt,signoff,+30.2,0,+13.2 (FF),,0,2482.3
 goby_olu_1ghz,release run 10 (d14ba5f; SIGNOFF PASS; hand-off collected),goby_olu_1ghz/signoff/summary.txt,signoff,+58.3,0,+10.1 (FF),,0,6148.0
+olu_bank,"port mends: eight lookup credits, 4,033 flops over the chain limit",goby_olu/port_mends.rst,place,,,,,,
+goby_olu,"port mends: partition at 53%, 44 top pins shut in (DRT-0073)",goby_olu/port_mends.rst,grt,,,,,,
+olu_bank,"port mends: seven credits, binary write pointer",goby_olu/port_mends.rst,slack,+36.4 (func),0,+13.2 (FF),,,
+olu_bank,"port mends: one-hot write select, first whole sign-off (goal: area)",goby_olu/port_mends.rst,signoff,+45.3,0,+13.3 (FF),,0,2590.6
+olu_bank_1ghz,port mends: first whole sign-off (goal: power),goby_olu/port_mends.rst,signoff,+28.2,0,+13.2 (FF),,0,2607.3
+goby_olu_1ghz,port mends: chain restitch stops at a CKINVDCx20 (FLW-0301),goby_olu/port_mends.rst,cts,,,,,,
+goby_olu_1ghz,"port mends: recovery over 60 ps, 230.730 mW",goby_olu/port_mends.rst,slack,+31.0,0,+8.6 (FF),,,
+goby_olu_1ghz,"port mends: recovery over 40 ps, hold ECO moved routed cells",goby_olu/port_mends.rst,eco,,,,,,
+olu_bank,"port mends, make signoff (6ae2033; SIGNOFF PASS)",olu_bank/signoff/summary.txt,signoff,+45.3,0,+13.3 (FF),,0,2590.6
+goby_olu,"port mends, make signoff (6ae2033; SIGNOFF PASS)",goby_olu/signoff/summary.txt,signoff,+94.5,0,+11.5 (FF),,0,6166.1
+olu_bank_1ghz,"port mends, make signoff (6ae2033; SIGNOFF PASS)",olu_bank_1ghz/signoff/summary.txt,signoff,+28.2,0,+13.2 (FF),,0,2607.3
+goby_olu_1ghz,"port mends, make signoff (6ae2033; SIGNOFF OPEN, power 2 uW over)",goby_olu_1ghz/signoff/summary.txt,signoff,+31.0,0,+8.6 (FF),,0,6099.2

@@ -14,270 +14,154 @@ design review table and the integration notes are in `doc/`.
 
 ![Spare islands of the top (red) with their 25 um reach (green) over the partitions (blue)](runs/goby_olu/spares.png)
 
-## Releases
+## Releases and the current design
 
-Release 1.5 is release 1.4 and a 1 GHz speed grade of both levels with release 1.4's function, laid out anew
-for a 1.000 ns core period (`olu_bank_1ghz`, `goby_olu_1ghz`; specification, section Release 1.5). The grade is a
-drop-in: outlines, pins, scan ports, chains and stagger groups are release 1.4's, and both abstracts compare
-equal to release 1.4's. It closed by layout alone, with no RTL change, and its figures below come from one
-`make signoff` and one `make handoff` from a clean checkout of `d14ba5f`, tagged `v1.5`, with an empty
-build folder and the specification's locked files beside it (release run 10, 174 and 4.5
-minutes). That run also rebuilt and signed off release 1.3 and revision 3 with release run
-9's figures, and their final DEFs and netlists equal release run 9's SHA-256 digests (`flow/release14.sha256`),
-which `make signoff` checks. Release 1.4 at 900 MHz stays as released: no file that its flow reads changed. Later
-commits change only documents, run records, the run tables and the report excerpts.
+The main branch carries revision 3 of the register interface with three mends at the ports, and both speed grades
+are laid out again from it (`runs/goby_olu/port_mends.rst`). Release 1.5 had shown the faults: intake fell to
+3.996 fragments per cycle where a raster walk crosses from an odd tile column to the next, a legal stream with
+`FLUSH_EN` 0 stopped the unit for good, and the RTL took core values into the AXI domain one core cycle later
+than the silicon. Each bank now has 7 lookup credits and a 7-entry lookup input queue, a partial warp also moves
+while a bank waits for held-buffer or retry-queue room, and the AXI side takes core values through registers that
+hold across the core edge that raises the AXI clock. The RTL and testbench carry revision 3's changes themselves,
+so release 1.4's metal-only fix is no longer made; its scripts, patches and configuration stay in the tree as they
+ran at `d14ba5f` (`v1.5`). The outlines, the top's pins, the scan ports, the 169 chains and the stagger groups
+are release 1.5's. This is not a release and carries no tag. Its figures come from one `make signoff` in the
+development build at commit `6ae2033`, whose layouts were all built before its sign-offs (the run began at
+`888a655`, and only the 1 GHz top's settings changed before that top's sign-off), with the specification's
+locked files beside the checkout: SIGNOFF PASS for `olu_bank`, `goby_olu` and `olu_bank_1ghz`, and SIGNOFF OPEN
+for `goby_olu_1ghz`, whose functional peak power is 2 uW over its goal. CI does not pass: the equivalence of the
+placed partition with its RTL is undecided (open list).
+
+Earlier releases, each rebuilt from its tag as the last section says:
+- Release 1.5 (`d14ba5f`, `v1.5`) is release 1.4 and a 1 GHz speed grade of both levels with release 1.4's
+  function (release run 10, 174 minutes).
+- Release 1.4 (`6ef94eb`, `v1.4`) is revision 3 of the top, a metal-only fix on release 1.3's routed top with
+  its spare cells: `ID` reads `32'h4F4C_0003`, and a write to a read-only register answers SLVERR
+  (`runs/goby_olu/eco_revision3.rst`).
+- Release 1.3 (`e5f0fad`, `v1.3`) is a new layout of both levels with islands of spare cells for fixes in metal
+  only (`runs/spare_cells.rst`).
+- Release 1.2 (`e84dcdf`, `v1.2`) is a new layout of the top with the hold and repair load of release 1.1's top
+  taken out at its causes (`runs/goby_olu/hold_recovery.rst`). Release 1.1 (`c2fc24c`, `v1.1`) is revision 2, a
+  functional ECO on release 1.0's routed top. Release 1.0 (`dc23bb5`, `v1.0`) is revision 1.
 
 ![Routed top of the 1 GHz grade](runs/goby_olu_1ghz/routed.png)
 
-Release 1.4 is commit `6ef94eb`, tagged `v1.4`. It is revision 3 of the top, a fix made in metal only on
-release 1.3's routed top with its spare cells: `ID` reads `32'h4F4C_0003`, and a write to a read-only register
-answers SLVERR and changes nothing. Six spares of two islands next to the AXI slave were rewired and the 18
-changed nets routed with every other net's wiring held, so every cell, the fill, the pins, the outline and the
-partition are release 1.3's. The specification's section Revision 3 gives the rules, the interface
-specification the responses of both revisions, and the run record is `runs/goby_olu/eco_revision3.rst`.
-Release 1.4's figures come from one `make signoff` and one `make handoff` from a clean checkout of
-`6ef94eb` with an empty build folder and the specification's locked files beside it (release run 9,
-142 and 3 minutes). `make signoff` rebuilds release 1.3 at both levels, signs it off,
-and then makes and signs off revision 3 on its routed top. Later commits change only documents, run records, the
-picture script of the fix (`make r3-image`) and CI.
-
-Release 1.3 (commit `e5f0fad`, tag `v1.3`) is a new layout of both levels with release 1.2's function and islands
-of spare cells for fixes in metal only: 11 in the partition and 60 in the top, each with the same 14 kit cells, so
-that no standard cell lies more than 25 um from an island (`runs/spare_cells.rst`). Its figures come from release
-run 8 (77 minutes) and are repeated by release run 9, which rebuilds it.
-
-Release 1.2 (commit `e84dcdf`, tag `v1.2`) is a new layout of the top with release 1.1's function, partition,
-pins and outline, and with the hold and repair load of release 1.1's top taken out at its causes
-(`runs/goby_olu/hold_recovery.rst`). Release 1.1 (commit `c2fc24c`, tag `v1.1`) is revision 2, a functional ECO
-on release 1.0's routed top that changed `FLUSH_TIMEOUT`'s reset value, `CTRL.CLEAR` and `ID`. Release 1.0
-(commit `dc23bb5`, tag `v1.0`) is revision 1. Release 1.2's figures below come from release run 6, and every
-earlier release is rebuilt from its tag as the last section says.
-
 ## Targets and results
 
-The outlines follow the floorplan rules: the partition at 53% utilization and 1.48:1 comes to 68.04 x 100.98 um
-(6,870.7 um2), and the top, from two rows of four partitions, a 40.2 um spine, a 25 um east cap, a 10 um west
-strip and 9.72 um channels, to 336.69 x 242.19 um (81,543 um2). Both are within the specification's outline
-goals. Figures that rest on the SRAMs' typical-only timing views are estimates. "Sign-off" is the sign-off
-command's run, "flat" the project's own check across the hierarchy, which now times each level's sign-off
-extraction and prints the layout flow's beside. Release 1.4 and release 1.3 both come from release run 10, which
-repeated release run 9's sign-off figures; release 1.3's figures equal release run 8's. The partition is the
-same in both releases.
+The outlines follow the floorplan rules: the partition's core of 65.88 x 98.82 um holds its cells and macros at
+54.5% (the floorplan check allows 53 +/- 2%) in an outline of 68.04 x 100.98 um (6,870.7 um2), and the top, from
+two rows of four partitions, a 40.2 um spine, a 25 um east cap, a 10 um west strip and 9.72 um channels, comes to
+336.69 x 242.19 um (81,543 um2). Figures that rest on the SRAMs' typical-only timing views are estimates.
+"Sign-off" is the sign-off command's run, "flat" the project's own check across the hierarchy, which times each
+level's sign-off extraction. The 1 GHz grade's limits are the specification's at a 1.000 ns core period
+(`signoff/olu_bank_1ghz.limits.toml`, `signoff/goby_olu_1ghz.limits.toml`).
 
-| target | limit | partition | top, release 1.4 (revision 3) | top, release 1.3 |
-|---|---|---|---|---|
-| clock | 900 MHz (1.111 ns) | 1.111 ns | 1.111 ns | 1.111 ns |
-| setup, every mode, SS, 5% OCV | >= 0 | +55.0 ps (sign-off, shift) | +117.3 ps (sign-off, shift); flat +67.1 ps func, +113.3 ps shift (flow SPEF +52.9, +119.2) | +117.3 ps (sign-off, shift); flat +67.1 ps func, +113.3 ps shift (flow SPEF +52.9, +119.2) |
-| hold, every mode, SS and FF | >= 0 | +12.2 ps (sign-off, FF) | +10.2 ps (sign-off, FF, every mode); flat +10.2 ps (FF, every mode) | +10.2 ps (sign-off, FF, every mode); flat +10.2 ps (FF, every mode) |
-| insertion delay, flat | <= 595 ps | 169 ps inside the partition (SS, its timing view) | 494.5 ps at SS, 323.3 ps at FF | 494.5 ps at SS, 323.3 ps at FF |
-| core skew, flat | <= 100 ps | in the top's figure | 48.5 ps at SS, 45.7 ps at FF | 48.5 ps at SS, 45.7 ps at FF |
-| skew in each shift group, flat | <= 100 ps | | group 0: 48.5 ps SS, 45.7 ps FF; groups 1 to 3: 15.8 ps SS, 15.8 ps FF | the same |
-| shift group edge spacing, flat | >= 1 ns | | 1,143.3 ps at SS, 1,173.9 ps at FF | 1,143.3 ps at SS, 1,173.9 ps at FF |
-| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% (24.5 mW) | 1.24% (207.1 mW) | 1.24% (207.1 mW) |
-| static IR drop, shift | the same | 0.046% (4.00 mW) | 0.20% (36.9 mW, each partition at its own shift power) | 0.20% (36.9 mW, each partition at its own shift power) |
-| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 13.3% | LVT 0, SLVT 7.0% | LVT 0, SLVT 7.0% |
-| scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains in all (41 the top's own), 233-234 flops, spread 0.43% | the same 169 chains |
-| spare cells, reach | <= 25 um | 11 islands, 23.76 um | 60 islands, 23.60 um; 6 cells used, 21 pins rewired | 60 islands, 23.60 um |
-| outline (goal) | 6,871 / 81,544 um2 | 6,870.7 um2 | 81,543 um2, release 1.3's | 81,543 um2 |
-| intake | 4 fragments per cycle | 4.000 (workload window) | | |
-| warp interval x width | <= 32 | 8.000 x 4 = 32 | | |
-| release latency | <= 10 cycles | 9 cycles | | |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (revision 3's testbench) | 29 of 30 / 20 of 20 |
-| coverage, lines and branches | | 100% / 100% | 100% / 100% | 100% / 100% |
-| synthesized cells | estimate 24,000 / 16,000 | 10,541 | 26,158 in the patched RTL's synthesis, the equivalence reference; the layout keeps release 1.3's cells | 26,111 (110,439 in all, against 208,000) |
-| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks, frozen included) | PASS (29 checks) |
+| target | limit, 900 MHz / 1 GHz | partition, 900 MHz | top, 900 MHz | partition, 1 GHz | top, 1 GHz |
+|---|---|---|---|---|---|
+| clock | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns, `axi_clk_out` 2.000 ns |
+| setup, every mode, SS, 5% OCV | >= 0 | +45.3 ps (sign-off, shift; func +51.9) | +94.5 ps (sign-off, func); flat +57.9 ps func, +128.8 ps shift | +28.2 ps (sign-off, func) | +31.0 ps (sign-off, func) |
+| hold, every mode, FF | >= 0 | +13.3 ps (sign-off) | +11.5 ps (sign-off, every mode); flat +6.5 ps (FF, shift) | +13.2 ps (sign-off) | +8.6 ps (sign-off, func) |
+| insertion delay, flat | <= 595 ps | 168 ps inside the partition (sign-off) | 502.1 ps at SS, 326.6 ps at FF | 167 ps inside the partition (sign-off) | not yet measured (the grade's project checks were running at this commit) |
+| core skew, flat | <= 100 ps | in the top's figure | 46.9 ps at SS, 41.9 ps at FF; groups 1 to 3: 16.8 ps SS | in the top's figure | likewise |
+| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,182.1 ps at FF | | not yet measured |
+| port skew (sign-off) | <= 55.6 / 50.0 ps | 8.7 ps | 22.9 ps | 8.9 ps | 22.5 ps |
+| functional peak power | <= 208.42 mW (top, 900 MHz); 27.313 / 230.728 mW (1 GHz goals) | 24.584 mW | 207.68 mW | 27.312 mW | 230.730 mW (over the goal by 2 uW) |
+| static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% | 1.25% | 0.32% | 1.38% |
+| static IR drop, shift | the same | 0.035% (4.09 mW) | 0.21% (37.7 mW) | 0.049% (4.08 mW) | 0.21% (37.6 mW) |
+| cell area (goal) | <= 2,610 / 6,900 um2; 2,730 / 6,690 um2 | 2,590.6 um2 | 6,166.1 um2 | 2,607.3 um2 | 6,099.2 um2 |
+| scan chains | <= 250 flops, balanced 10% | 16 chains, 247-248 flops | 169 chains, 234-248 flops (6.0%) | 16 chains, 247-248 flops | 169 chains, 234-248 flops |
+| intake, warp interval x width, release latency | 4, <= 32, <= 10 cycles | | 4.000, 32, 9 cycles | | 4.000, 32, 9 cycles |
+| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 95%, 100% / 100% | 96.7% / 100%, 100% / 100% | 96.7% / 95%, 100% / 100% | 96.7% / 100%, 100% / 100% |
+| synthesized cells | estimate 24,000 / 16,000 | 10,987 | 26,417 (114,126 in all, against 208,000) | 10,922 | 26,499 |
+| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (28 checks) | OPEN (28 checks passed; the power goal) |
 
-The partition's 28 checks include the lock check, which compares the project with the specification's locked
-files when that folder lies beside the checkout. Without it the lock check is not applicable and the partition
-counts 27 checks. The top's sign-off reports a clock skew of 260 ps over its own registers. That figure
-counts the AXI divider, which by design runs ahead of the mean of the other registers so that the AXI registers
-behind it line up with the core's; the flat core skew leaves the divider out as the clock's generator.
+The partition's sign-off counts the lock check, which compares the project with the specification's locked
+files when that folder lies beside the checkout. The top's sign-off reports a clock skew over its own registers
+that counts the AXI divider, which by design runs ahead of the mean of the other registers so that the AXI
+registers behind it line up with the core's; the flat core skew leaves the divider out as the clock's generator.
 
 `MERGE_WIDTH` is fixed at 4. A width of 5 or 6 cannot meet interval x width <= 32, because intake carries at
 most four fragments per cycle, so the planned cell count was corrected instead: the design synthesizes to about
 half of the 208,000-cell estimate. Nothing was added to reach the estimate.
 
-### The 1 GHz grade
+### Goals
 
-The grade's targets are the specification's at a 1.000 ns core period, with its locked limits
-(`signoff/olu_bank_1ghz.limits.toml`, `signoff/goby_olu_1ghz.limits.toml`). Figures from release run 10.
+The goals stand in the sign-off configurations with their reasons, and the hold counts and the spare count and
+reach in `make checks` and `make checks-grade`; the specification's limits do not change. The goals that
+followed an earlier release's figure take the cost of the seven-entry lookup queue: the 900 MHz partition's cell
+area goal its 98.2 um2 at synthesis (scan flops counted as such) with 1.5%, and the grade's power goals the 900
+MHz figures of the same RTL scaled with the clock, so that the speed is not bought with leakage or buffers.
 
-| target | limit | partition | top |
-|---|---|---|---|
-| clock | 1 GHz (1.000 ns), AXI 2.000 ns | 1.000 ns | 1.000 ns, `axi_clk_out` 2.000 ns |
-| setup, every mode, SS, 5% OCV | >= +10 ps (goal) | +30.2 ps (sign-off, shift); func +55.1 ps | +58.3 ps (sign-off, func); flat +71.7 ps func, +102.2 ps shift |
-| hold, every mode, FF | >= +5 ps (goal) | +13.2 ps (sign-off) | +10.1 ps (sign-off, every mode); flat +5.6 ps (capture) |
-| insertion delay, flat | <= 595 ps | 167 ps inside the partition (sign-off) | 507.3 ps at SS, 328.2 ps at FF |
-| core skew, flat | <= 100 ps | | 46.5 ps at SS, 39.8 ps at FF |
-| skew in each shift group, flat | <= 100 ps | | group 0: 41.7 ps SS; groups 1 to 3: 16.3 ps SS |
-| shift group edge spacing, flat | >= 1 ns | | 1,133.3 ps at SS, 1,171.8 ps at FF |
-| port skew (sign-off) | <= 50.0 ps | 9.2 ps | 21.9 ps |
-| functional peak power | <= 27.2 / 230.1 mW (goal) | 27.193 mW | 229.96 mW |
-| static IR drop, functional peak | 0.4% / 2.0% | 0.32% | 1.38% |
-| static IR drop, shift | 0.4% / 2.0% | 0.045% (4.01 mW) | 0.21% (37.0 mW) |
-| cell area | <= 2,730 / 6,690 um2 (goal) | 2,482.3 um2 | 6,148.0 um2 |
-| Vt mix | no LVT, SLVT <= 25% | LVT 0, SLVT 11.9% | LVT 0, SLVT 7.4% |
-| hold buffers, in all and on scan links | <= 5,000 / 1,000 | | 4,096, 89 |
-| scan chains | <= 250 flops, balanced 10% | 16 chains, 233-234 flops | 169 chains, 233-234 flops |
-| spare cells, reach | <= 25 um | 11 islands, 23.76 um | 60 islands, 23.11 um |
-| spare slack in func, SS, share of endpoints | 60 ps (INVx2) / 100 ps (x1 gates) | 99.95% / 99.55% | 100% / 99.70% |
-| outline | release 1.4's | 6,870.7 um2, abstract equal | 81,543 um2, abstract equal |
-| intake, warp interval x width, release latency | 4, <= 32, <= 10 cycles | | 4.000, 32, 9 cycles |
-| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks, levels on the grade's partition) |
-
-The power goals are release 1.3's figures scaled with the clock (24.50 and 207.13 mW times 1.111), so that the
-speed is not bought with leakage or buffers. The grade meets them narrowly, by 7 uW in the partition and 0.14 mW
-at the top (`runs/olu_bank_1ghz/closure.rst`, `runs/goby_olu_1ghz/closure.rst`). The spare slack comes from the
-development build's sign-off timing of the same layouts (`runs/goby_olu_1ghz/spare_slack.rst`).
-
-### Goals of release 1.4
-
-The goals stand in the sign-off configurations (`signoff/olu_bank.toml`, `signoff/goby_olu.toml`,
-`signoff/goby_olu_r3.toml`) with their reasons, and the hold counts and the spare count and reach in `make checks`
-and `make checks-revision3`; the specification's limits do not change. Revision 3 keeps release 1.3's goals of
-the top and adds those of a fix in metal only, measured by sign-off's frozen check against release 1.3's final
-DEF, which keeps ports, pins, pin order, outline, clock tree, placement and base layers.
-
-| goal | bound | release 1.4 (revision 3) | release 1.3 |
-|---|---|---|---|
-| partition `setup_slack_ns` | >= +45 ps | +55.0 ps (the same partition) | +55.0 ps |
-| partition `hold_slack_ns`, FF | >= +10 ps | +12.2 ps | +12.2 ps |
-| partition `cell_area_um2` | <= 2,510 um2 | 2,481.9 um2 | 2,481.9 um2 |
-| `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` | 0 | 0, 0, 0, 0 | |
-| `nets_rerouted` | <= 18, the nets whose pins the fix changed | 18 | |
-| top `cell_area_um2` | <= 6,900 um2 | 6,080.3 um2 | 6,080.3 um2 |
-| functional peak `power_mw` | <= 208.42 mW | 207.13 mW | 207.13 mW |
-| top `setup_slack_ns` | >= +50 ps | +117.3 ps | +117.3 ps |
-| top `hold_slack_ns`, FF, every mode | >= +5 ps | +10.2 ps | +10.2 ps |
-| hold buffers in all | <= 5,000 | 3,816 | 3,816 |
-| hold buffers on scan links | <= 1,000 | 83 | 83 |
-| spare count and reach, each level | one group an island, <= 25 um | 11 and 60 islands, 23.76 and 23.60 um, rewired pins as listed | 11 and 60 islands, 23.76 and 23.60 um |
-| outline, ports, pin places, pin order | release 1.3's | equal (abstracts compared) | equal to release 1.2's |
-
-The top's cells by class, from `scripts/cell_count.py` on the final netlists. Spares are a class of their own,
-and neither the synthesized count nor the size estimate holds them. Revision 3 has exactly release 1.3's cells;
-six of its spares carry the fix. Release 1.2's scan-enable figure leaves out 10 repair cells behind the
-synthesized select inverters of the group shift muxes; counted alike it is 449 (`runs/goby_olu/scan_enable_tree.rst`
-traces the growth).
-
-| class | release 1.2 | release 1.3 |
-|---|---|---|
-| synthesized | 25,856 | 25,814 |
-| hold buffers (repair and post-route ECO) | 3,809 | 3,816 |
-| design-repair buffers | 249 | 186 |
-| timing-repair buffers | 5,247 | 5,054 |
-| port buffers | 2,634 | 2,636 |
-| clock trees | 1,245 | 1,226 |
-| scan-enable tree | 439 | 692 |
-| spare cells (60 islands) | | 840 |
-| top cells in all | 39,542 | 40,327 |
+| goal | bound | partition, 900 MHz | top, 900 MHz | partition, 1 GHz | top, 1 GHz |
+|---|---|---|---|---|---|
+| `setup_slack_ns` | >= +45 / +50 ps; +10 ps | +45.3 ps | +94.5 ps | +28.2 ps | +31.0 ps (sign-off, func) |
+| `hold_slack_ns`, FF | >= +10 / +5 ps; +5 ps | +13.3 ps | +11.5 ps | +13.2 ps | +8.6 ps (sign-off, func) |
+| `cell_area_um2` | <= 2,610 / 6,900 um2; 2,730 / 6,690 um2 | 2,590.6 um2 | 6,166.1 um2 | 2,607.3 um2 | 6,099.2 um2 |
+| `power_mw`, functional peak | top <= 208.42 mW; 27.313 / 230.728 mW | | 207.676 mW | 27.312 mW | 230.730 mW (open) |
+| hold buffers in all, on scan links | <= 5,000 / 1,000 | | 4,417, 101 | | not yet counted |
+| spare count and reach, each level | one group an island, <= 25 um | 11 islands, 23.76 um | 60 islands, 23.49 um | 11 islands | 60 islands |
 
 ## What is closed and what is open
 
-Closed in release 1.5:
-- Five configurations sign off in release run 10: SIGNOFF PASS for `olu_bank`, release 1.3's `goby_olu`,
-  `goby_olu_r3`, `olu_bank_1ghz` and `goby_olu_1ghz`, with no pending row. The grade's top's levels check reads
-  the grade's partition run.
-- The 900 MHz rebuild equals release run 9: its final DEFs and netlists match the digests in
-  `flow/release14.sha256`, which the release check of release 1.4 also read on another machine. The comparison
-  failed as it should on a copy with one hold buffer moved by a site (`runs/goby_olu_1ghz/digests.rst`).
-- Every goal of the grade is met at both levels, every project check passes on the grade's top
-  (`make checks-grade`), and both abstracts compare equal to release 1.4's. No RTL change was needed.
-- The grade's power runs the testbench at 1.000 ns, and sign-off's power check reports that the workload runs
-  `clk` at 1 ns.
-- The extraction gap is traced: the layout tool's own extractor reads 11% more wire capacitance than sign-off's
-  from the same layout and rules, and no option of it correlates. The flat and clock checks now time sign-off's
-  extraction and print the flow's beside (`runs/goby_olu/extraction_gap.rst`). Release 1.4's flat figures read
-  +67.1 ps of func setup at SS and +10.2 ps of hold at FF.
-- Release 1.4 timed at the grade's constraints misses by 40.6 ps in the partition, as the plan estimated
-  (`runs/goby_olu_1ghz/release14_at_1ghz.rst`); the grade's new synthesis and layout close it.
-- The view arcs that revision 3 moves are traced: the fix's rerouted wires add capacitance to neighbouring nets,
-  and the spares load two reset copies (`runs/goby_olu_r3/view_arcs.rst`).
-- The netlist result that differed between the simulator and Verilator is traced to the testbench, which raises
-  `clk` in its first time step, where IEEE 1800 leaves the order of processes open
-  (`runs/goby_olu/netlist_simulators.rst`).
+Closed by the port mends:
+- The three faults are mended, and each new part of the `overlap`, `flush` and `seed` runs fails on release
+  1.5's RTL and passes now: the two-tile walks across a boundary into banks of column 3 take 512 cycles (513
+  before), the window from tile column 61 reads 4.000 fragments per cycle (3.996), 40 lookups to `u_bank6` with
+  one release entering take 40 cycles (58; 41 with 6 credits), two `FLUSH_EN` 0 streams that fill a retry queue
+  and a held buffer are taken whole (stopped before), and counter reads, `STATUS` reads and `SEED` writes take
+  the core values from before the AXI edge's core edge (one core cycle newer before).
+- The sizing of the credits is derived and measured: 7 credits are the smallest count with which a bank of
+  column 3 takes a lookup in every cycle with one release entering, and 8 would push the bank's chains over 250
+  flops.
+- Sign-off: SIGNOFF PASS for `olu_bank` (28 checks), `goby_olu` (29) and `olu_bank_1ghz` (28) in one
+  `make signoff`, every goal of the three met. `goby_olu_1ghz` is SIGNOFF OPEN (28 checks passed): its functional peak power is 2 uW over its goal, which stands in `signoff/pending` (open list).
+- The review of the plan's changes found six points (design review rows 59 to 64). Each changed the
+  specification; none changed the RTL.
+- Documents: the router and the AXI handshake outputs in a core reset are described as they behave, and twelve
+  port rules are made exact (interface specification).
 
-Closed in release 1.4:
-- Release 1.3 and revision 3 both sign off in release run 9: SIGNOFF PASS for `olu_bank`, for release 1.3's
-  `goby_olu` and for revision 3's `goby_olu_r3` (frozen, equiv and rtl on the patched sources included), with no
-  pending row, and every goal of both configurations is met.
-- The fix is in metal only: sign-off's frozen check reads 0 cells added, removed, resized or moved and 0 changes
-  of ports, pins, pin order, outline, clock tree, placement and base layers, and exactly the 18 changed nets
-  rerouted. The ECO stopped on any other pin change and counted 780 `dont_touch` spares before and after.
-- The fix's connections are routed figures now, in place of the specification's calculation: 16 to 76 ps at SS
-  each, the x1 gate's delay making up almost all of it; the longest connection (58 um of new wire) costs 76 ps.
-  The specification's reach derivation is corrected for the x1 spares (`runs/goby_olu/eco_revision3.rst`).
-- No source of the fix is the `s_axi_aresetn` port net or its input buffer. The new hold paths keep 35.8 and
-  41.7 ps at FF in the scan modes, and sign-off's hold figures equal release 1.3's in every mode and corner.
-- The project's checks pass on both tops (`make checks`, `make checks-revision3`): shift simulation through all
-  169 chains, the four-state reset check on each revision's RTL, flat timing, clocks, levels, hold counts, and
-  the spare count and reach, which on revision 3 accepts exactly the 21 rewired spare pins that the ECO listed.
-  The spare check failed as it should on a copy with one unlisted rewire (`make checks-spares-broken`, run
-  on the development build of the same layouts).
-- The revision 3 testbench fails on release 1.3's RTL and synthesis netlist in exactly the 41 checks of the two
-  changed rules, and the released testbench fails on revision 3's RTL in exactly the 18 of them
-  (`make r3-bench-cross`).
-- The top's abstract of release 1.4 compares equal to release 1.3's, and its timing views pass their check.
-- The release 1.3 review's findings are traced: the flat setup gap to the partition's own figure is the flow's
-  partition SPEF (`runs/goby_olu/flat_setup.rst`), and the scan-enable tree grew in the repair after the clock
-  tree (`runs/goby_olu/scan_enable_tree.rst`).
-
-Closed in release 1.3:
-- Both levels sign off: SIGNOFF PASS in whole runs of `olu_bank` (28 checks) and then of `goby_olu` (29 checks,
-  levels and goals included), with no pending row, and every goal of the release is met at both levels.
-- Every island at both levels holds the specification's spare group, fixed, with its inputs on its own tie-low
-  net, and no standard cell lies more than 25 um from an island: 23.76 um in the partition and 23.60 um at the
-  top (`make checks-spares`, which failed as it should on a removed spare, an extra one, moved spares and a file
-  cut short). The placement stage checks the cover rule before any logic is placed.
-- The spare flops are in no chain and have their clocks tied. Flat timing, the clock measurement, both chain
-  checks, the floorplan and placement checks, the cell count and the top's restitch set aside exactly the
-  `spare_` registers and fail unless there is one per island, as they did on a netlist with one spare flop
-  removed (`make checks-spare-flop-removed`). Sign-off's checks passed with the spares and needed no entry.
-- The abstracts of both levels compare equal to release 1.2's in outline, every pin, pin order and pin shape
-  (`make bank-lef-compare` and `make top-lef-compare`), and the chains, stagger groups, clock muxes and macro
-  places are unchanged.
-- `make handoff` adds a spare table for each level (instance, cell, island, place) and an island table.
-- Rebuilds repeat: the final DEFs of release runs 7 and 8 are byte for byte those of the development build of
-  the same flow in another folder, so a metal-only fix can start from the databases that `make` rebuilds.
-- The check of the top's timing views compares the insertion delay without derates on both sides, as the views
-  carry it. The gap that release 1.2 left untraced (9 to 16 ps) was the flat side's 5% derate.
-
-Closed in earlier releases, and still so: the hold and repair load of the top (release 1.2), the skew within
-shift group 0, shift hold in the flow's own repair in all three modes, the AXI handshake outputs through resets,
-resets from a random start state, the bank's admission and wake timing, the top's shift-workload IR at the
-partitions' shift power, and the top's LEF and Liberty views with their check.
+Closed in earlier releases, and still so: the 1 GHz grade's closure and its power runs at 1.000 ns (release 1.5),
+the extraction gap between the layout flow and sign-off, traced and timed by the flat checks with sign-off's
+extraction (`runs/goby_olu/extraction_gap.rst`), the netlist result that differed between the simulator and
+Verilator, traced to the testbench's first clock edge (`runs/goby_olu/netlist_simulators.rst`), the spare islands
+and their checks (release 1.3), the hold and repair load of the top (release 1.2), the skew within shift group 0,
+shift hold in the flow's own repair in all three modes, the AXI handshake outputs through resets, resets from a
+random start state, the bank's admission and wake timing, the top's shift-workload IR at the partitions' shift
+power, and the top's LEF and Liberty views with their check.
 
 Open:
-- The locked testbench raises `clk` in its first time step. From a random start, a netlist's clock net that
-  draws 1 gets no edge there, the simulator's testbench counts one edge more than the netlist, and the netlist
-  fails the first reset's checks on 6 of 8 seeds. Verilator, which runs the netlists and the sign-off bench,
-  passes because its testbench drops that edge, so the first reset is checked one edge loosely on some seeds.
-  The same race makes the released testbench fail `reset_core` and `reset_both` in the simulator on RTL on 5 of
-  8 seeds. A clock that first rises after its low half period passed every run made in both simulators; the
-  testbench is locked, so that change is still to be made.
-- The grade meets its power goals by 7 uW in the partition and 0.14 mW at the top, and its flat hold at FF by
-  0.6 ps in capture. Either would fail on a small change of the layout.
+- The placed partition is not proved equal to its RTL. The equivalence checker that CI runs (`make bank-equiv`)
+  finds no relation between the registers within its 30 minutes, in its usual mode and from reset, where release
+  1.5's partition is proved in under a minute on this machine. It names the tag macros' read and write enables,
+  which follow the lookup queue's head, as suspects. The queue's 3-bit read pointer counts to 6 and wraps, so its
+  value 7, which no run reaches, selects no slot, and the RTL and the synthesized netlist need not agree there;
+  a one-hot read pointer like the write side's is the likely cure and is not yet made. Sign-off's own checks of
+  the same netlist against the synthesis and the RTL (`equiv`, `rtl`) pass. CI fails on this check until then.
+- The 1 GHz top's functional peak, 230.730 mW, is 2 uW over its goal of the 900 MHz top's 207.676 mW times
+  1.111, after three attempts (`signoff/pending`, `runs/goby_olu/port_mends.rst`), so its sign-off is OPEN.
+  The partitions stay 1 uW each under their scaled figure and the top's own cells draw 11 uW more.
+- The testbench raises `clk` in its first time step. From a random start, a netlist's clock net that draws 1
+  gets no edge there, the simulator's testbench counts one edge more than the netlist, and the netlist fails the
+  first reset's checks on 6 of 8 seeds. Verilator, which runs the netlists and the sign-off bench, passes
+  because its testbench drops that edge, so the first reset is checked one edge loosely on some seeds. A clock
+  that first rises after its low half period passed every run made in both simulators; that change waits for a
+  release of its own, together with the hand-off views written from sign-off's extraction.
 - The timing views of both levels are still written from the layout flow's SPEF, which reads 11% more wire
   capacitance than sign-off's extraction; their check against the flat block passes, and the gap was not
   measured in the views' arcs.
 - Crosstalk and noise are not analysed. The sign-off command has no such analysis and the project writes none.
-  Since release 1.2 the layout tool's repairs against switching neighbours are off. On the final layout no top
-  net runs over a partition: 2,120 top nets reach partition pins with 44.7 um of M5 inside the outlines in all
-  (the longest 0.04 um, pin access), and M7, which may cross the partitions, carries none of it there. Coupling
-  between neighbouring wires inside each level, 497 mm of signal wire at the top, is unchecked
-  (`make checks-over-partition-wires`).
-- Release 1.4's fix used 6 of the 840 spares of the top and none of the partition's. The islands' reach is a
-  bound to the nearest island, not to the one that a fix uses; the next fix near the AXI slave finds 22 free
-  cells in the two islands used, the tie-high cells among them.
+  The layout tool's repairs against switching neighbours are off. Coupling between neighbouring wires inside each
+  level is unchecked (`make checks-over-partition-wires` checks only that no top net runs over a partition).
+- The seed bytes that a partial `SEED` write keeps, the time at which a partial warp moves after a bank stops,
+  and the fall of `QUIESCENT` after a release (edge h + 2) are not tested; the fall is read from the RTL.
 - A mutant of the core-side copy of `FLUSH_TIMEOUT`'s reset value survives, since that value never reaches the
   flush timer and no port can show it. It was made by hand for revision 2 and is not rerun by the sign-off
   command (`runs/mutants.rst`).
-- Two drawn mutants survive, each with its reason in `runs/mutants.rst`: top mutant 14 (a link row written on the
-  falling edge, which a zero-delay simulation cannot tell apart) and partition mutant 22 (a reset that only a
-  one-cycle reset would show, below the specification's reset length). On revision 3's testbench top mutant
-  16 (`axi_ports_enable` loading 1) had first survived, because the random start that had caught it drew other
-  values; revision 3's testbench now catches it in a fixed case (a core reset with the AXI reset raised inside
-  it), which the released testbench's monitor did not allow.
+- Three drawn mutants survive. Top mutant 14 (a link row written on the falling edge, which a zero-delay
+  simulation cannot tell apart) and partition mutant 22 (a reset that only a one-cycle reset would show, below
+  the specification's reset length) have their reasons in `runs/mutants.rst`. Partition mutant 93, drawn anew
+  with the changed RTL (the retry queue's `insert && free_pick[a]` inverted in the update of its same-set
+  matrix), survives in both grades and has no better test yet; the bars (85% and 70%) are met.
 - The scan modes have no Liberty views. The chip times scan from the block's shift and capture constraints, as
   the integration notes say.
 - The top's views are pessimistic on the AXI ports by the common clock path credit that a Liberty view cannot
@@ -291,14 +175,11 @@ Open:
 Observations on the tools: the sign-off command's mean arrival for a scan clock whose registers all sit inside
 hardened partitions was seen at the partition pin for groups 1 and 2 and about 168 ps later for group 3. The shift
 constraints count those ports from the partition pin with a 200 ps allowance, so every budget holds under either
-reading, and nothing fails under it. The timing model of the layout tool leaves out the forwarded clock's arc and
-keeps only one launch clock's early arcs at an output that two clocks drive; the view script closes both gaps.
-By default the layout tool's hold repair also pads ends that meet the margin narrowly (about 2,400 buffers on
-this top), and its repair buffers nets over hardened blocks against crosstalk; `tools/` turns both off, and the
-open list above says what that leaves unchecked. In a first sign-off of revision 3, whose AO22s then took a
-constant one from their islands' tie-high cells, the frozen check counted those two cells as added
-(`cells_added` 2), since their outputs had no net in release 1.3, while it read no change of placement or base
-layers. The fix now takes that input from the reset instead, which is exact, so no goal rests on the count.
+reading. The timing model of the layout tool leaves out the forwarded clock's arc and keeps only one launch
+clock's early arcs at an output that two clocks drive; the view script closes both gaps. By default the layout
+tool's hold repair also pads ends that meet the margin narrowly, and its repair buffers nets over hardened blocks
+against crosstalk; `tools/` turns both off. Its timing repair may use a large clock inverter (`CKINVDCx20`) as a
+data repeater, which the top's chain restitch now follows.
 
 ## Building and testing
 
@@ -307,36 +188,33 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs the Python tests, the testbench, mutants and coverage of the partition and of the top through the sign-off
-command (`signoff run --only lock,design,bench,mutants,coverage`), revision 3's testbench on its patched copies
-and the 1 GHz grade's configurations (`--only lock,design,bench`), the partition's flow through global placement
+command (`signoff run --only lock,design,bench,mutants,coverage`), the 1 GHz grade's configurations
+(`--only lock,design,bench`), the partition's flow through global placement
 with its floorplan, scan, spare and constraint checks, the equivalence of the placed partition with its RTL, and
 `signoff run --early` at both levels of both grades (the grade's partition placed, the grade's top synthesized
-on the grade partition's views). It passed in a fresh clone of `8807345` with an empty HOME in 17.5 minutes on
-15 cores.
+on the grade partition's views). In a fresh clone of `888a655` with an empty HOME, run beside
+the sign-off, it passed the function and early checks and the partition's flow checks and failed at the
+equivalence of the placed partition with its RTL, which the checker left undecided (exit 2; see the open list).
+It took 31 minutes on 15 cores shared with the sign-off run.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
 in `tools/README.rst`.
 
 Other targets:
-- `make signoff` rebuilds release 1.3 at both levels to GDS, the top's hold ECO included, then revision 3's
-  metal-only ECO on its routed top (`make r3-final`, with `r3-report` for the fix's timing and connections), and
-  both levels of the 1 GHz grade (`make grade-bank-views grade-top-views`). It compares the 900 MHz rebuild with
-  release run 9's digests (`make release14-digests`), then runs the whole sign-off of the partition, of release
-  1.3's top, of revision 3's top and of the grade's partition and top (recording their figures in
-  `runs/signoff.csv`), the shift-workload power and IR of each, the project's own checks on every top
-  (`make checks`, `make checks-revision3`, `make checks-grade`) and the testbench cross-runs
-  (`make r3-bench-cross`). The 900 MHz checks run beside the grade's sign-off. It took 174
-  minutes from a clean checkout (release run 10). The checks' own tests need the Python package
-  `pytest` (`python3 -m pip install pytest`); nothing else beyond the installed tools.
-- `make handoff`, after `make signoff`, collects both grades: release 1.4 in `build/handoff/release_1_4/`
-  (revision 3's top with release 1.3's partition) and the 1 GHz grade in `build/handoff/grade_1ghz/`, each level
-  with GDS, DEF, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of every mode, the
-  chain and stagger-group tables, the spare and island tables (with the used spares and the free cells of each
-  island), and the IR results of both workloads with drop maps. It first writes and checks both grades' views and
-  compares their abstracts with release 1.3's and release 1.4's (`make grade-views-check grade-lef-compare`).
-  Each `MANIFEST.tsv` lists every file with the run, commit, grade and revision that made it. In release run 10 it
-  took 4.5 minutes and collected 60 and 75 files.
+- `make signoff` builds both levels of both grades to GDS (`make bank-final top-final grade-bank-views
+  grade-top-views`), then runs the whole sign-off of the 900 MHz partition and top and of the grade's partition
+  and top (recording their figures in `runs/signoff.csv`), the shift-workload power and IR of each, and the
+  project's own checks on both tops (`make checks`, `make checks-grade`). The 900 MHz checks run beside the
+  grade's sign-off. In the development build, with every layout built, its four whole sign-offs and their shift runs took 130 minutes. The checks'
+  own tests need the Python package `pytest` (`python3 -m pip install pytest`); nothing else beyond the installed
+  tools.
+- `make handoff`, after `make signoff`, collects both grades, the 900 MHz grade in `build/handoff/grade_900mhz/`
+  and the 1 GHz grade in `build/handoff/grade_1ghz/`, each level with GDS, DEF, LEF, Liberty at SS, TT and FF,
+  the final netlist, SPEF at each corner, the SDC of every mode, the chain and stagger-group tables, the spare and
+  island tables, and the IR results of both workloads with drop maps. It first writes and checks both grades'
+  views and compares the grade's abstracts with the 900 MHz grade's (`make grade-views-check grade-lef-compare`).
+  Each `MANIFEST.tsv` lists every file with the run, commit, grade and revision that made it.
 - `make bank-lef-compare RELEASE_BANK_LEF=FILE` and `make top-lef-compare RELEASE_LEF=FILE` compare each level's
   abstract with another release's, for example `build/olu_bank/views/olu_bank.lef` and
   `build/goby_olu/views/goby_olu.lef` of `make bank-views top-views` at tag `v1.2`.
@@ -350,21 +228,22 @@ Other targets:
   the content of its inputs changes. `make top-pins-release RELEASE_DEF=FILE` writes the table of released pin
   places again from a final DEF of release 1.0.
 
-RTL freeze was declared at commit `2f07918`. Five later commits change the RTL, and each message names the
-finding that called for it: the AXI handshake outputs through a core reset together with the divider's own clock
-mux (one commit), two refinements of the AXI port enable, and two for the units' checks after a scan shift. The
-RTL is locked. Revision 2's changes to `olu_csr` and to the testbench are in `rtl/` and `tb/` since release 1.2,
-and its patches are in git history at tag `v1.1`. Revision 3's are patches in `eco/revision3/`, applied to copies
-in `build/goby_olu_r3/src` (`make r3-src`), so `rtl/` and `tb/` stay release 1.3's.
+RTL freeze was declared at commit `2f07918`. Later commits that change the RTL each name the finding that called
+for it. The RTL and testbench carry revision 2's changes since release 1.2 and revision 3's since the port mends.
+Revision 3's patches stay in `eco/revision3/` with its metal-only ECO (`flow/goby_olu_r3.mk`,
+`signoff/goby_olu_r3.toml`) and the testbench cross-runs (`tb/r3_cross.mk`), as they ran at `d14ba5f`; they are
+no longer part of the build or CI.
 
 ### Rebuilding earlier releases
 
 Each release is rebuilt from its tag in a clean clone, with an empty build folder:
 
-    git checkout v1.4    # or v1.3, v1.2, v1.1, v1.0
+    git checkout v1.5    # or v1.4, v1.3, v1.2, v1.1, v1.0
     make signoff
 
-On `v1.4`, `make signoff` rebuilds release 1.3 and revision 3 and `make handoff` collects release 1.4's
+On `v1.5`, `make signoff` rebuilds release 1.3, revision 3's metal-only ECO and the 1 GHz grade, compares the 900
+MHz rebuild with release run 9's digests, and `make handoff` collects both grades (174 and 4.5 minutes in release
+run 10). On `v1.4`, `make signoff` rebuilds release 1.3 and revision 3 and `make handoff` collects release 1.4's
 hand-off (142 and 3 minutes in release run 9). On `v1.3`, `make signoff` rebuilds release 1.3 and `make handoff` collects its hand-off (77 and 2 minutes in
 release run 8). On `v1.2`, `make signoff` rebuilds release 1.2 and `make handoff` collects its hand-off (66 and 6 minutes in
 release run 6). On `v1.1`, `make signoff` rebuilds release 1.0 and then revision 2's ECO on its routed top, and
@@ -379,9 +258,9 @@ in release run 3). `make handoff` then collects that tag's hand-off.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi ordering models |
 | `tests/` | pytest cases; `tests/cases/` holds the inputs that the project generates |
-| `eco/` | revision 3's RTL and testbench patches, its fix as gates of two islands, and the cross-runs' expected failures |
+| `eco/` | revision 3's RTL and testbench patches, its fix as gates of two islands, and the cross-runs' expected failures, as they ran at `v1.5` |
 | `constraints/` | SDC by level and mode, and the 1 GHz grade's budgets and mode files |
-| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts of each level, revision 3's metal-only ECO, the 1 GHz grade's configurations, and release 1.4's digests |
+| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts of each level, the 1 GHz grade's configurations, and revision 3's metal-only ECO as it ran at `v1.5` |
 | `checks/`, `scripts/` | the project's own checks, the cell count, the abstract comparison and the hand-off manifest |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, design review table, integration notes |
