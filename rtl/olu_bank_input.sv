@@ -30,11 +30,10 @@ module olu_bank_input
 );
 
   localparam int DEPTH = LOOKUP_CREDITS;
-  localparam int PTR_W = $clog2(DEPTH);
 
   logic [DEPTH-1:0]        slot_valid;
   logic [DEPTH-1:0]        write_select;   // one-hot slot for the next lookup
-  logic [PTR_W-1:0]        read_ptr;
+  logic [DEPTH-1:0]        read_select;    // one-hot slot at the head
   logic [FRAG_W-1:0]       slot_data [DEPTH];
   logic [SET_W-1:0]        slot_set [DEPTH];
 
@@ -42,18 +41,20 @@ module olu_bank_input
   // The slots serve as the port registers. The top sends only with a
   // credit, so the slot at the write pointer is always free. The write
   // pointer is one-hot, so that lookup_valid meets each slot's clock-gate
-  // enable through a single gate.
+  // enable through a single gate. The read pointer is one-hot too: a binary
+  // pointer that wraps at 6 has an unused value, from which the RTL and the
+  // netlist need not agree, and the equivalence check could not decide.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid    <= '0;
       write_select  <= DEPTH'(1);
-      read_ptr      <= '0;
+      read_select   <= DEPTH'(1);
       lookup_credit <= 1'b0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (lookup_valid && write_select[i]) begin
           slot_valid[i] <= 1'b1;
-        end else if (head_take && read_ptr == PTR_W'(i)) begin
+        end else if (head_take && read_select[i]) begin
           slot_valid[i] <= 1'b0;
         end
       end
@@ -61,7 +62,7 @@ module olu_bank_input
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (head_take) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       lookup_credit <= head_take;
     end
@@ -79,9 +80,15 @@ module olu_bank_input
     );
   end
 
-  assign head_valid = slot_valid[read_ptr];
-  assign head_data  = slot_data[read_ptr];
-  assign head_set   = slot_set[read_ptr];
+  always_comb begin
+    head_valid = |(slot_valid & read_select);
+    head_data  = '0;
+    head_set   = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (slot_data[i] & {FRAG_W{read_select[i]}});
+      head_set  = head_set | (slot_set[i] & {SET_W{read_select[i]}});
+    end
+  end
 
   // RELEASE REGISTER
   always_ff @(posedge clk) begin
