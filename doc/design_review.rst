@@ -725,8 +725,8 @@ record that covers it.
        would have fitted.
      - medium
      - The section gives the flops and chain lengths of the seven-slot
-       layouts, 3,961 per bank in chains of 247 or 248 and 9,614 in the top
-       in chains of 234 or 235, and the 39 flops a bank has left.
+       layouts, 3,965 per bank in chains of 247 or 248 and 9,614 in the top
+       in chains of 234 or 235, and the 35 flops a bank has left.
      - the stitch reports of both levels' flows and ``make checks-chains``
    * - 64
      - The wake credits were sized for a wake every second cycle, but at a

@@ -1038,8 +1038,9 @@ insertion must cross groups, the crossing gets a lockup latch.
   (``SCAN_CHAINS``). The counts follow from the first scan-inserted flop
   counts (3,734 flops per bank and about 9,570 in the top), which put every
   chain at 233 or 234 flops. The seven-entry lookup queue brings a bank to
-  3,961 flops in chains of 247 or 248, and the top to 9,614 in chains of
-  234 or 235, 6% apart. A bank can take 39 more flops within 250 per chain.
+  3,965 flops in chains of 247 or 248, and the top to 9,614 in chains of
+  234 or 235, 6% apart. A bank can take 35 more flops within 250 per
+  chain, and the queue's one-hot read pointer takes 4 of them.
 - Group 0 therefore has 73 chains (41 top, 16 each for ``u_bank0`` and
   ``u_bank1``), and groups 1 to 3 have 32 each.
 - ``scan_in[16 b + c]`` and ``scan_out[16 b + c]`` serve chain c of

@@ -97,6 +97,23 @@ while a transfer waits they save 53 uW at 1 GHz (``read_sample`` 39.8 uW, ``seed
 The 60 ps setting is kept. The partitions stay 1 uW each under their own scaled figure, and the top's own cells
 draw 11 uW more than the clock scales them, so the goal is missed by 2 uW and stands in ``signoff/pending``.
 
+Equivalence
+-----------
+
+CI's equivalence check of the placed partition with its RTL (``make bank-equiv``) ended undecided on
+``888a655``, in a fresh clone and again in this build:
+
+.. code-block:: text
+
+   diagnosis: suspect: u_pipe.g_tag[0].u_tag.u_macro.ren_in (pin) net net717
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset ...
+
+From reset (``mode: reset``, ``rst_n`` held low two cycles) it was undecided too after 1,234 s. Release 1.5's
+partition proves EQUIVALENT in under a minute here. The lookup queue's binary read pointer wraps at 6, so its
+value 7 is reached by no run and selects no slot, and there the RTL and the netlist need not agree. With a one-hot
+read pointer (``ee3af12``) the same check proves the placed partition EQUIVALENT in mode replace within a minute,
+in a scratch build, and every bench run passes. That RTL is not yet laid out to the end or signed off.
+
 Not checked
 -----------
 

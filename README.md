@@ -29,8 +29,10 @@ are release 1.5's. This is not a release and carries no tag. Its figures come fr
 development build at commit `6ae2033`, whose layouts were all built before its sign-offs (the run began at
 `888a655`, and only the 1 GHz top's settings changed before that top's sign-off), with the specification's
 locked files beside the checkout: SIGNOFF PASS for `olu_bank`, `goby_olu` and `olu_bank_1ghz`, and SIGNOFF OPEN
-for `goby_olu_1ghz`, whose functional peak power is 2 uW over its goal. CI does not pass: the equivalence of the
-placed partition with its RTL is undecided (open list).
+for `goby_olu_1ghz`, whose functional peak power is 2 uW over its goal. The next commit, `ee3af12`, makes the
+lookup queue's read pointer one-hot, since the binary one left the equivalence of the placed partition with its
+RTL undecided in CI. That RTL passes every bench run and its placed partition proves equal, but it is not yet laid
+out to the end or signed off, so every figure below is `6ae2033`'s.
 
 Earlier releases, each rebuilt from its tag as the last section says:
 - Release 1.5 (`d14ba5f`, `v1.5`) is release 1.4 and a 1 GHz speed grade of both levels with release 1.4's
@@ -59,11 +61,11 @@ level's sign-off extraction. The 1 GHz grade's limits are the specification's at
 | target | limit, 900 MHz / 1 GHz | partition, 900 MHz | top, 900 MHz | partition, 1 GHz | top, 1 GHz |
 |---|---|---|---|---|---|
 | clock | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns, `axi_clk_out` 2.000 ns |
-| setup, every mode, SS, 5% OCV | >= 0 | +45.3 ps (sign-off, shift; func +51.9) | +94.5 ps (sign-off, func); flat +57.9 ps func, +128.8 ps shift | +28.2 ps (sign-off, func) | +31.0 ps (sign-off, func) |
-| hold, every mode, FF | >= 0 | +13.3 ps (sign-off) | +11.5 ps (sign-off, every mode); flat +6.5 ps (FF, shift) | +13.2 ps (sign-off) | +8.6 ps (sign-off, func) |
-| insertion delay, flat | <= 595 ps | 168 ps inside the partition (sign-off) | 502.1 ps at SS, 326.6 ps at FF | 167 ps inside the partition (sign-off) | not yet measured (the grade's project checks were running at this commit) |
-| core skew, flat | <= 100 ps | in the top's figure | 46.9 ps at SS, 41.9 ps at FF; groups 1 to 3: 16.8 ps SS | in the top's figure | likewise |
-| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,182.1 ps at FF | | not yet measured |
+| setup, every mode, SS, 5% OCV | >= 0 | +45.3 ps (sign-off, shift; func +51.9) | +94.5 ps (sign-off, func); flat +57.9 ps func, +128.8 ps shift | +28.2 ps (sign-off, func) | +31.0 ps (sign-off, func); flat +41.2 ps func, +104.2 ps shift |
+| hold, every mode, FF | >= 0 | +13.3 ps (sign-off) | +11.5 ps (sign-off, every mode); flat +6.5 ps (FF, shift) | +13.2 ps (sign-off) | +8.6 ps (sign-off, func); flat +7.6 ps (FF, shift) |
+| insertion delay, flat | <= 595 ps | 168 ps inside the partition (sign-off) | 502.1 ps at SS, 326.6 ps at FF | 167 ps inside the partition (sign-off) | 508.8 ps at SS, 327.6 ps at FF |
+| core skew, flat | <= 100 ps | in the top's figure | 46.9 ps at SS, 41.9 ps at FF; groups 1 to 3: 16.8 ps SS | in the top's figure | 48.5 ps at SS, 39.2 ps at FF; groups 1 to 3: 17.5 ps SS |
+| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,182.1 ps at FF | | 1,141.5 ps at SS, 1,182.2 ps at FF |
 | port skew (sign-off) | <= 55.6 / 50.0 ps | 8.7 ps | 22.9 ps | 8.9 ps | 22.5 ps |
 | functional peak power | <= 208.42 mW (top, 900 MHz); 27.313 / 230.728 mW (1 GHz goals) | 24.584 mW | 207.68 mW | 27.312 mW | 230.730 mW (over the goal by 2 uW) |
 | static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% | 1.25% | 0.32% | 1.38% |
@@ -98,8 +100,8 @@ MHz figures of the same RTL scaled with the clock, so that the speed is not boug
 | `hold_slack_ns`, FF | >= +10 / +5 ps; +5 ps | +13.3 ps | +11.5 ps | +13.2 ps | +8.6 ps (sign-off, func) |
 | `cell_area_um2` | <= 2,610 / 6,900 um2; 2,730 / 6,690 um2 | 2,590.6 um2 | 6,166.1 um2 | 2,607.3 um2 | 6,099.2 um2 |
 | `power_mw`, functional peak | top <= 208.42 mW; 27.313 / 230.728 mW | | 207.676 mW | 27.312 mW | 230.730 mW (open) |
-| hold buffers in all, on scan links | <= 5,000 / 1,000 | | 4,417, 101 | | not yet counted |
-| spare count and reach, each level | one group an island, <= 25 um | 11 islands, 23.76 um | 60 islands, 23.49 um | 11 islands | 60 islands |
+| hold buffers in all, on scan links | <= 5,000 / 1,000 | | 4,417, 101 | | 3,561, 92 |
+| spare count and reach, each level | one group an island, <= 25 um | 11 islands, 23.76 um | 60 islands, 23.49 um | 11 islands, 23.76 um | 60 islands, 23.38 um |
 
 ## What is closed and what is open
 
@@ -114,7 +116,9 @@ Closed by the port mends:
   column 3 takes a lookup in every cycle with one release entering, and 8 would push the bank's chains over 250
   flops.
 - Sign-off: SIGNOFF PASS for `olu_bank` (28 checks), `goby_olu` (29) and `olu_bank_1ghz` (28) in one
-  `make signoff`, every goal of the three met. `goby_olu_1ghz` is SIGNOFF OPEN (28 checks passed): its functional peak power is 2 uW over its goal, which stands in `signoff/pending` (open list).
+  `make signoff`, every goal of the three met, and every project check passes on both tops (`make checks`,
+  `make checks-grade`: shift simulation through all 169 chains, the four-state reset check, flat timing, clocks,
+  levels, hold counts and spares). `goby_olu_1ghz` is SIGNOFF OPEN (28 checks passed): its functional peak power is 2 uW over its goal, which stands in `signoff/pending` (open list).
 - The review of the plan's changes found six points (design review rows 59 to 64). Each changed the
   specification; none changed the RTL.
 - Documents: the router and the AXI handshake outputs in a core reset are described as they behave, and twelve
@@ -130,13 +134,11 @@ random start state, the bank's admission and wake timing, the top's shift-worklo
 power, and the top's LEF and Liberty views with their check.
 
 Open:
-- The placed partition is not proved equal to its RTL. The equivalence checker that CI runs (`make bank-equiv`)
-  finds no relation between the registers within its 30 minutes, in its usual mode and from reset, where release
-  1.5's partition is proved in under a minute on this machine. It names the tag macros' read and write enables,
-  which follow the lookup queue's head, as suspects. The queue's 3-bit read pointer counts to 6 and wraps, so its
-  value 7, which no run reaches, selects no slot, and the RTL and the synthesized netlist need not agree there;
-  a one-hot read pointer like the write side's is the likely cure and is not yet made. Sign-off's own checks of
-  the same netlist against the synthesis and the RTL (`equiv`, `rtl`) pass. CI fails on this check until then.
+- The RTL at `ee3af12` and later, with the lookup queue's one-hot read pointer, is not yet laid out to the end
+  or signed off; the figures above are of `6ae2033`. At `6ae2033` the equivalence checker that CI runs
+  (`make bank-equiv`) left the placed partition undecided in 30 minutes, in its usual mode and from reset, where
+  release 1.5's partition proves in under a minute; the binary read pointer that wraps at 6 has a value that no
+  run reaches. With the one-hot pointer the same check proves it equal in a scratch build.
 - The 1 GHz top's functional peak, 230.730 mW, is 2 uW over its goal of the 900 MHz top's 207.676 mW times
   1.111, after three attempts (`signoff/pending`, `runs/goby_olu/port_mends.rst`), so its sign-off is OPEN.
   The partitions stay 1 uW each under their scaled figure and the top's own cells draw 11 uW more.
@@ -192,10 +194,8 @@ command (`signoff run --only lock,design,bench,mutants,coverage`), the 1 GHz gra
 (`--only lock,design,bench`), the partition's flow through global placement
 with its floorplan, scan, spare and constraint checks, the equivalence of the placed partition with its RTL, and
 `signoff run --early` at both levels of both grades (the grade's partition placed, the grade's top synthesized
-on the grade partition's views). In a fresh clone of `888a655` with an empty HOME, run beside
-the sign-off, it passed the function and early checks and the partition's flow checks and failed at the
-equivalence of the placed partition with its RTL, which the checker left undecided (exit 2; see the open list).
-It took 31 minutes on 15 cores shared with the sign-off run.
+on the grade partition's views). It passed in a fresh clone of `ee3af12` with an empty HOME in 20.2
+minutes on 15 cores; on `888a655` it had failed at the partition's equivalence check, left undecided.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
@@ -206,7 +206,7 @@ Other targets:
   grade-top-views`), then runs the whole sign-off of the 900 MHz partition and top and of the grade's partition
   and top (recording their figures in `runs/signoff.csv`), the shift-workload power and IR of each, and the
   project's own checks on both tops (`make checks`, `make checks-grade`). The 900 MHz checks run beside the
-  grade's sign-off. In the development build, with every layout built, its four whole sign-offs and their shift runs took 130 minutes. The checks'
+  grade's sign-off. It took 173 minutes in the development build with every layout built, the project's checks of both tops included, and exited 0. The checks'
   own tests need the Python package `pytest` (`python3 -m pip install pytest`); nothing else beyond the installed
   tools.
 - `make handoff`, after `make signoff`, collects both grades, the 900 MHz grade in `build/handoff/grade_900mhz/`
