@@ -187,25 +187,37 @@ if { [dict size $left] > 0 } {
 puts "eco: $count cells at [dict size $entry] pad points"
 
 # MOVED CELLS
-# Cells of the routed layout stay put but for a shift of a site or two by the
-# buffer insertion, which a few hundred pad points cause at a dozen or so cells.
-# The nets of such a cell are routed again with the new ones, and a legaliser
-# that moves more than 50 stops the stage.
+# Cells of the routed layout stay put but for a shift of a site or two along
+# their row by the buffer insertion. The nets of such a cell, clock nets too, are
+# routed again with the new ones. A cell moved further or to another row stops
+# the stage, because its wires would no longer reach it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved {}
+set far {}
 foreach inst $::locked {
-  if { [$inst getLocation] ne [dict get $origin [$inst getName]] } {
-    lappend moved "[$inst getName] from [dict get $origin [$inst getName]] to [$inst getLocation]"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-        lappend touched [$net getName]
-      }
+  lassign [dict get $origin [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  if { $new_x == $x && $new_y == $y } {
+    continue
+  }
+  set entry "[$inst getName] ([[$inst getMaster] getName]) from $x $y to $new_x $new_y"
+  lappend moved $entry
+  if { $new_y != $y || abs($new_x - $x) > 2 * $site_width } {
+    lappend far $entry
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      lappend touched [$net getName]
     }
   }
 }
-puts "eco: [llength $moved] cells of the routed layout moved: [lrange $moved 0 4]"
-if { [llength $moved] > 50 } {
-  error "eco: the legaliser moved [llength $moved] cells of the routed layout"
+puts "eco: [llength $moved] cells of the routed layout moved"
+foreach entry $moved {
+  puts "eco moved: $entry"
+}
+if { [llength $far] > 0 } {
+  error "eco: the legaliser moved [llength $far] cells of the routed layout more than two sites or off their row"
 }
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
