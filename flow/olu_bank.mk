@@ -18,8 +18,11 @@ BANK_MACRO_LIBS = $(BANK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(BANK_PLATFO
 
 # CELLS BARRED IN LAYOUT
 # The platform's own list, the flops without a scan twin, and every SLVT
-# storage cell, so that the flops and latches stay RVT.
-BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+# storage cell, so that the flops and latches stay RVT. Of the platform's
+# fractional drives, the delay cells (HB*xp67) are open to hold repair: they
+# give more delay for their area than BUFx2.
+BANK_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* \
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* \
   DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
@@ -60,7 +63,7 @@ BANK_REPORT_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/report_place.tcl
 BANK_CTS_INPUTS = $(BANK_DIR)/place.sha flow/olu_bank/pre_cts.tcl flow/olu_bank/post_cts.tcl flow/olu_bank/report_stage.tcl \
   flow/common/spares.tcl
 BANK_GRT_INPUTS = $(BANK_DIR)/cts.sha
-BANK_ROUTE_INPUTS = $(BANK_DIR)/grt.sha
+BANK_ROUTE_INPUTS = $(BANK_DIR)/grt.sha flow/olu_bank/route_eco.tcl
 BANK_FINAL_INPUTS = $(BANK_DIR)/route.sha
 BANK_VIEWS_INPUTS = $(BANK_DIR)/final.sha flow/olu_bank/views.tcl $(BANK_SDC_FILES)
 

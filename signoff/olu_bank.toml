@@ -73,7 +73,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Release 1.2's figures with room for the new placement around the spare islands: setup +49.0 ps less 4 ps,
 # hold +12.9 ps less 3 ps, and 2,454.8 um2 of cells with about 17 um2 of spares and 1.5% more. The seven-entry
 # lookup queue and its one-hot write pointer add 223 flops and 81.9 um2 at synthesis, 98.2 um2 with the flops
-# counted as scan flops, so the area goal takes 98.2 um2 and 1.5% more.
+# counted as scan flops, so the area goal takes 98.2 um2 and 1.5% more. The queue's one-hot read pointer adds 4
+# flops and 3.9 um2 at synthesis (10,987 to 11,013 cells), 4.2 um2 as scan flops, which the goal takes the same way.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.045
@@ -84,4 +85,4 @@ min = 0.010
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2610
+max = 2614

@@ -73,8 +73,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # GOALS
 # The grade's goals: setup of at least 10 ps at SS in every mode, 5 ps of hold at FF, release 1.3's cell area with
 # 10% more, and the 900 MHz partition's functional peak power scaled with the clock, so that the speed is not
-# bought with leakage or buffers. The 900 MHz partition of the same RTL draws 24.584 mW, 0.084 mW more than
-# release 1.3's 24.50 for its seven-entry lookup queue, and 24.584 mW times 1.111 is 27.313 mW.
+# bought with leakage or buffers. The 900 MHz partition of the same RTL draws 24.580 mW, 0.080 mW more than
+# release 1.3's 24.50 for its seven-entry lookup queue, and 24.580 mW times 1.111 is 27.309 mW.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
@@ -89,4 +89,4 @@ max = 2730
 
 [[goal]]
 figure = "power_mw"
-max = 27.313
+max = 27.309

@@ -65,6 +65,8 @@ export PRE_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/spares.tcl
 export BANK_SPARE_ISLANDS = 11
 
 # PLACEMENT
+# Port buffers stay BUFx2, because the smallest buffer is now a delay cell.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY     = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -92,6 +94,12 @@ export HOLD_SLACK_MARGIN = 15
 # GLOBAL ROUTE
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/report_stage.tcl
+
+# DETAILED ROUTE
+# Cells on paths under the partition's setup goal go to SLVT once the wires
+# are extracted.
+export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW_DIR)/route_eco.tcl
+export BANK_SETUP_GOAL_PS = 45
 
 # FINISH
 # The SRAMs have no layout of their own in the kit.
