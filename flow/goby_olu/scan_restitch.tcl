@@ -42,15 +42,27 @@ proc loads_through_buffers { net } {
 }
 
 # A flop's scan data leaves on QN, or on the buffer that keeps the AXI
-# divider's output apart from the clock mux.
+# divider's output apart from the clock mux. Repair may put a buffer of its own
+# ahead of that one.
 proc scan_output_net { inst } {
-  set net [[$inst findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if { [string match scan_buffer_* [[$iterm getInst] getName]] } {
-      return [[[$iterm getInst] findITerm Y] getNet]
+  set output [[$inst findITerm QN] getNet]
+  set queue [list $output]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [string match scan_buffer_* [$load getName]] } {
+        return [[$load findITerm Y] getNet]
+      }
+      if { [regexp {^(BUF|HB)} [[$load getMaster] getName]] && ![$load isDoNotTouch] } {
+        lappend queue [[$load findITerm Y] getNet]
+      }
     }
   }
-  return $net
+  return $output
 }
 
 proc next_scan_pin { net port } {
