@@ -111,8 +111,8 @@ report = "build/signoff/olu_bank_1ghz/report.json"
 # GOALS
 # The grade's goals: setup of at least 10 ps at SS in every mode, 5 ps of hold at FF, release 1.3's cell area with
 # 10% more, and the 900 MHz top's functional peak power scaled with the clock, so that the speed is not bought
-# with leakage or buffers. The 900 MHz top of the same RTL draws 207.676 mW, 0.55 mW more than release 1.3's
-# 207.13 for the seven-entry lookup queues, and 207.676 mW times 1.111 is 230.728 mW.
+# with leakage or buffers. The 900 MHz top of the same RTL draws 207.811 mW, 0.68 mW more than release 1.3's
+# 207.13 for the seven-entry lookup queues, and 207.811 mW times 1.111 is 230.878 mW.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
@@ -127,4 +127,4 @@ max = 6690
 
 [[goal]]
 figure = "power_mw"
-max = 230.728
+max = 230.878
