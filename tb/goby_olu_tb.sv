@@ -1553,10 +1553,151 @@ module goby_olu_tb;
       drain();
     end
 
+    // E1 and E2 of the in-flight case at every pair of neighbouring queue
+    // positions. The partition's own runs take u_bank0 as their instance.
+    retry_order_case(1);
+    for (int fillers = 0; fillers <= RETRY_DEPTH - 3; fillers++) retry_in_flight_case(0, fillers);
     run_queue_model(48);
     run_scenarios();
     run_bank_timing();
     check_counters();
+  endtask
+
+  // RETRY ORDER
+  // Sets A and B of one bank are full and queue new pixels in the order A1,
+  // B1, A2, B2. B's way is freed first and A's next, and two releases of a
+  // third set keep the retry candidate out of T0 until both flags are set.
+  // A1 and B1 are then candidates in one cycle, and A1 is the older. A2 and
+  // B2 stay queued, since the two retries fill their sets again.
+  localparam int ORDER_SET = 40;   // sets A, B and the third follow it
+
+  task automatic retry_order_case(input int bank);
+    int ways_a [4];
+    int ways_b [4];
+    int others [2];
+    int queued [4];
+    string names [4] = '{"A1", "B1", "A2", "B2"};
+    logic [31:0] retries_before;
+    longint start;
+    auto_release = 1'b0;
+    fill_set(bank, ORDER_SET, ways_a);
+    fill_set(bank, ORDER_SET + 1, ways_b);
+    foreach (others[n]) begin
+      others[n] = send_fragment(new_pixel(n, bank, ORDER_SET + 2));
+      wait_launch(others[n]);
+    end
+
+    // queue order
+    read_reg(REG_CNT_RETRIES, retries_before);
+    foreach (queued[n]) begin
+      queued[n] = send_fragment(new_pixel(n, bank, ORDER_SET + n % 2));
+      wait_cycles(12);
+    end
+    wait_cycles(30);
+    expect_reg(REG_CNT_RETRIES, retries_before + 4);
+    foreach (queued[n])
+      if (launch_cycle.exists(queued[n]))
+        fail($sformatf("retry order, bank %0d: %s launched with its set full", bank, names[n]));
+
+    // four releases on consecutive edges of port 0
+    @(negedge clk);
+    start = cycle;
+    release_at(ways_b[2], start + 1);
+    release_at(ways_a[1], start + 2);
+    release_at(others[0], start + 3);
+    release_at(others[1], start + 4);
+    wait_cycles(80);
+    if (release_cycle[ways_b[2]] != start + 1 || release_cycle[ways_a[1]] != start + 2
+        || release_cycle[others[0]] != start + 3 || release_cycle[others[1]] != start + 4)
+      fail($sformatf("retry order, bank %0d: the four releases were not taken on consecutive edges from %0d", bank,
+                     start + 1));
+    for (int n = 0; n < 2; n++)
+      if (!launch_cycle.exists(queued[n]))
+        fail($sformatf("retry order, bank %0d: %s did not launch after one way of each set was freed", bank, names[n]));
+    for (int n = 2; n < 4; n++)
+      if (launch_cycle.exists(queued[n]))
+        fail($sformatf("retry order, bank %0d: %s launched, though the one way freed in its set goes to the older entry",
+                       bank, names[n]));
+    if (launch_cycle.exists(queued[0]) && launch_cycle.exists(queued[1]))
+      if (launch_cycle[queued[1]] < launch_cycle[queued[0]]
+          || (launch_cycle[queued[1]] == launch_cycle[queued[0]]
+              && launch_position[queued[1]] < launch_position[queued[0]]))
+        fail($sformatf("retry order, bank %0d: B1 launched at edge %0d, ahead of the older A1 at %0d", bank,
+                       launch_cycle[queued[1]], launch_cycle[queued[0]]));
+    if (verbose && launch_cycle.exists(queued[0]) && launch_cycle.exists(queued[1]))
+      $display("full_tables: retry order, bank %0d, releases from edge %0d, A1 launched at %0d, B1 at %0d", bank,
+               release_cycle[ways_b[2]], launch_cycle[queued[0]], launch_cycle[queued[1]]);
+
+    // each younger entry follows the release of its set's retried pixel
+    for (int n = 0; n < 2; n++) begin
+      if (!launch_cycle.exists(queued[n])) continue;
+      release_at(queued[n], cycle + 1);
+      wait_launch(queued[n + 2], 200);
+      if (launch_cycle.exists(queued[n + 2]) && launch_cycle[queued[n + 2]] <= release_cycle[queued[n]])
+        fail($sformatf("retry order, bank %0d: %s launched before %s was released", bank, names[n + 2], names[n]));
+    end
+    drain();
+  endtask
+
+  // A younger entry must wait while the oldest of its set is in flight. Set
+  // S is full and queues E0, E1 and E2, behind a number of entries of
+  // another full set. A release of W1 lets E0 take its way, and E1, retried
+  // once E0 has left the queue, finds the set full again. W2 is released so
+  // that it enters T0 just after E1, and its way must go to E1 on its next
+  // try, while E2 stays queued. Two releases of a third set enter just
+  // before E1's retry, so that the set's own operations are not the latest
+  // in the pipeline when E2 could go. With one bank operation a cycle, the
+  // releases enter T0 in cycles c, c + 4, c + 5 and c + 7, E0 is retried in
+  // c + 3 and E1 in c + 6.
+  task automatic retry_in_flight_case(input int bank, input int fillers);
+    int ways [4];
+    int filler_ways [4];
+    int others [2];
+    int queued [3];
+    logic [31:0] retries_before;
+    longint start;
+    auto_release = 1'b0;
+    foreach (others[n]) begin
+      others[n] = send_fragment(new_pixel(n, bank, ORDER_SET + 5));
+      wait_launch(others[n]);
+    end
+    read_reg(REG_CNT_RETRIES, retries_before);
+    if (fillers > 0) begin
+      fill_set(bank, ORDER_SET + 4, filler_ways);
+      for (int n = 0; n < fillers; n++) begin
+        void'(send_fragment(new_pixel(n % LANES, bank, ORDER_SET + 4)));
+        wait_cycles(8);
+      end
+    end
+    fill_set(bank, ORDER_SET + 3, ways);
+    foreach (queued[n]) begin
+      queued[n] = send_fragment(new_pixel(n, bank, ORDER_SET + 3));
+      wait_cycles(8);
+    end
+    wait_cycles(30);
+    expect_reg(REG_CNT_RETRIES, retries_before + fillers + 3);
+
+    @(negedge clk);
+    start = cycle;
+    release_at(ways[0], start + 1);
+    release_at(others[0], start + 5);
+    release_at(others[1], start + 6);
+    release_at(ways[1], start + 8);
+    wait_cycles(80);
+    if (release_cycle[ways[0]] != start + 1 || release_cycle[others[0]] != start + 5
+        || release_cycle[others[1]] != start + 6 || release_cycle[ways[1]] != start + 8)
+      fail($sformatf("retry in flight, bank %0d: the releases were not taken at edges %0d, +4, +5 and +7", bank,
+                     start + 1));
+    for (int n = 0; n < 2; n++)
+      if (!launch_cycle.exists(queued[n]))
+        fail($sformatf("retry in flight, bank %0d, %0d entries of another set ahead: E%0d did not launch after W1 and W2 were released",
+                       bank, fillers, n));
+    if (launch_cycle.exists(queued[2]))
+      fail($sformatf("retry in flight, bank %0d, %0d entries of another set ahead: E2 launched, though the two ways freed go to the older E0 and E1",
+                     bank, fillers));
+    release_all_held();
+    auto_release = 1'b1;
+    drain();
   endtask
 
   function automatic logic [23:0] owned_pixel(input int id);
@@ -2211,6 +2352,7 @@ module goby_olu_tb;
     expect_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET, 32'hFFFF);
     check_counters();
 
+    flush_wait_timing();
     flush_retry_queue_full();
     flush_held_buffer_full();
     check_counters();
@@ -2724,6 +2866,8 @@ module goby_olu_tb;
     check_counters();
 
     run_axi_sampling();
+    quiet_fall_sweep();
+    seed_partial_writes();
     check_counters();
   endtask
 
@@ -3414,6 +3558,105 @@ module goby_olu_tb;
     flush_tail();
   endtask
 
+  // TIME OF THE MOVE
+  // A set of u_bank6 is full, or its held buffer is, and lookups come from
+  // one lane on consecutive edges, the first written into the bank's input
+  // queue at edge n. Cycle m ends at edge m, as in the bank timing table.
+  // In the first case L1 to L8 enter T0 in cycles n + 1 to n + 8, each is
+  // queued from the third cycle after, and L9 finds the queue full from
+  // cycle n + 11. In the second case 256 hits take every held entry in
+  // cycles n + 1 to n + 256, and the next lookup waits from n + 257. The
+  // partial warp moves at the fourth edge after the first cycle of the
+  // stop, edge n + stop + 3. Edge n is not seen at the ports, so a lone miss
+  // from the same lane gives it: written at edge n, in T2 in cycle n + 3,
+  // through the wake and gather registers into the assembly buffer at n + 5,
+  // and moved at n + 6 with FLUSH_TIMEOUT 0.
+  localparam int WAIT_SET = 70;
+  localparam int WAIT_LANE = 2;
+  localparam int MISS_MOVE = 6;
+  localparam int OWNERS = 64;
+
+  // Three lanes of other banks make the partial warp, and the lookups follow
+  // with FLUSH_EN clear.
+  task automatic stopped_bank_move(input string cause, input logic [23:0] keys [$], input int stop,
+                                   input longint base);
+    int partial [3];
+    int lookups [$];
+    longint expected;
+    write_reg(REG_CTRL, CTRL_INTAKE);
+    wait_cycles(8);
+    @(negedge clk);
+    foreach (partial[n]) partial[n] = send_fragment(new_pixel(n, n, WAIT_SET), n, cycle + 1);
+    wait_cycles(60);
+    foreach (partial[n])
+      if (launch_cycle.exists(partial[n])) fail("a partial warp launched with FLUSH_EN clear and no bank stopped");
+
+    @(negedge clk);
+    foreach (keys[n]) lookups.push_back(send_fragment(keys[n], WAIT_LANE, cycle + 1));
+    wait_launch(partial[0], keys.size() + 200);
+    wait_cycles(20);
+    for (int n = 1; n < lookups.size(); n++)
+      if (sent_accept_cycle(lookups[n]) != sent_accept_cycle(lookups[0]) + n) begin
+        fail($sformatf("%s: lookup %0d was not taken on the edge after lookup %0d", cause, n, n - 1));
+        break;
+      end
+    foreach (partial[n])
+      if (!launch_cycle.exists(partial[n]) || launch_cycle[partial[n]] != launch_cycle[partial[0]])
+        fail($sformatf("%s: the partial warp was split", cause));
+    foreach (lookups[n])
+      if (launch_cycle.exists(lookups[n])) begin
+        fail($sformatf("%s: lookup %0d launched before any release", cause, n));
+        break;
+      end
+
+    expected = sent_accept_cycle(lookups[0]) + base - MISS_MOVE + stop + 3;
+    if (launch_cycle.exists(partial[0])) begin
+      $display("flush: %s, the partial warp is taken %0d cycles after the first lookup's handshake, expected %0d",
+               cause, launch_cycle[partial[0]] - sent_accept_cycle(lookups[0]), expected - sent_accept_cycle(lookups[0]));
+      if (launch_cycle[partial[0]] != expected)
+        fail($sformatf("%s: the partial warp was taken at edge %0d, %0d after the first lookup's handshake, expected %0d (the bank stops in cycle n + %0d, and a lone miss written at n is taken %0d after its handshake and moves at n + %0d)",
+                       cause, launch_cycle[partial[0]], launch_cycle[partial[0]] - sent_accept_cycle(lookups[0]),
+                       expected - sent_accept_cycle(lookups[0]), stop, base, MISS_MOVE));
+    end
+
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    drain();
+  endtask
+
+  task automatic flush_wait_timing();
+    int miss;
+    int ways [4];
+    int owners [OWNERS];
+    logic [23:0] keys [$];
+    longint base;
+    write_reg(REG_FLUSH_TIMEOUT, 0);
+    write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+    auto_release = 1'b0;
+    wait_cycles(8);
+
+    // the lone miss
+    @(negedge clk);
+    miss = send_fragment(new_pixel(WAIT_LANE, BLOCKED_BANK, WAIT_SET + 1), WAIT_LANE, cycle + 1);
+    wait_launch(miss);
+    base = launch_cycle[miss] - sent_accept_cycle(miss);
+    $display("flush: a lone miss from lane %0d to bank %0d is taken %0d cycles after its handshake", WAIT_LANE,
+             BLOCKED_BANK, base);
+
+    // full retry queue
+    fill_set(BLOCKED_BANK, WAIT_SET, ways);
+    for (int n = 0; n <= RETRY_DEPTH; n++) keys.push_back(new_pixel(WAIT_LANE, BLOCKED_BANK, WAIT_SET));
+    stopped_bank_move("retry queue full", keys, RETRY_DEPTH + 3, base);
+
+    // full held buffer
+    auto_release = 1'b0;
+    foreach (owners[n]) owners[n] = send_fragment(new_pixel(WAIT_LANE, BLOCKED_BANK, n), WAIT_LANE);
+    foreach (owners[n]) wait_launch(owners[n]);
+    keys.delete();
+    for (int n = 0; n <= HELD_DEPTH; n++) keys.push_back(owned_pixel(owners[n % OWNERS]));
+    stopped_bank_move("held buffer full", keys, HELD_DEPTH + 1, base);
+    write_reg(REG_FLUSH_TIMEOUT, FLUSH_TIMEOUT_RESET);
+  endtask
+
   // AXI SAMPLING
   // Handshakes are counted at every core edge in the block that finds the
   // edges first sampling rvalid and bvalid high, so that every edge number
@@ -3699,6 +3942,181 @@ module goby_olu_tb;
     end
     $display("seed: QUIESCENT read by STATUS after core edge k =%s", outcomes[0]);
     $display("seed: SEED writes answered after core edge k =%s", outcomes[1]);
+  endtask
+
+  // QUIESCENT'S FALL
+  // A release handshake at edge h clears QUIESCENT from edge h + 2. While the
+  // unit is quiescent no pixel is busy, so the release is a stray one, which
+  // is dropped and captured. ERROR is cleared after each access.
+  localparam int QUIET_FALL = 2;
+
+  task automatic quiet_fall_sample(input bit write, input int gap, output int seen_gap, output string outcome);
+    int waits;
+    longint shift;
+    longint anchor;
+    longint k;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [9:0] new_seed;
+    bit quiet;
+    string access;
+    string what;
+
+    wait_quiescent();
+    @(negedge clk);
+    shift = cycle - core_edge;
+    @(posedge axi_clk_out);
+    anchor = core_edge;
+    waits = gap / 2;
+    stray_release(new_pixel(gap % LANES, (gap + 3) % BANKS, 50 + gap), 16'(16'hF000 + 16'(16 * write + gap)),
+                  anchor + 2 * waits + 4 - gap + shift);
+    repeat (waits) @(posedge axi_clk_out);
+
+    new_seed = seed ^ {7'(37 * seed_writes), 3'(seed_writes % 7 + 1)};
+    if (write) axi_write(REG_SEED, {22'b0, new_seed}, resp);
+    else axi_read(REG_STATUS, value, resp);
+    wait_cycles(4);
+    k = write ? bvalid_rise : rvalid_rise;
+    seen_gap = int'(k - last_release_taken);
+    quiet = k - 1 < last_release_taken + QUIET_FALL;
+    access = write ? "SEED write with bvalid" : "STATUS read with rvalid";
+    what = $sformatf("%s raised after core edge k = h + %0d, a stray release at h", access, seen_gap);
+    if (!write) outcome = $sformatf("%0d", value[0]);
+    else if (resp === RESP_OKAY) outcome = "OKAY";
+    else if (resp === RESP_SLVERR) outcome = "SLVERR";
+    else outcome = $sformatf("resp %0d", resp);
+
+    if (write) begin
+      seed_writes++;
+      read_reg(REG_SEED, value);
+      if (resp !== (quiet ? RESP_OKAY : RESP_SLVERR))
+        fail($sformatf("%s answered %0d, expected %0d, since QUIESCENT is 0 from edge h + %0d and is taken as it was before edge k",
+                       what, resp, quiet ? RESP_OKAY : RESP_SLVERR, QUIET_FALL));
+      if (value[9:0] != (quiet ? new_seed : seed))
+        fail($sformatf("%s: SEED reads %03h, expected %03h", what, value[9:0], quiet ? new_seed : seed));
+      seed = value[9:0];
+    end else begin
+      if (resp !== RESP_OKAY) fail($sformatf("%s answered %0d", what, resp));
+      if (value[0] !== quiet)
+        fail($sformatf("%s returned QUIESCENT %0d, expected %0d, since the register is 0 from edge h + %0d and is read as it was before edge k",
+                       what, value[0], quiet, QUIET_FALL));
+    end
+    wait_cycles(20);
+    write_reg(REG_STATUS, 32'h2);
+  endtask
+
+  // Every core edge from h to two after the last one that still reads 1
+  task automatic quiet_fall_sweep();
+    bit seen [2][int];
+    string outcomes [2];
+    write_reg(REG_CTRL, CTRL_FLUSH);
+    for (int gap = 0; gap <= QUIET_FALL + 2; gap++)
+      for (int write = 0; write < 2; write++) begin
+        int seen_gap;
+        string outcome;
+        quiet_fall_sample(write, gap, seen_gap, outcome);
+        seen[write][seen_gap] = 1'b1;
+        outcomes[write] = {outcomes[write], $sformatf(" h+%0d:%s", seen_gap, outcome)};
+      end
+    for (int gap = 0; gap <= QUIET_FALL + 2; gap++) begin
+      if (!seen[0][gap]) fail($sformatf("no STATUS read raised rvalid after core edge h + %0d", gap));
+      if (!seen[1][gap]) fail($sformatf("no SEED write raised bvalid after core edge h + %0d", gap));
+    end
+    $display("seed: QUIESCENT read by STATUS after core edge k =%s", outcomes[0]);
+    $display("seed: SEED writes answered after core edge k =%s", outcomes[1]);
+  endtask
+
+  // SEED WRITES BACK TO BACK
+  // The second write's address and data wait on the bus while the first
+  // completes, which is as close as the slave takes two writes: the first is
+  // performed after core edge k, its B handshake comes at the next AXI edge,
+  // and the second is taken at the one after and performed after k + 6.
+  task automatic seed_write_pair(input logic [9:0] first, input logic [9:0] second, input logic [3:0] strobe,
+                                 output logic [1:0] resp [2], output longint performed [2]);
+    int done;
+    longint start;
+    axi_edge();
+    axi_write_busy = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SEED;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = {22'b0, first};
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    resp = '{RESP_NONE, RESP_NONE};
+    performed = '{-1, -1};
+    done = 0;
+    start = axi_edges;
+    while (done < 2 && axi_edges < start + 24) begin
+      axi_edge();
+      if (done == 0 && aw_done && w_done) begin
+        s_axi_wdata = {22'b0, second};
+        s_axi_wstrb = strobe;
+      end
+      if (b_done) begin
+        resp[done] = b_resp;
+        performed[done] = bvalid_rise;
+        done++;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        b_done = 1'b0;
+      end
+      if (done == 1 && aw_done) s_axi_awvalid = 1'b0;
+      if (done == 1 && w_done) s_axi_wvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    axi_write_busy = 1'b0;
+    if (done < 2) fail($sformatf("SEED writes back to back: %0d of 2 answered", done));
+  endtask
+
+  // A partial SEED write keeps the bytes of the full write just before it.
+  // Only the bank bits of the seed show at the ports, so the hash is checked
+  // when the kept byte is the low one.
+  task automatic seed_partial_writes();
+    logic [3:0] strobes [2] = '{4'b0001, 4'b0010};
+    for (int n = 0; n < 2; n++) begin
+      logic [9:0] first;
+      logic [9:0] second;
+      logic [9:0] expected;
+      logic [1:0] resp [2];
+      longint performed [2];
+      logic [31:0] value;
+      first = seed ^ (n == 0 ? 10'h2A5 : 10'h15D);
+      second = first ^ 10'h3FF;
+      expected = strobes[n][0] ? {first[9:8], second[7:0]} : {second[9:8], first[7:0]};
+      write_reg(REG_CTRL, CTRL_FLUSH);
+      wait_quiescent();
+      seed_write_pair(first, second, strobes[n], resp, performed);
+      read_reg(REG_SEED, value);
+      $display("seed: SEED %03h in full after core edge %0d, %03h with strobes %04b after %0d, reads %03h",
+               first, performed[0], second, strobes[n], performed[1], value[9:0]);
+      if (resp[0] !== RESP_OKAY || resp[1] !== RESP_OKAY)
+        fail($sformatf("SEED writes back to back on a quiescent unit answered %0d and %0d", resp[0], resp[1]));
+      if (value[9:0] !== expected)
+        fail($sformatf("SEED %03h with strobes %04b, performed %0d core edges after a full write of %03h, reads %03h, expected %03h",
+                       second, strobes[n], performed[1] - performed[0], first, value[9:0], expected));
+      seed = expected;
+      if (strobes[n][0]) continue;
+
+      // the kept low byte in the hash
+      begin
+        int id;
+        logic [31:0] status;
+        write_reg(REG_CTRL, CTRL_INTAKE | CTRL_FLUSH);
+        auto_release = 1'b0;
+        id = send_fragment(new_pixel(1, 5, 77));
+        wait_launch(id);
+        read_reg(REG_STATUS, status);
+        if (status[15:8] != ~8'h20)
+          fail($sformatf("seed %03h after a partial write: STATUS bank idle %02h, expected only bank 5 busy", seed,
+                         status[15:8]));
+        drain();
+      end
+    end
   endtask
 
   task automatic run_axi_sampling();
