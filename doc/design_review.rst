@@ -718,15 +718,16 @@ record that covers it.
      - medium
      - The interface specification gives the fall: 0 from edge h + 2 after
        a release handshake at edge h.
-     - none yet. The fall is taken from the RTL and is not tested
+     - ``+test=seed``: ``STATUS`` reads and ``SEED`` writes at each AXI
+       phase around h + 2 after a release at edge h
    * - 63
      - The scan section still gave the first synthesis's 3,734 flops per
        bank and chains of 233 or 234, against which an eighth queue slot
        would have fitted.
      - medium
      - The section gives the flops and chain lengths of the seven-slot
-       layouts, 3,965 per bank in chains of 247 or 248 and 9,614 in the top
-       in chains of 234 or 235, and the 35 flops a bank has left.
+       layouts, 3,969 per bank in chains of 248 or 249 and 9,614 in the top
+       in chains of 234 or 235, and the 31 flops a bank has left.
      - the stitch reports of both levels' flows and ``make checks-chains``
    * - 64
      - The wake credits were sized for a wake every second cycle, but at a

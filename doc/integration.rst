@@ -32,7 +32,7 @@ again. For the chip:
   answers SLVERR.
 - The outline, every top-level pin with its layer, shape and order, the scan ports, the 169 chains and the four
   stagger groups are release 1.5's, and the top's abstract compares equal in both grades. The partition keeps
-  its outline and gains the ``stat_full`` pin. The chain table is new: the partitions' chains hold 247 or 248
+  its outline and gains the ``stat_full`` pin. The chain table is new: the partitions' chains hold 248 or 249
   flops and the top's 234 or 235, so a tester program of release 1.5 does not run.
 - The timing views, the chain tables and the spare tables are new for both grades, and release 1.4's
   metal-only fix is no longer made: the RTL carries revision 3 itself.
@@ -49,12 +49,11 @@ Release 1.5: a 1 GHz speed grade). For the chip:
   MHz. The AXI ports keep their 1,100 ps budgets at the pin, and the other ports their external delays in ps.
   Paths from ``axi_clk_out`` take 60 ps of setup uncertainty.
 - The grade has its own timing views (``goby_olu_slow.lib`` and the rest in the grade's hand-off folder). With
-  the block's 5% derate and sign-off's extraction the flat top reads an insertion delay of 508.8 ps at SS and
-  327.6 ps at FF and a core skew of 48.5 ps at SS.
-- Sign-off's setup slack is +31.0 ps at the top and +28.2 ps in the partition, and hold +8.6 and +13.2 ps at FF.
-- The functional peak draws 230.73 mW (each partition 27.31 mW) with a static IR drop of 1.38%, and the shift
-  workload 37.6 mW with 0.21%. The grade's power goal is the 900 MHz top's scaled with the clock, 230.728 mW, which it
-  misses by 2 uW.
+  the block's 5% derate and sign-off's extraction the flat top reads an insertion delay of 508.5 ps at SS and
+  330.9 ps at FF and a core skew of 45.3 ps at SS.
+- Sign-off's setup slack is +27.1 ps at the top and +36.2 ps in the partition, and hold +10.4 and +11.6 ps at FF.
+- The functional peak draws 229.95 mW (each partition 27.20 mW) with a static IR drop of 1.38%, and the shift
+  workload 37.3 mW with 0.21%. The grade's power goal is the 900 MHz top's scaled with the clock, 230.878 mW.
 - The chain table is the grade's own, with the same chains and groups, but the flops in each chain follow the
   grade's netlist, so a tester program for the 900 MHz grade does not run on it.
 - Spare islands keep the cover rule at both levels. A metal-only fix on the grade needs about 60 ps of setup
@@ -148,8 +147,8 @@ Clocks
 
 - ``clk`` (900 MHz) enters at the southwest corner from the GPU spine. A padded trunk brings every register to
   the same arrival. The insertion delay from the ``clk`` pin to the registers, measured flat on the routed
-  block with sign-off's extraction and the late derate, is 502.1 ps at SS and 326.6 ps at FF (latest
-  register), 468.2 and 305.5 ps without the derate, and the core skew is 46.9 ps at SS and 41.9 ps at FF. The
+  block with sign-off's extraction and the late derate, is 493.2 ps at SS and 321.3 ps at FF (latest
+  register), 458.6 and 300.7 ps without the derate, and the core skew is 46.7 ps at SS and 42.4 ps at FF. The
   Liberty views carry the insertion without derates as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
   ``clk`` for the chip's tree balancing.
 - ``axi_clk_out`` is the AXI clock, ``clk`` divided by two inside the block and forwarded at the south edge.
@@ -217,9 +216,9 @@ Resets and power-up
 Scan
 ====
 
-The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition, of 247 or 248
+The block has 169 scan chains (``scan_in[168:0]``, ``scan_out[168:0]``): 16 in each partition, of 248 or 249
 flops, and 41 in the top's own logic, of 234 or 235. Shift uses four stagger groups with rising edges at 0, 1.25, 2.5
-and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,150.5 ps apart at SS on the routed
+and 3.75 ns of a 10 ns period, and the closest edges of two groups lie 1,149.0 ps apart at SS on the routed
 block.
 
 =====  ===============================  ===================================
@@ -252,8 +251,8 @@ and 17 VSS. Each bump feeds the M9 straps of its net under its 16 um pad, at the
 ==================  =========  ==============  ===========================
 workload            power      static IR drop  limit at workload power
 ==================  =========  ==============  ===========================
-functional peak     207.68 mW  1.25%           2.0% top, 0.4% partition
-shift               37.7 mW    0.21%           2.0% top, 0.4% partition
+functional peak     207.81 mW  1.25%           2.0% top, 0.4% partition
+shift               37.6 mW    0.21%           2.0% top, 0.4% partition
 ==================  =========  ==============  ===========================
 
 The limit is 3% per rail at 1.25 times each workload's power, 2.4% at the workload's own power, split as 2.0%
@@ -321,7 +320,7 @@ What is not analysed
 
 Crosstalk and noise are not analysed, neither by the sign-off command nor by the project, in either grade, and the layout tool's
 repairs against switching neighbours are off. The chip should not count on a noise margin inside the block. On
-the final layout no top-level net runs over a partition: 2,120 top nets reach partition pins with 44.7 um of M5
+the final layout no top-level net runs over a partition: 2,129 top nets reach partition pins with 44.9 um of M5
 inside the partition outlines in all (the longest 0.04 um, pin access), and M7, which the top may route over the
-partitions, carries none there. Coupling between neighbouring wires inside each level (497 mm of signal wire at
+partitions, carries none there. Coupling between neighbouring wires inside each level (507 mm of signal wire at
 the top) is unchecked.

@@ -697,6 +697,13 @@ pessimistically than sign-off. The forwarded clock
 ``axi_clk_out`` is left to sign-off, since the flow's two-corner session
 gives it the slow corner's latency up to the divider.
 
+The partition's hold repair uses the kit's delay cells (``HB1xp67`` to
+``HB4xp67``), which give more delay for their area than ``BUFx2``, and its
+port buffers stay ``BUFx2``. Its repairs aim at zero setup slack. After
+detailed routing, on extracted wires, the cells of paths under the
+partition's setup goal of +45 ps are swapped to SLVT, which keeps every
+footprint and so the routing.
+
 Power
 =====
 
@@ -1037,10 +1044,10 @@ insertion must cross groups, the crossing gets a lockup latch.
 - There are 16 chains per bank and 41 for the top, 169 in all
   (``SCAN_CHAINS``). The counts follow from the first scan-inserted flop
   counts (3,734 flops per bank and about 9,570 in the top), which put every
-  chain at 233 or 234 flops. The seven-entry lookup queue brings a bank to
-  3,965 flops in chains of 247 or 248, and the top to 9,614 in chains of
-  234 or 235, 6% apart. A bank can take 35 more flops within 250 per
-  chain, and the queue's one-hot read pointer takes 4 of them.
+  chain at 233 or 234 flops. The seven-entry lookup queue and its one-hot
+  pointers bring a bank to 3,969 flops in chains of 248 or 249, and the top
+  to 9,614 in chains of 234 or 235, 6% apart. A bank can take 31 more flops
+  within 250 per chain.
 - Group 0 therefore has 73 chains (41 top, 16 each for ``u_bank0`` and
   ``u_bank1``), and groups 1 to 3 have 32 each.
 - ``scan_in[16 b + c]`` and ``scan_out[16 b + c]`` serve chain c of
@@ -1163,8 +1170,12 @@ run                  what it does
                      column 61
 ``full_tables``      fills one set past four ways, one bank's held buffer
                      and one retry queue, with same-pixel fragments queued,
-                     and checks the bank timing against the model through
-                     the flush timer
+                     checks the bank timing against the model through
+                     the flush timer, and the retry order: the older of
+                     two entries of different sets made ready together
+                     goes first, and a younger entry of a set waits while
+                     the oldest is in flight, at every pair of
+                     neighbouring queue positions
 ``launch_stall``     ``launch_ready`` low for long stretches, ready lists
                      and held buffers fill, intake backs up
 ``flush``            partial warps with ``FLUSH_EN`` 0 and 1 and several
@@ -1172,7 +1183,9 @@ run                  what it does
                      value after both resets and after ``s_axi_aresetn``
                      alone, then two ``FLUSH_EN`` 0 streams that fill
                      ``u_bank6``'s retry queue and its held buffer and must
-                     be taken whole
+                     be taken whole, and the edge at which a partial warp
+                     moves once that bank stops (n + 11 + 3 and
+                     n + 257 + 3)
 ``errors``           wrong lanes and releases of pixels that are not busy,
                      capture and W1C clear, unmapped addresses, ``CLEAR``
                      against a wrong lane and a dropped release at each
@@ -1183,7 +1196,10 @@ run                  what it does
                      and when quiescent, then traffic with the new seed,
                      counter reads while the counters move, and ``STATUS``
                      reads and ``SEED`` writes at each edge around the rise
-                     of ``QUIESCENT`` (r + 24 and c + 17)
+                     of ``QUIESCENT`` (r + 24 and c + 17) and its fall
+                     (h + 2), and a full ``SEED`` write followed as closely
+                     as the slave allows by one of the low byte, then of
+                     the high byte, each keeping the other byte
 ``reset_core``       ``rst_n`` alone at minimum length from a random start
                      of every register, then in mid-traffic with an AXI
                      write frozen by it, with an access in the first cycle
@@ -1311,14 +1327,15 @@ grade's RTL. A later change for timing would land in the tag pipeline,
 so the pipeline model runs on it first, its collision cases go into a grade
 testbench patch and its chain lengths are stated.
 
-Four settings differ from the 900 MHz grade. After the partition's tree
+Five settings differ from the 900 MHz grade. After the partition's tree
 repair, power is recovered on paths with more than the 100 ps of setup
 slack that a fix through an x1 spare needs, and at the top on paths with
 more than 60 ps (``GRADE_RECOVER_MARGIN``); at 40 ps the top's post-route
 hold repair no longer fitted. The top's repairs aim at +20 ps
 (``SETUP_SLACK_MARGIN``), not at the 900 MHz top's own goal of +50 ps,
 because the grade's goal is +10 ps and the flow reads setup about 7 ps
-better than sign-off. The top's leaf trees drive every sink cluster with a
+better than sign-off. The partition's threshold swap after routing aims at
+the grade's +10 ps. The top's leaf trees drive every sink cluster with a
 ``BUFx6f`` (``TOP_LEAF_CTS_ARGS``): left to choose, the tree builder put
 159 ``BUFx12f`` behind the top's clock gates against release 1.4's 105. The
 run records Closure of the 1 GHz partition, Closure of the 1 GHz top and
@@ -1361,7 +1378,7 @@ goal                            partition  top         reason
 ==============================  =========  ==========  ===============================================
 setup, every mode, SS and flat  +10 ps     +10 ps      a margin over 0
 hold, every mode at FF          +5 ps      +5 ps       as released
-functional peak power           27.313 mW  230.728 mW  the 900 MHz grade's 24.584, 207.676 mW x 1.111
+functional peak power           27.309 mW  230.878 mW  the 900 MHz grade's 24.580, 207.811 mW x 1.111
 cell area                       2,730 um2  6,690 um2   release 1.3's within 10%
 ==============================  =========  ==========  ===============================================
 

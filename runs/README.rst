@@ -58,6 +58,14 @@ olu_bank       make signoff (6ae2033): SIGNOFF PASS              sign-off   +45.
 goby_olu       make signoff (6ae2033): SIGNOFF PASS              sign-off   +94.5             0            +11.5 (FF)                 0      6,166.1
 olu_bank_1ghz  make signoff (6ae2033): SIGNOFF PASS              sign-off   +28.2             0            +13.2 (FF)                 0      2,607.3
 goby_olu_1ghz  make signoff (6ae2033): OPEN, power 2 uW          sign-off   +31.0             0            +8.6 (FF)                  0      6,099.2
+olu_bank       one-hot read pointer, 6ae2033's flow (goals)      slack      +36.5 (shift)     0            +13.3 (FF)                        2,629.1
+olu_bank       delay cells for hold, SLVT swap after route       slack      +46.5 (shift)     0            +11.4 (FF)                        2,611.3
+goby_olu_1ghz  one-hot pointer: hold ECO moved 68 cells          eco
+goby_olu_1ghz  restitch stops at a load buffer (FLW-0301)        cts
+olu_bank       make signoff (4489f73): SIGNOFF PASS              sign-off   +46.5             0            +11.4 (FF)                 0      2,611.3
+goby_olu       make signoff (4489f73): SIGNOFF PASS              sign-off   +93.1             0            +8.4 (FF)                  0      6,163.5
+olu_bank_1ghz  make signoff (4489f73): SIGNOFF PASS              sign-off   +36.2             0            +11.6 (FF)                 0      2,562.8
+goby_olu_1ghz  make signoff (4489f73): SIGNOFF PASS              sign-off   +27.1             0            +10.4 (FF)                 0      6,165.0
 =============  ================================================  =========  ================  ===========  ===============  ========  =====  =========
 
 Records
@@ -91,6 +99,10 @@ Records
   the pictures ``routed.png`` of both grade levels, and the report excerpts under ``olu_bank_1ghz/signoff`` and
   ``goby_olu_1ghz/signoff``, from release run 10. The review of release 1.4 is answered in
   ``goby_olu/extraction_gap.rst``, ``goby_olu/netlist_simulators.rst`` and ``goby_olu_r3/view_arcs.rst``.
+- The three port mends, on main: ``goby_olu/port_mends.rst`` (the faults before and after, the credits, both
+  grades' layouts, the one-hot read pointer's layout and goals, and the tests added). The report excerpts under
+  ``olu_bank/signoff``, ``goby_olu/signoff``, ``olu_bank_1ghz/signoff`` and ``goby_olu_1ghz/signoff`` and the
+  pictures ``routed.png`` of all four are from the ``make signoff`` at ``4489f73``.
 - The project's own checks: ``checks.rst``.
 - Testbench: ``mutants.rst``.
 - ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and holds the main figures of the last passing run of

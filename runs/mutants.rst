@@ -206,6 +206,10 @@ round 2: a link-table row clocked on the falling edge reads alike at every
 rising edge in a zero-delay simulation, and the reset of ``t2_append``
 matters only in a reset of one cycle, far below the specified 160.
 
+The port mends' RTL changes the partition's draw. The reset of ``t2_append`` is drawn as number 23 there,
+and the retry queue's same-set update inverted (number 92) is caught by the retry-order cases of
+``full_tables``, which were written for it after it had survived the first sign-off of that RTL.
+
 Revision 2
 ==========
 

@@ -60,3 +60,11 @@ olu_bank,"port mends, make signoff (6ae2033; SIGNOFF PASS)",olu_bank/signoff/sum
 goby_olu,"port mends, make signoff (6ae2033; SIGNOFF PASS)",goby_olu/signoff/summary.txt,signoff,+94.5,0,+11.5 (FF),,0,6166.1
 olu_bank_1ghz,"port mends, make signoff (6ae2033; SIGNOFF PASS)",olu_bank_1ghz/signoff/summary.txt,signoff,+28.2,0,+13.2 (FF),,0,2607.3
 goby_olu_1ghz,"port mends, make signoff (6ae2033; SIGNOFF OPEN, power 2 uW over)",goby_olu_1ghz/signoff/summary.txt,signoff,+31.0,0,+8.6 (FF),,0,6099.2
+olu_bank,"one-hot read pointer, 6ae2033's flow (goals)",goby_olu/port_mends.rst,slack,+36.5 (shift),0,+13.3 (FF),,,2629.1
+olu_bank,"delay cells for hold, SLVT swap after route",goby_olu/port_mends.rst,slack,+46.5 (shift),0,+11.4 (FF),,,2611.3
+goby_olu_1ghz,one-hot pointer: hold ECO moved 68 cells,goby_olu/port_mends.rst,eco,,,,,,
+goby_olu_1ghz,restitch stops at a load buffer (FLW-0301),goby_olu/port_mends.rst,cts,,,,,,
+olu_bank,make signoff (4489f73): SIGNOFF PASS,olu_bank/signoff/summary.txt,signoff,+46.5,0,+11.4 (FF),,0,2611.3
+goby_olu,make signoff (4489f73): SIGNOFF PASS,goby_olu/signoff/summary.txt,signoff,+93.1,0,+8.4 (FF),,0,6163.5
+olu_bank_1ghz,make signoff (4489f73): SIGNOFF PASS,olu_bank_1ghz/signoff/summary.txt,signoff,+36.2,0,+11.6 (FF),,0,2562.8
+goby_olu_1ghz,make signoff (4489f73): SIGNOFF PASS,goby_olu_1ghz/signoff/summary.txt,signoff,+27.1,0,+10.4 (FF),,0,6165.0

@@ -112,13 +112,110 @@ From reset (``mode: reset``, ``rst_n`` held low two cycles) it was undecided too
 partition proves EQUIVALENT in under a minute here. The lookup queue's binary read pointer wraps at 6, so its
 value 7 is reached by no run and selects no slot, and there the RTL and the netlist need not agree. With a one-hot
 read pointer (``ee3af12``) the same check proves the placed partition EQUIVALENT in mode replace within a minute,
-in a scratch build, and every bench run passes. That RTL is not yet laid out to the end or signed off.
+and every bench run passes. CI proved it so in a fresh clone of ``4489f73`` too.
 
-Not checked
+The one-hot read pointer laid out
+---------------------------------
+
+``ee3af12`` adds 4 flops and 3.9 um2 at synthesis to a partition (11,013 cells, 3,969 flops in chains of 248 or
+249). Laid out with the flow of ``6ae2033``, the 900 MHz partition missed two of its goals in development sign-off
+runs (placement, parasitics and slack only):
+
+.. code-block:: text
+
+   shift SS  scan_en -> scan_en_root_0 -> 4 rebuffers -> u_chain.g_link[111] clock gate SE    +36.5 ps
+   func SS   lookup_valid -> hold3301 (BUFx3) -> input111 -> INVx4 -> OR2x2 (RVT) -> INVx4
+             -> u_input.g_slot[2] clock gate ENA                                          +42.2 ps
+   cell_area_um2                                                                        2,629.1
+
+against +45 ps and 2,610 um2. Against ``6ae2033``'s partition the layout held 113 more hold buffers, 94 more
+rebuffers and 92 remapped gates for about the same netlist. The flow's repairs aim at zero slack, so a path
+between zero and the goal stays as placement leaves it, and the flow read the worst path at +32.9 ps. Each change
+was laid out to the end and judged by the same development runs:
+
+==========================================================  ===============  =======  ===========
+900 MHz partition                                           setup, SS        hold FF  cell area
+==========================================================  ===============  =======  ===========
+flow of ``6ae2033``                                         +36.5 ps         +13.3    2,629.1 um2
+power recovery above 100 ps after the tree's repair         not run                   2,623.9 um2
+setup margin 45 ps in the repairs                           +74.3 ps         +13.8    2,669.1 um2
+the same with power recovery above 100 ps                   +78.5 ps                  2,676.2 um2
+delay cells open to hold repair                             +56.7 ps         +10.9    2,563.9 um2
+delay cells, port buffers BUFx2                             not run                   2,611.3 um2
+the same, and SLVT swap under +45 ps after routing (kept)   +46.5 ps         +11.4    2,611.3 um2
+==========================================================  ===============  =======  ===========
+
+Opening the kit's delay cells (``HB1xp67`` to ``HB4xp67``) to hold repair took the area down, since one gives
+more delay for its 0.058 um2 than a ``BUFx2`` for 0.073 um2, but port buffering then took the smallest buffer,
+a delay cell, at 168 ports, 55 of them outputs that drive the top. The port buffers stay ``BUFx2``. A margin in
+the repairs bought far more setup than the goal asks, at 40 to 60 um2. The kept setting swaps the cells of paths
+under the goal to SLVT once the routed wires are extracted: at 900 MHz 24 cells on 11 ends, which took the
+flow's worst path from +31.8 to +41.7 ps and left the routing as it was, since both flavours share footprint and
+pins. The scan enable's SE paths are the ones left nearest the goal, since the tree's buffers are SLVT already.
+The 1 GHz partition's goal is +10 ps, under which no path lay, and with the delay cells it reads +36.2 ps, hold
++11.6 ps, 2,562.8 um2 and 27.199 mW (``olu_bank_1ghz.toml`` goals: +10 ps, +5 ps, 2,730 um2, 27.309 mW).
+
+Two steps of the top's flow stopped on the new partitions:
+
+- The 1 GHz top's hold ECO put 676 delay cells at 602 pad points, and the legaliser shifted 68 routed cells
+  (repair buffers and AO gates at the west edge) by one or two sites along their rows. The stage stopped at its
+  limit of 50 moved cells, although it routes the nets of every moved cell again. It now stops only on a cell
+  moved more than two sites or off its row, lists each moved cell, and routes moved cells' clock nets again too.
+- After that, with the partitions' delay cells, the 1 GHz top's clock-tree stage stopped with ``[ERROR FLW-0301]
+  Chain 146: 0 scan pins behind net _09612_``. Placement repair had put a load buffer between the AXI divider's
+  ``QN`` and the dont-touch buffer that carries its scan data on, which the restitch looked for on ``QN`` itself.
+  It now follows plain buffers to it. The 900 MHz top's final DEF is the same with and without the change.
+
+The 1 GHz top's hold ECO then needed 278 cells at 207 pad points and moved 2 routed cells, and the 900 MHz top's
+539 cells at 448 pad points.
+
+The area goal of the 900 MHz partition takes the read pointer's 4.2 um2 (3.9 um2 and the 4 flops as scan flops)
+with its 1.5%, as it took the queue's: 2,614 um2. The grade's power goals follow the 900 MHz figures of the same
+layouts: 24.580 mW x 1.111 = 27.309 mW for the partition, and for the top 11.169 mW of its own cells and eight
+partitions, 207.811 mW x 1.111 = 230.878 mW.
+
+One ``make signoff`` at ``4489f73`` (137 minutes, its layouts already current) gave
+SIGNOFF PASS for all four configurations, and every project check passed on both tops:
+
+=============================  ==============  ==============  ==============  ==============
+figure                         olu_bank        goby_olu        olu_bank_1ghz   goby_olu_1ghz
+=============================  ==============  ==============  ==============  ==============
+setup, SS                      +46.5 ps        +93.1 ps        +36.2 ps        +27.1 ps
+hold, FF                       +11.4 ps        +8.4 ps         +11.6 ps        +10.4 ps
+cell area                      2,611.3 um2     6,163.5 um2     2,562.8 um2     6,165.0 um2
+functional peak power          24.580 mW       207.811 mW      27.199 mW       229.949 mW
+goal of that power                             208.42 mW       27.309 mW       230.878 mW
+flat setup, func SS                            +73.2 ps                        +37.4 ps
+flat hold, FF                                  +8.4 ps                         +6.3 ps
+hold buffers, on scan links                    4,328, 107                      4,211, 83
+=============================  ==============  ==============  ==============  ==============
+
+The retry queue's same-set mutant, drawn as number 92 now, is caught by ``full_tables``. The partition's draw
+keeps one survivor, the reset of ``t2_append`` (now 23), and the top's its mutant 14, both explained in the
+mutant record.
+
+Tests added
 -----------
 
-- The seed bytes that a partial ``SEED`` write keeps are not tested, because the seed cannot be made to change at
-  the edge that a second write samples.
-- When the partial warp moves after a bank stops cannot be seen at the ports, so only progress within the run's
-  limits is checked. The limits (468 and 2,296 cycles) are the testbench's estimates of a worst-case round trip.
-- The fall of ``QUIESCENT`` after a release (edge h + 2) is read from the RTL and not tested.
+Four rules had no test, and the partition's mutant of the retry queue's same-set update survived. Checks were
+added to existing runs and each was seen to fail on a scratch copy of the RTL broken for it:
+
+======================================  ===============  ======================================================
+check                                   run              broken copy and what the check printed
+======================================  ===============  ======================================================
+retry order, older entry first; a       ``full_tables``  the drawn mutant in ``u_bank0``: "E1 did not launch
+younger entry waits while the oldest                     after W1 and W2 were released"; the youngest eligible
+of its set is in flight                                  entry picked first: "B1 launched at edge 4509, ahead
+                                                         of the older A1 at 4510"
+``QUIESCENT`` falls at h + 2            ``seed``         fall one edge late: the read after edge h + 3 returned
+                                                         1 and the ``SEED`` write answered OKAY
+kept bytes of a partial ``SEED`` write  ``seed``         kept bytes one write behind: "reads 300, expected 100"
+move of a partial warp after a bank     ``flush``        one more register on ``bank_full``: taken 21 cycles
+stops (n + 11 + 3, n + 257 + 3)                          after the first lookup's handshake, expected 20
+======================================  ===============  ======================================================
+
+The second ``SEED`` write is performed 6 core edges after the first, the closest the slave allows, so a kept byte
+sampled up to 4 edges late would pass. The move's edge n is found from a lone miss's move, since no document gives
+the latency from a fragment handshake to the bank's input queue, so a change that delays both alike cancels out.
+The retry-order cases use ``u_bank0`` and ``u_bank1``, and the other banks rely on the run's random queue model.
+The twelve runs together took 21.2 s of Verilator CPU time in those measurements, against 20.4 s before.

@@ -22,17 +22,13 @@ are laid out again from it (`runs/goby_olu/port_mends.rst`). Release 1.5 had sho
 `FLUSH_EN` 0 stopped the unit for good, and the RTL took core values into the AXI domain one core cycle later
 than the silicon. Each bank now has 7 lookup credits and a 7-entry lookup input queue, a partial warp also moves
 while a bank waits for held-buffer or retry-queue room, and the AXI side takes core values through registers that
-hold across the core edge that raises the AXI clock. The RTL and testbench carry revision 3's changes themselves,
+hold across the core edge that raises the AXI clock. The lookup queue's pointers are one-hot, so that the placed
+partition proves equal to its RTL. The RTL and testbench carry revision 3's changes themselves,
 so release 1.4's metal-only fix is no longer made; its scripts, patches and configuration stay in the tree as they
 ran at `d14ba5f` (`v1.5`). The outlines, the top's pins, the scan ports, the 169 chains and the stagger groups
 are release 1.5's. This is not a release and carries no tag. Its figures come from one `make signoff` in the
-development build at commit `6ae2033`, whose layouts were all built before its sign-offs (the run began at
-`888a655`, and only the 1 GHz top's settings changed before that top's sign-off), with the specification's
-locked files beside the checkout: SIGNOFF PASS for `olu_bank`, `goby_olu` and `olu_bank_1ghz`, and SIGNOFF OPEN
-for `goby_olu_1ghz`, whose functional peak power is 2 uW over its goal. The next commit, `ee3af12`, makes the
-lookup queue's read pointer one-hot, since the binary one left the equivalence of the placed partition with its
-RTL undecided in CI. That RTL passes every bench run and its placed partition proves equal, but it is not yet laid
-out to the end or signed off, so every figure below is `6ae2033`'s.
+development build at commit `4489f73`, with the specification's locked files beside the checkout: SIGNOFF PASS
+for all four configurations, `olu_bank`, `goby_olu`, `olu_bank_1ghz` and `goby_olu_1ghz`.
 
 Earlier releases, each rebuilt from its tag as the last section says:
 - Release 1.5 (`d14ba5f`, `v1.5`) is release 1.4 and a 1 GHz speed grade of both levels with release 1.4's
@@ -61,21 +57,21 @@ level's sign-off extraction. The 1 GHz grade's limits are the specification's at
 | target | limit, 900 MHz / 1 GHz | partition, 900 MHz | top, 900 MHz | partition, 1 GHz | top, 1 GHz |
 |---|---|---|---|---|---|
 | clock | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns, `axi_clk_out` 2.000 ns |
-| setup, every mode, SS, 5% OCV | >= 0 | +45.3 ps (sign-off, shift; func +51.9) | +94.5 ps (sign-off, func); flat +57.9 ps func, +128.8 ps shift | +28.2 ps (sign-off, func) | +31.0 ps (sign-off, func); flat +41.2 ps func, +104.2 ps shift |
-| hold, every mode, FF | >= 0 | +13.3 ps (sign-off) | +11.5 ps (sign-off, every mode); flat +6.5 ps (FF, shift) | +13.2 ps (sign-off) | +8.6 ps (sign-off, func); flat +7.6 ps (FF, shift) |
-| insertion delay, flat | <= 595 ps | 168 ps inside the partition (sign-off) | 502.1 ps at SS, 326.6 ps at FF | 167 ps inside the partition (sign-off) | 508.8 ps at SS, 327.6 ps at FF |
-| core skew, flat | <= 100 ps | in the top's figure | 46.9 ps at SS, 41.9 ps at FF; groups 1 to 3: 16.8 ps SS | in the top's figure | 48.5 ps at SS, 39.2 ps at FF; groups 1 to 3: 17.5 ps SS |
-| shift group edge spacing, flat | >= 1 ns | | 1,150.5 ps at SS, 1,182.1 ps at FF | | 1,141.5 ps at SS, 1,182.2 ps at FF |
-| port skew (sign-off) | <= 55.6 / 50.0 ps | 8.7 ps | 22.9 ps | 8.9 ps | 22.5 ps |
-| functional peak power | <= 208.42 mW (top, 900 MHz); 27.313 / 230.728 mW (1 GHz goals) | 24.584 mW | 207.68 mW | 27.312 mW | 230.730 mW (over the goal by 2 uW) |
+| setup, every mode, SS, 5% OCV | >= 0 | +46.5 ps (sign-off, shift; func +52.8) | +93.1 ps (sign-off, func); flat +73.2 ps func, +131.2 ps shift | +36.2 ps (sign-off, func) | +27.1 ps (sign-off, func); flat +37.4 ps func, +118.6 ps shift |
+| hold, every mode, FF | >= 0 | +11.4 ps (sign-off) | +8.4 ps (sign-off, func; +9.4 in shift and capture); flat +8.4 ps (FF, func) | +11.6 ps (sign-off) | +10.4 ps (sign-off, capture; func +11.9); flat +6.3 ps (FF, capture) |
+| insertion delay, flat | <= 595 ps | 169 ps inside the partition (sign-off) | 493.2 ps at SS, 321.3 ps at FF | 167 ps inside the partition (sign-off) | 508.5 ps at SS, 330.9 ps at FF |
+| core skew, flat | <= 100 ps | in the top's figure | 46.7 ps at SS, 42.4 ps at FF; groups 1 to 3: 15.2 ps SS | in the top's figure | 45.3 ps at SS, 43.2 ps at FF; groups 1 to 3: 10.9 ps SS |
+| shift group edge spacing, flat | >= 1 ns | | 1,149.0 ps at SS, 1,180.5 ps at FF | | 1,139.0 ps at SS, 1,171.0 ps at FF |
+| port skew (sign-off) | <= 55.6 / 50.0 ps | 8.2 ps | 23.1 ps | 7.5 ps | 24.2 ps |
+| functional peak power | <= 208.42 mW (top, 900 MHz); 27.309 / 230.878 mW (1 GHz goals) | 24.580 mW | 207.81 mW | 27.199 mW | 229.95 mW |
 | static IR drop, functional peak | 2.4% at workload power, split 0.4% / 2.0% | 0.28% | 1.25% | 0.32% | 1.38% |
-| static IR drop, shift | the same | 0.035% (4.09 mW) | 0.21% (37.7 mW) | 0.049% (4.08 mW) | 0.21% (37.6 mW) |
-| cell area (goal) | <= 2,610 / 6,900 um2; 2,730 / 6,690 um2 | 2,590.6 um2 | 6,166.1 um2 | 2,607.3 um2 | 6,099.2 um2 |
-| scan chains | <= 250 flops, balanced 10% | 16 chains, 247-248 flops | 169 chains, 234-248 flops (6.0%) | 16 chains, 247-248 flops | 169 chains, 234-248 flops |
+| static IR drop, shift | the same | 0.054% (4.07 mW) | 0.21% (37.6 mW) | 0.031% (4.05 mW) | 0.21% (37.3 mW) |
+| cell area (goal) | <= 2,614 / 6,900 um2; 2,730 / 6,690 um2 | 2,611.3 um2 | 6,163.5 um2 | 2,562.8 um2 | 6,165.0 um2 |
+| scan chains | <= 250 flops, balanced 10% | 16 chains, 248-249 flops | 169 chains, 234-249 flops (6.0%) | 16 chains, 248-249 flops | 169 chains, 234-249 flops |
 | intake, warp interval x width, release latency | 4, <= 32, <= 10 cycles | | 4.000, 32, 9 cycles | | 4.000, 32, 9 cycles |
-| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 95%, 100% / 100% | 96.7% / 100%, 100% / 100% | 96.7% / 95%, 100% / 100% | 96.7% / 100%, 100% / 100% |
-| synthesized cells | estimate 24,000 / 16,000 | 10,987 | 26,417 (114,126 in all, against 208,000) | 10,922 | 26,499 |
-| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (28 checks) | OPEN (28 checks passed; the power goal) |
+| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 100%, 100% / 100% | 96.7% / 100%, 100% / 100% | 96.7% / 100%, 100% / 100% | 96.7% / 100%, 100% / 100% |
+| synthesized cells | estimate 24,000 / 16,000 | 11,013 | 26,437 (114,541 in all, against 208,000) | 10,937 | 26,481 |
+| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (28 checks) | PASS (29 checks) |
 
 The partition's sign-off counts the lock check, which compares the project with the specification's locked
 files when that folder lies beside the checkout. The top's sign-off reports a clock skew over its own registers
@@ -91,17 +87,18 @@ half of the 208,000-cell estimate. Nothing was added to reach the estimate.
 The goals stand in the sign-off configurations with their reasons, and the hold counts and the spare count and
 reach in `make checks` and `make checks-grade`; the specification's limits do not change. The goals that
 followed an earlier release's figure take the cost of the seven-entry lookup queue: the 900 MHz partition's cell
-area goal its 98.2 um2 at synthesis (scan flops counted as such) with 1.5%, and the grade's power goals the 900
-MHz figures of the same RTL scaled with the clock, so that the speed is not bought with leakage or buffers.
+area goal its 98.2 um2 at synthesis and its one-hot read pointer's 4.2 um2 (scan flops counted as such) with
+1.5%, and the grade's power goals the 900 MHz figures of the same layouts scaled with the clock, so that the
+speed is not bought with leakage or buffers.
 
 | goal | bound | partition, 900 MHz | top, 900 MHz | partition, 1 GHz | top, 1 GHz |
 |---|---|---|---|---|---|
-| `setup_slack_ns` | >= +45 / +50 ps; +10 ps | +45.3 ps | +94.5 ps | +28.2 ps | +31.0 ps (sign-off, func) |
-| `hold_slack_ns`, FF | >= +10 / +5 ps; +5 ps | +13.3 ps | +11.5 ps | +13.2 ps | +8.6 ps (sign-off, func) |
-| `cell_area_um2` | <= 2,610 / 6,900 um2; 2,730 / 6,690 um2 | 2,590.6 um2 | 6,166.1 um2 | 2,607.3 um2 | 6,099.2 um2 |
-| `power_mw`, functional peak | top <= 208.42 mW; 27.313 / 230.728 mW | | 207.676 mW | 27.312 mW | 230.730 mW (open) |
-| hold buffers in all, on scan links | <= 5,000 / 1,000 | | 4,417, 101 | | 3,561, 92 |
-| spare count and reach, each level | one group an island, <= 25 um | 11 islands, 23.76 um | 60 islands, 23.49 um | 11 islands, 23.76 um | 60 islands, 23.38 um |
+| `setup_slack_ns` | >= +45 / +50 ps; +10 ps | +46.5 ps | +93.1 ps | +36.2 ps | +27.1 ps |
+| `hold_slack_ns`, FF | >= +10 / +5 ps; +5 ps | +11.4 ps | +8.4 ps | +11.6 ps | +10.4 ps |
+| `cell_area_um2` | <= 2,614 / 6,900 um2; 2,730 / 6,690 um2 | 2,611.3 um2 | 6,163.5 um2 | 2,562.8 um2 | 6,165.0 um2 |
+| `power_mw`, functional peak | top <= 208.42 mW; 27.309 / 230.878 mW | | 207.811 mW | 27.199 mW | 229.949 mW |
+| hold buffers in all, on scan links | <= 5,000 / 1,000 | | 4,328, 107 | | 4,211, 83 |
+| spare count and reach, each level | one group an island, <= 25 um | 11 islands, 23.79 um | 60 islands, 23.49 um | 11 islands, 23.81 um | 60 islands, 23.22 um |
 
 ## What is closed and what is open
 
@@ -115,10 +112,18 @@ Closed by the port mends:
 - The sizing of the credits is derived and measured: 7 credits are the smallest count with which a bank of
   column 3 takes a lookup in every cycle with one release entering, and 8 would push the bank's chains over 250
   flops.
-- Sign-off: SIGNOFF PASS for `olu_bank` (28 checks), `goby_olu` (29) and `olu_bank_1ghz` (28) in one
-  `make signoff`, every goal of the three met, and every project check passes on both tops (`make checks`,
-  `make checks-grade`: shift simulation through all 169 chains, the four-state reset check, flat timing, clocks,
-  levels, hold counts and spares). `goby_olu_1ghz` is SIGNOFF OPEN (28 checks passed): its functional peak power is 2 uW over its goal, which stands in `signoff/pending` (open list).
+- Four rules that had no test now have one, each seen to fail on a copy of the RTL broken for it: the retry
+  order (of two entries made ready together the older goes first, and a younger entry waits while the oldest of
+  its set is in flight) in `full_tables`, the edge at which a partial warp moves once a bank stops in `flush`,
+  and the fall of `QUIESCENT` at h + 2 and the bytes that a partial `SEED` write keeps in `seed`. The retry
+  order's check catches the partition's mutant of the retry queue's same-set update, which had survived.
+- Sign-off: SIGNOFF PASS for all four configurations, `olu_bank` (28 checks), `goby_olu` (29), `olu_bank_1ghz`
+  (28) and `goby_olu_1ghz` (29), in one `make signoff`, every goal met, and every project check passes on both
+  tops (`make checks`, `make checks-grade`: shift simulation through all 169 chains, the four-state reset check,
+  flat timing, clocks, levels, hold counts and spares). The grade top's functional peak is 229.949 mW against
+  its goal of 230.878 mW, the 900 MHz top's 207.811 mW times 1.111.
+- The placed partition proves equal to its RTL in CI (`make bank-equiv`), with the lookup queue's read pointer
+  one-hot.
 - The review of the plan's changes found six points (design review rows 59 to 64). Each changed the
   specification; none changed the RTL.
 - Documents: the router and the AXI handshake outputs in a core reset are described as they behave, and twelve
@@ -134,14 +139,6 @@ random start state, the bank's admission and wake timing, the top's shift-worklo
 power, and the top's LEF and Liberty views with their check.
 
 Open:
-- The RTL at `ee3af12` and later, with the lookup queue's one-hot read pointer, is not yet laid out to the end
-  or signed off; the figures above are of `6ae2033`. At `6ae2033` the equivalence checker that CI runs
-  (`make bank-equiv`) left the placed partition undecided in 30 minutes, in its usual mode and from reset, where
-  release 1.5's partition proves in under a minute; the binary read pointer that wraps at 6 has a value that no
-  run reaches. With the one-hot pointer the same check proves it equal in a scratch build.
-- The 1 GHz top's functional peak, 230.730 mW, is 2 uW over its goal of the 900 MHz top's 207.676 mW times
-  1.111, after three attempts (`signoff/pending`, `runs/goby_olu/port_mends.rst`), so its sign-off is OPEN.
-  The partitions stay 1 uW each under their scaled figure and the top's own cells draw 11 uW more.
 - The testbench raises `clk` in its first time step. From a random start, a netlist's clock net that draws 1
   gets no edge there, the simulator's testbench counts one edge more than the netlist, and the netlist fails the
   first reset's checks on 6 of 8 seeds. Verilator, which runs the netlists and the sign-off bench, passes
@@ -154,16 +151,18 @@ Open:
 - Crosstalk and noise are not analysed. The sign-off command has no such analysis and the project writes none.
   The layout tool's repairs against switching neighbours are off. Coupling between neighbouring wires inside each
   level is unchecked (`make checks-over-partition-wires` checks only that no top net runs over a partition).
-- The seed bytes that a partial `SEED` write keeps, the time at which a partial warp moves after a bank stops,
-  and the fall of `QUIESCENT` after a release (edge h + 2) are not tested; the fall is read from the RTL.
+- The new tests have known blind spots (`runs/goby_olu/port_mends.rst`). The second of two `SEED` writes is
+  performed 6 core edges after the first, the closest the slave allows, so kept bytes sampled up to 4 edges late
+  would pass. The edge from which a stopped bank's wait is counted is found from a lone miss, since no document
+  gives the latency from a fragment handshake to the bank's input queue, so a delay added to both paths alike
+  cancels out. The retry-order cases run in `u_bank0` and `u_bank1`, and the other banks rely on the random
+  queue model of `full_tables`.
 - A mutant of the core-side copy of `FLUSH_TIMEOUT`'s reset value survives, since that value never reaches the
   flush timer and no port can show it. It was made by hand for revision 2 and is not rerun by the sign-off
   command (`runs/mutants.rst`).
-- Three drawn mutants survive. Top mutant 14 (a link row written on the falling edge, which a zero-delay
-  simulation cannot tell apart) and partition mutant 22 (a reset that only a one-cycle reset would show, below
-  the specification's reset length) have their reasons in `runs/mutants.rst`. Partition mutant 93, drawn anew
-  with the changed RTL (the retry queue's `insert && free_pick[a]` inverted in the update of its same-set
-  matrix), survives in both grades and has no better test yet; the bars (85% and 70%) are met.
+- Two drawn mutants survive. Top mutant 14 (a link row written on the falling edge, which a zero-delay
+  simulation cannot tell apart) and partition mutant 23 (a reset that only a one-cycle reset would show, below
+  the specification's reset length; 22 in earlier draws) have their reasons in `runs/mutants.rst`.
 - The scan modes have no Liberty views. The chip times scan from the block's shift and capture constraints, as
   the integration notes say.
 - The top's views are pessimistic on the AXI ports by the common clock path credit that a Liberty view cannot
@@ -181,7 +180,8 @@ reading. The timing model of the layout tool leaves out the forwarded clock's ar
 clock's early arcs at an output that two clocks drive; the view script closes both gaps. By default the layout
 tool's hold repair also pads ends that meet the margin narrowly, and its repair buffers nets over hardened blocks
 against crosstalk; `tools/` turns both off. Its timing repair may use a large clock inverter (`CKINVDCx20`) as a
-data repeater, which the top's chain restitch now follows.
+data repeater, which the top's chain restitch now follows. Its port buffering takes the smallest buffer, which is
+a delay cell once those are open to hold repair, so the partition names `BUFx2` for it.
 
 ## Building and testing
 
@@ -194,8 +194,8 @@ command (`signoff run --only lock,design,bench,mutants,coverage`), the 1 GHz gra
 (`--only lock,design,bench`), the partition's flow through global placement
 with its floorplan, scan, spare and constraint checks, the equivalence of the placed partition with its RTL, and
 `signoff run --early` at both levels of both grades (the grade's partition placed, the grade's top synthesized
-on the grade partition's views). It passed in a fresh clone of `ee3af12` with an empty HOME in 20.2
-minutes on 15 cores; on `888a655` it had failed at the partition's equivalence check, left undecided.
+on the grade partition's views). It passed in a fresh clone of `4489f73` with an empty HOME in 16.6
+minutes on 15 cores, beside a sign-off run.
 
 The sign-off command (`signoff`, installed on the machine) is the project's sign-off and a tool that it needs;
 the project writes no copy or test of its checks. The tools that the flow runs, and their versions, are listed
