@@ -1304,12 +1304,9 @@ and the chip's AXI master runs at 500 MHz.
 One RTL for both grades
 -----------------------
 
-Release 1.5's 900 MHz grade was release 1.4 as released, and its
-``make signoff`` compared that rebuild with release run 9's SHA-256
-digests. The port mends (section Top units) change the RTL of both levels,
-so both grades are now laid out from one RTL with release 1.5's outlines
-and pins, and the comparison is no longer made. The grade's configurations
-still include the 900 MHz ones and set only what differs.
+Both grades are laid out from one RTL with release 1.5's outlines and
+pins. The grade's configurations include the 900 MHz ones and set only
+what differs.
 
 Closure
 -------

@@ -17,15 +17,13 @@ design review table and the integration notes are in `doc/`.
 ## Releases and the current design
 
 The main branch carries revision 3 of the register interface with three mends at the ports, and both speed grades
-are laid out again from it (`runs/goby_olu/port_mends.rst`). Release 1.5 had shown the faults: intake fell to
-3.996 fragments per cycle where a raster walk crosses from an odd tile column to the next, a legal stream with
-`FLUSH_EN` 0 stopped the unit for good, and the RTL took core values into the AXI domain one core cycle later
-than the silicon. Each bank now has 7 lookup credits and a 7-entry lookup input queue, a partial warp also moves
-while a bank waits for held-buffer or retry-queue room, and the AXI side takes core values through registers that
-hold across the core edge that raises the AXI clock. The lookup queue's pointers are one-hot, so that the placed
-partition proves equal to its RTL. The RTL and testbench carry revision 3's changes themselves,
-so release 1.4's metal-only fix is no longer made; its scripts, patches and configuration stay in the tree as they
-ran at `d14ba5f` (`v1.5`). The outlines, the top's pins, the scan ports, the 169 chains and the stagger groups
+are laid out from it. Each bank has 7 lookup credits and a 7-entry lookup input queue, a partial warp also moves
+while a bank waits for a held entry or for retry-queue room, and the AXI side takes core values as they stood
+before the core edge that raises the AXI clock. The lookup queue's pointers are one-hot, so that the placed
+partition proves equal to its RTL. The faults that the mends answer and their runs are in the run record of the
+port mends (`runs/goby_olu/port_mends.rst`). The RTL and testbench carry revision 3's changes themselves, so the
+build makes no metal-only fix. The scripts, patches and configuration of release 1.4's fix stay in the tree as
+they ran at `d14ba5f` (`v1.5`). The outlines, the top's pins, the scan ports, the 169 chains and the stagger groups
 are release 1.5's. This is not a release and carries no tag. Its figures come from one `make signoff` in the
 development build at commit `4489f73`, with the specification's locked files beside the checkout: SIGNOFF PASS
 for all four configurations, `olu_bank`, `goby_olu`, `olu_bank_1ghz` and `goby_olu_1ghz`.
@@ -103,20 +101,20 @@ speed is not bought with leakage or buffers.
 ## What is closed and what is open
 
 Closed by the port mends:
-- The three faults are mended, and each new part of the `overlap`, `flush` and `seed` runs fails on release
-  1.5's RTL and passes now: the two-tile walks across a boundary into banks of column 3 take 512 cycles (513
-  before), the window from tile column 61 reads 4.000 fragments per cycle (3.996), 40 lookups to `u_bank6` with
-  one release entering take 40 cycles (58; 41 with 6 credits), two `FLUSH_EN` 0 streams that fill a retry queue
-  and a held buffer are taken whole (stopped before), and counter reads, `STATUS` reads and `SEED` writes take
-  the core values from before the AXI edge's core edge (one core cycle newer before).
+- The `overlap`, `flush` and `seed` runs check the three mends, and they pass. Two-tile walks across a boundary
+  into banks of column 3 take 512 cycles, the window from tile column 61 reads 4.000 fragments per cycle, and 40
+  lookups to `u_bank6` with one release entering take 40 cycles. Two `FLUSH_EN` 0 streams that fill a retry queue
+  and a held buffer are taken whole. Counter reads, `STATUS` reads and `SEED` writes take the core values from
+  before the core edge that raises the AXI clock. Each of these checks fails on release 1.5's RTL, with the
+  figures in the run record of the port mends.
 - The sizing of the credits is derived and measured: 7 credits are the smallest count with which a bank of
   column 3 takes a lookup in every cycle with one release entering, and 8 would push the bank's chains over 250
   flops.
-- Four rules that had no test now have one, each seen to fail on a copy of the RTL broken for it: the retry
+- Four rules have checks of their own, each seen to fail on a copy of the RTL broken for it: the retry
   order (of two entries made ready together the older goes first, and a younger entry waits while the oldest of
   its set is in flight) in `full_tables`, the edge at which a partial warp moves once a bank stops in `flush`,
   and the fall of `QUIESCENT` at h + 2 and the bytes that a partial `SEED` write keeps in `seed`. The retry
-  order's check catches the partition's mutant of the retry queue's same-set update, which had survived.
+  order's check kills the partition's mutant of the retry queue's same-set update.
 - Sign-off: SIGNOFF PASS for all four configurations, `olu_bank` (28 checks), `goby_olu` (29), `olu_bank_1ghz`
   (28) and `goby_olu_1ghz` (29), in one `make signoff`, every goal met, and every project check passes on both
   tops (`make checks`, `make checks-grade`: shift simulation through all 169 chains, the four-state reset check,
